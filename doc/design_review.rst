@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by
+readings of ordinary operation, of limits, errors and mode changes, and of the
+budgets. A second reading of the plan against the requirements followed, which
+gave the cases S1 to S5. Each finding below has its failing case, its severity,
+the fix taken into the specification, and the test or run that covers it. The
+bench runs are those of ``tb/launeddas_wbd_tb.sv`` listed in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Bucket 63 starts at turn cycle 1008, so its last two history reads are addressed after the turn counter wraps and read the wrong turn slot. Its MACs, gains, shift and set would also take a configuration or set switched at the boundary.
+     - high
+     - Every bucket carries a tag (turn slot, set, bank, credit, filled) from slice 0, and every stage takes its state from the tag. Two configuration banks; a commit waits for a free one.
+     - bench ``test=boundary`` against the model
+   * - R2
+     - Gains and taps are committed, then ``rst_core_n`` is pulsed alone. The core returns to reset values while the ring bank keeps the programmed ones, so kicks use zero gains. An aborted table write looks landed.
+     - high
+     - The ring node sends its bank again when the core's in-reset flag falls, ``kick_valid`` stays low until it lands, and an aborted table write sets TABLE_ABORTED. A ring reset alone sets BANK_LOST.
+     - bench ``test=reset_core``, ``test=reset_sweep``
+   * - R3
+     - The core leaves reset at turn cycle 516. The slot counter is out of phase until the next marker, so a filled slot at 528 is split over two accumulation windows, kicked, and written into the history.
+     - high
+     - Every slot is empty until the first turn marker after reset. A marker at another count is flagged and ignored. A broken slot is empty and flagged.
+     - bench ``test=reset_core``, ``test=framing``
+   * - R4
+     - The resynthesis pair reads a bucket 28 to 44 edges after the input, so a commit keyed on the output slot can land on the next bucket's read, and a write to the retiring set can be taken while bucket 63 still reads it.
+     - medium
+     - The idle window and the set in use come from each pair's own read          b pipeline (the tags). The wrappers never assert A_WEN with A_REN.
+     - ench ``test=tables``
+   * - R5
+     - Counting history reads at the macro edge, the current-turn MACs collide with the next bucket's first history MAC, 17 issues in 16 cycles.
+     - medium
+     - Issues are counted at the operand register: slot edges 4 to 7 for the previous bucket's current-turn MACs, 8 to 19 for the current bucket's history MACs. History write at slot edge 5. Latency stays 33.
+     - assertion in ``mode_filter``; exact kicks and the latency figure in ``test=workload``
+   * - R6
+     - ``rst_ring_n`` asserts in byte 3 of a passing frame. An asynchronous reset changes ``ring_out_*`` between the next node's edges, and after release the node forwards from the middle of the next frame.
+     - medium
+     - The ring output registers take the reset at a ``clk_ring`` edge. After release the node waits for ``ring_in_frame`` low.
+     - bench ``test=reset_ring``
+   * - R7
+     - An asynchronous ``rst_core_n`` moves A_WEN or A_ADDR inside the macro's setup or hold window at a commit edge and writes a mixed address.
+     - medium
+     - The registers that drive A_MEN, A_WEN, A_REN and A_ADDR are in the wrappers and take a synchronous reset.
+     - structural check of the wrappers' reset; bench ``test=reset_sweep``
+   * - R8
+     - A fast-to-slow ratio of 0.48 put the fast-corner offsets at -0.40 and -0.60 ns, which a buffered tree (ratio 0.42 to 0.44) misses.
+     - medium
+     - Fast plan -0.35 ns (basis) and -0.52 ns (history); macro branches from the register tree's cells and stage length.
+     - skew-schedule table of the clock script, at both corners, from the first tree run
+   * - R9
+     - A 0.6 ns skew between connected registers fails slow-corner hold by about 0.25 ns, and most of the 4,500 scan links would need a delay cell.
+     - medium
+     - Connected registers and chain neighbours within 0.3 ns; chains stitched within one clock gate or leaf group.
+     - hold-buffer share at every routed run; local skew from the clock script
+   * - R10
+     - The plan quoted 0.85 ns of macro address hold; the Liberty gives 0.91 ns on A_ADDR and up to 1.06 ns on A_DIN, so basis A_DIN misses hold.
+     - low
+     - Figures quoted from the Liberty, A_BM tied high, table data registers placed away from the macros, about 200 hold cells allowed for.
+     - hold on macro inputs at both corners in the routed sign-off run
+   * - S1
+     - A ring reset just before the core's capture edge clears the payload, and the ring's in-reset flag reaches the core only after the capture, so a corrupt bank or table word lands.
+     - high
+     - The core holds a captured bank or table word for three ``clk_core`` cycles and drops it if the synchronized ring in-reset flag rises.
+     - bench ``test=reset_sweep`` (ring reset in every cycle of a commit and a table write)
+   * - S2
+     - The host has written half of a new bank without a commit when              h ``rst_core_n`` is pulsed alone; the resend activates the mixture. After a ring reset the same happens with reset values.
+     - igh      B
+     - ANK_CLEAN is cleared by every accepted bank write and by a ring reset;    be with it clear the node sends nothing after a core reset.
+     - nch ``test=reset_core``
+   * - S3
+     - The first turn after a core reset is tagged with the reset configuration, projected with the reset shift and written into the history, so wrong kicks continue for up to seven turns.
+     - high
+     - A turn is valid only when tagged with a landed bank. Buckets of other turns are empty and earn no history credit; the first valid turn has credit 0.
+     - bench ``test=reset_core``, model case ``credit``
+   * - S4
+     - The rule for a set in use fails either way: counting only filled buckets lets a write change a set in mid-turn, and counting the reset tags blocks set 0 before the stream starts.
+     - medium
+     - The tagged set is in use for filled and empty slots alike, from the first accepted turn marker after reset; before it no set is in use.
+     - bench ``test=tables``
+   * - S5
+     - In scan capture both domains take the same ``clk_scan`` edge, but no mode checks hold on the paths between them, so a fast ring-side payload can race a late core clock and fail test on good chips.
+     - medium
+     - A capture hold check at both corners with ``scan_mode`` 1, ``scan_en`` 0   n and ``clk_scan`` in both domains, as a project script after the tree.
+     - ot built yet: needs the clock tree

@@ -1,0 +1,292 @@
+Interface
+=========
+
+launeddas_wbd has three functional interfaces: the slice stream from the ADC
+capture block on the west edge, the kick stream to the kicker DAC block on the
+east edge, and the chip's register ring on the north edge. A scan interface on
+the south edge is used in test only. Everything a host or a neighbour can see
+is defined here; the arithmetic behind the kicks is in the specification.
+
+Ports
+-----
+
+Every port is synchronous to the clock given in the table. All resets are
+active low.
+
+=====================  =====  ====  =========  =================================================
+Port                   Width  Dir   Clock      Meaning
+=====================  =====  ====  =========  =================================================
+``clk_core``           1      in               core clock, 120 MHz (8.333 ns)
+``rst_core_n``         1      in    async      core reset
+``slice_data``         12     in    clk_core   signed slice sample, two's complement
+``slice_valid``        1      in    clk_core   high on all 16 cycles of a filled bucket
+``slice_bunch_start``  1      in    clk_core   high on the first slice of a filled bucket
+``slice_turn_start``   1      in    clk_core   high on the first cycle of bucket slot 0
+``slice_set``          4      in    clk_core   basis-set index, read with ``slice_turn_start``
+``kick_data``          14     out   clk_core   signed kick slice, zero while ``kick_valid`` is low
+``kick_valid``         1      out   clk_core   high on all 16 cycles of a kicked bucket
+``kick_bunch_start``   1      out   clk_core   high on the first kick slice of a kicked bucket
+``kick_turn_start``    1      out   clk_core   accepted turn marker, delayed by the latency
+``clk_ring``           1      in               register ring clock, 20 MHz (50 ns)
+``rst_ring_n``         1      in    async      ring reset
+``ring_in_data``       8      in    clk_ring   ring bytes from the previous node
+``ring_in_frame``      1      in    clk_ring   high on every byte of a frame
+``ring_out_data``      8      out   clk_ring   ring bytes to the next node
+``ring_out_frame``     1      out   clk_ring   high on every byte of a forwarded frame
+``ring_node_id``       4      in    static     this instance's ring address (strap)
+``clk_scan``           1      in               scan shift clock, 25 MHz
+``scan_mode``          1      in    static     test mode, selects ``clk_scan`` in both domains
+``scan_en``            1      in    clk_scan   shift enable
+``scan_in``            8      in    clk_scan   scan chain inputs
+``scan_out``           8      out   clk_scan   scan chain outputs
+=====================  =====  ====  =========  =================================================
+
+In functional use ``scan_mode``, ``scan_en`` and ``scan_in`` are held low and
+``clk_scan`` may be stopped. ``ring_node_id`` must not change while
+``rst_ring_n`` is high.
+
+Slice stream
+------------
+
+A turn is 64 bucket slots of 16 cycles, 1,024 ``clk_core`` cycles in all. The
+stream is continuous: the block counts cycles from the accepted turn marker and
+derives the slot (0 to 63) and the slice (0 to 15) from that count.
+
+A slot is *filled* when ``slice_valid`` is high on all 16 of its cycles and
+``slice_bunch_start`` is high on slice 0 and low on slices 1 to 15. A slot is
+*empty* when both are low on all 16 cycles. Any other pattern is a *broken*
+slot: it is treated as empty and sets ``SLOT_FRAMING_ERROR``.
+
+``slice_set`` is read in the cycle in which a turn marker is accepted, and
+selects the basis set (projection and resynthesis) of every bucket of that
+turn. At a cycle-counter wrap without a marker the previous set is kept.
+
+Turn markers
+~~~~~~~~~~~~
+
+After ``rst_core_n`` the cycle counter is not aligned and every slot is empty.
+The first ``slice_turn_start`` seen after the reset is accepted wherever it
+comes, and aligns the counter: that cycle is slice 0 of slot 0. From then on a
+marker is expected exactly every 1,024 cycles. A marker at any other count is
+ignored and sets ``TURN_MARKER_ERROR``: its ``slice_set`` is not read, it gives
+no ``kick_turn_start``, and its slot is framed as usual. A turn start (count 0)
+without a marker also sets ``TURN_MARKER_ERROR``; the turn runs as usual with
+the previous set, but gives no ``kick_turn_start``. The counter keeps its phase
+in both cases. ``slice_data`` of empty and broken slots has no effect.
+
+Kick stream
+-----------
+
+The kick stream follows the slice stream at a fixed latency of 33 ``clk_core``
+edges, counted from the edge that samples an input to the edge that drives the
+matching output. If slice 0 of bucket *b* is sampled at a rising edge *n*, kick slice 0 of the
+same bucket is driven from rising edge *n* + 33, and kick slice *s* from edge
+*n* + 33 + *s*. The latency is the same for every bucket.
+
+``kick_valid`` is high on the 16 cycles of a bucket when all of these hold:
+
+* the slot was filled (not empty or broken);
+* the bucket's turn was tagged with a configuration bank that had landed in
+  the core before that turn began (see `Configuration banks`_);
+* the cycle counter was aligned when the bucket's slice 0 arrived.
+
+``kick_bunch_start`` is high on kick slice 0 of every bucket with
+``kick_valid`` high. ``kick_turn_start`` is high 33 cycles after every accepted
+turn marker, whether or not the bucket in slot 0 is kicked. ``kick_data`` is
+zero whenever ``kick_valid`` is low. All four outputs are low while the core is
+in reset.
+
+Register ring
+-------------
+
+Frames
+~~~~~~
+
+A frame is exactly four bytes on consecutive ``clk_ring`` cycles with
+``ring_in_frame`` high on each. Frames are separated by at least one cycle
+with ``ring_in_frame`` low.
+
+====  ===============  ============================================================
+Byte  Bits             Meaning
+====  ===============  ============================================================
+0     [7:4] node       destination ``ring_node_id``
+0     [3] ack          set by the addressed node as it forwards the frame
+0     [2:0] opcode     ``001`` write, ``010`` read, others reserved (no action)
+1     [7:0] address    register address
+2     [7:0] data high  write data [15:8]; read data [15:8] after the addressed node
+3     [7:0] data low   write data [7:0]; read data [7:0] after the addressed node
+====  ===============  ============================================================
+
+Every node forwards every byte with a latency of two ``clk_ring`` cycles:
+``ring_out_data`` and ``ring_out_frame`` at rising edge *n* + 2 equal
+``ring_in_data`` and ``ring_in_frame`` sampled at edge *n*, except for these
+changes in a frame whose node field equals ``ring_node_id``:
+
+* byte 0 leaves with bit 3 set;
+* for a read, bytes 2 and 3 leave with the register's value, taken after the
+  register address arrives;
+* for a write, bytes 2 and 3 leave unchanged.
+
+A write takes effect at the first ``clk_ring`` edge after the frame has
+been seen to end after exactly four bytes. A frame that ends early or runs past four bytes
+is forwarded as it came (byte 0 still gets its ack bit), has no effect, and
+sets ``RING_FRAME_ERROR``. Reserved opcodes are forwarded with the ack bit and
+have no effect. Addresses not listed below read as zero and ignore writes.
+
+Register map
+~~~~~~~~~~~~
+
+All registers are 16 bits. Unused bits read as zero. Registers marked *bank*
+form the ring configuration bank, which takes effect in the core only through a
+commit. Reset values hold after ``rst_ring_n``.
+
+===============  ===========  =======  ====================================================  ======
+Address          Name         Access   Bits                                                  Reset
+===============  ===========  =======  ====================================================  ======
+0x00             IDENT        R        [15:8] 0x4C, [3:0] ``MODES``                          0x4C04
+0x01             CONTROL      W        [0] COMMIT                                            0
+0x02             STATUS       R/W1C    see below                                             0x0100
+0x04             TABLE_DATA0  RW       [15:0] table word bits 15:0                           0
+0x05             TABLE_DATA1  RW       [15:0] table word bits 31:16                          0
+0x06             TABLE_DATA2  RW       [15:0] table word bits 47:32                          0
+0x07             TABLE_WRITE  RW       [9:8] macro, [7:4] set, [3:0] slice; a write starts   0
+0x10             PROJ_SHIFT   RW bank  [3:0] projection shift, 0 to 15                       0
+0x11             RESYN_SHIFT  RW bank  [3:0] resynthesis shift, 0 to 15                      0
+0x20 + 16m + 2t  TAP_RE       RW bank  [11:0] real part of tap *t* of mode *m*, signed       0
+0x21 + 16m + 2t  TAP_IM       RW bank  [11:0] imaginary part of tap *t* of mode *m*, signed  0
+0x28 + 16m       GAIN         RW bank  [11:0] gain of mode *m*, signed                       0
+0x29 + 16m       OFFSET       RW bank  [2:0] d1, [6:4] d2, [10:8] d3 of mode *m*             0
+===============  ===========  =======  ====================================================  ======
+
+Here *m* is 0 to 3 and *t* is 0 to 3. Registers of modes at or above
+``MODES`` read as zero and ignore writes. CONTROL reads as zero.
+
+The table word's macro field selects 0 ``u_proj_basis_a``, 1
+``u_proj_basis_b``, 2 ``u_resyn_basis_a``, 3 ``u_resyn_basis_b``. The word
+layout is given in the specification under Memories.
+
+STATUS
+~~~~~~
+
+===  ==================  ======  ==================================================================
+Bit  Name                Kind    Meaning
+===  ==================  ======  ==================================================================
+0    COMMIT_BUSY         live    a commit (or the resend after a core reset) has not yet landed
+1    TABLE_BUSY          live    a table write has neither landed nor been discarded or aborted
+2    BANK_CLEAN          live    the ring bank equals the last commit
+3    CORE_IN_RESET       live    the core domain is in reset, as seen in the ring domain
+4    KICK_ENABLED        live    the core tags its turns with a landed configuration bank
+8    BANK_LOST           sticky  the ring domain was reset; the ring bank holds reset values
+9    TABLE_DISCARDED     sticky  a table write addressed the set in use and was discarded
+10   TABLE_ABORTED       sticky  a table write was aborted by a core reset
+11   WRITE_REFUSED       sticky  a register write or commit was refused because a transfer was busy
+12   RING_FRAME_ERROR    sticky  a frame of the wrong length arrived
+13   TURN_MARKER_ERROR   sticky  a turn marker came at the wrong count, or a turn start had none
+14   SLOT_FRAMING_ERROR  sticky  a broken slot was seen
+===  ==================  ======  ==================================================================
+
+Sticky bits are cleared by writing one to them. Live bits ignore writes. Bits
+3, 4, 13 and 14 reach the ring domain through synchronizers, a few
+``clk_ring`` cycles after the event.
+
+Configuration banks
+-------------------
+
+The host writes the bank registers in the ring node, then writes CONTROL.COMMIT.
+The node sends the whole ring bank to the core, which writes it into whichever
+of its two banks no bucket in flight uses. The bank has *landed* when that
+write is complete; COMMIT_BUSY then falls. The first bucket of the next turn
+takes the most recently landed bank, and so do all later buckets until another
+commit lands. A commit that reaches the core while the free bank is still in
+use by buckets of the previous turn waits until they have left the pipeline.
+
+The core captures the payload and commits it only if the ring domain has not
+been reset while it was captured: it holds the captured bank back for three
+``clk_core`` cycles and drops it if the synchronized ring in-reset flag rises in
+that time.
+
+Table writes
+------------
+
+The host writes TABLE_DATA0 to TABLE_DATA2, then TABLE_WRITE. The word is sent
+to the core and written into the selected macro at an edge at which that
+macro's pair has no read. A macro pair is the two projection macros or the two
+resynthesis macros.
+
+The *set in use* by a pair is the set tagged on every bucket from the capture
+of its slice 0 until its last read of that pair, for filled and empty slots
+alike, counted from the first accepted turn marker after a core reset. Before
+that marker no set is in use. A write whose set is in use at the edge at which
+it would land is discarded and sets TABLE_DISCARDED. A write waits while its
+pair reads, so every turn needs at least one empty slot for writes to land
+without waiting for the next one.
+
+Outcomes where requests meet
+----------------------------
+
+==========================================================  ========================================================
+Case                                                        Outcome
+==========================================================  ========================================================
+Bank register write while COMMIT_BUSY                       refused, WRITE_REFUSED set, ring bank unchanged
+COMMIT while COMMIT_BUSY                                    refused, WRITE_REFUSED set
+TABLE_DATA or TABLE_WRITE write while TABLE_BUSY            refused, WRITE_REFUSED set
+Table write to the set in use                               discarded, TABLE_DISCARDED set, TABLE_BUSY falls
+Table write to another set while the pair reads             waits for an edge without a read, then lands
+Commit while the core's free bank is in use                 waits; COMMIT_BUSY stays high
+Two commits land in one turn                                the next turn takes the second
+Commit and table write together                             independent; either may land first
+COMMIT while the core is in reset                           taken; the bank is sent once the core leaves reset
+Table write while the core is in reset                      aborted at once, TABLE_ABORTED set
+``rst_core_n`` during a commit                              the commit is dropped and sent again after the reset
+``rst_core_n`` during a table write                         aborted, TABLE_ABORTED set
+``rst_ring_n`` during a commit or table write               the core drops the transfer; nothing lands
+Core leaves reset with BANK_CLEAN set                       the ring bank is sent again; kicks resume after it lands
+Core leaves reset with BANK_CLEAN clear                     nothing is sent; no kicks until the host commits
+Ring leaves reset                                           the core keeps its banks and kicks on; BANK_LOST set
+Frame shorter or longer than four bytes                     forwarded, no effect, RING_FRAME_ERROR set
+Frame arrives within two edges of the ring's reset release  not parsed or forwarded (see `Resets`_)
+Slot with broken framing                                    treated as empty, SLOT_FRAMING_ERROR set
+Turn marker at the wrong count                              ignored, TURN_MARKER_ERROR set, phase kept
+==========================================================  ========================================================
+
+Resets
+------
+
+Each reset is asserted asynchronously and released inside the block after two
+rising edges of its own clock. Inputs of a domain are taken from the third
+rising edge after its reset pin rises.
+
+==============  ==============================  ======================================================================================================
+Reset           Minimum low time                Reason
+==============  ==============================  ======================================================================================================
+``rst_core_n``  4 ``clk_ring`` cycles (200 ns)  the ring node must see the core's in-reset flag
+``rst_ring_n``  4 ``clk_ring`` cycles (200 ns)  the ring output registers clear at a ``clk_ring`` edge, and the core must see the ring's in-reset flag
+==============  ==============================  ======================================================================================================
+
+Core reset alone
+  The kick outputs go low. The core's banks, history credit, alignment and
+  status are cleared. The ring node aborts any transfer, and when the core's
+  in-reset flag falls it sends its bank again if BANK_CLEAN is set. Kicks
+  resume on the first turn that begins after that bank has landed and after
+  the first accepted turn marker.
+
+Ring reset alone
+  ``ring_out_frame`` and ``ring_out_data`` go low at the next ``clk_ring`` edge
+  and stay low in reset. A frame passing at that time is cut short at a clock
+  edge. The ring bank, table staging and status return to reset values and
+  BANK_LOST is set. The core keeps running with its landed banks. After the
+  release the node forwards and parses nothing until it has seen
+  ``ring_in_frame`` low, so it never starts inside a frame.
+
+Both resets
+  Both domains return to reset values. Kicks resume only after the host has
+  written and committed a bank.
+
+Scan
+----
+
+``scan_mode`` high selects ``clk_scan`` as the clock of both domains and holds
+both internal resets inactive. With ``scan_en`` high every flip-flop shifts
+from ``scan_in[i]`` to ``scan_out[i]`` along chain *i*. Seven chains (0 to 6)
+hold the core domain and chain 7 the ring domain. In the RTL the chains are
+not yet stitched and ``scan_out`` is tied low.

@@ -1,0 +1,376 @@
+launeddas_wbd specification
+===========================
+
+launeddas_wbd is the head-tail mode feedback processor of a wideband transverse
+damper. The damper's processor chip holds two copies, one per transverse plane.
+Each copy takes the bunch slices from the ADC capture block on its west edge,
+measures ``MODES`` head-tail mode amplitudes per bunch, filters them turn by
+turn, and streams kick slices to the kicker DAC block on its east edge. It is
+one flat block in IHP SG13G2, clocked at 120 MHz, with six SRAM macros.
+
+Ports, registers, the ring frame and the outcome of every meeting of requests
+are in the interface notes. This document gives the function, arithmetic,
+pipeline, memories, clocks, floorplan and power grid.
+
+Function
+--------
+
+A turn has 64 bucket slots. A filled slot carries one bunch as 16 slices
+*s*\ :sub:`k` (12-bit signed, *k* = 0 to 15). For every filled bucket *b* of
+turn *n* and every mode *m* the block computes:
+
+1. the mode amplitude *a*\ :sub:`m`\ [*n*, *b*], projected on the basis set
+   of the turn;
+2. the filtered amplitude, a four-tap complex FIR over turns with taps at
+   programmable turn offsets, times a real gain;
+3. 16 kick slices, the sum over modes of the filtered amplitudes projected back
+   on the resynthesis basis.
+
+``MODES`` is a parameter of 2 to 4, set to 4. The register map and the macros
+are the same for every value.
+
+Arithmetic
+----------
+
+All values are two's complement. *Round* and *saturate* are defined once:
+
+* round(*x*, *r*) = floor((*x* + 2\ :sup:`r-1`) / 2\ :sup:`r`) for *r* > 0,
+  and *x* for *r* = 0 (round half up, an arithmetic shift after the add);
+* sat\ :sub:`N`\ (*x*) clamps *x* to [-2\ :sup:`N-1`, 2\ :sup:`N-1` - 1].
+
+The sums below are exact at the widths given; no intermediate value wraps.
+
+Projection
+~~~~~~~~~~
+
+The projection basis *p*\ (*q*, *k*, *m*) is complex with 12-bit parts, for set
+*q*, slice *k* and mode *m*. For each part (real and imaginary) one lane forms
+
+   *A* = sum over *k* of *s*\ :sub:`k` x *p*\ (*q*, *k*, *m*)
+
+Each product is at most 2\ :sup:`22` in magnitude, so the sum of 16 is at most
+2\ :sup:`26` and the 28-bit accumulator cannot overflow. The stored amplitude is
+
+   *a*\ :sub:`m` = sat\ :sub:`16`\ (round(*A*, PROJ_SHIFT))
+
+per part. An empty or broken slot gives *a*\ :sub:`m` = 0.
+
+Filter
+~~~~~~
+
+Tap *t* of mode *m* is *h*\ (*m*, *t*), complex with 12-bit parts (1.0 is
+2048). Tap 0 takes the current turn. Taps 1 to 3 take turn *n* - *d*\ (*m*,
+*t*), with the offset *d* from OFFSET (1 to 7). An offset of 0 switches the tap
+off. A tap also reads zero when *d* exceeds the bucket's history credit *c*
+(see `History credit`_). The complex product of a 16-bit amplitude and a
+12-bit tap has parts of up to 2\ :sup:`27` in magnitude (29 bits signed, reached
+at *h* = -2048 - 2048j and *a* = -32768 - 32768j), and the sum over four taps
+fits the 32-bit accumulator:
+
+   *F* = sum over *t* of *h*\ (*m*, *t*) x *a*\ :sub:`m`\ [*n* - *d*\ (*m*, *t*)]
+
+   *f*\ :sub:`m` = sat\ :sub:`16`\ (round(*F*, 11))
+
+   *y*\ :sub:`m` = sat\ :sub:`16`\ (round(*g*\ :sub:`m` x *f*\ :sub:`m`, 8))
+
+per part, where *g*\ :sub:`m` is the 12-bit signed GAIN (1.0 is 256) and the
+complex product is (Re *h* Re *a* - Im *h* Im *a*) + j (Re *h* Im *a* + Im *h*
+Re *a*).
+
+Resynthesis
+~~~~~~~~~~~
+
+The resynthesis basis *r*\ (*q*, *s*, *m*) is complex with 12-bit parts. Kick
+slice *s* of the bucket is
+
+   *K* = sum over *m* of (Re *y*\ :sub:`m` Re *r*\ (*q*, *s*, *m*) - Im *y*\ :sub:`m` Im *r*\ (*q*, *s*, *m*))
+
+   *kick*\ :sub:`s` = sat\ :sub:`14`\ (round(*K*, RESYN_SHIFT))
+
+Each product fits 28 bits and the sum of eight fits 31.
+
+History credit
+~~~~~~~~~~~~~~
+
+A turn is *valid* when the cycle counter was aligned at its start and it was
+tagged with a landed configuration bank. The credit *c* of a turn is the number
+of consecutive valid turns directly before it, at most 7. The first valid turn
+after a core reset has *c* = 0, so its taps 1 to 3 read zero. Buckets of a turn
+that is not valid are empty: they give no kick, write zero amplitudes and earn
+no credit. This keeps amplitudes projected with reset values out of the
+history. An aligned turn that is not valid sets the credit of the next turn to
+0. A turn that starts without a marker is still valid and earns credit.
+
+A history tap reads the amplitude as it was stored in turn *n* - *d*, that is
+projected with that turn's set and PROJ_SHIFT. Taps, gains, offsets, the
+resynthesis set and RESYN_SHIFT come from the bucket's own tag. The credit
+belongs to the turn, so bucket 63 keeps its turn's credit while its work runs
+into the next turn. Tap 0 is always on, and two taps with the same offset read
+the same history value.
+
+Pipeline and latency
+--------------------
+
+Edges are counted from the rising edge at which slice 0 of bucket *b* is
+captured in the west port register (edge 0).
+
+=================================================  ========================
+Step                                               Edge
+=================================================  ========================
+slice 0 captured, bucket tag formed                0
+basis address for slice *k* registered             *k*
+basis macro read of slice *k*                      *k* + 1
+coefficient and slice registered at the lane       *k* + 2
+lane product registered                            *k* + 3
+product accumulated (slice 15 last)                *k* + 4 (19)
+amplitudes rounded into the amplitude register     20
+current-turn MAC operands, modes 0 to 3            20 to 23
+history write of bucket *b* (macro edge)           21
+history MAC operands (12)                          8 to 19
+MAC sum of mode *m* complete                       22 + *m*
+filtered amplitude *f*\ :sub:`m` registered        23 + *m*
+gain product registered                            24 + *m*
+gained amplitude *y*\ :sub:`m` registered          25 + *m* (28 for mode 3)
+resynthesis address for kick slice *s* registered  28 + *s*
+resynthesis macro read                             29 + *s*
+resynthesis operands loaded (whole bucket)         30
+coefficient registered                             30 + *s*
+resynthesis products registered                    31 + *s*
+adder tree registered                              32 + *s*
+kick slice *s* in the east port register           33 + *s*
+=================================================  ========================
+
+The latency from slice 0 in to kick slice 0 out is 33 cycles, for every
+bucket, against the limit of 40. The seven spare cycles are kept as a reserve
+for a stage that placed timing may demand.
+
+MAC schedule
+~~~~~~~~~~~~
+
+One complex multiply-accumulate unit (four 16 x 12 multipliers) serves every
+mode, so it must take exactly 16 issues in every 16-cycle slot. An issue is
+counted at the edge that loads the MAC operand register. At slot edges 4 to 7
+the unit takes the current-turn MACs of the previous bucket (its edges 20 to
+23). At slot edges 8 to 19 it takes the 12 history MACs of the current bucket,
+in the order mode 0 taps 1 to 3, mode 1 taps 1 to 3, and so on. Their history
+addresses are registered at edges 6 to 17 and read at macro edges 7 to 18.
+
+The history pair is therefore read at slot edges 7 to 18, written at slot edge
+5, and idle at 3, 4 and 6. Both macros of the pair are read with the same
+address, and a mode multiplexer selects the amplitude of the mode at issue.
+The history sums of a bucket are held in one of two partial-sum banks, chosen
+by bucket parity, until its current-turn MACs complete them.
+
+Bucket tag
+~~~~~~~~~~
+
+Every bucket gets a tag at slice 0: the turn slot (turn number modulo 8), the
+basis set, the configuration bank, the history credit, and the filled,
+valid-turn and turn-marker bits. The tag travels with the bucket's data, and
+every stage takes its history slot, set, taps, gains and shifts from the tag,
+never from a live counter or register. Bucket 63 starts at turn cycle 1008, so
+its history reads, MACs and kicks run into the next turn, which may already use
+another set and bank.
+
+The filled bit formed at slice 0 is final only at slice 15. A slot whose
+framing breaks later is cleared to empty before the amplitude register loads
+at edge 20, so it writes zeros and gives no kick.
+
+Configuration banks
+~~~~~~~~~~~~~~~~~~~
+
+The core holds two configuration banks of PROJ_SHIFT, RESYN_SHIFT and, per
+mode, the four taps, the gain and the three offsets (476 bits). A commit is
+written into the bank that no bucket in flight uses. The next turn's first
+bucket takes it. A bucket is in flight from its slice 0 to its last kick slice
+(edge 48).
+
+Memories
+--------
+
+All six memories are single-port IHP macros behind wrappers (``ram_256x48``,
+``ram_512x64``). BIST inputs are tied inactive, A_DLY is tied to 1 and A_BM is
+tied high, since every write is a full word. A wrapper never asserts A_WEN
+together with A_REN, so no access is a write-through. The registers that drive
+A_MEN, A_WEN, A_REN and A_ADDR are in the wrapper and take a synchronous reset.
+
+=======================  ===============================  ========================  ==================================
+Instances                Macro                            Address                   Word
+=======================  ===============================  ========================  ==================================
+``u_proj_basis_a, _b``   RM_IHPSG13_1P_256x48_c2_bm_bist  {set[3:0], slice[3:0]}    modes 0-1 in ``_a``, 2-3 in ``_b``
+``u_resyn_basis_a, _b``  RM_IHPSG13_1P_256x48_c2_bm_bist  {set[3:0], slice[3:0]}    modes 0-1 in ``_a``, 2-3 in ``_b``
+``u_history_a, _b``      RM_IHPSG13_1P_512x64_c2_bm_bist  {turn slot[2:0], bucket}  modes 0-1 in ``_a``, 2-3 in ``_b``
+=======================  ===============================  ========================  ==================================
+
+Basis words hold, from bit 0 upwards, Re and Im of the lower mode, then Re and
+Im of the upper mode, 12 bits each. History words hold the same order at 16
+bits each.
+
+* The basis pairs are read once per cycle while their stream carries a filled
+  slot. The projection pair reads at bucket edges 1 to 16, the resynthesis pair
+  at 29 to 44.
+* The history pair takes 12 reads and one write per slot. Every bucket of a
+  valid or aligned turn writes its amplitudes, zero for an empty slot, so a
+  turn slot holds one whole turn. A turn slot not written since the reset reads
+  as zero through the credit rule, since the macros themselves are not cleared.
+* Table writes come from the ring and land in an edge at which the pair has no
+  read. The set in use is taken from the pair's own read pipeline (the tags),
+  not from the input stream or ``kick_valid``, since the resynthesis pair reads
+  28 to 44 edges behind the input.
+
+Clocks
+------
+
+========== ======== ========================= ========================================
+Clock      Period   Source                    Domain
+========== ======== ========================= ========================================
+clk_core   8.333 ns chip clock block          datapath, table writer, core side of the crossings
+clk_ring   50 ns    configuration controller  ring node, ring bank, table staging
+clk_scan   40 ns    tester                    both domains in test
+========== ======== ========================= ========================================
+
+``clk_core`` is 16 times the 7.5 MHz bunch frequency and synchronous with both
+neighbours. ``clk_ring`` is asynchronous to it. A ``clock_mux`` in each domain
+selects ``clk_scan`` while ``scan_mode`` is high. Clock gates are
+``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable on
+``scan_en``: one per projection lane, off in empty slots, and one per ring
+register group, on for a write to the group.
+
+Crossings
+~~~~~~~~~
+
+Three toggle handshakes cross between the domains: the configuration bank
+(ring to core), the table word with its macro and address (ring to core), and
+the status word (core to ring). Each has a request and an acknowledge through
+``sync_2ff``, with the payload held stable and taken by the receiving side's
+enable. Each domain also sees the other's in-reset flag through ``sync_2ff``.
+Every crossing path is bounded by ``set_max_delay`` 8.0 ns, below one
+``clk_core`` period, with hold cut.
+
+Resets
+~~~~~~
+
+Each domain's reset is asserted asynchronously and released through
+``reset_sync`` (two stages), so the domain runs from the third rising edge
+after its pin rises. With ``scan_mode`` high the released reset is forced
+inactive. The wrappers' macro control registers and the ring output registers
+take the synchronized reset at a clock edge, so that a reset never moves a
+macro input inside its setup or hold window and the next node never sees a
+change between its clock edges.
+
+The ring node sees the core's in-reset flag through two ``clk_ring`` stages, so
+``rst_core_n`` must stay low for at least three ``clk_ring`` edges. We set its
+minimum at four ``clk_ring`` cycles (200 ns, 24 ``clk_core`` cycles), which
+also covers the core's own two-stage release. ``rst_ring_n`` needs two
+``clk_ring`` edges to clear the output registers and three ``clk_core`` edges
+for the core to see it; its minimum is also four ``clk_ring`` cycles (200 ns).
+
+Modes
+~~~~~
+
+====== ========= ======= =====================================
+Mode   scan_mode scan_en Clocks
+====== ========= ======= =====================================
+func   0         0       clk_core, clk_ring
+shift  1         1       clk_scan through both clock muxes
+====== ========= ======= =====================================
+
+Scan is full, with mux-D flip-flops (``sg13g2_sdfrbp_1``), in eight chains:
+seven over the core domain and one over the ring domain, stitched by placement
+and balanced within 10%. No chain crosses a domain or ends on a synchronizer's
+first stage.
+
+Timing budgets
+--------------
+
+===================  =========  =========  =====================
+Interface            Max delay  Min delay  Counted from
+===================  =========  =========  =====================
+``slice_*`` in       3.3 ns     0.4 ns     mean clk_core arrival
+``kick_*`` out       3.8 ns     0.3 ns     mean clk_core arrival
+``ring_*`` in        20.0 ns    0          mean clk_ring arrival
+``ring_*`` out       22.5 ns    0          mean clk_ring arrival
+every port in shift  16.0 ns    0          mean clk_scan arrival
+===================  =========  =========  =====================
+
+Setup uncertainty is 0.25 ns on clk_core and 1.0 ns on clk_ring and clk_scan;
+hold uncertainty is 0.05 ns. Every port is driven by ``sg13g2_buf_2`` and
+loaded with 20 fF. A slice input therefore has 8.333 - 3.3 - 0.25 = 4.78 ns
+to the port register, and a kick output 8.333 - 3.8 - 0.25 = 4.28 ns from it,
+less clock-to-output.
+
+Clock-skew schedule
+-------------------
+
+The macro read paths close on a planned skew: the macros' clock pins are
+clocked early against the mean arrival at the core registers.
+
+=============== =========================== ========= ========= =================================================
+Group           Sinks                       Slow      Fast      Path it serves
+=============== =========================== ========= ========= =================================================
+``basis_ram``   A_CLK of the basis macros   -0.80 ns  -0.35 ns  5.32 ns read into the lane coefficient register
+``history_ram`` A_CLK of the history macros -1.20 ns  -0.52 ns  6.48 ns read, mode multiplexer and route to the MAC operand
+=============== =========================== ========= ========= =================================================
+
+The fast plan is the slow one times 0.42 to 0.44, the fast-to-slow delay ratio
+of a buffered clock stage, so the macro branches use the register tree's cells
+and stage length. Each offset must be met within 150 ps at both corners. Every
+other sink is unskewed (skew within 0.6 ns, insertion at most 2.7 ns), and
+registers that are directly connected or neighbours on a scan chain stay within
+0.3 ns of each other.
+
+At the slow corner the history macro clock is 1.20 ns early, so its data is
+out 6.48 ns later, 5.28 ns after the mean register edge. That leaves 8.333 - 0.25 - 5.28 = 2.8 ns
+for the multiplexer, 400 um of route and setup. The basis read leaves
+8.333 - 0.25 - (5.32 - 0.80) = 3.56 ns. The early macro clock also relieves the
+macros' input hold (0.91 ns on A_ADDR, up to 1.06 ns on A_DIN at a 0.15 ns
+slew): an address register launching at the mean arrival plus 0.4 ns
+clock-to-output meets the A_ADDR hold of the basis macros by about 0.3 ns.
+A_DIN of the basis macros can still miss hold by up to 0.2 ns, so the table
+data registers are placed away from the macros.
+
+Before the tree is built the schedule is given to timing as clock latency on
+the macro clock pins, so that placed timing includes it.
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide (west-east) as high. The core area
+follows from 52% starting utilization, defined as the standard-cell area of
+the scan-inserted netlist before placement plus the macro area, over the core
+area. The six macros take 4 x (596.48 x 118.78) + 2 x (784.48 x 191.34) =
+583,600 um2.
+
+The macros sit on the north and south edges in three columns, one per stage, so
+that data flows from west to east:
+
+======== ================================ ================================= ==========================================
+Column   North edge, R0 (pins face south) South edge, MX (pins face north)  Logic between
+======== ================================ ================================= ==========================================
+west     ``u_proj_basis_a``               ``u_proj_basis_b``                input registers, projection lanes 0-3 and 4-7
+centre   ``u_history_a``                  ``u_history_b``                   MAC, mode multiplexer, gain, ring node
+east     ``u_resyn_basis_a``              ``u_resyn_basis_b``               resynthesis lanes, adder tree, kick registers
+======== ================================ ================================= ==========================================
+
+The macro rows need 596 + 784 + 596 = 1,976 um plus two gaps of at least
+40 um, so the core must be at least 2,060 um wide. Ring pins sit in the north
+gap west of ``u_history_a``, scan pins and ``clk_scan`` in the south gap west
+of ``u_history_b``, ``clk_core`` and ``rst_core_n`` at the middle of the west
+edge with the slice inputs, and the kick outputs on the east edge. The macros
+block Metal1 to Metal4, so only Metal5 crosses them, and a channel is kept free
+of cells along each pin edge for pin access.
+
+Power grid
+----------
+
+* Metal1 follow-pin rails on every row.
+* Metal5 horizontal straps over the logic and across every macro, where they
+  meet the macros' Metal4 VDD, VDDARRAY and VSS pins. Their width and pitch
+  leave at least 85% of the Metal5 tracks to signals.
+* TopMetal1 vertical straps over the whole block, which are its VDD and VSS
+  pins. The chip's TopMetal2 straps cross them. There is no core ring and no
+  TopMetal2 in the block.
+
+Static drop must stay within 3% of the supply on each rail. It is computed with
+sources at the crossings of an assumed chip TopMetal2 pitch, given in the
+integration notes.

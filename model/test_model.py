@@ -1,0 +1,212 @@
+import filecmp
+import os
+
+import launeddas_wbd_model as model
+import make_cases
+
+
+def table_word(parts):
+    word = 0
+    for index, part in enumerate(parts):
+        word |= (part & 0xfff) << (12 * index)
+    return word
+
+
+def basis(macro, basis_set, coefficients):
+    entries = []
+    for slice_index in range(model.SLICES):
+        parts = coefficients.get(slice_index, (0, 0, 0, 0))
+        entries.append((macro, basis_set, slice_index, table_word(parts)))
+    return entries
+
+
+def filled(slices, basis_set=0, marker=False):
+    return [model.SliceCycle(int(marker and index == 0), int(index == 0), 1, basis_set, slices[index])
+            for index in range(model.SLICES)]
+
+
+def empty(basis_set=0, marker=False):
+    return [model.SliceCycle(int(marker and index == 0), 0, 0, basis_set, 0)
+            for index in range(model.SLICES)]
+
+
+IDLE = model.KickCycle(0, 0, 0, 0)
+
+
+# ARITHMETIC
+
+def test_round_half_up():
+    assert model.round_half_up(5, 1) == 3
+    assert model.round_half_up(-5, 1) == -2
+    assert model.round_half_up(7, 2) == 2
+    assert model.round_half_up(-6, 2) == -1
+    assert model.round_half_up(-7, 2) == -2
+    assert model.round_half_up(-1024, 11) == 0
+    assert model.round_half_up(-1025, 11) == -1
+    assert model.round_half_up(1234, 0) == 1234
+
+
+def test_saturate():
+    assert model.saturate(40000, 16) == 32767
+    assert model.saturate(-40000, 16) == -32768
+    assert model.saturate(-32768, 16) == -32768
+    assert model.saturate(8192, 14) == 8191
+    assert model.saturate(-8193, 14) == -8192
+    assert model.saturate(-8192, 14) == -8192
+
+
+def test_projection():
+    entries = basis(0, 3, {0: (1000, -2048, 0, 0), 1: (7, 5, 0, 0)})
+    entries += basis(1, 3, {0: (2047, 2047, -1, 0)})
+    tables = model.Tables(entries)
+    slices = [100, -3] + [2047] * 14
+
+    # A0 = 100 * (1000 - 2048j) - 3 * (7 + 5j) = 99979 - 204815j
+    assert model.project(slices, tables, 3, 4) == [(6249, -12801), (0, 0), (12794, 12794), (-6, 0)]
+    assert model.project(slices, tables, 3, 0) == [(32767, -32768), (0, 0), (32767, 32767), (-100, 0)]
+
+
+def test_complex_mac():
+    taps = [(1024, -512), (1024, 0), (-2048, 2047), (5, 5)]
+    operands = [(1000, 2000), (1, 0), (0, 0), (0, 0)]
+
+    # F = (0.5 - 0.25j)(1000 + 2000j) * 2048 + 1024 = 2049024 + 1536000j
+    filtered, gained = model.filter_mode(taps, operands, 384)
+    assert filtered == (1001, 750)
+    assert gained == (1502, 1125)
+
+    assert model.complex_product((-2048, -2048), (-32768, -32768)) == (0, 1 << 27)
+
+    filtered, gained = model.filter_mode([(2047, 0)] * 4, [(32767, 0)] * 4, -2048)
+    assert filtered == (32767, 0)
+    assert gained == (-32768, 0)
+
+
+def test_resynthesis_slice():
+    entries = basis(2, 3, {5: (100, -200, 2047, 5), 6: (-7, 9, 1, -1)})
+    entries += basis(3, 3, {5: (0, 0, -2048, 2047)})
+    tables = model.Tables(entries)
+    gained = [(1502, 1125), (-32768, 0), (0, 0), (10, 10)]
+
+    # K5 = 150200 + 225000 - 67076096 - 40950 = -66741846, K6 = -20639 - 32768 = -53407
+    kicks = model.resynthesize(gained, tables, 3, 12)
+    assert kicks[5] == -8192
+    assert kicks[6] == -13
+    assert kicks[0] == 0
+    assert model.resynthesize(gained, tables, 3, 3)[6] == -6676
+
+
+def test_bank_layout():
+    config = model.Config()
+    config.gains[1] = -1
+    config.offsets[3] = [0, 0, 5]
+    bank = config.pack()
+    assert bank == 0xfff << 221 | 5 << 473
+    assert model.Config.unpack(bank) == config
+
+
+# STREAM
+
+def latency_tables():
+    entries = basis(0, 0, {0: (2047, 0, 0, 0)}) + basis(1, 0, {})
+    resynthesis = {index: (index + 1, 0, 0, 0) for index in range(model.SLICES)}
+    return model.Tables(entries + basis(2, 0, resynthesis) + basis(3, 0, {}))
+
+
+def latency_config():
+    config = model.Config(proj_shift=10, resyn_shift=0)
+    config.taps[0][0] = (1024, 0)
+    config.gains[0] = 256
+    return config
+
+
+def test_latency():
+    bunch = [512] + [0] * 15
+    stream = filled(bunch, marker=True) + empty() * 4 + filled(bunch) + empty() * 8
+    result = model.run(latency_tables(), [(0, latency_config())], stream)
+    outputs = result.outputs
+
+    # a0 = 512 * 2047 / 1024 = 1024, f0 = 512, kick slice s = 512 (s + 1)
+    assert outputs[:33] == [IDLE] * 33
+    assert outputs[33] == model.KickCycle(1, 1, 1, 512)
+    assert outputs[34] == model.KickCycle(0, 0, 1, 1024)
+    assert outputs[47] == model.KickCycle(0, 0, 1, 7680)
+    assert outputs[48] == model.KickCycle(0, 0, 1, 8191)
+    assert outputs[49:113] == [IDLE] * 64
+    assert outputs[113] == model.KickCycle(0, 1, 1, 512)
+    assert outputs[129:] == [IDLE] * (len(stream) - 129)
+
+
+def test_history_credit():
+    entries = basis(0, 0, {0: (1024, 0, 0, 0)}) + basis(1, 0, {})
+    entries += basis(2, 0, {}) + basis(3, 0, {})
+    config = model.Config(proj_shift=10)
+    config.taps[0] = [(0, 0), (1024, 0), (1024, 0), (1024, 0)]
+    config.offsets[0] = [1, 2, 0]
+    config.gains[0] = 256
+
+    stream = []
+    turns = 10
+    for turn in range(turns):
+        slot = empty() if turn == 4 else filled([64 * (turn + 1)] + [0] * 15)
+        stream += slot + empty() * (model.SLOTS - 1)
+        stream[-model.TURN_CYCLES] = stream[-model.TURN_CYCLES]._replace(turn_start=1)
+    result = model.run(model.Tables(entries), [(0, config)], stream)
+
+    # a[n] = 64 (n + 1), f[n] = (a[n-1] + a[n-2]) / 2 within the credit, the empty turn 4 gives zeros
+    buckets = [bucket for bucket in result.buckets if bucket.slot == 0]
+    assert [bucket.credit for bucket in buckets] == [0, 1, 2, 3, 4, 5, 6, 7, 7, 7]
+    assert [bucket.amplitudes[0] for bucket in buckets[:4]] == [(64, 0), (128, 0), (192, 0), (256, 0)]
+    filtered = [bucket.filtered[0] if bucket.kicked else None for bucket in buckets[:6]]
+    assert filtered == [(0, 0), (32, 0), (96, 0), (160, 0), None, (128, 0)]
+
+
+def test_markers():
+    entries = []
+    for basis_set in (3, 4):
+        entries += [entry for macro in range(4) for entry in basis(macro, basis_set, {})]
+    stream = empty() * 2 + empty(3, marker=True) + empty() * (model.SLOTS - 1)
+    stream += empty(4, marker=True) + empty() * (2 * model.SLOTS - 1)
+    stream[517] = stream[517]._replace(turn_start=1, basis_set=4)
+    stream[32 + 2 * model.TURN_CYCLES] = stream[32 + 2 * model.TURN_CYCLES]._replace(basis_set=3)
+    result = model.run(model.Tables(entries), [(0, model.Config())], stream)
+
+    assert result.markers == [32, 32 + model.TURN_CYCLES]
+    assert result.marker_errors == [517, 32 + 2 * model.TURN_CYCLES]
+    assert [bucket.start for bucket in result.buckets[:2]] == [32, 48]
+    assert result.buckets[2 * model.SLOTS].basis_set == 4
+    assert [cycle for cycle, kick in enumerate(result.outputs) if kick.turn_start] == [65, 1089]
+
+
+def test_framing():
+    slices = [1] * model.SLICES
+
+    def slot(starts, valid):
+        return [model.SliceCycle(0, int(index in starts), int(index in valid), 0, slices[index])
+                for index in range(model.SLICES)]
+
+    everything = set(range(model.SLICES))
+    assert model.frame(slot({0}, everything)) == model.FILLED
+    assert model.frame(slot(set(), set())) == model.EMPTY
+    for starts, valid in make_cases.BROKEN_SLOTS:
+        assert model.frame(slot(starts, valid)) == model.BROKEN
+
+    bunch = [512] + [0] * 15
+    stream = filled(bunch, marker=True)[:1] + slot({0}, set(range(1, 10)))[1:] + empty() * 4
+    result = model.run(latency_tables(), [(0, latency_config())], stream)
+    assert result.framing_errors == [0]
+    assert result.buckets[0].amplitudes == [(0, 0)] * model.MODES
+    assert not any(kick.valid for kick in result.outputs)
+
+
+# CASE FILES
+
+def test_cases_regenerate_identically(tmp_path):
+    make_cases.generate(str(tmp_path))
+    for case in make_cases.CASE_BUILDERS:
+        committed = os.path.join(make_cases.CASES, case)
+        fresh = os.path.join(str(tmp_path), case)
+        assert sorted(os.listdir(committed)) == sorted(os.listdir(fresh))
+        match, mismatch, errors = filecmp.cmpfiles(committed, fresh, os.listdir(fresh), shallow=False)
+        assert mismatch == [] and errors == []
+        assert model.check_case(committed) == []

@@ -70,7 +70,7 @@ bench runs are those of ``tb/launeddas_wbd_tb.sv`` listed in ``design.json``.
    * - S1
      - A ring reset just before the core's capture edge clears the payload, and the ring's in-reset flag reaches the core only after the capture, so a corrupt bank or table word lands.
      - high
-     - The core holds a captured bank or table word for three ``clk_core`` cycles and drops it if the synchronized ring in-reset flag rises.
+     - The core holds a captured bank or table word for four ``clk_core`` edges and drops it if the synchronized ring in-reset flag rises.
      - bench ``test=reset_sweep`` (ring reset in every cycle of a commit and a table write)
    * - S2
      - The host has written half of a new bank without a commit when              h ``rst_core_n`` is pulsed alone; the resend activates the mixture. After a ring reset the same happens with reset values.

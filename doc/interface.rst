@@ -128,9 +128,12 @@ changes in a frame whose node field equals ``ring_node_id``:
 * for a write, bytes 2 and 3 leave unchanged.
 
 A write takes effect at the first ``clk_ring`` edge after the frame has
-been seen to end after exactly four bytes. A frame that ends early or runs past four bytes
-is forwarded as it came (byte 0 still gets its ack bit), has no effect, and
-sets ``RING_FRAME_ERROR``. Reserved opcodes are forwarded with the ack bit and
+been seen to end after exactly four bytes. Read data is the register's value
+after the edge that samples byte 1, and it replaces bytes 2 and 3 even when the
+frame then proves too short or too long, since those bytes leave before the
+length is known. A frame that ends early or runs past four bytes
+is forwarded as it came (byte 0 still gets its ack bit, and a read its data),
+has no effect, and sets ``RING_FRAME_ERROR`` whatever its node field. Reserved opcodes are forwarded with the ack bit and
 have no effect. Addresses not listed below read as zero and ignore writes.
 
 Register map
@@ -143,7 +146,7 @@ commit. Reset values hold after ``rst_ring_n``.
 ===============  ===========  =======  ====================================================  ======
 Address          Name         Access   Bits                                                  Reset
 ===============  ===========  =======  ====================================================  ======
-0x00             IDENT        R        [15:8] 0x4C, [3:0] ``MODES``                          0x4C04
+0x00             IDENT        R        [15:8] 0x4C, [3:0] ``MODES``                          0x4C03
 0x01             CONTROL      W        [0] COMMIT                                            0
 0x02             STATUS       R/W1C    see below                                             0x0100
 0x04             TABLE_DATA0  RW       [15:0] table word bits 15:0                           0
@@ -185,7 +188,13 @@ Bit  Name                Kind    Meaning
 14   SLOT_FRAMING_ERROR  sticky  a broken slot was seen
 ===  ==================  ======  ==================================================================
 
-Sticky bits are cleared by writing one to them. Live bits ignore writes. Bits
+Sticky bits are cleared by writing one to them; an event in the same edge as
+the clearing write leaves the bit set. Live bits ignore writes. KICK_ENABLED
+reads zero while CORE_IN_RESET is set, and CORE_IN_RESET reads zero for the
+first two ``clk_ring`` cycles after a ring reset. BANK_CLEAN is cleared by every
+accepted bank write, even of an unchanged value. Writes to IDENT, to unlisted
+addresses, to modes at or above ``MODES`` and to CONTROL with bit 0 low are
+ignored and never refused. A refused write changes nothing else. Bits
 3, 4, 13 and 14 reach the ring domain through synchronizers, a few
 ``clk_ring`` cycles after the event.
 
@@ -201,9 +210,11 @@ commit lands. A commit that reaches the core while the free bank is still in
 use by buckets of the previous turn waits until they have left the pipeline.
 
 The core captures the payload and commits it only if the ring domain has not
-been reset while it was captured: it holds the captured bank back for three
-``clk_core`` cycles and drops it if the synchronized ring in-reset flag rises in
-that time.
+been reset while it was captured: it holds the captured bank back for four
+``clk_core`` edges and drops it if the synchronized ring in-reset flag rises in
+that time. Three edges cover a two-stage synchronizer whose first stage goes
+metastable; the fourth covers the 8 ns bound on the flag's own path. A table
+word is held back in the same way before it is offered to the macro.
 
 Table writes
 ------------

@@ -26,8 +26,12 @@ turn *n* and every mode *m* the block computes:
 3. 16 kick slices, the sum over modes of the filtered amplitudes projected back
    on the resynthesis basis.
 
-``MODES`` is a parameter of 2 to 4, set to 4. The register map and the macros
-are the same for every value.
+``MODES`` is a parameter of 2 to 4. The register map and the macros are the
+same for every value. Trial synthesis on the slow library, before scan and
+buffering, gave 23,879 cells with two modes, 30,681 with three and 37,209 with
+four. Three modes come nearest the planned 31,000 placed cells, so ``MODES`` is
+set to 3. With fewer than four modes the upper mode fields of the ``_b`` basis
+and history words are unused.
 
 Arithmetic
 ----------

@@ -6,7 +6,8 @@ import sys
 SLICES = 16
 SLOTS = 64
 TURN_CYCLES = SLICES * SLOTS
-MODES = 4
+MIN_MODES = 2
+MAX_MODES = 4
 TAPS = 4
 LATENCY = 33
 MAX_CREDIT = 7
@@ -56,7 +57,7 @@ MODE_BITS = 117
 
 
 def empty_taps():
-    return [[(0, 0)] * TAPS for _ in range(MODES)]
+    return [[(0, 0)] * TAPS for _ in range(MAX_MODES)]
 
 
 @dataclasses.dataclass
@@ -64,12 +65,12 @@ class Config:
     proj_shift: int = 0
     resyn_shift: int = 0
     taps: list = dataclasses.field(default_factory=empty_taps)
-    gains: list = dataclasses.field(default_factory=lambda: [0] * MODES)
-    offsets: list = dataclasses.field(default_factory=lambda: [[0, 0, 0] for _ in range(MODES)])
+    gains: list = dataclasses.field(default_factory=lambda: [0] * MAX_MODES)
+    offsets: list = dataclasses.field(default_factory=lambda: [[0, 0, 0] for _ in range(MAX_MODES)])
 
     def pack(self):
         bank = self.proj_shift | self.resyn_shift << 4
-        for mode in range(MODES):
+        for mode in range(MAX_MODES):
             base = MODE_BASE + MODE_BITS * mode
             for tap, (real, imag) in enumerate(self.taps[mode]):
                 bank |= (real & 0xfff) << (base + 24 * tap)
@@ -82,13 +83,22 @@ class Config:
     @classmethod
     def unpack(cls, bank):
         config = cls(proj_shift=bank & 15, resyn_shift=bank >> 4 & 15)
-        for mode in range(MODES):
+        for mode in range(MAX_MODES):
             base = MODE_BASE + MODE_BITS * mode
             config.taps[mode] = [(to_signed(bank >> (base + 24 * tap), 12),
                                   to_signed(bank >> (base + 24 * tap + 12), 12))
                                  for tap in range(TAPS)]
             config.gains[mode] = to_signed(bank >> (base + 96), 12)
             config.offsets[mode] = [bank >> (base + 108 + 3 * index) & 7 for index in range(3)]
+        return config
+
+    # Registers of modes at or above MODES ignore writes, so their bank fields stay zero.
+    def for_modes(self, modes):
+        config = Config(proj_shift=self.proj_shift, resyn_shift=self.resyn_shift)
+        for mode in range(modes):
+            config.taps[mode] = list(self.taps[mode])
+            config.gains[mode] = self.gains[mode]
+            config.offsets[mode] = list(self.offsets[mode])
         return config
 
 
@@ -116,9 +126,9 @@ class Tables:
 
 # DATAPATH
 
-def project(slices, tables, basis_set, shift):
+def project(slices, tables, basis_set, shift, modes):
     amplitudes = []
-    for mode in range(MODES):
+    for mode in range(modes):
         real = 0
         imag = 0
         for slice_index, sample in enumerate(slices):
@@ -143,11 +153,11 @@ def filter_mode(taps, operands, gain):
     return filtered, gained
 
 
-def resynthesize(gained, tables, basis_set, shift):
+def resynthesize(gained, tables, basis_set, shift, modes):
     kicks = []
     for slice_index in range(SLICES):
         total = 0
-        for mode in range(MODES):
+        for mode in range(modes):
             basis_real, basis_imag = tables.coefficient(RESYNTHESIS, basis_set, slice_index, mode)
             total += gained[mode][0] * basis_real - gained[mode][1] * basis_imag
         kicks.append(saturate(round_half_up(total, shift), 14))
@@ -197,18 +207,18 @@ def tap_operands(bucket, mode, history):
     return operands
 
 
-def process(bucket, slices, tables, history):
+def process(bucket, slices, tables, history, modes):
     config = bucket.config
     if bucket.framing == FILLED and config is not None:
-        bucket.amplitudes = project(slices, tables, bucket.basis_set, config.proj_shift)
+        bucket.amplitudes = project(slices, tables, bucket.basis_set, config.proj_shift, modes)
         bucket.filtered = []
         bucket.gained = []
-        for mode in range(MODES):
+        for mode in range(modes):
             operands = tap_operands(bucket, mode, history)
             filtered, gained = filter_mode(config.taps[mode], operands, config.gains[mode])
             bucket.filtered.append(filtered)
             bucket.gained.append(gained)
-        bucket.kicks = resynthesize(bucket.gained, tables, bucket.basis_set, config.resyn_shift)
+        bucket.kicks = resynthesize(bucket.gained, tables, bucket.basis_set, config.resyn_shift, modes)
 
     history[(bucket.turn, bucket.slot)] = bucket.amplitudes
 
@@ -217,6 +227,7 @@ def process(bucket, slices, tables, history):
 
 @dataclasses.dataclass
 class Result:
+    modes: int
     outputs: list
     buckets: list
     markers: list
@@ -227,7 +238,9 @@ class Result:
         return [bucket.start for bucket in self.buckets if bucket.framing == BROKEN]
 
 
-def run(tables, configs, stream):
+def run(tables, configs, stream, modes):
+    if not MIN_MODES <= modes <= MAX_MODES:
+        raise ValueError(f"MODES {modes} is outside {MIN_MODES} to {MAX_MODES}")
     buckets = []
     markers = []
     marker_errors = []
@@ -263,8 +276,8 @@ def run(tables, configs, stream):
             cycles = stream[cycle:cycle + SLICES]
             bucket = Bucket(start=cycle, turn=turn, slot=count // SLICES, basis_set=basis_set,
                             config=config, credit=credit, framing=frame(cycles),
-                            amplitudes=[(0, 0)] * MODES)
-            process(bucket, [inputs.data for inputs in cycles], tables, history)
+                            amplitudes=[(0, 0)] * modes)
+            process(bucket, [inputs.data for inputs in cycles], tables, history, modes)
             buckets.append(bucket)
 
     # kick ports
@@ -283,7 +296,8 @@ def run(tables, configs, stream):
                 outputs[cycle][3] = value
 
     kicks = [KickCycle(*values) for values in outputs]
-    return Result(outputs=kicks, buckets=buckets, markers=markers, marker_errors=marker_errors)
+    return Result(modes=modes, outputs=kicks, buckets=buckets, markers=markers,
+                  marker_errors=marker_errors)
 
 
 # CASE FILES
@@ -342,14 +356,21 @@ def load_case(directory):
     entries = [unpack_table(value) for value in read_hex(os.path.join(directory, "tables.hex"))]
     configs = [unpack_config(value) for value in read_hex(os.path.join(directory, "configs.hex"))]
     stream = [unpack_slice(value) for value in read_hex(os.path.join(directory, "stream.hex"))]
-    if info[:4] != [len(entries), len(configs), len(stream), MODES]:
+    if len(info) != 4 or info[:3] != [len(entries), len(configs), len(stream)]:
         raise ValueError(f"{directory}: info.hex does not match the case files")
-    return Tables(entries), configs, stream
+    modes = info[3]
+    if not MIN_MODES <= modes <= MAX_MODES:
+        raise ValueError(f"{directory}: MODES {modes} is outside {MIN_MODES} to {MAX_MODES}")
+
+    # Registers of modes at or above MODES ignore ring writes, so the bench could not load such a bank.
+    if any(config != config.for_modes(modes) for _, config in configs):
+        raise ValueError(f"{directory}: a configuration sets fields of modes at or above MODES {modes}")
+    return Tables(entries), configs, stream, modes
 
 
 def check_case(directory):
-    tables, configs, stream = load_case(directory)
-    result = run(tables, configs, stream)
+    tables, configs, stream, modes = load_case(directory)
+    result = run(tables, configs, stream, modes)
     expected = read_hex(os.path.join(directory, "expected.hex"))
     actual = [pack_kick(kick) for kick in result.outputs]
     mismatches = [cycle for cycle, (want, got) in enumerate(zip(expected, actual)) if want != got]

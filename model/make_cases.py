@@ -8,10 +8,14 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import launeddas_wbd_model as model
 
+DEFAULT_MODES = 3
+
 SLICES = model.SLICES
 SLOTS = model.SLOTS
 TURN_CYCLES = model.TURN_CYCLES
-MODES = model.MODES
+
+# The beam and the basis tables always carry four modes. Only the configuration follows MODES.
+BEAM_MODES = model.MAX_MODES
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPOSITORY, "tests", "cases")
@@ -64,7 +68,7 @@ def table_entries(basis_set):
         cos, sin = chromatic_phase(basis_set, x)
         projection = []
         resynthesis = []
-        for mode in range(MODES):
+        for mode in range(BEAM_MODES):
             shape = 2000 * mode_shape(mode, x)
             projection += [quantize(shape * cos), quantize(-shape * sin)]
             resynthesis += [quantize(shape * cos), quantize(shape * sin)]
@@ -78,7 +82,7 @@ def table_entries(basis_set):
 def random_amplitudes(rng, scale):
     limits = (1.0, 0.5, 0.25, 0.12)
     amplitudes = []
-    for mode in range(MODES):
+    for mode in range(BEAM_MODES):
         magnitude = scale * limits[mode] * rng.uniform(0.3, 1.0)
         cos, sin = rotation(rng.uniform(-2.0, 2.0))
         amplitudes.append((magnitude * cos, magnitude * sin))
@@ -141,7 +145,7 @@ def tap(magnitude, tangent):
 
 def random_config(rng, proj_shift, resyn_shift, offsets, history_magnitude=0.3):
     config = model.Config(proj_shift=proj_shift, resyn_shift=resyn_shift)
-    for mode in range(MODES):
+    for mode in range(model.MAX_MODES):
         taps = [tap(rng.uniform(0.5, 0.8), rng.uniform(-0.5, 0.5))]
         for _ in range(3):
             taps.append(tap(rng.uniform(0.5, 1.0) * history_magnitude, rng.uniform(-2.0, 2.0)))
@@ -157,7 +161,7 @@ def workload():
     rng = random.Random(1001)
     sets = (2, 9)
     turns = 8
-    offsets = ((1, 2, 3), (1, 4, 7), (2, 5, 6), (3, 5, 7))
+    offsets = ((1, 4, 7), (2, 5, 6), (1, 2, 3), (3, 5, 7))
     configs = [(0, random_config(rng, 10, 13, offsets))]
     amplitudes = [random_amplitudes(rng, 1000) for _ in range(SLOTS)]
     stream = []
@@ -204,8 +208,8 @@ def credit():
     sets = (1, 14)
     turns = 11
     configs = [
-        (0, random_config(rng, 10, 14, ((1, 0, 7), (2, 3, 0), (0, 0, 0), (4, 5, 6)), 0.6)),
-        (6, random_config(rng, 10, 14, ((0, 7, 1), (6, 0, 2), (7, 7, 7), (0, 0, 5)), 0.6)),
+        (0, random_config(rng, 10, 14, ((1, 0, 7), (2, 3, 4), (5, 6, 0), (0, 0, 0)), 0.6)),
+        (6, random_config(rng, 10, 14, ((0, 0, 0), (6, 0, 5), (7, 7, 1), (2, 3, 0)), 0.6)),
     ]
     amplitudes = [random_amplitudes(rng, 700) for _ in range(SLOTS)]
     stream = []
@@ -318,21 +322,23 @@ CASE_BUILDERS = {
 
 # FILES
 
-def check_inputs(name, entries, configs, stream):
+def check_inputs(name, entries, configs, stream, modes):
     turns = [turn for turn, _ in configs]
     if turns[0] != 0 or any(later - earlier < 2 for earlier, later in zip(turns, turns[1:])):
         raise ValueError(f"{name}: configurations must start at turn 0 and be two turns apart")
     if len(stream) > MAX_CYCLES:
         raise ValueError(f"{name}: {len(stream)} stream cycles is too long")
+    if any(config != config.for_modes(modes) for _, config in configs):
+        raise ValueError(f"{name}: a configuration sets fields of modes at or above MODES {modes}")
     loaded = {(macro, basis_set) for macro, basis_set, _, _ in entries}
     for cycle in stream:
         if cycle.turn_start and any((macro, cycle.basis_set) not in loaded for macro in range(4)):
             raise ValueError(f"{name}: set {cycle.basis_set} is not loaded")
 
 
-def write_case(directory, entries, configs, stream):
+def write_case(directory, entries, configs, stream, modes):
     os.makedirs(directory, exist_ok=True)
-    info = [len(entries), len(configs), len(stream), MODES]
+    info = [len(entries), len(configs), len(stream), modes]
     model.write_hex(os.path.join(directory, "info.hex"), info, model.INFO_DIGITS)
     model.write_hex(os.path.join(directory, "tables.hex"),
                     [model.pack_table(*entry) for entry in entries], model.TABLE_DIGITS)
@@ -342,8 +348,8 @@ def write_case(directory, entries, configs, stream):
                     [model.pack_slice(cycle) for cycle in stream], model.STREAM_DIGITS)
 
     # The model runs on the files as written, so the expected outputs match them bit for bit.
-    tables, loaded_configs, loaded_stream = model.load_case(directory)
-    result = model.run(tables, loaded_configs, loaded_stream)
+    tables, loaded_configs, loaded_stream, loaded_modes = model.load_case(directory)
+    result = model.run(tables, loaded_configs, loaded_stream, loaded_modes)
     model.write_hex(os.path.join(directory, "expected.hex"),
                     [model.pack_kick(kick) for kick in result.outputs], model.EXPECTED_DIGITS)
     return result
@@ -370,17 +376,19 @@ def summary(name, directory, result):
     kicked = sum(bucket.kicked for bucket in result.buckets)
     broken = len(result.framing_errors)
     rails = " ".join(f"{stage}={count}" for stage, count in rail_counts(result).items())
-    return (f"{name:9s} cycles={len(result.outputs):5d} bytes={size:6d} kicked={kicked:3d} "
-            f"broken={broken:2d} marker_errors={len(result.marker_errors)} at_rail: {rails}")
+    errors = len(result.marker_errors)
+    return (f"{name:9s} modes={result.modes} cycles={len(result.outputs):5d} bytes={size:6d} "
+            f"kicked={kicked:3d} broken={broken:2d} marker_errors={errors} at_rail: {rails}")
 
 
-def generate(output):
+def generate(output, modes=DEFAULT_MODES):
     lines = []
     for name, builder in CASE_BUILDERS.items():
         entries, configs, stream = builder()
-        check_inputs(name, entries, configs, stream)
+        configs = [(turn, config.for_modes(modes)) for turn, config in configs]
+        check_inputs(name, entries, configs, stream, modes)
         directory = os.path.join(output, name)
-        result = write_case(directory, entries, configs, stream)
+        result = write_case(directory, entries, configs, stream, modes)
         lines.append(summary(name, directory, result))
     return lines
 
@@ -388,8 +396,10 @@ def generate(output):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", default=CASES)
+    parser.add_argument("--modes", type=int, default=DEFAULT_MODES,
+                        choices=range(model.MIN_MODES, model.MAX_MODES + 1))
     arguments = parser.parse_args()
-    for line in generate(arguments.output):
+    for line in generate(arguments.output, arguments.modes):
         print(line)
 
 

@@ -1,8 +1,13 @@
 import filecmp
 import os
 
+import pytest
+
 import launeddas_wbd_model as model
 import make_cases
+
+ALL_MODES = range(model.MIN_MODES, model.MAX_MODES + 1)
+MODES = make_cases.DEFAULT_MODES
 
 
 def table_word(parts):
@@ -55,15 +60,18 @@ def test_saturate():
     assert model.saturate(-8192, 14) == -8192
 
 
-def test_projection():
+@pytest.mark.parametrize("modes", ALL_MODES)
+def test_projection(modes):
     entries = basis(0, 3, {0: (1000, -2048, 0, 0), 1: (7, 5, 0, 0)})
     entries += basis(1, 3, {0: (2047, 2047, -1, 0)})
     tables = model.Tables(entries)
     slices = [100, -3] + [2047] * 14
 
     # A0 = 100 * (1000 - 2048j) - 3 * (7 + 5j) = 99979 - 204815j
-    assert model.project(slices, tables, 3, 4) == [(6249, -12801), (0, 0), (12794, 12794), (-6, 0)]
-    assert model.project(slices, tables, 3, 0) == [(32767, -32768), (0, 0), (32767, 32767), (-100, 0)]
+    shifted = [(6249, -12801), (0, 0), (12794, 12794), (-6, 0)]
+    saturated = [(32767, -32768), (0, 0), (32767, 32767), (-100, 0)]
+    assert model.project(slices, tables, 3, 4, modes) == shifted[:modes]
+    assert model.project(slices, tables, 3, 0, modes) == saturated[:modes]
 
 
 def test_complex_mac():
@@ -82,18 +90,22 @@ def test_complex_mac():
     assert gained == (-32768, 0)
 
 
-def test_resynthesis_slice():
-    entries = basis(2, 3, {5: (100, -200, 2047, 5), 6: (-7, 9, 1, -1)})
-    entries += basis(3, 3, {5: (0, 0, -2048, 2047)})
+@pytest.mark.parametrize("modes", ALL_MODES)
+def test_resynthesis_slice(modes):
+    entries = basis(2, 3, {5: (100, -200, 2047, 5), 6: (-7, 9, 1, -1), 7: (3, 0, 0, 5)})
+    entries += basis(3, 3, {5: (0, 0, -2048, 2047), 7: (7, 0, 0, -11)})
     tables = model.Tables(entries)
-    gained = [(1502, 1125), (-32768, 0), (0, 0), (10, 10)]
+    gained = [(1502, 1125), (-32768, 0), (1000, 0), (10, 3000)]
 
-    # K5 = 150200 + 225000 - 67076096 - 40950 = -66741846, K6 = -20639 - 32768 = -53407
-    kicks = model.resynthesize(gained, tables, 3, 12)
+    # K5 = 150200 + 225000 - 67076096, less 6161480 with mode 3, and K6 = -20639 - 32768 = -53407
+    kicks = model.resynthesize(gained, tables, 3, 12, modes)
     assert kicks[5] == -8192
     assert kicks[6] == -13
     assert kicks[0] == 0
-    assert model.resynthesize(gained, tables, 3, 3)[6] == -6676
+    assert model.resynthesize(gained, tables, 3, 3, modes)[6] == -6676
+
+    # K7 = 4506 + 0 + 7000 + 33000 summed over the modes present
+    assert model.resynthesize(gained, tables, 3, 3, modes)[7] == {2: 563, 3: 1438, 4: 5563}[modes]
 
 
 def test_bank_layout():
@@ -103,6 +115,19 @@ def test_bank_layout():
     bank = config.pack()
     assert bank == 0xfff << 221 | 5 << 473
     assert model.Config.unpack(bank) == config
+
+
+@pytest.mark.parametrize("modes", ALL_MODES)
+def test_bank_for_modes(modes):
+    config = model.Config(proj_shift=15, resyn_shift=15)
+    for mode in range(model.MAX_MODES):
+        config.taps[mode] = [(-1, -1)] * model.TAPS
+        config.gains[mode] = -1
+        config.offsets[mode] = [7, 7, 7]
+    base = model.MODE_BASE + model.MODE_BITS * modes
+    assert config.pack() == (1 << model.BANK_BITS) - 1
+    assert config.for_modes(modes).pack() == (1 << base) - 1
+    assert config.for_modes(modes).for_modes(modes) == config.for_modes(modes)
 
 
 # STREAM
@@ -120,10 +145,11 @@ def latency_config():
     return config
 
 
-def test_latency():
+@pytest.mark.parametrize("modes", ALL_MODES)
+def test_latency(modes):
     bunch = [512] + [0] * 15
     stream = filled(bunch, marker=True) + empty() * 4 + filled(bunch) + empty() * 8
-    result = model.run(latency_tables(), [(0, latency_config())], stream)
+    result = model.run(latency_tables(), [(0, latency_config())], stream, modes)
     outputs = result.outputs
 
     # a0 = 512 * 2047 / 1024 = 1024, f0 = 512, kick slice s = 512 (s + 1)
@@ -135,6 +161,26 @@ def test_latency():
     assert outputs[49:113] == [IDLE] * 64
     assert outputs[113] == model.KickCycle(0, 1, 1, 512)
     assert outputs[129:] == [IDLE] * (len(stream) - 129)
+
+
+@pytest.mark.parametrize("modes", ALL_MODES)
+def test_mode_sum(modes):
+    entries = basis(0, 0, {0: (2, 0, 20, 0)}) + basis(1, 0, {0: (200, 0, 2000, 0)})
+    entries += basis(2, 0, {0: (1, 0, 1, 0)}) + basis(3, 0, {0: (1, 0, 1, 0)})
+    config = model.Config(proj_shift=10)
+    for mode in range(model.MAX_MODES):
+        config.taps[mode][0] = (1024, 0)
+        config.gains[mode] = 256
+    stream = filled([1024] + [0] * 15, marker=True) + empty() * 4
+
+    # a = 2, 20, 200, 2000 and f = a / 2 per mode, and fields of modes at or above MODES are never read
+    result = model.run(model.Tables(entries), [(0, config)], stream, modes)
+    bucket = result.buckets[0]
+    assert bucket.amplitudes == [(2, 0), (20, 0), (200, 0), (2000, 0)][:modes]
+    assert bucket.gained == [(1, 0), (10, 0), (100, 0), (1000, 0)][:modes]
+    assert result.outputs[33] == model.KickCycle(1, 1, 1, {2: 11, 3: 111, 4: 1111}[modes])
+    limited = model.run(model.Tables(entries), [(0, config.for_modes(modes))], stream, modes)
+    assert limited.outputs == result.outputs
 
 
 def test_history_credit():
@@ -151,7 +197,7 @@ def test_history_credit():
         slot = empty() if turn == 4 else filled([64 * (turn + 1)] + [0] * 15)
         stream += slot + empty() * (model.SLOTS - 1)
         stream[-model.TURN_CYCLES] = stream[-model.TURN_CYCLES]._replace(turn_start=1)
-    result = model.run(model.Tables(entries), [(0, config)], stream)
+    result = model.run(model.Tables(entries), [(0, config)], stream, MODES)
 
     # a[n] = 64 (n + 1), f[n] = (a[n-1] + a[n-2]) / 2 within the credit, the empty turn 4 gives zeros
     buckets = [bucket for bucket in result.buckets if bucket.slot == 0]
@@ -169,7 +215,7 @@ def test_markers():
     stream += empty(4, marker=True) + empty() * (2 * model.SLOTS - 1)
     stream[517] = stream[517]._replace(turn_start=1, basis_set=4)
     stream[32 + 2 * model.TURN_CYCLES] = stream[32 + 2 * model.TURN_CYCLES]._replace(basis_set=3)
-    result = model.run(model.Tables(entries), [(0, model.Config())], stream)
+    result = model.run(model.Tables(entries), [(0, model.Config())], stream, MODES)
 
     assert result.markers == [32, 32 + model.TURN_CYCLES]
     assert result.marker_errors == [517, 32 + 2 * model.TURN_CYCLES]
@@ -178,7 +224,8 @@ def test_markers():
     assert [cycle for cycle, kick in enumerate(result.outputs) if kick.turn_start] == [65, 1089]
 
 
-def test_framing():
+@pytest.mark.parametrize("modes", ALL_MODES)
+def test_framing(modes):
     slices = [1] * model.SLICES
 
     def slot(starts, valid):
@@ -193,9 +240,9 @@ def test_framing():
 
     bunch = [512] + [0] * 15
     stream = filled(bunch, marker=True)[:1] + slot({0}, set(range(1, 10)))[1:] + empty() * 4
-    result = model.run(latency_tables(), [(0, latency_config())], stream)
+    result = model.run(latency_tables(), [(0, latency_config())], stream, modes)
     assert result.framing_errors == [0]
-    assert result.buckets[0].amplitudes == [(0, 0)] * model.MODES
+    assert result.buckets[0].amplitudes == [(0, 0)] * modes
     assert not any(kick.valid for kick in result.outputs)
 
 
@@ -209,4 +256,39 @@ def test_cases_regenerate_identically(tmp_path):
         assert sorted(os.listdir(committed)) == sorted(os.listdir(fresh))
         match, mismatch, errors = filecmp.cmpfiles(committed, fresh, os.listdir(fresh), shallow=False)
         assert mismatch == [] and errors == []
+        assert model.read_hex(os.path.join(committed, "info.hex"))[3] == make_cases.DEFAULT_MODES
         assert model.check_case(committed) == []
+
+
+@pytest.mark.parametrize("modes", ALL_MODES)
+def test_cases_for_modes(tmp_path, modes):
+    make_cases.generate(str(tmp_path), modes)
+    results = {}
+    for case in make_cases.CASE_BUILDERS:
+        directory = os.path.join(str(tmp_path), case)
+        tables, configs, stream, loaded_modes = model.load_case(directory)
+        assert loaded_modes == modes
+        base = model.MODE_BASE + model.MODE_BITS * modes
+        assert all(config.pack() >> base == 0 for _, config in configs)
+        assert model.check_case(directory) == []
+        results[case] = model.run(tables, configs, stream, modes)
+
+    workload = results["workload"]
+    assert all(bucket.kicked for bucket in workload.buckets if bucket.turn < 8)
+
+    # largest complex product and every stage at its rail
+    framing = results["framing"]
+    assert any(bucket.kicked and bucket.amplitudes[0] == (-32768, -32768)
+               and bucket.config.taps[0][0] == (-2048, -2048) for bucket in framing.buckets)
+    assert all(make_cases.rail_counts(framing).values())
+
+
+def test_case_with_unused_mode_set(tmp_path):
+    make_cases.generate(str(tmp_path), 3)
+    directory = os.path.join(str(tmp_path), "credit")
+    path = os.path.join(directory, "configs.hex")
+    lines = model.read_hex(path)
+    lines[0] |= 1 << (model.MODE_BASE + model.MODE_BITS * 3 + 96)
+    model.write_hex(path, lines, model.CONFIG_DIGITS)
+    with pytest.raises(ValueError):
+        model.load_case(directory)

@@ -1,0 +1,25 @@
+// Reset with asynchronous assertion and a two-stage release.
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_sync_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Test mode holds the domain out of reset, so that scan shifts freely
+  assign rst_sync_n = stage2 | test_mode;
+
+endmodule

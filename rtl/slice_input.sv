@@ -1,0 +1,179 @@
+// West port registers, turn alignment and bucket tag formation.
+module slice_input
+  import launeddas_wbd_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic [11:0]       slice_data,
+  input  logic              slice_valid,
+  input  logic              slice_bunch_start,
+  input  logic              slice_turn_start,
+  input  logic [3:0]        slice_set,
+
+  input  logic [1:0]        bank_landed,
+  input  logic              bank_newest,
+  output logic              bank_active,
+  output logic [1:0]        bank_in_use,
+  output logic              kick_enabled,
+  output logic              marker_error,
+  output logic              framing_error,
+
+  output logic [11:0]       slice_sample,
+  output logic [3:0]        slot_position,
+  output logic              tag_load,
+  output bucket_tag_t       tag_next,
+  output bucket_tag_t       tag0,
+  output bucket_tag_t       tag1,
+  output bucket_tag_t       tag2
+);
+
+  logic       valid_sample;
+  logic       bunch_sample;
+  logic       aligned;
+  logic [9:0] position;
+  logic [9:0] position_next;
+  logic       first_marker;
+  logic       turn_end;
+  logic       turn_begin;
+  logic       marker_accept;
+
+  logic       turn_valid;
+  logic [3:0] turn_set;
+  logic [2:0] turn_slot;
+  logic [2:0] credit;
+  logic       bank_select;
+  logic       turn_valid_next;
+  logic [2:0] credit_next;
+  logic [3:0] turn_set_next;
+
+  logic        slice_broken;
+  bucket_tag_t tag0_checked;
+
+  // PORT REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_sample <= '0;
+      valid_sample <= 1'b0;
+      bunch_sample <= 1'b0;
+    end else begin
+      slice_sample <= slice_data;
+      valid_sample <= slice_valid;
+      bunch_sample <= slice_bunch_start;
+    end
+  end
+
+  // CYCLE COUNTER
+  // The first marker after reset is taken wherever it comes; later ones
+  // only at the wrap, and any other marker is flagged and ignored.
+  assign first_marker = ~aligned & slice_turn_start;
+  assign turn_end = aligned & (position == 10'd1023);
+  assign turn_begin = first_marker | turn_end;
+  assign marker_accept = first_marker | (turn_end & slice_turn_start);
+  assign tag_load = first_marker | (aligned & (position[3:0] == 4'd15));
+  assign position_next = first_marker ? 10'd0 : position + 10'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+      position <= '0;
+      marker_error <= 1'b0;
+    end else begin
+      aligned <= aligned | slice_turn_start;
+      position <= position_next;
+      marker_error <= aligned & (slice_turn_start != (position == 10'd1023));
+    end
+  end
+
+  assign slot_position = position[3:0];
+
+  // TURN STATE
+  assign bank_select = bank_landed[bank_newest] ? bank_newest : bank_active;
+  assign turn_valid_next = bank_landed[bank_select];
+  assign credit_next = !turn_valid ? 3'd0 : (credit == 3'd7) ? 3'd7 : credit + 3'd1;
+  assign turn_set_next = marker_accept ? slice_set : turn_set;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_active <= 1'b0;
+      turn_valid <= 1'b0;
+      credit <= '0;
+      turn_slot <= '0;
+      turn_set <= '0;
+    end else if (turn_begin) begin
+      bank_active <= bank_select;
+      turn_valid <= turn_valid_next;
+      credit <= credit_next;
+      turn_slot <= turn_slot + 3'd1;
+      turn_set <= turn_set_next;
+    end
+  end
+
+  assign kick_enabled = turn_valid;
+
+  // TAG FORMATION
+  always_comb begin
+    tag_next.aligned = 1'b1;
+    tag_next.active = (turn_begin ? turn_valid_next : turn_valid) & slice_valid & slice_bunch_start;
+    tag_next.occupied = slice_valid;
+    tag_next.broken = slice_valid ^ slice_bunch_start;
+    tag_next.marker = marker_accept;
+    tag_next.bank = turn_begin ? bank_select : bank_active;
+    tag_next.set = turn_set_next;
+    tag_next.turn_slot = turn_begin ? turn_slot + 3'd1 : turn_slot;
+    tag_next.credit = turn_begin ? credit_next : credit;
+    tag_next.bucket = position_next[9:4];
+  end
+
+  // FRAMING CHECK
+  // Slices 1 to 15 must repeat the valid level of slice 0 without a bunch start.
+  assign slice_broken = (slot_position != 4'd0) & ((valid_sample != tag0.occupied) | bunch_sample);
+
+  always_comb begin
+    tag0_checked = tag0;
+    tag0_checked.broken = tag0.broken | slice_broken;
+    tag0_checked.active = tag0.active & ~slice_broken;
+  end
+
+  // TAG PIPELINE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag0 <= '0;
+      tag1 <= '0;
+      tag2 <= '0;
+      framing_error <= 1'b0;
+    end else if (tag_load) begin
+      tag0 <= tag_next;
+      tag1 <= tag0_checked;
+      tag2 <= tag1;
+      framing_error <= tag0_checked.aligned & tag0_checked.broken;
+    end else begin
+      tag0 <= tag0_checked;
+      framing_error <= 1'b0;
+    end
+  end
+
+  // BANKS IN FLIGHT
+  always_comb begin
+    bank_in_use = '0;
+    if (tag_load) begin
+      bank_in_use[tag_next.bank] = 1'b1;
+    end
+    if (tag0.aligned) begin
+      bank_in_use[tag0.bank] = 1'b1;
+    end
+    if (tag1.aligned) begin
+      bank_in_use[tag1.bank] = 1'b1;
+    end
+    if (tag2.aligned) begin
+      bank_in_use[tag2.bank] = 1'b1;
+    end
+  end
+
+  // TAG CHECKS
+  active_only_when_aligned: assert property (@(posedge clk)
+    !(tag0.active & ~tag0.aligned) && !(tag1.active & ~tag1.aligned) && !(tag2.active & ~tag2.aligned));
+  slot_start_in_phase: assert property (@(posedge clk)
+    !(tag_load & aligned & (slot_position != 4'd15)));
+
+endmodule

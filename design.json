@@ -56,12 +56,24 @@
       "tb/launeddas_wbd_tb_pkg.sv",
       "tb/launeddas_wbd_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=boundary",
+      "+test=credit",
+      "+test=framing",
+      "+test=resets_core +seed=1",
+      "+test=resets_ring +seed=2",
+      "+test=resets_both +seed=3",
+      "+test=sweep_commit +seed=4",
+      "+test=sweep_table +seed=5",
+      "+test=tables +seed=6",
+      "+test=ring +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

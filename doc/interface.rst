@@ -227,7 +227,11 @@ resynthesis macros.
 The *set in use* by a pair is the set tagged on every bucket from the capture
 of its slice 0 until its last read of that pair, for filled and empty slots
 alike, counted from the first accepted turn marker after a core reset. Before
-that marker no set is in use. A write whose set is in use at the edge at which
+that marker no set is in use. For the resynthesis pair the window opens at the
+second edge after the capture of slice 0. Its first read of a bucket comes 29
+edges after that capture, so a write that lands at the first edge is still
+complete before any read of that bucket, and the decision needs no path
+from the west inputs to the east macros. A write whose set is in use at the edge at which
 it would land is discarded and sets TABLE_DISCARDED. A write waits while its
 pair reads, so every turn needs at least one empty slot for writes to land
 without waiting for the next one.

@@ -34,6 +34,6 @@ module kick_output
     end
   end
 
-  quiet_without_valid: assert property (@(posedge clk) kick_valid || kick_data == 14'd0);
+  quiet_without_valid: assert property (@(posedge clk) disable iff (!rst_n) kick_valid || kick_data == 14'd0);
 
 endmodule

@@ -326,8 +326,6 @@ module launeddas_wbd
     .clk                (core_clock),
     .rst_n              (core_reset_n),
     .slot_position      (slot_position),
-    .tag_load           (tag_load),
-    .tag_next           (tag_next),
     .tag0               (tag0),
     .tag1               (tag1),
     .tag2               (tag2),

@@ -369,10 +369,10 @@ module mode_filter
   end
 
   // SCHEDULE CHECKS
-  one_issue_per_cycle: assert property (@(posedge clk) history_issue != current_issue);
-  history_read_or_write: assert property (@(posedge clk)
+  one_issue_per_cycle: assert property (@(posedge clk) disable iff (!rst_n) history_issue != current_issue);
+  history_read_or_write: assert property (@(posedge clk) disable iff (!rst_n)
     !((history_read_en_a | history_read_en_b) & (history_write_en_a | history_write_en_b)));
-  one_operand_source: assert property (@(posedge clk)
+  one_operand_source: assert property (@(posedge clk) disable iff (!rst_n)
     !(select_current & (select_history != '0)));
 
 endmodule

@@ -47,6 +47,6 @@ module ram_512x64 (
     .A_BIST_BM   (64'd0)
   );
 
-  never_read_and_write: assert property (@(posedge clk) !(read_en & write_en));
+  never_read_and_write: assert property (@(posedge clk) disable iff (!rst_n) !(read_en & write_en));
 
 endmodule

@@ -8,8 +8,6 @@ module resynthesis
   input  logic                         rst_n,
 
   input  logic [3:0]                   slot_position,
-  input  logic                         tag_load,
-  input  bucket_tag_t                  tag_next,
   input  bucket_tag_t                  tag0,
   input  bucket_tag_t                  tag1,
   input  bucket_tag_t                  tag2,
@@ -48,9 +46,6 @@ module resynthesis
 
   always_comb begin
     resyn_sets_in_use = '0;
-    if (tag_load) begin
-      resyn_sets_in_use = resyn_sets_in_use | set_decode(tag_next.set);
-    end
     if (tag0.aligned) begin
       resyn_sets_in_use = resyn_sets_in_use | set_decode(tag0.set);
     end

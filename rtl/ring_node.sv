@@ -264,16 +264,18 @@ module ring_node
   logic proj_shift_clock;
   logic resyn_shift_clock;
 
+  // Each gate is open during reset, so that its registers see a clock edge
+  // while the reset is low even where they start without a falling reset edge.
   clock_gate u_proj_shift_gate (
     .clk         (clk),
-    .enable      (bank_write && frame_address == ADDRESS_PROJ_SHIFT),
+    .enable      (~rst_n | (bank_write && frame_address == ADDRESS_PROJ_SHIFT)),
     .test_enable (scan_en),
     .clk_gated   (proj_shift_clock)
   );
 
   clock_gate u_resyn_shift_gate (
     .clk         (clk),
-    .enable      (bank_write && frame_address == ADDRESS_RESYN_SHIFT),
+    .enable      (~rst_n | (bank_write && frame_address == ADDRESS_RESYN_SHIFT)),
     .test_enable (scan_en),
     .clk_gated   (resyn_shift_clock)
   );
@@ -314,14 +316,14 @@ module ring_node
 
       clock_gate u_real_gate (
         .clk         (clk),
-        .enable      (bank_write && frame_address == FIRST + 8'(2 * t)),
+        .enable      (~rst_n | (bank_write && frame_address == FIRST + 8'(2 * t))),
         .test_enable (scan_en),
         .clk_gated   (real_clock)
       );
 
       clock_gate u_imag_gate (
         .clk         (clk),
-        .enable      (bank_write && frame_address == FIRST + 8'(2 * t + 1)),
+        .enable      (~rst_n | (bank_write && frame_address == FIRST + 8'(2 * t + 1))),
         .test_enable (scan_en),
         .clk_gated   (imag_clock)
       );
@@ -348,14 +350,14 @@ module ring_node
 
     clock_gate u_gain_gate (
       .clk         (clk),
-      .enable      (bank_write && frame_address == FIRST + 8'd8),
+      .enable      (~rst_n | (bank_write && frame_address == FIRST + 8'd8)),
       .test_enable (scan_en),
       .clk_gated   (gain_clock)
     );
 
     clock_gate u_offset_gate (
       .clk         (clk),
-      .enable      (bank_write && frame_address == FIRST + 8'd9),
+      .enable      (~rst_n | (bank_write && frame_address == FIRST + 8'd9)),
       .test_enable (scan_en),
       .clk_gated   (offset_clock)
     );
@@ -394,7 +396,7 @@ module ring_node
 
     clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (table_write && frame_address == ADDRESS_TABLE_DATA + 8'(i)),
+      .enable      (~rst_n | (table_write && frame_address == ADDRESS_TABLE_DATA + 8'(i))),
       .test_enable (scan_en),
       .clk_gated   (data_clock)
     );
@@ -412,7 +414,7 @@ module ring_node
 
   clock_gate u_table_write_gate (
     .clk         (clk),
-    .enable      (table_start),
+    .enable      (~rst_n | (table_start)),
     .test_enable (scan_en),
     .clk_gated   (table_write_clock)
   );

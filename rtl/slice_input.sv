@@ -171,9 +171,9 @@ module slice_input
   end
 
   // TAG CHECKS
-  active_only_when_aligned: assert property (@(posedge clk)
+  active_only_when_aligned: assert property (@(posedge clk) disable iff (!rst_n)
     !(tag0.active & ~tag0.aligned) && !(tag1.active & ~tag1.aligned) && !(tag2.active & ~tag2.aligned));
-  slot_start_in_phase: assert property (@(posedge clk)
+  slot_start_in_phase: assert property (@(posedge clk) disable iff (!rst_n)
     !(tag_load & aligned & (slot_position != 4'd15)));
 
 endmodule

@@ -22,7 +22,8 @@ module table_writer (
 
   logic pair_read;
   logic set_in_use;
-  logic write;
+  logic proj_write;
+  logic resyn_write;
 
   // TARGET PAIR
   // Macros 0 and 1 are the projection pair, 2 and 3 the resynthesis pair.
@@ -36,12 +37,19 @@ module table_writer (
   // writes one edge later, while the word stays in the request register.
   assign table_done = table_request & ~pair_read;
   assign table_discarded = set_in_use;
-  assign write = table_done & ~set_in_use;
 
-  assign proj_a_write_en = write & (table_macro == 2'd0);
-  assign proj_b_write_en = write & (table_macro == 2'd1);
-  assign resyn_a_write_en = write & (table_macro == 2'd2);
-  assign resyn_b_write_en = write & (table_macro == 2'd3);
+  // Each pair's enable is formed from its own read pipeline only, so that the
+  // projection pair's terms, which start at the west inputs, have no path to
+  // the resynthesis macros at the east edge.
+  assign proj_write = table_request & ~table_macro[1] & ~proj_read_request &
+                      ~proj_sets_in_use[table_address[7:4]];
+  assign resyn_write = table_request & table_macro[1] & ~resyn_read_request &
+                       ~resyn_sets_in_use[table_address[7:4]];
+
+  assign proj_a_write_en = proj_write & ~table_macro[0];
+  assign proj_b_write_en = proj_write & table_macro[0];
+  assign resyn_a_write_en = resyn_write & ~table_macro[0];
+  assign resyn_b_write_en = resyn_write & table_macro[0];
   assign write_address = table_address;
   assign write_data = table_data;
 

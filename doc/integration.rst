@@ -1,0 +1,63 @@
+Integration notes
+=================
+
+These notes are for the processor chip that places two launeddas_wbd blocks,
+one per transverse plane, each between its ADC capture block (west) and its
+kicker DAC block (east). Ports, registers and timing at the ports are in the
+interface notes and the specification.
+
+Pin order
+---------
+
+Signal pins are on Metal3 on the west and east edges and on Metal4 on the north
+and south edges. Each bus is placed in bit order, from bit 0 at the north end of
+a west or east group and at the west end of a north or south group.
+
+======  =========================================================================================================
+Edge    Order (north to south on west and east, west to east on north and south)
+======  =========================================================================================================
+west    ``slice_data[0:11]``, ``slice_valid``, ``slice_bunch_start``, ``clk_core``, ``rst_core_n``, ``slice_turn_start``, ``slice_set[0:3]``
+east    ``kick_data[0:13]``, ``kick_valid``, ``kick_bunch_start``, ``kick_turn_start``
+north   ``ring_in_data[0:7]``, ``ring_in_frame``, ``clk_ring``, ``rst_ring_n``, ``ring_node_id[0:3]``, ``ring_out_frame``, ``ring_out_data[0:7]``
+south   ``scan_in[0:7]``, ``clk_scan``, ``scan_mode``, ``scan_en``, ``scan_out[0:7]``
+======  =========================================================================================================
+
+The west group sits at the middle of the west edge, so ``clk_core`` and
+``rst_core_n`` enter next to the slice inputs and the capture block's
+clock-aligned outputs. The kicker DAC block's inputs should follow the east
+order so that the kick bus crosses no other net. The ring pins sit in the
+north gap west of the centre history macro, and the scan pins in the south gap
+below it. On the chip the register ring runs from ``ring_out_*`` of one block to
+``ring_in_*`` of the next node.
+
+Clocks
+------
+
+``clk_core`` must reach the block at 120 MHz from the chip clock block,
+synchronous with both neighbours, and the port budgets of the specification
+count from the mean arrival at the block's registers. The chip tree should
+therefore balance the block's ``clk_core`` pin against the neighbours' sinks
+with the block's mean insertion delay (reported by the clock script at each
+corner) taken into account. ``clk_ring`` (20 MHz) is asynchronous to it.
+``clk_scan`` (25 MHz) is used only with ``scan_mode`` high.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ring_n`` are asserted asynchronously and released
+inside the block, each through two stages of its own clock. Each must stay low
+for at least four ``clk_ring`` cycles (200 ns). Either may be pulsed alone; the
+outcome is given in the interface notes. ``scan_mode`` must be low in
+functional use, since it holds both internal resets inactive.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps, vertical, of nets VDD and VSS
+(1.2 V nominal). There is no core ring and no TopMetal2 in the block. The chip's
+TopMetal2 straps are assumed to run west to east at a pitch of 150 um per net,
+VDD at y = 75 + 150k um and VSS at y = 150 + 150k um from the block's origin,
+and to feed the block with a via stack at every crossing with a TopMetal1 strap
+of the same net. The static drop analysis of the block uses exactly those
+crossings as sources. The block's share of the drop budget is the
+specification's 3% per rail; the chip's TopMetal2 drop comes on top of it.

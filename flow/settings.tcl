@@ -1,0 +1,110 @@
+# DESIGN
+set design launeddas_wbd
+set modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : 3}]
+set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
+set rtl_files [expr {[info exists ::env(RTL)] ? $::env(RTL) : [lsort [glob -nocomplain rtl/*.sv]]}]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
+set thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
+
+# KIT
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_masters {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+
+# SRAM views come from the kit, since the platform's copies give A_DOUT a maximum load of 6.4e-14 pF
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set site CoreSite
+set manufacturing_grid 0.005
+
+# Liberty suffixes by corner; the SRAM views are characterised at -55 C for the fast corner
+set corners {slow fast}
+set cell_corner(slow) slow_1p08V_125C
+set cell_corner(fast) fast_1p32V_m40C
+set macro_corner(slow) slow_1p08V_125C
+set macro_corner(fast) fast_1p32V_m55C
+set report_corner slow
+set derate 0.05
+
+# SYNTHESIS
+set clock_period_ps 8333
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# ABC's default script gives slow logic on this kit, so map for delay with sizing and buffering
+set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+
+# Fill, decap, antenna, delay, tri-state, latch and clock-gate cells stay out of the logic, and every
+# flop is mapped to sg13g2_dfrbp_1 so that scan replacement gives sg13g2_sdfrbp_1. The pad library
+# is never read.
+set synth_dont_use {
+    sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold
+    sg13g2_dlygate4sd* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_slgcp_1
+    sg13g2_dlh* sg13g2_dll* sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf*
+}
+
+# SCAN
+set scan_cell sg13g2_sdfrbp_1
+set scan_dont_use {sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1}
+set scan_chains 8
+set scan_enable_port scan_en
+set scan_enable_clock clk_core
+
+# FLOORPLAN
+set utilization 0.52
+set utilization_tolerance 0.005
+set aspect_ratio 2.0
+set core_margin 10.0
+set row_height 3.78
+set site_width 0.48
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set top_supply_layer TopMetal1
+
+# Global routing capacity kept back per layer; crowding Metal2 slows detailed routing most
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Macro columns from west to east, north macro first; north R0 and south MX put the pin edge inward
+set macro_columns {
+    west   {u_proj_basis_a/u_macro  u_proj_basis_b/u_macro}
+    centre {u_history_a/u_macro     u_history_b/u_macro}
+    east   {u_resyn_basis_a/u_macro u_resyn_basis_b/u_macro}
+}
+set north_orientation R0
+set south_orientation MX
+set min_macro_gap 40.0
+set macro_halo 5.0
+set pin_channel 10.0
+
+# Pin groups by edge, in order along the edge
+set pin_groups {
+    west  {slice_data* slice_valid slice_bunch_start clk_core rst_core_n slice_turn_start slice_set*}
+    east  {kick_data* kick_valid kick_bunch_start kick_turn_start}
+    north {ring_in_data* ring_in_frame clk_ring rst_ring_n ring_node_id* ring_out_frame ring_out_data*}
+    south {scan_in* clk_scan scan_mode scan_en scan_out*}
+}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set west_pin_span 80.0
+
+# POWER GRID
+set rail_width 0.44
+set metal5_width 1.2
+set metal5_pitch 37.8
+set sram_metal5_offset 9.1
+set metal5_min_free 0.85
+set topmetal1_width 2.2
+set topmetal1_pitch 75.6
+set topmetal1_offset 13.6
+set power_net VDD
+set ground_net VSS
+
+# PLACEMENT
+set place_density 0.60
+set timing_driven 1
+set routability_driven 0

@@ -1,0 +1,280 @@
+source flow/setup.tcl
+load_stage scan
+read_constraints
+set out_dir [stage_dir floorplan]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc grid_floor {value grid} {
+    return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc grid_ceil {value grid} {
+    return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+# CORE SIZE
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+# MACRO COLUMNS
+proc find_macro {name} {
+    set cells [get_cells -quiet $name]
+    if {[llength $cells] != 1} {
+        error "macro $name not found"
+    }
+    return [sta::sta_to_db_inst $cells]
+}
+
+set column_names [dict keys $macro_columns]
+set column_widths {}
+foreach column $column_names {
+    set width 0.0
+    foreach name [dict get $macro_columns $column] {
+        set width [expr {max($width, [microns [[[find_macro $name] getMaster] getWidth]])}]
+    }
+    lappend column_widths $width
+}
+set macro_row_width [expr {[tcl::mathop::+ {*}$column_widths] + ([llength $column_names] - 1) * $min_macro_gap}]
+
+# The die is exactly twice as wide as high. With equal margins all round the core would be too narrow
+# for the macro row, so the core keeps the row's width and the spare height goes to the north and
+# south margins.
+set margin_x [grid_ceil $core_margin $site_width]
+set b [expr {2.0 * $margin_x + 2.0 * $aspect_ratio * $core_margin}]
+set c [expr {4.0 * $margin_x * $core_margin - $core_area}]
+set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect_ratio * $c)) / (2.0 * $aspect_ratio)}]
+set core_width [grid_floor [expr {$aspect_ratio * $die_height - 2.0 * $margin_x}] $site_width]
+set core_width [expr {max($core_width, [grid_ceil $macro_row_width $site_width])}]
+set rows [expr {round($core_area / $core_width / $row_height)}]
+set die_width [expr {$core_width + 2.0 * $margin_x}]
+set die_height [expr {$die_width / $aspect_ratio}]
+set margin_y [grid_floor [expr {($die_height - $rows * $row_height) / 2.0}] $row_height]
+if {$margin_y < $core_margin / 2.0} {
+    error [format "north and south margins of %.2f um are too small" $margin_y]
+}
+set core_lx $margin_x
+set core_ly $margin_y
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $rows * $row_height}]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_lx $core_ly $core_ux $core_uy]
+
+# Tracks on the cells' grid in both directions, which the platform's own tracks miss
+foreach layer $signal_layers {
+    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+
+# MACROS
+set gap [expr {($core_ux - $core_lx - [tcl::mathop::+ {*}$column_widths]) / ([llength $column_names] - 1)}]
+if {$gap < $min_macro_gap} {
+    error [format "core is %.1f um wide, which leaves %.1f um between macro columns (at least %.1f needed)" \
+        [expr {$core_ux - $core_lx}] $gap $min_macro_gap]
+}
+
+set x $core_lx
+foreach column $column_names width $column_widths {
+    set macro_x [grid_floor [expr {$x - $core_lx}] $site_width]
+    set macro_x [expr {$core_lx + $macro_x}]
+    lassign [dict get $macro_columns $column] north south
+
+    # North pins face south, so the lower edge is put on a row boundary
+    set inst [find_macro $north]
+    set height [microns [[$inst getMaster] getHeight]]
+    set north_y [expr {$core_ly + [grid_floor [expr {$core_uy - $core_ly - $height}] $row_height]}]
+    place_macro -macro_name [$inst getName] -location [list $macro_x $north_y] -orientation $north_orientation -exact
+
+    # South pins face north, so the upper edge is put on a row boundary
+    set inst [find_macro $south]
+    set height [microns [[$inst getMaster] getHeight]]
+    set south_y [expr {$core_ly + [grid_ceil $height $row_height] - $height}]
+    place_macro -macro_name [$inst getName] -location [list $macro_x $south_y] -orientation $south_orientation -exact
+
+    set x [expr {$x + $width + $gap}]
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Edge of a placed macro that carries its signal pins
+proc pin_edge {inst} {
+    set box [$inst getBBox]
+    set pins_y {}
+    set pins_x {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        lappend pins_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        lappend pins_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    }
+    set distance [dict create \
+        south [expr {[tcl::mathfunc::max {*}$pins_y] - [$box yMin]}] \
+        north [expr {[$box yMax] - [tcl::mathfunc::min {*}$pins_y]}] \
+        west [expr {[tcl::mathfunc::max {*}$pins_x] - [$box xMin]}] \
+        east [expr {[$box xMax] - [tcl::mathfunc::min {*}$pins_x]}]]
+    return [lindex [lsort -stride 2 -index 1 -integer $distance] 0]
+}
+
+# MACRO CHECKS
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set core [$block getCoreArea]
+set grid [expr {round($manufacturing_grid * $dbu)}]
+set site_grid [expr {round($site_width * $dbu)}]
+set row_grid [expr {round($row_height * $dbu)}]
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "macro $name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        error "macro $name is off the manufacturing grid"
+    }
+    if {([$box xMin] - [$core xMin]) % $site_grid} {
+        error "macro $name is off the site grid"
+    }
+    set edge [pin_edge $inst]
+    set edge_y [expr {$edge eq "south" ? [$box yMin] : [$box yMax]}]
+    if {($edge_y - [$core yMin]) % $row_grid} {
+        error "pin edge of macro $name is off the row grid"
+    }
+    foreach other $macros {
+        set near [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax]
+                && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+            error "macro $name overlaps [$other getName]"
+        }
+    }
+}
+
+# KEEP-OUTS
+# Rows are cut under the macros and their halos. Row segments narrower than a macro gap are cut too:
+# their rails would lie between two TopMetal1 straps of the same net and get no supply.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_macro_gap
+
+# Every macro gets a halo, and a deeper channel along its pin edge for pin access
+set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+proc clip_to_core {x1 y1 x2 y2} {
+    lassign $::core_box cx1 cy1 cx2 cy2
+    return [list [expr {max($x1, $cx1)}] [expr {max($y1, $cy1)}] [expr {min($x2, $cx2)}] [expr {min($y2, $cy2)}]]
+}
+set keepout_report [open $out_dir/keepouts.rpt w]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set x1 [expr {[microns [$box xMin]] - $macro_halo}]
+    set y1 [expr {[microns [$box yMin]] - $macro_halo}]
+    set x2 [expr {[microns [$box xMax]] + $macro_halo}]
+    set y2 [expr {[microns [$box yMax]] + $macro_halo}]
+    switch [pin_edge $inst] {
+        south { set y1 [expr {$y1 - $pin_channel}] }
+        north { set y2 [expr {$y2 + $pin_channel}] }
+        west  { set x1 [expr {$x1 - $pin_channel}] }
+        east  { set x2 [expr {$x2 + $pin_channel}] }
+    }
+    set region [clip_to_core $x1 $y1 $x2 $y2]
+    create_blockage -region $region
+    puts $keepout_report "[$inst getName] hard $region pins [pin_edge $inst]"
+}
+
+# The placer fills the gaps between neighbouring macros and global routing then overflows at their
+# mouths. A gap narrow enough to lose its rows stays empty anyway, and a wider one is kept clear by a
+# soft blockage down to the shallower macro's pin edge.
+proc macro_box {name} {
+    set box [[find_macro $name] getBBox]
+    return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+foreach west $column_names east [lrange $column_names 1 end] {
+    if {$east eq ""} {
+        break
+    }
+    foreach side {0 1} {
+        lassign [macro_box [lindex [dict get $macro_columns $west] $side]] - west_y1 west_x2 west_y2
+        lassign [macro_box [lindex [dict get $macro_columns $east] $side]] east_x1 east_y1 - east_y2
+        set x1 [expr {$west_x2 + $macro_halo}]
+        set x2 [expr {$east_x1 - $macro_halo}]
+        if {$side == 0} {
+            set region [clip_to_core $x1 [expr {max($west_y1, $east_y1)}] $x2 $core_uy]
+        } else {
+            set region [clip_to_core $x1 $core_ly $x2 [expr {min($west_y2, $east_y2)}]]
+        }
+        create_blockage -region $region -soft
+        puts $keepout_report "gap $west-$east [lindex {north south} $side] soft $region"
+    }
+}
+close $keepout_report
+
+# PINS
+set ports [lmap bterm [$block getBTerms] { $bterm getName }]
+set placed_ports {}
+proc ports_matching {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set matches [lsort -dictionary [lsearch -all -inline -glob $::ports $pattern]]
+        if {[llength $matches] == 0} {
+            error "pin pattern $pattern matches no port"
+        }
+        lappend names {*}$matches
+    }
+    return $names
+}
+
+set middle_y [expr {($core_ly + $core_uy) / 2.0}]
+set west_region [format "%.2f-%.2f" [expr {$middle_y - $west_pin_span / 2.0}] [expr {$middle_y + $west_pin_span / 2.0}]]
+set centre_column [lindex $column_names [expr {[llength $column_names] / 2}]]
+set west_column [lindex $column_names [expr {[llength $column_names] / 2 - 1}]]
+foreach side {0 1} edge {north south} {
+    set x1 [expr {[lindex [macro_box [lindex [dict get $macro_columns $west_column] $side]] 2] + $macro_halo}]
+    set x2 [expr {[lindex [macro_box [lindex [dict get $macro_columns $centre_column] $side]] 0] - $macro_halo}]
+    set gap_region($edge) [format "%.2f-%.2f" $x1 $x2]
+}
+set edge_region [dict create \
+    west "left:$west_region" east "right:$west_region" \
+    north "top:$gap_region(north)" south "bottom:$gap_region(south)"]
+
+dict for {edge patterns} $pin_groups {
+    set names [ports_matching $patterns]
+    lappend placed_ports {*}$names
+    set_io_pin_constraint -pin_names $names -region [dict get $edge_region $edge]
+    set_io_pin_constraint -group -order -pin_names $names
+}
+set unplaced {}
+foreach port $ports {
+    if {$port ni $placed_ports} {
+        lappend unplaced $port
+    }
+}
+if {[llength $unplaced] > 0} {
+    error "ports without a pin group: $unplaced"
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.2f%%" \
+    $die_width $die_height [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $cell_area $macro_area \
+    [expr {100.0 * ($cell_area + $macro_area) / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]]
+write_stage floorplan

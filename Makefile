@@ -63,7 +63,7 @@ check-floorplan: $(call STAGE_DB,place)
 ci:
 	signoff lock
 	python3 -m pytest -q model
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) place
 	signoff run $(SIGNOFF) --early $(call STAGE_DB,place) --out build/signoff/ci-early
 	$(MAKE) check-floorplan

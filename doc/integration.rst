@@ -10,17 +10,21 @@ Pin order
 ---------
 
 Signal pins are on Metal3 on the west and east edges and on Metal4 on the north
-and south edges. Each bus is placed in bit order, from bit 0 at the north end of
-a west or east group and at the west end of a north or south group.
+and south edges. Each group is placed in the order below, from south to north
+on the west and east edges and from west to east on the north and south edges,
+buses from bit 0 upwards. In run place-02 the west group spans y = 505.26 to
+522.06 um, the east group y = 521.22 to 534.66 um, the north group x = 618.72
+to 640.80 um and the south group x = 612.00 to 629.28 um, all at a pin pitch
+of 0.84 um (west and east) or 0.96 um (north and south).
 
-======  =========================================================================================================
-Edge    Order (north to south on west and east, west to east on north and south)
-======  =========================================================================================================
-west    ``slice_data[0:11]``, ``slice_valid``, ``slice_bunch_start``, ``clk_core``, ``rst_core_n``, ``slice_turn_start``, ``slice_set[0:3]``
-east    ``kick_data[0:13]``, ``kick_valid``, ``kick_bunch_start``, ``kick_turn_start``
-north   ``ring_in_data[0:7]``, ``ring_in_frame``, ``clk_ring``, ``rst_ring_n``, ``ring_node_id[0:3]``, ``ring_out_frame``, ``ring_out_data[0:7]``
-south   ``scan_in[0:7]``, ``clk_scan``, ``scan_mode``, ``scan_en``, ``scan_out[0:7]``
-======  =========================================================================================================
+=====  =========================================================================================================================================
+Edge   Order
+=====  =========================================================================================================================================
+west   ``slice_data[0:11]``, ``slice_valid``, ``slice_bunch_start``, ``clk_core``, ``rst_core_n``, ``slice_turn_start``, ``slice_set[0:3]``
+east   ``kick_data[0:13]``, ``kick_valid``, ``kick_bunch_start``, ``kick_turn_start``
+north  ``ring_in_data[0:7]``, ``ring_in_frame``, ``clk_ring``, ``rst_ring_n``, ``ring_node_id[0:3]``, ``ring_out_frame``, ``ring_out_data[0:7]``
+south  ``scan_in[0:7]``, ``clk_scan``, ``scan_mode``, ``scan_en``, ``scan_out[0:7]``
+=====  =========================================================================================================================================
 
 The west group sits at the middle of the west edge, so ``clk_core`` and
 ``rst_core_n`` enter next to the slice inputs and the capture block's

@@ -357,7 +357,13 @@ east     ``u_resyn_basis_a``              ``u_resyn_basis_b``               resy
 ======== ================================ ================================= ==========================================
 
 The macro rows need 596 + 784 + 596 = 1,976 um plus two gaps of at least
-40 um, so the core must be at least 2,060 um wide. Ring pins sit in the north
+40 um, so the core must be at least 2,056 um wide. With three modes the
+scan-inserted netlist has 477,911 um2 of cells, so 52% asks for a core of
+2,037,900 um2. A 2:1 core of that area would be 2,019 um wide, too narrow for
+the macro row. The die is therefore kept exactly 2:1 (2077.92 x 1038.96 um),
+the core as wide as the macro row needs (2057.76 um, 10.08 um margins west and
+east), and the rest of the height goes into the north and south margins, which
+gives a core of 2057.76 x 990.36 um at 52.09%. Ring pins sit in the north
 gap west of ``u_history_a``, scan pins and ``clk_scan`` in the south gap west
 of ``u_history_b``, ``clk_core`` and ``rst_core_n`` at the middle of the west
 edge with the slice inputs, and the kick outputs on the east edge. The macros

@@ -26,12 +26,12 @@ bench runs are those of ``tb/launeddas_wbd_tb.sv`` listed in ``design.json``.
      - Gains and taps are committed, then ``rst_core_n`` is pulsed alone. The core returns to reset values while the ring bank keeps the programmed ones, so kicks use zero gains. An aborted table write looks landed.
      - high
      - The ring node sends its bank again when the core's in-reset flag falls, ``kick_valid`` stays low until it lands, and an aborted table write sets TABLE_ABORTED. A ring reset alone sets BANK_LOST.
-     - bench ``test=reset_core``, ``test=reset_sweep``
+     - bench ``test=resets_core``, ``test=sweep_commit``, ``test=sweep_table``
    * - R3
      - The core leaves reset at turn cycle 516. The slot counter is out of phase until the next marker, so a filled slot at 528 is split over two accumulation windows, kicked, and written into the history.
      - high
      - Every slot is empty until the first turn marker after reset. A marker at another count is flagged and ignored. A broken slot is empty and flagged.
-     - bench ``test=reset_core``, ``test=framing``
+     - bench ``test=resets_core``, ``test=framing``
    * - R4
      - The resynthesis pair reads a bucket 28 to 44 edges after the input, so a commit keyed on the output slot can land on the next bucket's read, and a write to the retiring set can be taken while bucket 63 still reads it.
      - medium
@@ -46,42 +46,42 @@ bench runs are those of ``tb/launeddas_wbd_tb.sv`` listed in ``design.json``.
      - ``rst_ring_n`` asserts in byte 3 of a passing frame. An asynchronous reset changes ``ring_out_*`` between the next node's edges, and after release the node forwards from the middle of the next frame.
      - medium
      - The ring output registers take the reset at a ``clk_ring`` edge. After release the node waits for ``ring_in_frame`` low.
-     - bench ``test=reset_ring``
+     - bench ``test=resets_ring``
    * - R7
      - An asynchronous ``rst_core_n`` moves A_WEN or A_ADDR inside the macro's setup or hold window at a commit edge and writes a mixed address.
      - medium
      - The registers that drive A_MEN, A_WEN, A_REN and A_ADDR are in the wrappers and take a synchronous reset.
-     - structural check of the wrappers' reset; bench ``test=reset_sweep``
+     - bench ``test=sweep_table``; a structural check of the wrappers' synchronous reset on the netlist is not written yet
    * - R8
      - A fast-to-slow ratio of 0.48 put the fast-corner offsets at -0.40 and -0.60 ns, which a buffered tree (ratio 0.42 to 0.44) misses.
      - medium
      - Fast plan -0.35 ns (basis) and -0.52 ns (history); macro branches from the register tree's cells and stage length.
-     - skew-schedule table of the clock script, at both corners, from the first tree run
+     - skew-schedule table of the clock script at both corners (no clock tree yet, not run)
    * - R9
      - A 0.6 ns skew between connected registers fails slow-corner hold by about 0.25 ns, and most of the 4,500 scan links would need a delay cell.
      - medium
      - Connected registers and chain neighbours within 0.3 ns; chains stitched within one clock gate or leaf group.
-     - hold-buffer share at every routed run; local skew from the clock script
+     - hold-buffer share at every routed run and local skew from the clock script (not routed yet, not run)
    * - R10
      - The plan quoted 0.85 ns of macro address hold; the Liberty gives 0.91 ns on A_ADDR and up to 1.06 ns on A_DIN, so basis A_DIN misses hold.
      - low
-     - Figures quoted from the Liberty, A_BM tied high, table data registers placed away from the macros, about 200 hold cells allowed for.
-     - hold on macro inputs at both corners in the routed sign-off run
+     - Figures quoted from the Liberty, A_BM tied high, about 200 hold cells allowed for. The table data registers are to be kept away from the macros; the placement does not enforce it yet.
+     - hold on macro inputs at both corners in the routed sign-off run (not run yet)
    * - S1
      - A ring reset just before the core's capture edge clears the payload, and the ring's in-reset flag reaches the core only after the capture, so a corrupt bank or table word lands.
      - high
      - The core holds a captured bank or table word for four ``clk_core`` edges and drops it if the synchronized ring in-reset flag rises.
-     - bench ``test=reset_sweep`` (ring reset in every cycle of a commit and a table write)
+     - bench ``test=sweep_commit`` and ``test=sweep_table`` (ring reset in every cycle of a commit and a table write)
    * - S2
      - The host has written half of a new bank without a commit when              h ``rst_core_n`` is pulsed alone; the resend activates the mixture. After a ring reset the same happens with reset values.
      - igh      B
      - ANK_CLEAN is cleared by every accepted bank write and by a ring reset;    be with it clear the node sends nothing after a core reset.
-     - nch ``test=reset_core``
+     - nch ``test=resets_core``
    * - S3
      - The first turn after a core reset is tagged with the reset configuration, projected with the reset shift and written into the history, so wrong kicks continue for up to seven turns.
      - high
      - A turn is valid only when tagged with a landed bank. Buckets of other turns are empty and earn no history credit; the first valid turn has credit 0.
-     - bench ``test=reset_core``, model case ``credit``
+     - bench ``test=resets_core``, model case ``credit``
    * - S4
      - The rule for a set in use fails either way: counting only filled buckets lets a write change a set in mid-turn, and counting the reset tags blocks set 0 before the stream starts.
      - medium

@@ -1,0 +1,73 @@
+Verification plan
+=================
+
+The block is verified at its ports by one self-checking testbench,
+``tb/launeddas_wbd_tb.sv``, written from the interface notes and the
+specification without reference to the RTL. It drives the ring as a host, plays
+the slice stream, and checks every kick slice and every forwarded ring byte.
+Expected kicks come from two references written independently of the RTL: the
+Python model (``model/``), whose cases are in ``tests/cases``, and the bench's
+own model of the arithmetic, used where a run makes its own traffic.
+
+Runs
+----
+
+==========================  ===================================================================================
+Run                         Content
+==========================  ===================================================================================
+``test=workload``           every slot filled, throughput and latency figures, activity for power
+``test=boundary``           buckets 62, 63 and 0 with set and configuration changes at turn boundaries (R1)
+``test=credit``             history credit and taps switched off by offset 0 (S3)
+``test=framing``            broken slots, misplaced and missing turn markers, saturation in every stage (R3)
+``test=resets_core``        core reset alone in mid-traffic at several turn phases, resend rules, uncommitted
+                            bank edits, misplaced markers on slot starts (R2, R3, S2, S3)
+``test=resets_ring``        ring reset alone, in each byte of a passing frame, frames at the release (R6)
+``test=resets_both``        both resets at their minimum length from random start states
+``test=sweep_commit``       each reset at its minimum length in every clk_core cycle of a commit (R2, S1)
+``test=sweep_table``        the same for a table write, and a core reset in the commit cycle (R7, S1)
+``test=tables``             table writes against filled and empty slots, the set in use, the retiring set,
+                            refused writes, a PROJ_SHIFT of 0 (R4, S4)
+``test=ring``               register map, reset values, frame lengths, other nodes, reserved opcodes
+==========================  ===================================================================================
+
+All eleven runs pass in signoff's bench check on the RTL. They were also run
+from random initial states (Verilator ``--x-initial unique``, two seeds each)
+and passed.
+
+Assertions in the RTL check that the MAC takes exactly one issue per cycle
+(R5), that no history read and write share a macro edge, that no wrapper reads
+and writes together, that ``kick_data`` is zero while ``kick_valid`` is low, and
+the bucket tag's invariants.
+
+Still to build
+--------------
+
+* A scan shift simulation through every chain, once the chains are stitched.
+  It also stands as the proof of the hold cut from clock pins to D pins in
+  ``constraints/shift.sdc``, which holds only while ``scan_en`` selects the scan
+  input of every flip-flop.
+* A four-state simulation (Icarus) in which no control output is unknown after
+  reset.
+* A capture-mode hold check (``scan_mode`` 1, ``scan_en`` 0, ``clk_scan`` in
+  both domains) at both corners, once the clock tree exists (S5).
+
+Known weaknesses
+----------------
+
+* Three mutants survive the benches, within the bars. A hold of two edges in
+  place of four on a captured bank cannot be seen in zero-delay simulation,
+  since the ring in-reset flag always arrives within two edges there. A landed
+  flag of bank 1 stuck at one shows only after a commit aborted in its first
+  state while bank 1 is the newest and not landed, which no run reaches yet. A
+  stuck freshness bit of the status handshake repeats an event for two or
+  three ``clk_ring`` cycles, which shows only if a clearing write lands in that
+  window.
+* The history credit rule is invisible in the model's cases, since a tap
+  beyond the credit reads a turn before the stream, which the model also takes
+  as zero. The RTL reads unwritten macro words there, so the cases catch a
+  missing credit rule only when the macro models start unknown or random, as in
+  the random-start runs and in gate-level simulation.
+* Outcomes of a reset that meets a transfer are judged as old or new value,
+  never a mixture; the exact cycle at which a transfer lands is not checked.
+* Metastability is not simulated; the synchronizers are checked by signoff's
+  crossing check on the netlist.

@@ -21,7 +21,7 @@ FLOW     = flow/settings.tcl flow/setup.tcl
 NETLIST  = $(BUILD)/synth/$(DESIGN).v
 STAGE_DB = $(BUILD)/$(1)/$(DESIGN).odb
 
-.PHONY: all synth scan floorplan pdn place check-floorplan ci picture clean
+.PHONY: all synth scan floorplan pdn place stitch scan-shift check-floorplan ci picture clean
 
 all: place
 
@@ -30,6 +30,7 @@ scan: $(call STAGE_DB,scan)
 floorplan: $(call STAGE_DB,floorplan)
 pdn: $(call STAGE_DB,pdn)
 place: $(call STAGE_DB,place)
+stitch: $(call STAGE_DB,stitch)
 
 # STAGES
 
@@ -54,6 +55,16 @@ $(call STAGE_DB,pdn): $(call STAGE_DB,floorplan) $(FLOW) flow/pdn.tcl
 $(call STAGE_DB,place): $(call STAGE_DB,pdn) $(SDC) $(FLOW) flow/place.tcl flow/report.tcl
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(@D)/place.log
+
+$(call STAGE_DB,stitch): $(call STAGE_DB,place) $(SDC) $(FLOW) flow/stitch.tcl flow/report.tcl
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(@D)/stitch.log
+
+SCAN_SHIFT = scripts/scan_shift.sh scripts/scan_shift.tcl scripts/scan_shift.sv \
+             scripts/scan_shift.flop.v scripts/scan_shift.clock_gate.v
+
+scan-shift: $(call STAGE_DB,stitch) $(SCAN_SHIFT)
+	CPUS=$(CPUS) SCAN_SHIFT_OUT=$(BUILD)/scan_shift scripts/scan_shift.sh
 
 # CHECKS
 

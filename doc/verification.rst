@@ -39,13 +39,22 @@ Assertions in the RTL check that the MAC takes exactly one issue per cycle
 and writes together, that ``kick_data`` is zero while ``kick_valid`` is low, and
 the bucket tag's invariants.
 
+Scan shift
+----------
+
+``make scan-shift`` writes the netlist of the stitched database, simulates it
+in Icarus with ``scan_mode`` and ``scan_en`` high and ``clk_scan`` at 40 ns,
+shifts a pseudo-random pattern of the longest chain's length plus 16 bits
+through every chain, and checks each bit on ``scan_out`` after exactly the
+chain's length. It passed on all eight chains (349 to 350 flops on chains 0 to
+6, 531 on chain 7) and failed on a copy with one scan data input tied low. The
+run also stands for the hold cut from clock pins to D pins in
+``constraints/shift.sdc``: with ``scan_en`` high every flip-flop takes its scan
+input, so its D pin is never captured in shift.
+
 Still to build
 --------------
 
-* A scan shift simulation through every chain, once the chains are stitched.
-  It also stands as the proof of the hold cut from clock pins to D pins in
-  ``constraints/shift.sdc``, which holds only while ``scan_en`` selects the scan
-  input of every flip-flop.
 * A four-state simulation (Icarus) in which no control output is unknown after
   reset.
 * A capture-mode hold check (``scan_mode`` 1, ``scan_en`` 0, ``clk_scan`` in

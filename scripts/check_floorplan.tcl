@@ -296,32 +296,55 @@ foreach inst [$block getInsts] {
 check scan_flops [expr {$flops > 0 && [llength $plain] == 0}] \
     "$flops flip-flops, [llength $plain] not $scan_cell [lrange $plain 0 4]"
 
-# Chains are traced from each scan input port through the scan data inputs to a scan output port
+# Chains are traced from each scan input port through the scan data inputs to a scan output port. A
+# net that holds no scan data input is followed through the one buffer that leads on to the chain.
+proc chain_link {net depth} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $::scan_cell && [[$iterm getMTerm] getName] eq "SCD"} {
+            return [list flop $inst]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            return [list port $bterm]
+        }
+    }
+    if {$depth == 0} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL" && [llength [chain_link $output [expr {$depth - 1}]]] > 0} {
+                return [list buffer $output]
+            }
+        }
+    }
+    return {}
+}
+
 proc chain_length {port} {
     set net [[$::block findBTerm $port] getNet]
     set length 0
     while {$net ne "NULL" && $length < 100000} {
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            set mterm [[$iterm getMTerm] getName]
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] eq $::scan_cell && $mterm eq "SCD"} {
+        lassign [chain_link $net 4] kind object
+        switch $kind {
+            flop {
                 incr length
-                set next [[$inst findITerm Q] getNet]
-            } elseif {[$iterm isInputSignal] && [llength [$inst getITerms]] <= 4 && [[$inst getMaster] getName] ne $::scan_cell} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal]} {
-                        set next [$output getNet]
-                    }
-                }
+                set net [[$object findITerm Q] getNet]
             }
-        }
-        foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} {
+            buffer {
+                set net $object
+            }
+            port {
                 return $length
             }
+            default {
+                return -1
+            }
         }
-        set net $next
     }
     return -1
 }
@@ -344,10 +367,13 @@ if {$stitched == 0} {
     for {set index 0} {$index < $scan_chains} {incr index} {
         lappend lengths [chain_length "scan_in\[$index\]"]
     }
-    set shortest [tcl::mathfunc::min {*}$lengths]
-    set longest [tcl::mathfunc::max {*}$lengths]
-    check scan_chains [expr {[llength $lengths] == $scan_chains && $shortest > 0 && $longest <= 1.1 * $shortest}] \
-        "lengths $lengths, $scan_chains chains within 10% planned"
+    # The ring domain has a chain of its own, so only the core chains are balanced
+    set core_lengths [lrange $lengths 0 end-1]
+    set shortest [tcl::mathfunc::min {*}$core_lengths]
+    set longest [tcl::mathfunc::max {*}$core_lengths]
+    check scan_chains [expr {[llength $lengths] == $scan_chains && [lindex $lengths end] > 0 && $shortest > 0
+        && $longest <= 1.1 * $shortest}] \
+        "lengths $lengths, the $scan_chains chains complete and the core chains within 10% planned"
 }
 
 # LAYERS

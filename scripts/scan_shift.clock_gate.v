@@ -1,0 +1,19 @@
+`timescale 1ns / 1ps
+
+module sg13g2_slgcp_1 (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+
+  reg enable;
+
+  always @(CLK or GATE or SCE) begin
+    if (!CLK)
+      enable = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule

@@ -21,7 +21,7 @@ FLOW     = flow/settings.tcl flow/setup.tcl
 NETLIST  = $(BUILD)/synth/$(DESIGN).v
 STAGE_DB = $(BUILD)/$(1)/$(DESIGN).odb
 
-.PHONY: all synth scan floorplan pdn place stitch scan-shift check-floorplan ci picture clean
+.PHONY: all synth scan floorplan pdn place stitch scan-shift cts clock-report check-floorplan ci picture clean
 
 all: place
 
@@ -31,6 +31,7 @@ floorplan: $(call STAGE_DB,floorplan)
 pdn: $(call STAGE_DB,pdn)
 place: $(call STAGE_DB,place)
 stitch: $(call STAGE_DB,stitch)
+cts: $(call STAGE_DB,cts)
 
 # STAGES
 
@@ -65,6 +66,13 @@ SCAN_SHIFT = scripts/scan_shift.sh scripts/scan_shift.tcl scripts/scan_shift.sv 
 
 scan-shift: $(call STAGE_DB,stitch) $(SCAN_SHIFT)
 	CPUS=$(CPUS) SCAN_SHIFT_OUT=$(BUILD)/scan_shift scripts/scan_shift.sh
+
+$(call STAGE_DB,cts): $(call STAGE_DB,place) $(SDC) $(FLOW) flow/cts.tcl flow/report.tcl
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
+
+clock-report: $(call STAGE_DB,cts) scripts/clock_report.tcl
+	$(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/cts/clock_report.log
 
 # CHECKS
 

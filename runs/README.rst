@@ -3,16 +3,17 @@ Runs
 
 One row per run that reached a stage. Timing is at slow_1p08V_125C in mode
 ``func``, with ideal clocks and the planned macro latencies before the clock
-tree, 5% derates and the specification's uncertainty. Overflow and DRC counts
+tree (propagated clocks after it, with placement parasitics), 5% derates and the specification's uncertainty. Overflow and DRC counts
 need routing, which no run has reached yet.
 
-=========  =======  =========  ========  ========  =========  ========  ===  ===============  ============================
-Run        Commit   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cell area (um2)  Record
-=========  =======  =========  ========  ========  =========  ========  ===  ===============  ============================
-place-01   6f08c88  placement  -1.195    -31.180   +0.423     n/a       n/a  521,573          `place_01_west_to_east.rst`_
-place-02   e7a4777  placement  +0.141    0.000     +0.432     n/a       n/a  518,260          `place_02_met.rst`_
-stitch-01  see log  stitch     +0.076    0.000     +0.433     n/a       n/a  518,811          `stitch_01.rst`_
-=========  =======  =========  ========  ========  =========  ========  ===  ===============  ============================
+=========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
+Run        Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cell area (um2)  Record
+=========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
+place-01   6f08c88  placement   -1.195    -31.180   +0.423     n/a       n/a  521,573          `place_01_west_to_east.rst`_
+place-02   e7a4777  placement   +0.141    0.000     +0.432     n/a       n/a  518,260          `place_02_met.rst`_
+stitch-01  see log  stitch      +0.076    0.000     +0.433     n/a       n/a  518,811          `stitch_01.rst`_
+cts-01     6aa9b0e  clock tree  +0.045    0.000     +0.275     n/a       n/a  536,660          `cts_01.rst`_
+=========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
 
 Both runs had MODES = 3, 8 threads, and the floorplan of die 2077.92 x
 1038.96 um at 52.09% starting utilization. The layout picture of place-02 is
@@ -21,3 +22,4 @@ Both runs had MODES = 3, 8 threads, and the floorplan of die 2077.92 x
 .. _place_01_west_to_east.rst: place_01_west_to_east.rst
 .. _place_02_met.rst: place_02_met.rst
 .. _stitch_01.rst: stitch_01.rst
+.. _cts_01.rst: cts_01.rst

@@ -11,11 +11,11 @@ Run        Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Ce
 =========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
 place-01   6f08c88  placement   -1.195    -31.180   +0.423     n/a       n/a  521,573          `place_01_west_to_east.rst`_
 place-02   e7a4777  placement   +0.141    0.000     +0.432     n/a       n/a  518,260          `place_02_met.rst`_
-stitch-01  see log  stitch      +0.076    0.000     +0.433     n/a       n/a  518,811          `stitch_01.rst`_
+stitch-01  ca2e269  stitch      +0.076    0.000     +0.433     n/a       n/a  518,811          `stitch_01.rst`_
 cts-01     6aa9b0e  clock tree  +0.045    0.000     +0.275     n/a       n/a  536,660          `cts_01.rst`_
 =========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
 
-Both runs had MODES = 3, 8 threads, and the floorplan of die 2077.92 x
+All runs had MODES = 3, 8 threads, and the floorplan of die 2077.92 x
 1038.96 um at 52.09% starting utilization. The layout picture of place-02 is
 ``layout_place.png``, made by ``make picture``.
 

@@ -38,7 +38,7 @@ ROUTE    = $(FLOW) $(call src,flow/route_settings.tcl)
 CONSTR   = $(call src,$(SDC))
 NETLIST  = $(BUILD)/synth/$(DESIGN).v
 
-.PHONY: all synth scan floorplan pdn place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final area-report four-state capture-hold views check-floorplan signoff ci picture clean
+.PHONY: all synth scan floorplan pdn place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final area-report four-state capture-hold power-sources power-sources-check views check-floorplan signoff ci picture clean
 
 all: place
 
@@ -166,6 +166,13 @@ capture-hold: $(call STAGE_DB,final) $(call src,$(CAPTURE_HOLD) flow/settings.tc
 	CPUS=$(CPUS) CAPTURE_HOLD_DB=$(call STAGE_DB,final) CAPTURE_HOLD_SPEF="slow=$(BUILD)/final/$(DESIGN).slow.spef fast=$(BUILD)/final/$(DESIGN).fast.spef" \
 	    CAPTURE_HOLD_OUT=$(BUILD)/capture_hold scripts/capture_hold.sh
 
+# The sign-off drop analysis feeds the grid where the assumed chip TopMetal2 crosses its TopMetal1 straps
+power-sources: $(call STAGE_DB,pdn) $(call src,scripts/power_sources.py)
+	python3 scripts/power_sources.py $(BUILD)/pdn/topmetal1_straps.rpt $(SIGNOFF)
+
+power-sources-check: $(call STAGE_DB,pdn) $(call src,scripts/power_sources.py)
+	python3 scripts/power_sources.py --check $(BUILD)/pdn/topmetal1_straps.rpt $(SIGNOFF)
+
 check-floorplan: $(call STAGE_DB,place)
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
 
@@ -195,7 +202,7 @@ $(VIEWS_LIBS): $(VIEWS_OUT)/$(DESIGN)_%.lib: $(VIEWS_DEPS) $(VIEWS_SPEF) $(CONST
 # that one failure does not hide the others; the target fails if any of them failed.
 signoff:
 	$(MAKE) gds
-	$(MAKE) -k views scan-shift scan-shift-final clock-report-final area-report four-state capture-hold; \
+	$(MAKE) -k power-sources-check views scan-shift scan-shift-final clock-report-final area-report four-state capture-hold; \
 	    checks=$$?; \
 	    signoff run $(SIGNOFF) --out build/signoff/full; \
 	    verdict=$$?; \

@@ -60,10 +60,11 @@ Power
 The block's supply pins are its TopMetal1 straps, vertical, of nets VDD and VSS
 (1.2 V nominal). There is no core ring and no TopMetal2 in the block. The chip's
 TopMetal2 straps are assumed to run west to east at a pitch of 150 um per net,
-VDD at y = 75 + 150k um and VSS at y = 150 + 150k um from the block's origin,
-and to feed the block with a via stack at every crossing with a TopMetal1 strap
-of the same net. The static drop analysis of the block uses exactly those
-crossings as sources. The block's share of the drop budget is the
+VDD at y = 32 + 150k um and VSS at y = 107 + 150k um from the block's origin
+(k = 0 to 6), and to feed the block with a via stack at every crossing with a
+TopMetal1 strap of the same net. The specification derives this grid (Power
+grid). The static drop analysis of the block uses exactly those 385 crossings
+as sources. The block's share of the drop budget is the
 specification's 3% per rail; the chip's TopMetal2 drop comes on top of it.
 
 Hand-off views

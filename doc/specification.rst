@@ -392,5 +392,23 @@ Power grid
   TopMetal2 in the block.
 
 Static drop must stay within 3% of the supply on each rail. It is computed with
-sources at the crossings of an assumed chip TopMetal2 pitch, given in the
-integration notes.
+sources where an assumed chip TopMetal2 grid crosses the block's TopMetal1
+straps of the same net, so that the figure belongs to the grid that the chip
+is told to build (integration notes, Power).
+
+The chip grid is not known yet, so we assume the usual form for a die of this
+size and state it once here:
+
+* TopMetal2 straps run west to east, alternating VDD and VSS, 75 um apart, so
+  each net has one strap every 150 um. At that pitch every point of a
+  TopMetal1 strap is within 75 um of a feed of its own net.
+* The 14 straps that fit the die height span 13 x 75 = 975 um and are centred
+  on the die, which leaves (1038.96 - 975) / 2 = 32 um below the first. VDD
+  then lies at y = 32 + 150k um and VSS at y = 107 + 150k um from the block's
+  origin, k = 0 to 6.
+* A via stack joins TopMetal2 to every TopMetal1 strap of the same net that it
+  crosses: 27 VDD and 28 VSS straps, 385 feed points in all.
+
+``scripts/power_sources.py`` writes these points into the sign-off
+configuration from the TopMetal1 straps of the power grid stage, and
+``make signoff`` fails if the configuration and the straps disagree.

@@ -194,9 +194,51 @@ reads zero while CORE_IN_RESET is set, and CORE_IN_RESET reads zero for the
 first two ``clk_ring`` cycles after a ring reset. BANK_CLEAN is cleared by every
 accepted bank write, even of an unchanged value. Writes to IDENT, to unlisted
 addresses, to modes at or above ``MODES`` and to CONTROL with bit 0 low are
-ignored and never refused. A refused write changes nothing else. Bits
-3, 4, 13 and 14 reach the ring domain through synchronizers, a few
-``clk_ring`` cycles after the event.
+ignored and never refused. A refused write changes nothing else. Bit 3
+reaches the ring domain through a synchronizer, a few ``clk_ring`` cycles
+after the core's reset changes.
+
+Bits 4, 13 and 14 come from the core in the status word. Each event belongs
+to one ``clk_core`` edge:
+
+==================  ==========================================================================
+Bit                 Edge of the event
+==================  ==========================================================================
+KICK_ENABLED        the edge that samples count 0 of a turn (or the marker that aligns the
+                    counter) whose tag changes between a landed bank and none
+TURN_MARKER_ERROR   the edge that samples a misplaced marker, or count 0 of a turn without one
+SLOT_FRAMING_ERROR  the edge that samples the first cycle after the broken slot
+==================  ==========================================================================
+
+From eight ``clk_ring`` cycles after both resets have been released, an event
+is in STATUS by the eighth rising ``clk_ring`` edge after its ``clk_core``
+edge. A read whose byte 1 is sampled at that edge or later shows it. A sticky
+bit is set once for each event, so a bit that is cleared by a write taking
+effect after that edge stays clear until a new event. Events of one kind less
+than three ``clk_ring`` cycles apart can be reported together.
+
+The bound holds for the clocks of the specification (8.333 ns and 50 ns). The
+core sends a new word as soon as the ring domain has acknowledged the last
+one. The acknowledge crosses two ``clk_core`` stages, so the next word is sent
+at most 33 ns after the ``clk_ring`` edge that took the last one, counting the
+8 ns crossing bound. With that bound again it arrives 9 ns before the next
+``clk_ring`` edge, and words are taken exactly three ``clk_ring`` cycles
+apart. In the worst case the event just misses the word sent at its own edge
+and travels in the next one. Counted in ``clk_ring`` edges after the event
+edge:
+
+====  ================================================================
+Edge  Step
+====  ================================================================
+1     first synchronizer stage takes the word that missed the event
+2     second stage
+3     word taken and acknowledged
+4     first stage takes the next word, which carries the event
+5     second stage
+6     word taken
+7     event registers and KICK_ENABLED updated
+8     sticky bit set
+====  ================================================================
 
 Configuration banks
 -------------------

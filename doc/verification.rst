@@ -20,7 +20,7 @@ Run                         Content
 ``test=credit``             history credit and taps switched off by offset 0 (S3)
 ``test=framing``            broken slots, misplaced and missing turn markers, saturation in every stage (R3)
 ``test=resets_core``        core reset alone in mid-traffic at several turn phases, resend rules, uncommitted
-                            bank edits, misplaced markers on slot starts (R2, R3, S2, S3)
+                            bank edits, misplaced markers on slot starts, status event bound (R2, R3, S2, S3)
 ``test=resets_ring``        ring reset alone, in each byte of a passing frame, frames at the release (R6)
 ``test=resets_both``        both resets at their minimum length from random start states
 ``test=sweep_commit``       each reset at its minimum length in every clk_core cycle of a commit (R2, S1)
@@ -35,6 +35,39 @@ Run                         Content
 All twelve runs pass in signoff's bench check on the RTL. They were also run
 from random initial states (Verilator ``--x-initial unique``, two seeds each)
 and passed.
+
+``test=resets_core`` checks the status event bound of the interface notes
+(STATUS, eight ``clk_ring`` edges from the event's ``clk_core`` edge) and the
+rule that an event is reported once. Over 36 turns, each turn has a misplaced
+turn marker one count later than the turn before, so the markers meet all 18
+``clk_core`` phases of the status words. Each turn also has a broken slot in
+slot 44. For half of the events a read with byte 1 sampled at the eighth edge
+must show the bit, which is then cleared and must read clear. The other half
+are cleared by a write that takes effect at the ninth edge, and the bit must
+read clear at once and again eight ``clk_ring`` cycles later. Markers and broken
+slots swap roles after 18 turns. KICK_ENABLED is read at the same bound after
+the marker that aligns the counter following a core reset, in 18 trials that
+each release the reset one count later. With the bound set to seven edges in a
+copy of the bench, the run fails 16 times on the RTL (seed 1), all on the two
+sticky bits. Eight edges is therefore the exact worst case in simulation, and
+KICK_ENABLED arrives one edge earlier, as derived. The same run fails 14 times
+on signoff's mutant of the freshness compare and 20 times on a copy of
+``config_sync.sv`` with ``status_fresh`` stuck at one. It also fails on a copy
+of ``ring_node.sv`` that delays KICK_ENABLED by two edges.
+
+The figures below come from ``signoff run signoff/launeddas_wbd.toml --only
+lock,design,bench,coverage,mutants --out build/h_bench/signoff``, which gave
+SIGNOFF PARTIAL with all five groups passed.
+
+=====================  ==============================================================
+Check                  Result
+=====================  ==============================================================
+bench                  12 runs pass, 5.4 s of simulation in all (resets_core 0.79 s)
+coverage, lines        98.2 % (645 of 657)
+coverage, branches     97.9 % (280 of 286)
+mutants, all           30 of 30 caught, two others proved equivalent, one set aside
+mutants, control       20 of 20 caught, two set aside
+=====================  ==============================================================
 
 Assertions in the RTL check that the MAC takes exactly one issue per cycle
 (R5), that no history read and write share a macro edge, that no wrapper reads
@@ -105,14 +138,16 @@ deleted (``VIEWS_CHECK_LEF``).
 Known weaknesses
 ----------------
 
-* One mutant survives the benches, within the bars: a stuck freshness bit of
-  the status handshake, which repeats an event for two or three ``clk_ring``
-  cycles. The interface notes give no bound on when a status event appears
-  (a few ``clk_ring`` cycles), and every read, clear and read sequence that the
-  mutant gives is also one that a correct block gives when the event simply
-  arrives later, so no test is written for it. The two other earlier survivors,
-  a landed flag of bank 1 stuck at one and a hold of two edges in place of four,
-  are caught by ``test=dropped_commits``.
+* The stuck freshness bit of the status handshake survived the benches until
+  the interface notes gave a bound on status events. Signoff's mutant (the
+  synchronized request stuck at 0 in the compare that sets ``status_fresh``)
+  reports every other status word one ``clk_ring`` edge late and twice. It is
+  now caught by the status event sweep in ``test=resets_core``. The sweep
+  times only the rise of KICK_ENABLED after a core reset, not its fall, and
+  it runs without metastability, so the 9 ns margin in the derivation rests on
+  the crossing timing checks. The two other earlier survivors, a landed flag of
+  bank 1 stuck at one and a hold of two edges in place of four, are caught by
+  ``test=dropped_commits``.
 * ``test=dropped_commits`` showed that a commit dropped in its hold has already
   overwritten the free bank, so a commit landed earlier in the same turn is
   lost with it. The RTL was left as it is and the interface notes now give

@@ -22,6 +22,7 @@ set report_dir [stage_dir $eco_stage]
 # Routing the repair's own cells took back 20 to 30 ps of hold in route-02, so the passes repair to a
 # wider margin than the earlier stages.
 set hold_margin 0.08
+set setup_margin 0.1
 set_dont_use $synth_dont_use
 routing_setup
 
@@ -43,7 +44,7 @@ proc slack_summary {label} {
         set hold [sta::worst_slack -min -scene $scene]
         puts [format "%s %s: setup WNS %.3f TNS %.3f hold WNS %.3f TNS %.3f" $label $scene $setup \
             [sta::total_negative_slack -max -scene $scene] $hold [sta::total_negative_slack -min -scene $scene]]
-        if {$setup < 0.0 || $hold < $::hold_margin} {
+        if {$setup < $::setup_margin || $hold < $::hold_margin} {
             set violated 1
         }
     }
@@ -107,7 +108,7 @@ if {$mode eq "func"} {
     }
     puts "eco: $output_index macro output nets buffered"
 
-    repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 }
 repair_timing -hold -hold_margin $hold_margin
 

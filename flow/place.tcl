@@ -26,6 +26,7 @@ global_placement {*}$placement_options
 # REPAIR
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $place_setup_margin -skip_last_gasp
 
 # DETAILED PLACEMENT
 detailed_placement

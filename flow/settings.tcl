@@ -108,3 +108,8 @@ set ground_net VSS
 set place_density 0.60
 set timing_driven 1
 set routability_driven 0
+
+# The kit's default limit of 2.51 ns lets repair strings 1x buffers on loads of 30 to 60 fF, which then
+# lie on the worst paths. Every net is held to 0.6 ns in the flow, so repair picks stronger cells.
+set max_transition 0.6
+set place_setup_margin 0.3

@@ -61,6 +61,7 @@ proc read_constraints {} {
 
     set_timing_derate -early [expr {1.0 - $::derate}]
     set_timing_derate -late [expr {1.0 + $::derate}]
+    set_max_transition $::max_transition [current_design]
     source $::platform_dir/setRC.tcl
 }
 

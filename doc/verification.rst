@@ -90,6 +90,17 @@ input, so its D pin is never captured in shift.
 The same simulation runs on the final routed netlist (``make
 scan-shift-final``), with its clock tree, hold and repair buffers.
 
+The last flip-flop of a chain drives ``scan_out`` in functional use too, so
+stitching (``flow/stitch.tcl``) ends every chain on a flip-flop whose value is
+known after reset. Such a flip-flop is no synchronizer first stage, has its
+reset, and every source of its data input, traced back through earlier
+flip-flops to a fixed point, is another such flip-flop or a control input:
+never an SRAM output, a flip-flop without reset, or ``slice_data``,
+``slice_set`` or ``ring_in_data``. A chain whose last flip-flop fails the rule
+trades it with the nearest earlier one that passes, of its own clock gate
+where it can, or else with the nearest one of another chain in its domain.
+The stage stops if a chain still ends on a flip-flop that fails the rule.
+
 Four-state reset check
 ----------------------
 
@@ -101,8 +112,10 @@ unknown clock or reset into an unknown state, and the SRAMs are four-state
 models whose words are unknown until written. After release it checks
 ``kick_valid``, ``kick_bunch_start``, ``kick_turn_start`` and ``kick_data`` on
 every ``clk_core`` edge and ``ring_out_frame`` on every ``clk_ring`` edge for 20
-``clk_ring`` cycles. ``ring_out_data`` forwards ``ring_in_data`` and
-``scan_out`` has no functional meaning, so both are only logged. The check
+``clk_ring`` cycles, and ``scan_out`` on the edges of each chain's clock.
+Stitching ends every chain on a flip-flop that is known after reset (see
+below), so ``scan_out`` is held to the same rule. ``ring_out_data`` forwards
+``ring_in_data`` and is only logged. The check
 fails with ``FOUR_STATE_RESET_CYCLES=0`` and with
 ``FOUR_STATE_UNRESET=u_slice_input/aligned_reg``, which ties off one reset pin.
 

@@ -246,26 +246,176 @@ proc shorten_path {path start finish} {
     return [lrange $path 1 end-1]
 }
 
+# CHAIN ENDS
+# The last flop of a chain drives scan_out in functional use too, so its value must be known after reset.
+# A flop is known if it has its reset and every source of its data input, taken back through earlier
+# flops, is a known flop or a control input: never an SRAM output, a flop without reset or a data port.
+set unknown_ports {slice_data* slice_set* ring_in_data*}
+
+proc has_reset {inst} {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL"} {
+        return 0
+    }
+    set driver [net_driver [$reset getNet]]
+    return [expr {$driver ne "NULL" && ![string match *tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
+# The flops that feed a flop's data input through logic, or UNKNOWN if an unknown source does
+proc data_sources {inst} {
+    if {[dict exists $::source_cache $inst]} {
+        return [dict get $::source_cache $inst]
+    }
+    set sources {}
+    set seen {}
+    set pending [list [[$inst findITerm D] getNet]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            foreach pattern $::unknown_ports {
+                if {[string match $pattern [$bterm getName]]} {
+                    set sources UNKNOWN
+                }
+            }
+        }
+        set driver [net_driver $net]
+        if {$sources eq "UNKNOWN" || $driver eq "NULL"} {
+            continue
+        }
+        set source [$driver getInst]
+        if {[[$source getMaster] isBlock]} {
+            set sources UNKNOWN
+        } elseif {[$source findITerm D] ne "NULL"} {
+            lappend sources $source
+        } elseif {[$source findITerm CLK] eq "NULL"} {
+            foreach input [$source getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend pending [$input getNet]
+                }
+            }
+        }
+    }
+    dict set ::source_cache $inst $sources
+    return $sources
+}
+
+# Greatest fixed point over the flops behind the candidate: all known at first, then every flop without
+# reset or with an unknown source is struck out until nothing changes.
+proc known_after_reset {inst} {
+    set closure [list $inst]
+    set visited [dict create $inst 1]
+    for {set index 0} {$index < [llength $closure]} {incr index} {
+        set sources [data_sources [lindex $closure $index]]
+        if {$sources eq "UNKNOWN"} {
+            continue
+        }
+        foreach source $sources {
+            if {![dict exists $visited $source]} {
+                dict set visited $source 1
+                lappend closure $source
+            }
+        }
+    }
+    set unknown {}
+    foreach flop $closure {
+        if {![has_reset $flop] || [data_sources $flop] eq "UNKNOWN"} {
+            dict set unknown $flop 1
+        }
+    }
+    set changed 1
+    while {$changed && ![dict exists $unknown $inst]} {
+        set changed 0
+        foreach flop $closure {
+            if {[dict exists $unknown $flop]} {
+                continue
+            }
+            foreach source [data_sources $flop] {
+                if {[dict exists $unknown $source]} {
+                    dict set unknown $flop 1
+                    set changed 1
+                    break
+                }
+            }
+        }
+    }
+    return [expr {![dict exists $unknown $inst]}]
+}
+
+proc chain_end_allowed {inst} {
+    if {![dict exists $::end_cache $inst]} {
+        dict set ::end_cache $inst [expr {![string match *stage1* [plain_name $inst]] && [has_reset $inst] \
+            && [known_after_reset $inst]}]
+    }
+    return [dict get $::end_cache $inst]
+}
+set source_cache {}
+set end_cache {}
+
 set chains {}
 for {set chain 0} {$chain <= $ring_chain} {incr chain} {
     set path [order_units [lindex $chain_members $chain] [port_point "scan_in\[$chain\]"]]
     set path [shorten_path $path [port_point "scan_in\[$chain\]"] [port_point "scan_out\[$chain\]"]]
 
-    # A chain must not end on a synchronizer's first stage, so such a last flop trades places with the
-    # nearest earlier flop of its leaf group that is no first stage
+    # The last flop drives scan_out in functional use too, so it must hold a known value after reset: it
+    # trades places with the nearest earlier flop that may end a chain, of its own leaf group if it can,
+    # or else with the nearest such flop of another chain of its domain, below
     set last [expr {[llength $path] - 1}]
     set leaf [lindex $path $last 1]
-    if {[string match *stage1* [plain_name [lindex $path $last 0]]]} {
-        for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-            if {![string match *stage1* [plain_name [lindex $path $index 0]]] && [lindex $path $index 1] eq $leaf} {
-                set moved [lindex $path $index]
-                set path [lreplace $path $index $index [lindex $path $last]]
-                set path [lreplace $path $last $last $moved]
-                break
+    if {![chain_end_allowed [lindex $path $last 0]]} {
+        set found -1
+        foreach same_leaf {1 0} {
+            for {set index [expr {$last - 1}]} {$index >= 0 && $found < 0} {incr index -1} {
+                if {(!$same_leaf || [lindex $path $index 1] eq $leaf) && [chain_end_allowed [lindex $path $index 0]]} {
+                    set found $index
+                }
+            }
+        }
+        if {$found < 0} {
+            lappend chains $path
+            continue
+        }
+        puts "chain $chain ends on [plain_name [lindex $path $found 0]] in place of [plain_name [lindex $path $last 0]]"
+        set moved [lindex $path $found]
+        set path [lreplace $path $found $found [lindex $path $last]]
+        set path [lreplace $path $last $last $moved]
+    }
+    lappend chains $path
+}
+
+for {set chain 0} {$chain <= $ring_chain} {incr chain} {
+    set path [lindex $chains $chain]
+    set last [lindex $path end]
+    if {[chain_end_allowed [lindex $last 0]]} {
+        continue
+    }
+    set best {}
+    for {set other 0} {$other <= $ring_chain} {incr other} {
+        if {$other == $chain || ($other == $ring_chain) != ($chain == $ring_chain)} {
+            continue
+        }
+        set other_path [lindex $chains $other]
+        for {set index 0} {$index < [llength $other_path] - 1} {incr index} {
+            set member [lindex $other_path $index]
+            set length [distance [lindex $member 2] [lindex $last 2]]
+            if {([llength $best] == 0 || $length < [lindex $best 0]) && [chain_end_allowed [lindex $member 0]]} {
+                set best [list $length $other $index]
             }
         }
     }
-    lappend chains $path
+    if {[llength $best] == 0} {
+        error "no flop of the domain of chain $chain may end it"
+    }
+    lassign $best length other index
+    set member [lindex $chains $other $index]
+    puts [format "chain %d ends on %s of chain %d, %.1f um away, in place of %s" $chain [plain_name [lindex $member 0]] \
+        $other [expr {double($length) / $dbu}] [plain_name [lindex $last 0]]]
+    lset chains $other $index $last
+    lset chains $chain end $member
 }
 
 # STITCHING
@@ -335,7 +485,8 @@ foreach path $chains {
 }
 
 # CHECK LINKS
-# No chain leaves its domain or ends on a first stage, and no first stage feeds a flop of the other domain
+# No chain leaves its domain or ends on a flop that may not end it, and no first stage feeds a flop of the
+# other domain
 set chain 0
 foreach path $chains {
     set domain [expr {$chain == $ring_chain ? "ring" : "core"}]
@@ -344,8 +495,8 @@ foreach path $chains {
             error "chain $chain holds [plain_name [lindex $member 0]] from outside the $domain domain"
         }
     }
-    if {[string match *stage1* [plain_name [lindex $path end 0]]]} {
-        error "chain $chain ends on the first stage [plain_name [lindex $path end 0]]"
+    if {![chain_end_allowed [lindex $path end 0]]} {
+        error "chain $chain ends on [plain_name [lindex $path end 0]], which may not end a chain"
     }
     incr chain
 }

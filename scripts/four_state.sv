@@ -7,7 +7,7 @@ module four_state;
   localparam realtime RING_PHASE = 13.7ns;   // clk_ring starts off any clk_core edge
   localparam realtime START = 100ns;
   localparam logic [3:0] NODE_ID = 4'd5;
-  localparam int SIGNALS = 5;
+  localparam int SIGNALS = 7;
 
   logic        clk_core = 1'bx;
   logic        rst_core_n = 1'bx;
@@ -68,7 +68,7 @@ module four_state;
   int unsigned ring_checks = 0;
   int unsigned unknown_count = 0;
   string       signal_names [SIGNALS] = '{"kick_valid", "kick_bunch_start", "kick_turn_start", "kick_data",
-                                         "ring_out_frame"};
+                                         "ring_out_frame", "scan_out[6:0]", "scan_out[7]"};
   int unsigned unknown_samples [SIGNALS];
   string       first_unknown [SIGNALS];
   int          first_signal = -1;
@@ -94,6 +94,7 @@ module four_state;
       check(1, "clk_core", core_checks, $isunknown(kick_bunch_start), $sformatf("%b", kick_bunch_start));
       check(2, "clk_core", core_checks, $isunknown(kick_turn_start), $sformatf("%b", kick_turn_start));
       check(3, "clk_core", core_checks, $isunknown(kick_data), $sformatf("%b", kick_data));
+      check(5, "clk_core", core_checks, $isunknown(scan_out[6:0]), $sformatf("%b", scan_out[6:0]));
       core_checks++;
     end
   end
@@ -101,6 +102,7 @@ module four_state;
   always @(posedge clk_ring) begin
     if (released && !finished) begin
       check(4, "clk_ring", ring_checks, $isunknown(ring_out_frame), $sformatf("%b", ring_out_frame));
+      check(6, "clk_ring", ring_checks, $isunknown(scan_out[7]), $sformatf("%b", scan_out[7]));
       ring_checks++;
     end
   end
@@ -127,8 +129,8 @@ module four_state;
     if (!$value$plusargs("run_cycles=%d", run_cycles))
       run_cycles = 20;
     $display("reset low for %0d clk_ring cycles, then %0d clk_ring cycles checked", reset_cycles, run_cycles);
-    $display("checked on every clk_core edge: kick_valid kick_bunch_start kick_turn_start kick_data");
-    $display("checked on every clk_ring edge: ring_out_frame");
+    $display("checked on every clk_core edge: kick_valid kick_bunch_start kick_turn_start kick_data scan_out[6:0]");
+    $display("checked on every clk_ring edge: ring_out_frame scan_out[7]");
 
     // Functional mode with idle control inputs. slice_data, slice_set and ring_in_data stay unknown.
     #(START);
@@ -158,10 +160,9 @@ module four_state;
     finished = 1'b1;
 
     // RESULT
-    $display("at the end: kick_valid=%b kick_bunch_start=%b kick_turn_start=%b kick_data=%h ring_out_frame=%b",
-             kick_valid, kick_bunch_start, kick_turn_start, kick_data, ring_out_frame);
-    $display("not checked: ring_out_data=%b (forwards ring_in_data) scan_out=%b (test mode only)",
-             ring_out_data, scan_out);
+    $display("at the end: kick_valid=%b kick_bunch_start=%b kick_turn_start=%b kick_data=%h ring_out_frame=%b scan_out=%b",
+             kick_valid, kick_bunch_start, kick_turn_start, kick_data, ring_out_frame, scan_out);
+    $display("not checked: ring_out_data=%b (forwards ring_in_data)", ring_out_data);
     $display("%0d clk_core and %0d clk_ring samples, %0d unknown", core_checks, ring_checks, unknown_count);
     for (int signal = 0; signal < SIGNALS; signal++) begin
       if (unknown_samples[signal] > 0)

@@ -38,7 +38,7 @@ ROUTE    = $(FLOW) $(call src,flow/route_settings.tcl)
 CONSTR   = $(call src,$(SDC))
 NETLIST  = $(BUILD)/synth/$(DESIGN).v
 
-.PHONY: all synth scan floorplan pdn place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final area-report four-state capture-hold power-sources power-sources-check views check-floorplan signoff ci picture clean
+.PHONY: all synth scan floorplan pdn place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final area-report four-state capture-hold power-sources power-sources-check views views-check views-sdc-check views-liberty-check pin-table check-floorplan signoff ci picture clean
 
 all: place
 
@@ -177,25 +177,54 @@ check-floorplan: $(call STAGE_DB,place)
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
 
 # HAND-OFF VIEWS
-# The abstract LEF, and a Liberty model for each corner written in a session of its own
-VIEWS_OUT  ?= $(BUILD)/views
-VIEWS_DB   ?= $(call STAGE_DB,final)
-VIEWS_SPEF  = $(basename $(VIEWS_DB)).slow.spef $(basename $(VIEWS_DB)).fast.spef
-VIEWS_LIBS  = $(VIEWS_OUT)/$(DESIGN)_slow_1p08V_125C.lib $(VIEWS_OUT)/$(DESIGN)_fast_1p32V_m40C.lib
-VIEWS_DEPS  = $(VIEWS_DB) $(FLOW) $(call src,flow/views.tcl)
+# The abstract LEF, the pin table, and constraints and a Liberty model for each mode and corner, each in a
+# session of its own
+VIEWS_OUT   ?= $(BUILD)/views
+VIEWS_DB    ?= $(call STAGE_DB,final)
+VIEWS_NAMES  = $(foreach mode,func shift,$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(DESIGN)_$(mode)_$(corner)))
+VIEWS_SDC    = $(VIEWS_NAMES:%=$(VIEWS_OUT)/%.sdc)
+VIEWS_LIBS   = $(VIEWS_NAMES:%=$(VIEWS_OUT)/%.lib)
+VIEWS_SPEF   = $(foreach corner,slow typ fast,$(basename $(VIEWS_DB)).$(corner).spef)
+VIEWS_DEPS   = $(VIEWS_DB) $(VIEWS_SPEF) $(FLOW)
 export VIEWS_OUT VIEWS_DB
 
-views: $(VIEWS_OUT)/$(DESIGN).lef $(VIEWS_LIBS) $(call src,scripts/check_views.tcl)
+$(foreach corner,slow typ fast,$(BUILD)/final/$(DESIGN).$(corner).spef): $(call STAGE_DB,final) ;
+
+# The stem is MODE_CORNER (func_slow_1p08V_125C), so the corner is its second word
+VIEW_MODE   = $(word 1,$(subst _, ,$*))
+VIEW_CORNER = $(word 2,$(subst _, ,$*))
+
+views: views-check views-sdc-check views-liberty-check
+
+views-check: $(VIEWS_OUT)/$(DESIGN).lef $(VIEWS_LIBS) $(VIEWS_OUT)/pin_table.rst $(call src,scripts/check_views.tcl scripts/model_arcs.tcl)
 	$(OPENROAD) scripts/check_views.tcl 2>&1 | tee $(VIEWS_OUT)/check_views.log
+	cmp $(VIEWS_OUT)/pin_table.rst doc/pin_table.rst
 
-$(VIEWS_OUT)/$(DESIGN).lef: $(VIEWS_DEPS)
-	@mkdir -p $(@D)
-	$(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/lef.log
+views-sdc-check: $(VIEWS_SDC) $(call src,scripts/check_handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc)
+	$(OPENROAD) scripts/check_handoff_sdc.tcl 2>&1 | tee $(VIEWS_OUT)/check_handoff_sdc.log
 
-# The corner is the first word of the Liberty suffix (slow_1p08V_125C)
-$(VIEWS_LIBS): $(VIEWS_OUT)/$(DESIGN)_%.lib: $(VIEWS_DEPS) $(VIEWS_SPEF) $(CONSTR)
+views-liberty-check: $(VIEWS_LIBS) $(call src,scripts/check_liberty.tcl)
+	$(OPENROAD) scripts/check_liberty.tcl 2>&1 | tee $(VIEWS_OUT)/check_liberty.log
+
+$(VIEWS_OUT)/$(DESIGN).lef: $(VIEWS_DB) $(FLOW) $(call src,flow/abstract.tcl)
 	@mkdir -p $(@D)
-	VIEWS_CORNER=$(firstword $(subst _, ,$*)) $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/$*.log
+	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(@D)/lef.log
+
+$(VIEWS_OUT)/pin_table.rst: $(VIEWS_DB) $(FLOW) $(call src,scripts/pin_table.tcl)
+	@mkdir -p $(@D)
+	$(OPENROAD) scripts/pin_table.tcl 2>&1 | tee $(@D)/pin_table.log
+
+# The committed pin table is the generated one of the release database
+pin-table: $(VIEWS_OUT)/pin_table.rst
+	cp $< doc/pin_table.rst
+
+$(VIEWS_SDC): $(VIEWS_OUT)/$(DESIGN)_%.sdc: $(VIEWS_DEPS) $(call src,scripts/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc)
+	@mkdir -p $(@D)
+	VIEWS_MODE=$(VIEW_MODE) VIEWS_CORNER=$(VIEW_CORNER) $(OPENROAD) scripts/handoff_sdc.tcl 2>&1 | tee $(@D)/$*.sdc.log
+
+$(VIEWS_LIBS): $(VIEWS_OUT)/$(DESIGN)_%.lib: $(VIEWS_OUT)/$(DESIGN)_%.sdc $(VIEWS_DEPS) $(call src,flow/views.tcl)
+	@mkdir -p $(@D)
+	VIEWS_MODE=$(VIEW_MODE) VIEWS_CORNER=$(VIEW_CORNER) $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/$*.lib.log
 
 # SIGN-OFF
 # Every stage to GDS, the project's own checks, and the sign-off command. The own checks run with -k so

@@ -19,6 +19,9 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $final_dir/$design.spef
 source flow/rc_corners.tcl
 write_corner_spefs $final_dir/$design
+
+# The extraction rules are typical, so the typical corner of the hand-off views takes them unscaled
+file copy -force $final_dir/$design.spef $final_dir/$design.typ.spef
 foreach corner $corners {
     read_spef -corner $corner $final_dir/$design.$corner.spef
 }

@@ -38,7 +38,7 @@ ROUTE    = $(FLOW) $(call src,flow/route_settings.tcl)
 CONSTR   = $(call src,$(SDC))
 NETLIST  = $(BUILD)/synth/$(DESIGN).v
 
-.PHONY: all synth scan floorplan pdn place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final area-report four-state capture-hold power-sources power-sources-check views views-check views-sdc-check views-liberty-check pin-table check-floorplan signoff ci picture clean
+.PHONY: all synth scan floorplan pdn place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final area-report four-state capture-hold power-sources power-sources-check density fill-trial views views-check views-sdc-check views-liberty-check pin-table check-floorplan signoff ci picture clean
 
 all: place
 
@@ -142,6 +142,19 @@ $(BUILD)/final/$(DESIGN).gds: $(call STAGE_DB,final) $(call src,scripts/stream_g
 	    --tech $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	    --lef $(LEFS) --gds $(GDS_IN) --out $@ 2>&1 | tee $(BUILD)/final/stream.log
 
+# Fill is left to the chip. The block's density may fall short of a minimum, which the chip's fill
+# raises, but no window may exceed a maximum, which no fill can repair.
+density: $(BUILD)/final/$(DESIGN).gds $(call src,scripts/density_report.py)
+	taskset -c $(CPUS) $(PYTHON_EXE) scripts/density_report.py $< --top $(DESIGN) --maxima-only --windows \
+	    --json $(BUILD)/final/density.json 2>&1 | tee $(BUILD)/final/density.log
+
+# A filled copy of the GDS (Activ and Metal1 to TopMetal1), kept apart from the delivered layout
+fill-trial: $(BUILD)/final/$(DESIGN).gds $(call src,scripts/metal_fill.py scripts/density_report.py)
+	taskset -c $(CPUS) $(PYTHON_EXE) scripts/metal_fill.py --gds $< --top $(DESIGN) --macro 'RM_IHPSG13_1P_*' \
+	    --out $(BUILD)/final/$(DESIGN).filled.gds 2>&1 | tee $(BUILD)/final/fill.log
+	taskset -c $(CPUS) $(PYTHON_EXE) scripts/density_report.py $(BUILD)/final/$(DESIGN).filled.gds --top $(DESIGN) \
+	    2>&1 | tee $(BUILD)/final/fill_density.log
+
 clock-report: $(call STAGE_DB,cts) $(call src,scripts/clock_report.tcl)
 	$(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/cts/clock_report.log
 
@@ -231,7 +244,7 @@ $(VIEWS_LIBS): $(VIEWS_OUT)/$(DESIGN)_%.lib: $(VIEWS_OUT)/$(DESIGN)_%.sdc $(VIEW
 # that one failure does not hide the others; the target fails if any of them failed.
 signoff:
 	$(MAKE) gds
-	$(MAKE) -k power-sources-check views scan-shift scan-shift-final clock-report-final area-report four-state capture-hold; \
+	$(MAKE) -k power-sources-check density views scan-shift scan-shift-final clock-report-final area-report four-state capture-hold; \
 	    checks=$$?; \
 	    signoff run $(SIGNOFF) --out build/signoff/full; \
 	    verdict=$$?; \

@@ -7,6 +7,8 @@ budgets. A second reading of the plan against the requirements followed, which
 gave the cases S1 to S5. Each finding below has its failing case, its severity,
 the fix taken into the specification, and the test or run that covers it. The
 bench runs are those of ``tb/launeddas_wbd_tb.sv`` listed in ``design.json``.
+A reading of the signed-off route-03 (its constraints, layout picture and
+worst paths) against the specification gave the items C1 to C6.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +94,33 @@ bench runs are those of ``tb/launeddas_wbd_tb.sv`` listed in ``design.json``.
      - medium
      - A capture hold check at both corners with ``scan_mode`` 1, ``scan_en`` 0 and ``clk_scan`` in both domains, as a project script after the tree.
      - ``make capture-hold`` (``constraints/capture.sdc``) at both corners, route-03: ring to core +0.243 ns slow, +0.082 ns fast. The ring tree is delayed at its root to meet it.
+   * - C1
+     - The drop analysis fed VDD at y = 50 + 150k um and VSS at 125 + 150k um, while the integration notes told the chip 75 + 150k and 150 + 150k, so the reported drop was not for the grid that the chip builds.
+     - medium
+     - One assumed chip TopMetal2 grid, derived in the specification (Power grid) and written into the sign-off configuration by ``scripts/power_sources.py``.
+     - ``make power-sources-check`` in ``make signoff`` (fails on a configuration with one point moved); sign-off ``ir`` on route-04: 0.079% on VDD, 0.074% on VSS
+   * - C2
+     - The worst setup paths ran through chains of ``sg13g2_buf_1`` that placement's repair built on high-fanout nets, such as the tag's bank bit into the projection and the gain selection.
+     - medium
+     - A 0.6 ns transition limit on every net in the flow and setup repair to 0.3 ns at placement (``runs/place_03_buffering.rst``).
+     - place-03: +0.414 ns at placement against +0.141 ns; sign-off on route-04: +0.343 ns at the slow corner against +0.119 ns
+   * - C3
+     - A stuck freshness bit of the status handshake repeats an event, and no test could tell it from a late event, since the interface notes gave no bound.
+     - low
+     - STATUS shows an event by the eighth ``clk_ring`` edge after its ``clk_core`` edge and reports it once (interface notes, STATUS).
+     - bench ``test=resets_core``; the control mutant is caught (20 of 20)
+   * - C4
+     - No metal fill was drawn and sign-off's density rules were off.
+     - medium
+     - Fill is left to the chip, since the kit's density rules include a global TopMetal2 minimum that only the chip can meet and the chip's extraction sees its fill. The block is held below every maximum (integration notes, Metal fill).
+     - ``make density`` in ``make signoff`` (fails on a copy with a Metal5 plate); fill-01: a filled copy met every rule but TM2.c in sign-off's DRC, LVS clean
+   * - C5
+     - ``scan_out[6]`` was unknown in functional mode after reset, because chain 6 ended on a register loaded from an SRAM.
+     - low
+     - Stitching ends every chain on a flip-flop that is known after reset (verification notes, Scan shift).
+     - ``make four-state`` now checks ``scan_out``; it fails on route-03's netlist and passes on route-04
+   * - C6
+     - The clean ``make signoff`` failed only ``record``, because the recorded figures were committed after the commit that it built.
+     - low
+     - The figures are recorded and committed first, then ``make signoff`` runs from a clean clone of that commit.
+     - run release-1.0, ``make signoff`` and ``make views`` from a clean clone of the release commit (``runs/release_1_0.rst``)

@@ -346,6 +346,21 @@ the same range. The two trees are then about 0.2 ns apart at the slow corner
 and 0.15 ns at the fast one, and the capture hold check is left with a few
 paths for hold repair.
 
+Measured on route-04, the layout of release 1.0, with extracted parasitics (``make
+clock-report-final``), as the mean arrival at each group's macro clock pins
+less the mean arrival at the ``clk_core`` registers:
+
+=============== ========= ========= ========= =========
+Group           Plan slow Achieved  Plan fast Achieved
+=============== ========= ========= ========= =========
+``basis_ram``   -0.800    -0.776    -0.350    -0.314
+``history_ram`` -1.200    -1.238    -0.520    -0.506
+=============== ========= ========= ========= =========
+
+Every offset is within 38 ps of plan. The hold repair that the schedule and the
+two trees leave took 97 buffers and delay cells, 704 um2 or 0.13% of the cell
+area (``make area-report``), against the limit of 8%.
+
 Floorplan
 ---------
 

@@ -144,9 +144,48 @@ insertion and skew, local skew over the nearest-to-failing register pairs and
 every scan chain link, and the skew schedule at both corners with extracted
 parasitics, and fails if an offset group is more than 150 ps from plan. With
 ``CLOCK_TOLERANCE=0.02`` it fails on three of the four groups of route-03.
-``make views`` checks the abstract LEF and both Liberty models against the
-database's ports and the expected arcs, and fails on a LEF copy with one pin
-deleted (``VIEWS_CHECK_LEF``).
+
+Hand-off views
+--------------
+
+``make views`` builds the views of the integration notes and runs three
+checks on them, each of which was seen to fail on a bad copy.
+
+* ``scripts/check_views.tcl`` holds the abstract LEF and the six Liberty
+  models to the database's ports. It fails on an obstruction closer to a pin
+  shape than the layer's spacing, on a layer from Metal1 to TopMetal1 left
+  open away from the pins, on anything above TopMetal1, on a model without a
+  port, without ``pg_pin`` groups for VDD and VSS, with an arc that its mode
+  leaves untimed or without one that it needs, and on a faster corner with a
+  slower clock-to-output. It failed on the LEF of route-03 (83 pins under an
+  obstruction), on a LEF with one obstruction moved 0.1 um towards a pin, and
+  on model copies with plain supply pins, a missing port, a missing arc and
+  slow figures under the fast name.
+* ``scripts/check_handoff_sdc.tcl`` loads each hand-off SDC alone in OpenSTA
+  with the netlist and that corner's SPEF, and the project constraints as
+  sign-off reads them. It fails on a warning while reading, an unconstrained
+  endpoint, a reference to the sign-off installation, a reference figure more
+  than 1 ps from sign-off's, or any endpoint whose setup or hold slack differs
+  by more than 1 ps. It failed on a copy with ``slcie_*`` for ``slice_*``.
+* ``scripts/check_liberty.tcl`` compares every arc of each model with flat
+  timing of the netlist and SPEF at its corner: setup and hold within 1 ps,
+  clock-to-output within 10 ps or 2%, transition within 10 ps or 10%. The
+  output tolerances were set after measuring the deviation of a lumped load
+  against the routed RC (up to 24 ps and 48 ps at the largest table loads). It
+  failed on a copy with one setup figure moved by 0.1 ns, on the fast model
+  checked against slow timing, on a deleted hold arc and on an unparsed line.
+  No model has a combinational arc, so that branch of the check has not run.
+
+Metal density
+-------------
+
+``make density`` measures the final GDS with the kit's density layers, limits
+and windows (``scripts/density_report.py``) and fails on any global figure or
+window above a maximum, which fill at the chip cannot repair. Figures below a
+minimum are listed as fill owed by the chip. It passed on route-04 and failed
+on a copy with a 750 x 800 um Metal5 plate (window 83.08% against 75%).
+Without ``--maxima-only`` it judges the minimums too, and it failed so on the
+unfilled GDS (53 rules) and passed on the trial fill of ``runs/fill_01.rst``.
 
 Known weaknesses
 ----------------
@@ -180,9 +219,10 @@ Known weaknesses
   flip-flop that holds its own value and reaches an output. Resets shorter than
   the minimum also pass it, since the ring output registers need only one
   edge; the minimum is judged by the bench's reset runs.
-* On the stitched netlist ``scan_out[6]`` is unknown in functional mode after
-  reset, because chain 6 ends on a coefficient register loaded from an
-  unwritten basis macro. Nothing should rely on ``scan_out`` outside test mode.
+* The chain-end rule of stitching treats ``slice_data``, ``slice_set`` and
+  ``ring_in_data`` as unknown and every other input as a known control input,
+  which matches the four-state check's stimulus but is not derived from the
+  interface notes.
 * The four-state SRAM models are the project's own, not the kit's, whose
   model treats an unknown enable as no access.
 * The capture check counts port paths, which shift mode also times, so its

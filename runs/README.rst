@@ -18,12 +18,15 @@ cts-01     6aa9b0e  clock tree  +0.045    0.000     +0.275     n/a       n/a  53
 route-01   08bea7d  GDS         +0.072    0.000     -0.166     0         0    546,984          `route_01.rst`_
 route-02   09cd724  GDS         +0.119    0.000     +0.027     0         0    547,528          `route_02.rst`_
 route-03   7deeeaa  GDS         +0.119    0.000     +0.080     0         0    547,809          `route_03.rst`_
+place-03   903d410  placement   +0.414    0.000     +0.411     n/a       n/a  523,937          `place_03_buffering.rst`_
+route-04   1f92770  GDS         +0.343    0.000     +0.043     0         0    554,120          `route_04.rst`_
 =========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
 
 All runs had MODES = 3, 8 threads, and the floorplan of die 2077.92 x
-1038.96 um at 52.09% starting utilization. The layout picture of route-03 is
+1038.96 um at 52.09% starting utilization. The layout picture of route-04 is
 ``layout_final.png``, made by ``make picture``; ``layout_place.png`` is
-place-02.
+place-02. ``fill_01.rst`` records the trial fill that decided where fill is
+done.
 
 .. _place_01_west_to_east.rst: place_01_west_to_east.rst
 .. _place_02_met.rst: place_02_met.rst
@@ -32,6 +35,8 @@ place-02.
 .. _route_01.rst: route_01.rst
 .. _route_02.rst: route_02.rst
 .. _route_03.rst: route_03.rst
+.. _place_03_buffering.rst: place_03_buffering.rst
+.. _route_04.rst: route_04.rst
 
 ``signoff.csv`` holds the figures of the run ``signoff run
 signoff/launeddas_wbd.toml --record`` on route-03 (SIGNOFF PASS, 29 checks

@@ -39,6 +39,6 @@ done.
 .. _route_04.rst: route_04.rst
 
 ``signoff.csv`` holds the figures of the run ``signoff run
-signoff/launeddas_wbd.toml --record`` on route-03 (SIGNOFF PASS, 29 checks
-passed, last at commit 57ba1e6), written by that command. Sign-off's ``record`` check holds later
-runs to within 2% of it.
+signoff/launeddas_wbd.toml --record --out build/signoff/full-07`` on route-04
+(SIGNOFF PASS, 29 checks passed), written by that command. Sign-off's
+``record`` check holds later runs to within 2% of it.

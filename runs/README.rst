@@ -20,12 +20,14 @@ route-02   09cd724  GDS         +0.119    0.000     +0.027     0         0    54
 route-03   7deeeaa  GDS         +0.119    0.000     +0.080     0         0    547,809          `route_03.rst`_
 place-03   903d410  placement   +0.414    0.000     +0.411     n/a       n/a  523,937          `place_03_buffering.rst`_
 route-04   1f92770  GDS         +0.343    0.000     +0.043     0         0    554,120          `route_04.rst`_
+release-1  d4c125b  GDS         +0.343    0.000     +0.043     0         0    554,120          `release_1_0.rst`_
 =========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
 
 All runs had MODES = 3, 8 threads, and the floorplan of die 2077.92 x
 1038.96 um at 52.09% starting utilization. The layout picture of route-04 is
 ``layout_final.png``, made by ``make picture``; ``layout_place.png`` is
-place-02. ``fill_01.rst`` records the trial fill that decided where fill is
+place-02. release-1 is the run release-1.0, ``make signoff`` from a clean
+clone of the release commit. ``fill_01.rst`` records the trial fill that decided where fill is
 done.
 
 .. _place_01_west_to_east.rst: place_01_west_to_east.rst
@@ -37,6 +39,7 @@ done.
 .. _route_03.rst: route_03.rst
 .. _place_03_buffering.rst: place_03_buffering.rst
 .. _route_04.rst: route_04.rst
+.. _release_1_0.rst: release_1_0.rst
 
 ``signoff.csv`` holds the figures of the run ``signoff run
 signoff/launeddas_wbd.toml --record --out build/signoff/full-07`` on route-04

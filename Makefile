@@ -1,6 +1,9 @@
 DESIGN    := launeddas_wbd
-BUILD     ?= build/flow
+RELEASE   := build/flow
+BUILD     ?= $(RELEASE)
 SIGNOFF   := signoff/$(DESIGN).toml
+ECO1      := ECO=eco1 BUILD=build/eco1
+ECO1_SIGNOFF := signoff/$(DESIGN)_eco1.toml
 NUM_CORES ?= 8
 CPUS      ?= 0-$(shell expr $(NUM_CORES) - 1)
 MODES     ?= 3
@@ -38,7 +41,7 @@ ROUTE    = $(FLOW) $(call src,flow/route_settings.tcl)
 CONSTR   = $(call src,$(SDC))
 NETLIST  = $(BUILD)/synth/$(DESIGN).v
 
-.PHONY: all synth scan floorplan pdn place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final area-report four-state capture-hold power-sources power-sources-check density fill-trial views views-check views-sdc-check views-liberty-check pin-table check-floorplan signoff ci picture clean
+.PHONY: all synth scan floorplan pdn place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final area-report four-state capture-hold power-sources power-sources-check density fill-trial views views-check views-sdc-check views-liberty-check pin-table check-floorplan eco-source eco-except eco-except-check eco1 eco1-checks signoff ci picture clean
 
 all: place
 
@@ -56,6 +59,9 @@ final: $(call STAGE_DB,final)
 gds: $(BUILD)/final/$(DESIGN).gds
 
 # STAGES
+# ECO is empty for the release build. With ECO=eco1 and BUILD=build/eco1 the same targets build the
+# functional ECO from the release's final database instead (see FUNCTIONAL ECO below).
+ifeq ($(ECO),)
 
 $(NETLIST): $(call src,$(RTL) flow/settings.tcl flow/synth.tcl)
 	@mkdir -p $(@D)
@@ -90,7 +96,8 @@ scan-shift: $(call STAGE_DB,stitch) $(call src,$(SCAN_SHIFT))
 	CPUS=$(CPUS) SCAN_SHIFT_OUT=$(BUILD)/scan_shift scripts/scan_shift.sh
 
 scan-shift-final: $(call STAGE_DB,final) $(call src,$(SCAN_SHIFT))
-	CPUS=$(CPUS) SCAN_SHIFT_NETLIST=$(BUILD)/final/$(DESIGN).v SCAN_SHIFT_OUT=$(BUILD)/scan_shift_final scripts/scan_shift.sh
+	CPUS=$(CPUS) SCAN_SHIFT_NETLIST=$(BUILD)/final/$(DESIGN).v SCAN_SHIFT_STITCH=$(CHAINS) \
+	    SCAN_SHIFT_OUT=$(BUILD)/scan_shift_final scripts/scan_shift.sh
 
 $(call STAGE_DB,cts): $(call STAGE_DB,stitch) $(CONSTR) $(FLOW) $(call src,flow/cts.tcl flow/report.tcl)
 	@mkdir -p $(@D)
@@ -107,9 +114,6 @@ $(call STAGE_DB,route): $(call STAGE_DB,groute) $(CONSTR) $(ROUTE) $(call src,fl
 # ECO PASSES
 # Each pass repairs the routed database in one mode, from the extracted parasitics of the pass before:
 # functional setup, hold and electrical limits first, then hold in scan shift and in scan capture.
-$(BUILD)/%/$(DESIGN).spef: $(BUILD)/%/$(DESIGN).odb $(CONSTR) $(ROUTE) $(call src,flow/extract.tcl flow/rc_corners.tcl)
-	EXTRACT_STAGE=$* $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/$*/extract.log
-
 ECO_DEPS = $(CONSTR) $(ROUTE) $(call src,flow/eco.tcl constraints/shift.sdc constraints/capture.sdc)
 
 $(call STAGE_DB,eco_func): $(call STAGE_DB,route) $(BUILD)/route/$(DESIGN).spef $(ECO_DEPS)
@@ -123,6 +127,96 @@ $(call STAGE_DB,eco_shift): $(call STAGE_DB,eco_func) $(BUILD)/eco_func/$(DESIGN
 $(call STAGE_DB,eco_capture): $(call STAGE_DB,eco_shift) $(BUILD)/eco_shift/$(DESIGN).spef $(ECO_DEPS)
 	@mkdir -p $(@D)
 	ECO_MODE=capture ECO_FROM=eco_shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+
+CHAINS = $(BUILD)/stitch
+
+else
+
+# FUNCTIONAL ECO
+# The patches in eco/ are applied to a copy of the RTL, model, bench and cases. The patched RTL is
+# synthesized with the release settings, and the fan-in cones of the registers that it adds or
+# rewires are copied into the release's final database (flow/eco_patch.tcl). Timing passes repair
+# only the new cells and the nets that reach them (flow/eco_timing.tcl).
+ECO_SOURCE  = $(BUILD)/source
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_INPUTS  = $(sort $(wildcard rtl/*.sv tb/* model/*.py tests/cases/*.rst tests/cases/*/*)) design.json
+RTL        := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+
+# Registers whose next state the change rewires; the registers that it adds are found by name
+ECO_REWIRED = u_ring_node/read_value[15]_reg
+
+# The copy is made in a scratch folder and synchronized by content, so that a file whose patched text
+# is unchanged keeps its date and rebuilds nothing.
+$(ECO_SOURCE)/design.json: $(call src,$(ECO_PATCHES) $(ECO_INPUTS))
+	rm -rf $(BUILD)/source.new
+	mkdir -p $(BUILD)/source.new
+	cp -r rtl tb model tests $(BUILD)/source.new/
+	for patch in $(ECO_PATCHES); do patch -s -d $(BUILD)/source.new -p1 < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open("design.json")); p = sys.argv[1] + "/"; \
+	    d["files"] = [p + f for f in d["files"]]; b = d["bench"]; \
+	    b["files"] = [p + f for f in b["files"]]; b["inc"] = [p + f for f in b["inc"]]; \
+	    b["data"] = [p + f for f in b["data"]]; d["model"] = p + d["model"]; \
+	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SOURCE) $(BUILD)/source.new/design.json
+	mkdir -p $(ECO_SOURCE)
+	rsync -rc --delete $(BUILD)/source.new/ $(ECO_SOURCE)/
+	rm -rf $(BUILD)/source.new
+
+$(RTL): $(ECO_SOURCE)/design.json ;
+
+$(NETLIST): $(RTL) $(call src,flow/settings.tcl flow/synth.tcl)
+	@mkdir -p $(@D)
+	rm -f $@
+	taskset -c $(CPUS) yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+	@grep -h "cells$$\|Chip area" $(@D)/stat.rpt
+
+# The cone file is replaced only when its text changes
+$(BUILD)/cones/cones.tcl: $(NETLIST) $(RELEASE)/synth/$(DESIGN).v $(call src,scripts/eco_cones.py)
+	@mkdir -p $(@D)
+	taskset -c $(CPUS) yosys -q -p "read_liberty -lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
+	    read_liberty -lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib; \
+	    read_liberty -lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib; \
+	    read_verilog $(NETLIST); write_json $(@D)/$(DESIGN).json"
+	python3 scripts/eco_cones.py --netlist $(@D)/$(DESIGN).json --release $(RELEASE)/synth/$(DESIGN).v \
+	    --rewired '$(ECO_REWIRED)' --out $@.new 2>&1 | tee $(@D)/cones.log
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(call STAGE_DB,patch): $(RELEASE)/final/$(DESIGN).odb $(BUILD)/cones/cones.tcl $(ROUTE) $(call src,flow/eco_patch.tcl)
+	@mkdir -p $(@D)
+	ECO_START=$(RELEASE)/final/$(DESIGN).odb ECO_CONES=$(BUILD)/cones/cones.tcl \
+	    $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee $(@D)/patch.log
+
+ECO_TIMING = $(CONSTR) $(ROUTE) $(call src,flow/eco_timing.tcl constraints/shift.sdc constraints/capture.sdc)
+
+$(call STAGE_DB,eco_func): $(call STAGE_DB,patch) $(BUILD)/patch/$(DESIGN).spef $(ECO_TIMING)
+	@mkdir -p $(@D)
+	ECO_MODE=func ECO_FROM=patch $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(@D)/eco.log
+
+$(call STAGE_DB,eco_shift): $(call STAGE_DB,eco_func) $(BUILD)/eco_func/$(DESIGN).spef $(ECO_TIMING)
+	@mkdir -p $(@D)
+	ECO_MODE=shift ECO_FROM=eco_func $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(@D)/eco.log
+
+$(call STAGE_DB,eco_capture): $(call STAGE_DB,eco_shift) $(BUILD)/eco_shift/$(DESIGN).spef $(ECO_TIMING)
+	@mkdir -p $(@D)
+	ECO_MODE=capture ECO_FROM=eco_shift $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(@D)/eco.log
+
+eco-source: $(ECO_SOURCE)/design.json
+
+# The frozen comparison's except list names what the ECO removed and the flip-flops it added
+eco-except: $(call STAGE_DB,final) $(call src,scripts/eco_changes.py)
+	python3 scripts/eco_changes.py $(RELEASE)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).def \
+	    --report $(BUILD)/final/changes.rpt --toml $(ECO1_SIGNOFF)
+
+eco-except-check: $(call STAGE_DB,final) $(call src,scripts/eco_changes.py)
+	python3 scripts/eco_changes.py $(RELEASE)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).def \
+	    --report $(BUILD)/final/changes.rpt --toml $(ECO1_SIGNOFF) --check
+
+CHAINS = $(BUILD)/patch
+
+endif
+
+# EXTRACTION AND FINAL DATABASE
+$(BUILD)/%/$(DESIGN).spef: $(BUILD)/%/$(DESIGN).odb $(CONSTR) $(ROUTE) $(call src,flow/extract.tcl flow/rc_corners.tcl)
+	EXTRACT_STAGE=$* $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/$*/extract.log
 
 $(call STAGE_DB,final): $(call STAGE_DB,eco_capture) $(CONSTR) $(ROUTE) $(call src,flow/final.tcl flow/report.tcl flow/rc_corners.tcl)
 	@mkdir -p $(@D)
@@ -159,12 +253,12 @@ clock-report: $(call STAGE_DB,cts) $(call src,scripts/clock_report.tcl)
 	$(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/cts/clock_report.log
 
 clock-report-final: $(call STAGE_DB,final) $(call src,scripts/clock_report.tcl)
-	STAGE=final $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/final/clock_report.log
+	STAGE=final CLOCK_CHAIN_ORDER=$(CHAINS)/chain_order.rpt $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/final/clock_report.log
 
 # CHECKS
 
-area-report: $(call STAGE_DB,final) $(call STAGE_DB,floorplan) $(call src,scripts/area_report.tcl)
-	$(OPENROAD) scripts/area_report.tcl 2>&1 | tee $(BUILD)/final/area_report.log
+area-report: $(call STAGE_DB,final) $(RELEASE)/floorplan/$(DESIGN).odb $(call src,scripts/area_report.tcl)
+	AREA_START_DB=$(RELEASE)/floorplan/$(DESIGN).odb $(OPENROAD) scripts/area_report.tcl 2>&1 | tee $(BUILD)/final/area_report.log
 
 FOUR_STATE = scripts/four_state.sh scripts/four_state.tcl scripts/four_state.sv \
              scripts/four_state.cells.v scripts/four_state.sram.v
@@ -180,11 +274,11 @@ capture-hold: $(call STAGE_DB,final) $(call src,$(CAPTURE_HOLD) flow/settings.tc
 	    CAPTURE_HOLD_OUT=$(BUILD)/capture_hold scripts/capture_hold.sh
 
 # The sign-off drop analysis feeds the grid where the assumed chip TopMetal2 crosses its TopMetal1 straps
-power-sources: $(call STAGE_DB,pdn) $(call src,scripts/power_sources.py)
-	python3 scripts/power_sources.py $(BUILD)/pdn/topmetal1_straps.rpt $(SIGNOFF)
+power-sources: $(RELEASE)/pdn/$(DESIGN).odb $(call src,scripts/power_sources.py)
+	python3 scripts/power_sources.py $(RELEASE)/pdn/topmetal1_straps.rpt signoff/$(DESIGN).common.toml
 
-power-sources-check: $(call STAGE_DB,pdn) $(call src,scripts/power_sources.py)
-	python3 scripts/power_sources.py --check $(BUILD)/pdn/topmetal1_straps.rpt $(SIGNOFF)
+power-sources-check: $(RELEASE)/pdn/$(DESIGN).odb $(call src,scripts/power_sources.py)
+	python3 scripts/power_sources.py --check $(RELEASE)/pdn/topmetal1_straps.rpt signoff/$(DESIGN).common.toml
 
 check-floorplan: $(call STAGE_DB,place)
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
@@ -240,20 +334,39 @@ $(VIEWS_LIBS): $(VIEWS_OUT)/$(DESIGN)_%.lib: $(VIEWS_OUT)/$(DESIGN)_%.sdc $(VIEW
 	VIEWS_MODE=$(VIEW_MODE) VIEWS_CORNER=$(VIEW_CORNER) $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/$*.lib.log
 
 # SIGN-OFF
-# Every stage to GDS, the project's own checks, and the sign-off command. The own checks run with -k so
-# that one failure does not hide the others; the target fails if any of them failed.
+# Every stage of the release and of the ECO to GDS, the project's own checks on both final databases,
+# and the sign-off command on both configurations. The own checks run with -k so that one failure does
+# not hide the others; the target fails if any of them failed.
+OWN_CHECKS   = power-sources-check density views scan-shift-final clock-report-final area-report four-state capture-hold
+
+eco1:
+	$(MAKE) gds
+	$(MAKE) $(ECO1) gds
+
+eco1-checks:
+	$(MAKE) -k $(ECO1) $(OWN_CHECKS) eco-except-check
+
 signoff:
 	$(MAKE) gds
-	$(MAKE) -k power-sources-check density views scan-shift scan-shift-final clock-report-final area-report four-state capture-hold; \
-	    checks=$$?; \
-	    signoff run $(SIGNOFF) --out build/signoff/full; \
-	    verdict=$$?; \
-	    test $$checks -eq 0 -a $$verdict -eq 0
+	$(MAKE) $(ECO1) gds
+	$(MAKE) -k scan-shift $(OWN_CHECKS); \
+	    release_checks=$$?; \
+	    $(MAKE) -k $(ECO1) $(OWN_CHECKS) eco-except-check; \
+	    eco_checks=$$?; \
+	    signoff run $(SIGNOFF) --out build/signoff/full > build/signoff-full.log 2>&1 & release_run=$$!; \
+	    signoff run $(ECO1_SIGNOFF) --out build/signoff/eco1 > build/signoff-eco1.log 2>&1 & eco_run=$$!; \
+	    wait $$release_run; release_verdict=$$?; \
+	    wait $$eco_run; eco_verdict=$$?; \
+	    tail -n 3 build/signoff-full.log build/signoff-eco1.log; \
+	    echo "own checks: release $$release_checks, eco1 $$eco_checks; sign-off: release $$release_verdict, eco1 $$eco_verdict"; \
+	    test $$release_checks -eq 0 -a $$eco_checks -eq 0 -a $$release_verdict -eq 0 -a $$eco_verdict -eq 0
 
 ci:
 	signoff lock
 	python3 -m pytest -q model
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) $(ECO1) eco-source
+	signoff run $(ECO1_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco1-function
 	$(MAKE) place
 	signoff run $(SIGNOFF) --early $(call STAGE_DB,place) --out build/signoff/ci-early
 	$(MAKE) check-floorplan

@@ -8,7 +8,9 @@ gave the cases S1 to S5. Each finding below has its failing case, its severity,
 the fix taken into the specification, and the test or run that covers it. The
 bench runs are those of ``tb/launeddas_wbd_tb.sv`` listed in ``design.json``.
 A reading of the signed-off route-03 (its constraints, layout picture and
-worst paths) against the specification gave the items C1 to C6.
+worst paths) against the specification gave the items C1 to C6. The STATUS bit
+KICK_CLIPPED of release 1.1 was worked through in the same way for its own
+hazards, which gave K1 to K6.
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +126,33 @@ worst paths) against the specification gave the items C1 to C6.
      - low
      - The figures are recorded and committed first, then ``make signoff`` runs from a clean clone of that commit.
      - run release-1.0, ``make signoff`` and ``make views`` from a clean clone of the release commit (``runs/release_1_0.rst``)
+   * - K1
+     - A kick slice whose rounded sum is exactly 8191 or -8192 leaves unchanged, yet a flag taken from the saturated kick, from the sum before rounding or from a compare one off sets KICK_CLIPPED for it. A sum of 8192 or -8193 must set it.
+     - medium
+     - The flag compares round(*K*, RESYN_SHIFT) itself with 8191 and -8192 (interface notes, STATUS). The clip set of the bench puts every filled bucket at 8191 or -8192 on its clip slice and the events at 8192 and -8193, all through the projection, filter, gain and resynthesis of the real datapath.
+     - bench ``test=resets_core`` and ``test=resets_ring``; model ``test_clip_boundaries``. Copies of ``resynthesis.sv`` that compare with 8190, with -8191 or before rounding fail both runs.
+   * - K2
+     - The resynthesis lanes run through empty slots and keep the last bucket's operands and basis word, so the slots after a bucket that clipped on slice 15 have clipping sums too, and would set KICK_CLIPPED again.
+     - medium
+     - The event is taken with ``kick_valid`` (the bucket tag's active bit) in ``kick_output``.
+     - bench ``test=resets_core``, where six empty slots follow every clip on slice 15 and all empty and broken slots carry the data of a clipping bunch; model ``test_clip_needs_a_kicked_bucket``. A copy of ``kick_output.sv`` without the gate fails the run.
+   * - K3
+     - The status word grows from three bits to four. A bit that is not held with the others until the acknowledge, or that the crossing does not take with them, reaches STATUS late or twice.
+     - medium
+     - Bit 3 of ``status_payload`` is collected and held like the error bits and taken by the same qualified crossing (``status_payload[*]``). The bound of eight ``clk_ring`` edges is unchanged.
+     - bench ``test=resets_core``: a clip event in each of the 18 phases of the status words with the ring clock locked to six core periods, read at the eighth edge and cleared, must show there and only once. Measured setting edges: 5 to 8.
+   * - K4
+     - A clearing write takes effect in the ``clk_ring`` edge that sets KICK_CLIPPED, and a clear that wins loses the event.
+     - medium
+     - The set has priority in ``ring_node`` for every sticky bit (interface notes, STATUS).
+     - bench ``test=resets_core``: for each phase the setting edge is found by reads, then a clear in that edge must leave the bit set and a clear one edge later must remove it. A copy of ``ring_node.sv`` in which the clear wins fails.
+   * - K5
+     - ``rst_core_n`` falls between the kick edge and STATUS. The reset clears the core's status word, so the event is lost or shown, and a word taken while the reset acts could show a false or repeated event.
+     - low
+     - None in the RTL: a core reset can only clear payload bits, and the interface notes now give the outcome (lost, or in STATUS by the bound, never later or twice). The sticky bit itself is kept.
+     - bench ``test=resets_core``: core resets 0 to 90 core cycles after a clip event (seed 1: lost up to 28, shown from 32), and a read in the first ``clk_ring`` cycle after the release
+   * - K6
+     - ``rst_ring_n`` falls between the kick edge and STATUS. The reset returns the acknowledge toggle to zero, so the core can take a waiting word as acknowledged and lose its event, or send a taken word again and show its event twice.
+     - low
+     - None in the RTL: a ring reset also sets BANK_LOST, after which the host sets the block up again. The interface notes give the outcome: a pending event is lost or shown once by the tenth ``clk_ring`` edge after the release, one in the reset is shown by then, and one already in STATUS is cleared and not shown again.
+     - bench ``test=resets_ring``: ring resets from 22 core cycles before to 90 after a clip event, with reads from the first edge that the ring takes and at the tenth (seed 2: 13 of 22 shown, all events in the reset among them). At the ninth edge every event in the reset is missing.

@@ -186,7 +186,10 @@ Bit  Name                Kind    Meaning
 12   RING_FRAME_ERROR    sticky  a frame of the wrong length arrived
 13   TURN_MARKER_ERROR   sticky  a turn marker came at the wrong count, or a turn start had none
 14   SLOT_FRAMING_ERROR  sticky  a broken slot was seen
+15   KICK_CLIPPED        sticky  a kick slice of a kicked bucket was saturated at the resynthesis output
 ===  ==================  ======  ==================================================================
+
+KICK_CLIPPED is present from release 1.1. In release 1.0 bit 15 reads zero.
 
 Sticky bits are cleared by writing one to them; an event in the same edge as
 the clearing write leaves the bit set. Live bits ignore writes. KICK_ENABLED
@@ -198,7 +201,7 @@ ignored and never refused. A refused write changes nothing else. Bit 3
 reaches the ring domain through a synchronizer, a few ``clk_ring`` cycles
 after the core's reset changes.
 
-Bits 4, 13 and 14 come from the core in the status word. Each event belongs
+Bits 4 and 13 to 15 come from the core in the status word. Each event belongs
 to one ``clk_core`` edge:
 
 ==================  ==========================================================================
@@ -208,7 +211,16 @@ KICK_ENABLED        the edge that samples count 0 of a turn (or the marker that 
                     counter) whose tag changes between a landed bank and none
 TURN_MARKER_ERROR   the edge that samples a misplaced marker, or count 0 of a turn without one
 SLOT_FRAMING_ERROR  the edge that samples the first cycle after the broken slot
+KICK_CLIPPED        the edge that drives the clipped slice onto ``kick_data``
 ==================  ==========================================================================
+
+A kick slice is clipped when its rounded sum round(*K*, RESYN_SHIFT)
+(specification, Resynthesis) is above 8191 or below -8192, so that
+``kick_data`` carries 8191 or -8192 in its place. A rounded sum of exactly
+8191 or -8192 is not clipped. Only slices with ``kick_valid`` high can set the
+bit, so empty and broken slots never do, whatever their ``slice_data``. Every
+clipped slice is an event, and the slices of one bucket are less than three
+``clk_ring`` cycles apart, so they can be reported together.
 
 From eight ``clk_ring`` cycles after both resets have been released, an event
 is in STATUS by the eighth rising ``clk_ring`` edge after its ``clk_core``
@@ -239,6 +251,41 @@ Edge  Step
 7     event registers and KICK_ENABLED updated
 8     sticky bit set
 ====  ================================================================
+
+Resets and the core's events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sticky bits are held in the ring domain. A core reset alone therefore
+leaves bits 13 to 15 as they were, and a read in the first ``clk_ring`` cycle
+after ``rst_core_n`` rises still shows them. A ring reset alone returns them to
+zero with the rest of STATUS. A read whose byte 0 is sampled at the third or
+fourth ``clk_ring`` edge after ``rst_ring_n`` rises, the first that the node can
+take, shows the reset value 0x0100. KICK_ENABLED returns with the first status
+word after the release.
+
+An event is *pending* from its ``clk_core`` edge until its sticky bit is set.
+Either reset can meet a pending event, and each one leaves the event shown at
+most once:
+
+* ``rst_core_n`` falls while the event is pending. The core's status word is
+  cleared with the reset, so the event is lost unless the ring domain has
+  already taken the word that carries it. It is always lost when the reset
+  falls before the next rising ``clk_core`` edge after the event's edge. If it
+  is not lost, it is in STATUS by the usual bound (the eighth ``clk_ring``
+  edge), never later.
+* ``rst_ring_n`` falls while the event is pending. The event is either in
+  STATUS by the tenth rising ``clk_ring`` edge after ``rst_ring_n`` rises, or
+  lost. It can be lost because the reset returns the acknowledge toggle to
+  zero, which the core can take as the acknowledge of a word that the ring
+  domain never took.
+* The event's ``clk_core`` edge comes while ``rst_ring_n`` is low. The core
+  keeps it, and it is in STATUS by the tenth rising ``clk_ring`` edge after
+  ``rst_ring_n`` rises.
+* The event is already in STATUS when ``rst_ring_n`` falls. It is cleared
+  with the reset and does not show again.
+
+As with the usual bound, a read whose byte 1 is sampled at the tenth edge or
+later shows the bit.
 
 Configuration banks
 -------------------
@@ -305,6 +352,9 @@ Table write while the core is in reset                      aborted at once, TAB
 ``rst_core_n`` during a table write                         aborted, TABLE_ABORTED set
 ``rst_ring_n`` during a commit or table write               the core drops the transfer; nothing lands
 ``rst_ring_n`` in a commit's hold after another has landed  both are lost; the next turn keeps the bank in use
+``rst_core_n`` while a core event is pending                lost, or in STATUS by the bound (see STATUS)
+``rst_ring_n`` while a core event is pending                lost, or in STATUS once after the release (see STATUS)
+STATUS clear and an event in the same ``clk_ring`` edge     the bit stays set
 Core leaves reset with BANK_CLEAN set                       the ring bank is sent again; kicks resume after it lands
 Core leaves reset with BANK_CLEAN clear                     nothing is sent; no kicks until the host commits
 Ring leaves reset                                           the core keeps its banks and kicks on; BANK_LOST set
@@ -330,17 +380,19 @@ Reset           Minimum low time                Reason
 
 Core reset alone
   The kick outputs go low. The core's banks, history credit, alignment and
-  status are cleared. The ring node aborts any transfer, and when the core's
-  in-reset flag falls it sends its bank again if BANK_CLEAN is set. Kicks
-  resume on the first turn that begins after that bank has landed and after
-  the first accepted turn marker.
+  status word are cleared, which can lose a pending event (see STATUS). The
+  sticky bits of STATUS are kept. The ring node aborts any transfer, and when
+  the core's in-reset flag falls it sends its bank again if BANK_CLEAN is set.
+  Kicks resume on the first turn that begins after that bank has landed and
+  after the first accepted turn marker.
 
 Ring reset alone
   ``ring_out_frame`` and ``ring_out_data`` go low at the next ``clk_ring`` edge
   and stay low in reset. A frame passing at that time is cut short at a clock
   edge. The ring bank, table staging and status return to reset values and
-  BANK_LOST is set. The core keeps running with its landed banks. After the
-  release the node forwards and parses nothing until it has seen
+  BANK_LOST is set. The core keeps running with its landed banks, and its
+  events from the reset on are reported after the release (see STATUS).
+  After the release the node forwards and parses nothing until it has seen
   ``ring_in_frame`` low, so it never starts inside a frame.
 
 Both resets

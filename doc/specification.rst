@@ -93,6 +93,13 @@ slice *s* of the bucket is
 
 Each product fits 28 bits and the sum of eight fits 31.
 
+From release 1.1 a slice of a kicked bucket whose rounded sum lies outside
+[-2\ :sup:`13`, 2\ :sup:`13` - 1], so that sat\ :sub:`14` changes it, is a
+clipped kick. It sets KICK_CLIPPED (STATUS bit 15) through the status word, as
+the marker and framing errors do. An empty bucket gives no kick and never sets
+it. The change was made as an ECO on the routed release 1.0 database (see
+`Functional ECO`_).
+
 History credit
 ~~~~~~~~~~~~~~
 
@@ -427,3 +434,45 @@ size and state it once here:
 ``scripts/power_sources.py`` writes these points into the sign-off
 configuration from the TopMetal1 straps of the power grid stage, and
 ``make signoff`` fails if the configuration and the straps disagree.
+
+Functional ECO
+--------------
+
+Release 1.1 adds STATUS bit 15 (KICK_CLIPPED) without rebuilding the block.
+The release 1.0 RTL, constraints and flow scripts stay as they are, so that
+``make gds`` still rebuilds the release database, and the change is made on
+that routed database:
+
+* ``eco/`` holds the change to the RTL, model, bench and cases as patches.
+  Make applies them to a copy under ``build/eco1/source``.
+* The patched RTL is synthesized with the release settings.
+  ``scripts/eco_cones.py`` finds the registers that the change adds (by name)
+  and the one that it rewires (``u_ring_node/read_value[15]_reg``, since STATUS
+  bit 15 joins the read multiplexer), and takes the fan-in cone of each from
+  the new netlist back to registers, ports and macros. Synthesis buffers are
+  passed through, since placement repair buffers where the load needs it.
+* ``flow/eco_patch.tcl`` copies the cones into the release database, rewires
+  the read register and removes the gates of its old cone that are left
+  without loads. Each added register is placed beside the start registers
+  whose names are most like its own, and each gate at the mean of the pins it
+  joins. Every start cell is locked while the new cells are legalized.
+* An added register takes the nearest clock leaf, reset net and scan enable
+  net that comes from the same root as a register beside it in the new
+  netlist and still has a free load under the fanout limit of 8. The clock
+  tree itself is not rebuilt.
+* Each added register goes into the scan link of its own domain that it
+  lengthens least, so the core chains and the ring chain grow by one flop per
+  register that they take.
+* Only the touched nets are routed again (incremental global route, then
+  detailed route), followed by antenna repair.
+* ``flow/eco_timing.tcl`` runs the release's three timing passes (functional,
+  shift, capture) from extracted parasitics, with every start cell and every
+  net that does not reach a new cell held, so that repair can only buffer and
+  size the change.
+
+The ECO has its own sign-off configuration,
+``signoff/launeddas_wbd_eco1.toml``, with the same locked limits. Its
+``[frozen]`` table keeps ports, pin shapes and order, the outline, the
+placement of every start cell and the clock tree, except for the gates removed
+from the old read cone and the added flip-flops, which
+``scripts/eco_changes.py`` lists from the two final DEF files.

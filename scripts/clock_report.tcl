@@ -112,7 +112,7 @@ foreach side {min max} {
 }
 
 # Scan chain neighbours, in stitched order
-set chain_file $build_dir/stitch/chain_order.rpt
+set chain_file [expr {[info exists ::env(CLOCK_CHAIN_ORDER)] ? $::env(CLOCK_CHAIN_ORDER) : "$build_dir/stitch/chain_order.rpt"}]
 if {![file exists $chain_file]} {
     error "chain order $chain_file not found"
 }

@@ -40,8 +40,10 @@ FLOW     = $(call src,flow/settings.tcl flow/setup.tcl)
 ROUTE    = $(FLOW) $(call src,flow/route_settings.tcl)
 CONSTR   = $(call src,$(SDC))
 NETLIST  = $(BUILD)/synth/$(DESIGN).v
+SCAN_SHIFT = scripts/scan_shift.sh scripts/scan_shift.tcl scripts/scan_shift.sv \
+             scripts/scan_shift.flop.v scripts/scan_shift.clock_gate.v
 
-.PHONY: all synth scan floorplan pdn place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final area-report four-state capture-hold power-sources power-sources-check density fill-trial views views-check views-sdc-check views-liberty-check pin-table check-floorplan eco-source eco-except eco-except-check eco1 eco1-checks signoff ci picture clean
+.PHONY: all synth scan floorplan pdn place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final area-report four-state capture-hold power-sources power-sources-check density fill-trial views views-check views-sdc-check views-liberty-check pin-table check-floorplan eco-source eco-except eco-except-check eco-picture eco1 eco1-checks signoff ci picture clean
 
 all: place
 
@@ -89,15 +91,8 @@ $(call STAGE_DB,stitch): $(call STAGE_DB,place) $(CONSTR) $(FLOW) $(call src,flo
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(@D)/stitch.log
 
-SCAN_SHIFT = scripts/scan_shift.sh scripts/scan_shift.tcl scripts/scan_shift.sv \
-             scripts/scan_shift.flop.v scripts/scan_shift.clock_gate.v
-
 scan-shift: $(call STAGE_DB,stitch) $(call src,$(SCAN_SHIFT))
 	CPUS=$(CPUS) SCAN_SHIFT_OUT=$(BUILD)/scan_shift scripts/scan_shift.sh
-
-scan-shift-final: $(call STAGE_DB,final) $(call src,$(SCAN_SHIFT))
-	CPUS=$(CPUS) SCAN_SHIFT_NETLIST=$(BUILD)/final/$(DESIGN).v SCAN_SHIFT_STITCH=$(CHAINS) \
-	    SCAN_SHIFT_OUT=$(BUILD)/scan_shift_final scripts/scan_shift.sh
 
 $(call STAGE_DB,cts): $(call STAGE_DB,stitch) $(CONSTR) $(FLOW) $(call src,flow/cts.tcl flow/report.tcl)
 	@mkdir -p $(@D)
@@ -160,6 +155,7 @@ $(ECO_SOURCE)/design.json: $(call src,$(ECO_PATCHES) $(ECO_INPUTS))
 	mkdir -p $(ECO_SOURCE)
 	rsync -rc --delete $(BUILD)/source.new/ $(ECO_SOURCE)/
 	rm -rf $(BUILD)/source.new
+	touch $@
 
 $(RTL): $(ECO_SOURCE)/design.json ;
 
@@ -191,9 +187,15 @@ $(call STAGE_DB,eco_func): $(call STAGE_DB,patch) $(BUILD)/patch/$(DESIGN).spef 
 	@mkdir -p $(@D)
 	ECO_MODE=func ECO_FROM=patch $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(@D)/eco.log
 
-$(call STAGE_DB,eco_shift): $(call STAGE_DB,eco_func) $(BUILD)/eco_func/$(DESIGN).spef $(ECO_TIMING)
+# The new cones' wires are known only once routed, so the functional pass runs again from the
+# extraction of the first
+$(call STAGE_DB,eco_func_2): $(call STAGE_DB,eco_func) $(BUILD)/eco_func/$(DESIGN).spef $(ECO_TIMING)
 	@mkdir -p $(@D)
-	ECO_MODE=shift ECO_FROM=eco_func $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(@D)/eco.log
+	ECO_MODE=func ECO_STAGE=eco_func_2 ECO_FROM=eco_func $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(@D)/eco.log
+
+$(call STAGE_DB,eco_shift): $(call STAGE_DB,eco_func_2) $(BUILD)/eco_func_2/$(DESIGN).spef $(ECO_TIMING)
+	@mkdir -p $(@D)
+	ECO_MODE=shift ECO_FROM=eco_func_2 $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(@D)/eco.log
 
 $(call STAGE_DB,eco_capture): $(call STAGE_DB,eco_shift) $(BUILD)/eco_shift/$(DESIGN).spef $(ECO_TIMING)
 	@mkdir -p $(@D)
@@ -206,13 +208,27 @@ eco-except: $(call STAGE_DB,final) $(call src,scripts/eco_changes.py)
 	python3 scripts/eco_changes.py $(RELEASE)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).def \
 	    --report $(BUILD)/final/changes.rpt --toml $(ECO1_SIGNOFF)
 
+# The layout picture of the ECO marks every cell that it added, fillers aside
+eco-picture: $(call STAGE_DB,final)
+	$(PYTHON_EXE) scripts/eco_picture.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/changes.rpt runs/layout_eco1.png
+
 eco-except-check: $(call STAGE_DB,final) $(call src,scripts/eco_changes.py)
 	python3 scripts/eco_changes.py $(RELEASE)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).def \
 	    --report $(BUILD)/final/changes.rpt --toml $(ECO1_SIGNOFF) --check
 
 CHAINS = $(BUILD)/patch
 
+# Stages before the routed database exist only in the release build
+scan-shift check-floorplan clock-report:
+	@echo "$@ checks a stage of the release build; run it without ECO" >&2
+	@false
+
 endif
+
+scan-shift-final: $(call STAGE_DB,final) $(call src,$(SCAN_SHIFT))
+	CPUS=$(CPUS) SCAN_SHIFT_NETLIST=$(BUILD)/final/$(DESIGN).v SCAN_SHIFT_STITCH=$(CHAINS) \
+	    SCAN_SHIFT_OUT=$(BUILD)/scan_shift_final scripts/scan_shift.sh
+
 
 # EXTRACTION AND FINAL DATABASE
 $(BUILD)/%/$(DESIGN).spef: $(BUILD)/%/$(DESIGN).odb $(CONSTR) $(ROUTE) $(call src,flow/extract.tcl flow/rc_corners.tcl)
@@ -249,8 +265,10 @@ fill-trial: $(BUILD)/final/$(DESIGN).gds $(call src,scripts/metal_fill.py script
 	taskset -c $(CPUS) $(PYTHON_EXE) scripts/density_report.py $(BUILD)/final/$(DESIGN).filled.gds --top $(DESIGN) \
 	    2>&1 | tee $(BUILD)/final/fill_density.log
 
+ifeq ($(ECO),)
 clock-report: $(call STAGE_DB,cts) $(call src,scripts/clock_report.tcl)
 	$(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/cts/clock_report.log
+endif
 
 clock-report-final: $(call STAGE_DB,final) $(call src,scripts/clock_report.tcl)
 	STAGE=final CLOCK_CHAIN_ORDER=$(CHAINS)/chain_order.rpt $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/final/clock_report.log
@@ -280,8 +298,10 @@ power-sources: $(RELEASE)/pdn/$(DESIGN).odb $(call src,scripts/power_sources.py)
 power-sources-check: $(RELEASE)/pdn/$(DESIGN).odb $(call src,scripts/power_sources.py)
 	python3 scripts/power_sources.py --check $(RELEASE)/pdn/topmetal1_straps.rpt signoff/$(DESIGN).common.toml
 
+ifeq ($(ECO),)
 check-floorplan: $(call STAGE_DB,place)
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+endif
 
 # HAND-OFF VIEWS
 # The abstract LEF, the pin table, and constraints and a Liberty model for each mode and corner, each in a

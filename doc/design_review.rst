@@ -10,7 +10,8 @@ bench runs are those of ``tb/launeddas_wbd_tb.sv`` listed in ``design.json``.
 A reading of the signed-off route-03 (its constraints, layout picture and
 worst paths) against the specification gave the items C1 to C6. The STATUS bit
 KICK_CLIPPED of release 1.1 was worked through in the same way for its own
-hazards, which gave K1 to K6.
+hazards, which gave K1 to K6, and its implementation as an ECO on the routed
+database gave E1 to E6.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +157,33 @@ hazards, which gave K1 to K6.
      - low
      - None in the RTL: a ring reset also sets BANK_LOST, after which the host sets the block up again. The interface notes give the outcome: a pending event is lost or shown once by the tenth ``clk_ring`` edge after the release, one in the reset is shown by then, and one already in STATUS is cleared and not shown again.
      - bench ``test=resets_ring``: ring resets from 22 core cycles before to 90 after a clip event, with reads from the first edge that the ring takes and at the tenth (seed 2: 13 of 22 shown, all events in the reset among them). At the ninth edge every event in the reset is missing.
+   * - E1
+     - The first clip flag rounded the sum and compared the result. Its cone runs from the bank bit of ``tag2`` through the shift select, a 31-bit shifter and the rounding adder to the flag register, and missed setup by 3.08 ns at the slow corner after the ECO's repair.
+     - high
+     - The flag compares the adder tree register with a pair of thresholds selected by RESYN_SHIFT (specification, Resynthesis), which is exact for every shift and needs neither shifter nor adder. The cone fell from 558 to 390 gates.
+     - ECO run eco-01 (``runs/eco_01.rst``), sign-off ``slack``; the bench's boundary values (K1) hold the thresholds, and a check of all shifts against the rounded compare over each threshold's neighbourhood found no difference
+   * - E2
+     - A cone input joined straight to a start net adds loads to it. A net that then breaks the fanout limit of 8 can only be mended by buffering in front of start cells, which the ECO may not move or change, and the repair stopped on it (RSZ-3006 on ``tag2[16]``).
+     - medium
+     - Each cone input goes through a buffer of its own, which joins the net of the start net's buffer tree that has a free load and lies nearest the cone. Where the whole tree is full, a flop's other output feeds an inverter instead.
+     - ``flow/eco_patch.tcl``; sign-off ``electrical`` and ``frozen`` on the ECO database
+   * - E3
+     - A new flop on a clock leaf that already drives eight sinks breaks the fanout limit, and a new leaf would change the tree.
+     - medium
+     - Each added flop takes the nearest leaf, reset net and scan enable net from the same root as its twin in the new netlist that still has a free load. The tree is kept but for the new sinks.
+     - sign-off ``frozen`` (``clock_tree``) and ``clocks``; ``make clock-report-final`` on the ECO database
+   * - E4
+     - A new scan link into a start flop can miss shift hold, and the timing passes hold every start cell, so no repair buffer can go in front of its scan input.
+     - medium
+     - A delay cell (``sg13g2_dlygate4sd3_1``) is put in front of the start flop's scan input with each new link.
+     - sign-off ``slack`` in ``shift``; ``make scan-shift-final`` on the ECO netlist with the new chain lengths
+   * - E5
+     - The resynthesis keeps another copy's name among equal registers (``u_history_b/addr_q[*]`` for the release's ``u_history_a/addr_q[*]``), so a cone input names a register that the database lacks, or the register is taken as new.
+     - medium
+     - ``scripts/eco_cones.py`` takes such a register under the release's name, the same register path in the instance most like its own.
+     - sign-off ``equiv`` against the resynthesized netlist and ``rtl`` against the patched RTL
+   * - E6
+     - Removing the gates left dead by the rewired read register destroys a net that another removed gate also reads, and the session crashed after routing (signal 11).
+     - low
+     - The sweep follows nets by name and skips one already destroyed.
+     - ``flow/eco_patch.tcl``, runs eco-01 and release-1.1

@@ -20,8 +20,11 @@ Run                         Content
 ``test=credit``             history credit and taps switched off by offset 0 (S3)
 ``test=framing``            broken slots, misplaced and missing turn markers, saturation in every stage (R3)
 ``test=resets_core``        core reset alone in mid-traffic at several turn phases, resend rules, uncommitted
-                            bank edits, misplaced markers on slot starts, status event bound (R2, R3, S2, S3)
-``test=resets_ring``        ring reset alone, in each byte of a passing frame, frames at the release (R6)
+                            bank edits, misplaced markers on slot starts, status event bound (R2, R3, S2, S3),
+                            KICK_CLIPPED at the four boundary values, its bound, a clear in the event's edge
+                            and a core reset at every offset from an event (K1 to K5)
+``test=resets_ring``        ring reset alone, in each byte of a passing frame, frames at the release (R6), a
+                            ring reset at every offset around a KICK_CLIPPED event (K6)
 ``test=resets_both``        both resets at their minimum length from random start states
 ``test=sweep_commit``       each reset at its minimum length in every clk_core cycle of a commit (R2, S1)
 ``test=sweep_table``        the same for a table write, and a core reset in the commit cycle (R7, S1)
@@ -68,6 +71,54 @@ coverage, branches     97.9 % (280 of 286)
 mutants, all           30 of 30 caught, two others proved equivalent, one set aside
 mutants, control       20 of 20 caught, two set aside
 =====================  ==============================================================
+
+Release 1.1 (KICK_CLIPPED)
+--------------------------
+
+The patched bench (``eco/03_kick_clipped_bench.patch``) checks STATUS bit 15
+in the same runs, and the model (``eco/02_kick_clipped_model.patch``) predicts
+each clipped slice, so ``test=workload`` must keep the bit clear and
+``test=framing``, whose saturation cases clip, must set it.
+
+* ``test=resets_core`` loads a basis set that puts every filled bucket at a
+  rounded sum of exactly 8191 or -8192, or of 8192 or -8193 for an event, all
+  through the datapath. Empty and broken slots carry data that would clip.
+  Events are swept over the 18 phases of the status words (126 events). Each
+  must show by the eighth ``clk_ring`` edge and once. The sweep finds the edge
+  that sets the bit (the fifth to the eighth), and a clear written in that
+  edge must leave it set. For this part the ring clock is locked to six core
+  periods (49.998 ns), so that the phase repeats. Core resets at 0 to 90 core
+  cycles after an event lose it up to 28 cycles and show it from 32, and a read
+  in the first ring cycle after the release must still show a set bit.
+* ``test=resets_ring`` puts a ring reset from 22 core cycles before to 90
+  after an event. STATUS must read 0x0100 at the third or fourth ring edge
+  after the release, and every event that fell inside the reset must show by
+  the tenth. At the ninth edge such events are still missing, so ten edges is
+  the exact worst case in simulation.
+
+The bench fails on each of these copies of the patched RTL: ``kick_clipped``
+stuck at 0, the upper compare at 8190 or the lower at -8191, the compare taken
+before rounding, a clear that wins over an event in the same edge, no
+``kick_valid`` gate in ``kick_output.sv``, and a ``clipped_pending`` that never
+collects. The copy without the gate first survived, because the resynthesis
+lanes keep the last bucket's operands through empty slots, so that a stale sum
+can clip there. The clips were then moved to slices 14 and 15 and six empty
+slots follow each clip on slice 15. The figures below come from ``signoff run
+signoff/launeddas_wbd_eco1.toml --only lock,design,bench,coverage,mutants`` on
+the patched copy, which gave SIGNOFF PARTIAL with all five groups passed.
+
+=====================  ==============================================================
+Check                  Result
+=====================  ==============================================================
+bench                  12 runs pass, about 8 s of simulation in all
+coverage, lines        98.2 % (653 of 665)
+coverage, branches     97.9 % (280 of 286)
+mutants, all           30 of 30 caught, two others proved equivalent, one set aside
+mutants, control       20 of 20 caught, two set aside
+=====================  ==============================================================
+
+None of signoff's mutants fell in the new clip logic, so it rests on the copies
+above.
 
 Assertions in the RTL check that the MAC takes exactly one issue per cycle
 (R5), that no history read and write share a macro edge, that no wrapper reads
@@ -229,3 +280,7 @@ Known weaknesses
   verdict alone does not separate S5 from them; its per-class lines do.
 * Metastability is not simulated; the synchronizers are checked by signoff's
   crossing check on the netlist.
+* A core or ring reset while a KICK_CLIPPED event is on its way to STATUS can
+  lose it, as it can an event of bits 13 and 14 (interface notes). The clear in
+  the event's edge is checked with the ring clock locked to the core clock, at
+  one ring-to-core phase per seed.

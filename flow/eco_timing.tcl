@@ -3,7 +3,7 @@ source flow/route_settings.tcl
 fconfigure stdout -buffering line
 set mode $::env(ECO_MODE)
 set from_stage $::env(ECO_FROM)
-set eco_stage eco_$mode
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco_$mode"}]
 load_stage $from_stage
 set ::clock_tree_built 1
 

@@ -7,6 +7,7 @@ of plain lists that flow/eco_patch.tcl turns into cells and nets of the routed d
 
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -77,7 +78,20 @@ def main():
     # CHANGED REGISTERS
     old = release_registers(args.release)
     registers = {name for name, cell in cells.items() if cell["type"] == FLOP}
-    added = sorted(registers - old)
+
+    # Synthesis keeps one of a set of equal registers, and may keep another copy's name than the
+    # release did (u_history_b/addr_q[0] for u_history_a/addr_q[0]). Such a register is taken under
+    # the release's name: the same register path in the instance whose name is most like its own.
+    alias = {}
+    release_only = old - registers
+    for name in sorted(registers - old):
+        twins = [other for other in release_only if other.split("/", 1)[-1] == name.split("/", 1)[-1]]
+        shared = {other: len(os.path.commonprefix([name, other])) for other in twins}
+        best = [other for other in twins if shared[other] == max(shared.values())]
+        if len(best) == 1:
+            alias[name] = best[0]
+            release_only.discard(best[0])
+    added = sorted(registers - old - set(alias))
     missing = [name for name in args.rewired if name not in registers]
     if missing:
         sys.exit(f"rewired register(s) not in the netlist: {missing}")
@@ -138,7 +152,7 @@ def main():
             for load in sorted(loads.get(load_bit, [])):
                 if load not in changed and cells[load]["type"] == FLOP \
                         and cells[load]["connections"][pin][0] == load_bit:
-                    return load
+                    return alias.get(load, load)
         sys.exit(f"no unchanged register shares {name}/{pin}")
 
     net_names = {}
@@ -157,7 +171,7 @@ def main():
             kind = boundary[bit]
             if kind[0] == "port":
                 return ["port", kind[1]]
-            return ["pin", kind[1], kind[2]]
+            return ["pin", alias.get(kind[1], kind[1]), kind[2]]
         return ["net", net(bit)]
 
     cell_names = {}
@@ -194,6 +208,8 @@ def main():
         masters[cells[name]["type"]] = masters.get(cells[name]["type"], 0) + 1
     print(f"eco cones: {len(added)} added and {len(args.rewired)} rewired registers, {len(cone)} cone cells, "
           f"{len(boundary)} boundary nets")
+    for name, twin in sorted(alias.items()):
+        print(f"  {name} is kept under the release name {twin}")
     for name in changed:
         print(f"  {name}")
     print("  " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())))

@@ -120,6 +120,16 @@ mutants, control       20 of 20 caught, two set aside
 None of signoff's mutants fell in the new clip logic, so it rests on the copies
 above.
 
+The ECO database gets the same project checks as release 1.0's (``make -k
+ECO=eco1 BUILD=build/eco1`` with the targets of ``make signoff``), and one of
+its own: ``make ECO=eco1 BUILD=build/eco1 eco-except-check`` compares the
+``[frozen]`` except list of ``signoff/launeddas_wbd_eco1.toml`` with the cells
+that the two final DEF files show removed and the flip-flops that they show
+added, and fails if they differ or if a start cell moved or was resized. It
+failed on a copy of the configuration without ``_58005_`` in the list. The
+scan shift simulation reads the chain lengths that the ECO stage traced from
+each ``scan_out`` port. In run eco-01 all of them passed (``runs/eco_01.rst``).
+
 Assertions in the RTL check that the MAC takes exactly one issue per cycle
 (R5), that no history read and write share a macro edge, that no wrapper reads
 and writes together, that ``kick_data`` is zero while ``kick_valid`` is low, and

@@ -21,6 +21,7 @@ route-03   7deeeaa  GDS         +0.119    0.000     +0.080     0         0    54
 place-03   903d410  placement   +0.414    0.000     +0.411     n/a       n/a  523,937          `place_03_buffering.rst`_
 route-04   1f92770  GDS         +0.343    0.000     +0.043     0         0    554,120          `route_04.rst`_
 release-1  d4c125b  GDS         +0.343    0.000     +0.043     0         0    554,120          `release_1_0.rst`_
+eco-01     39ba4e1  GDS (ECO)   +0.168    0.000     +0.043     n/a       0    558,801          `eco_01.rst`_
 =========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
 
 All runs had MODES = 3, 8 threads, and the floorplan of die 2077.92 x
@@ -28,7 +29,9 @@ All runs had MODES = 3, 8 threads, and the floorplan of die 2077.92 x
 ``layout_final.png``, made by ``make picture``; ``layout_place.png`` is
 place-02. release-1 is the run release-1.0, ``make signoff`` from a clean
 clone of the release commit. ``fill_01.rst`` records the trial fill that decided where fill is
-done.
+done. eco-01 is the functional ECO of release 1.1 on route-04's database;
+``layout_eco1.png`` marks the cells that it added (``make ECO=eco1
+BUILD=build/eco1 eco-picture``).
 
 .. _place_01_west_to_east.rst: place_01_west_to_east.rst
 .. _place_02_met.rst: place_02_met.rst
@@ -40,8 +43,12 @@ done.
 .. _place_03_buffering.rst: place_03_buffering.rst
 .. _route_04.rst: route_04.rst
 .. _release_1_0.rst: release_1_0.rst
+.. _eco_01.rst: eco_01.rst
 
 ``signoff.csv`` holds the figures of the run ``signoff run
 signoff/launeddas_wbd.toml --record --out build/signoff/full-07`` on route-04
-(SIGNOFF PASS, 29 checks passed), written by that command. Sign-off's
-``record`` check holds later runs to within 2% of it.
+(SIGNOFF PASS, 29 checks passed), written by that command, and those of
+``signoff run signoff/launeddas_wbd_eco1.toml --record --out
+build/signoff/eco1-02`` on eco-01 (SIGNOFF PASS, 30 checks passed) under the
+name ``launeddas_wbd_eco1``. Sign-off's ``record`` check holds later runs to
+within 2% of them.

@@ -115,7 +115,7 @@ def main():
             sys.exit(f"{args.toml}: no generated except list between its markers")
         if args.check:
             if pattern.search(text).group(0) != block:
-                sys.exit(f"{args.toml}: the except list differs from {args.final}; run make eco1-except")
+                sys.exit(f"{args.toml}: the except list differs from {args.final}; run make ECO=eco1 BUILD=build/eco1 eco-except")
             print(f"except list in {args.toml} matches {args.final}")
         else:
             open(args.toml, "w").write(pattern.sub(lambda _: block, text))

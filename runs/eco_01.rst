@@ -92,8 +92,9 @@ nets_rerouted       850    611 routed by the patch, the rest ripped up by the
 At 39ba4e1 the goal was 499 to 575, from a count of 97 boundary inputs that
 took in the six from added flip-flops. The derivation was corrected after the
 release commit, and ``--only frozen,goals,placement,bench --out
-build/signoff/eco1-03`` passed with it (goals 12 of 12). Fillers are outside the comparison: 709 were removed and 381 added around the
-new cells (``build/eco1/final/changes.rpt``).
+build/signoff/eco1-03`` passed with it (goals 12 of 12). Fillers are outside
+the comparison: 709 were removed and 381 added around the new cells
+(``build/eco1/final/changes.rpt``).
 
 Sign-off before and after
 -------------------------

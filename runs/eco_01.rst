@@ -76,18 +76,18 @@ Cells and nets
 From sign-off's ``frozen`` check against ``build/flow/final/launeddas_wbd.odb``
 (ports, pins, pin order, outline, placement and clock tree kept):
 
-==================  =====  ===============================================
+==================  ======  ===============================================
 Figure              eco-01  Note
-==================  =====  ===============================================
-cells_added         512    390 cone gates, 91 boundary buffers and one
-                           inverter, 6 flip-flops, 6 scan delay cells, 19
-                           repair buffers (goal 493 to 567)
-cells_removed       5      the old cone of ``read_value[15]`` (goal at most 10)
+==================  ======  ===============================================
+cells_added         512     390 cone gates, 91 boundary buffers and one
+                            inverter, 6 flip-flops, 6 scan delay cells, 19
+                            repair buffers (goal 493 to 567)
+cells_removed       5       the old cone of ``read_value[15]`` (goal at most 10)
 cells_resized       0
 cells_moved         0
-nets_rerouted       850    611 routed by the patch, the rest ripped up by the
-                           router or the repair (goal at most 980)
-==================  =====  ===============================================
+nets_rerouted       850     611 routed by the patch, the rest ripped up by the
+                            router or the repair (goal at most 980)
+==================  ======  ===============================================
 
 At 39ba4e1 the goal was 499 to 575, from a count of 97 boundary inputs that
 took in the six from added flip-flops. The derivation was corrected after the
@@ -99,21 +99,21 @@ the comparison: 709 were removed and 381 added around the new cells
 Sign-off before and after
 -------------------------
 
-=========================  ======================  ======================
-Sign-off (ns)              release 1.0 (full-08)   eco-01 (eco1-02)
-=========================  ======================  ======================
-func setup slow/typ/fast   +0.343/+2.105/+3.050    +0.168/+2.103/+3.048
-func hold slow/typ/fast    +0.247/+0.137/+0.081    +0.254/+0.141/+0.083
-shift setup slow/typ/fast  +18.636/+20.321/+21.269 +18.634/+20.319/+21.268
-shift hold slow/typ/fast   +0.176/+0.099/+0.043    +0.168/+0.095/+0.043
-capture hold slow/fast     +0.176/+0.043           +0.168/+0.043
-cells, area (um2)          39,019, 554,120         39,527, 558,801
-utilization                55.83%                  56.06%
-wire length (um)           1,573,500               1,607,400
-power (mW, workload)       23.80                   23.87
-IR drop VDD/VSS            0.079% / 0.074%         0.079% / 0.074%
-DRC, LVS                   0, clean                0, clean
-=========================  ======================  ======================
+=========================  =======================  =======================
+Sign-off (ns)              release 1.0 (full-08)    eco-01 (eco1-02)
+=========================  =======================  =======================
+func setup slow/typ/fast   +0.343/+2.105/+3.050     +0.168/+2.103/+3.048
+func hold slow/typ/fast    +0.247/+0.137/+0.081     +0.254/+0.141/+0.083
+shift setup slow/typ/fast  +18.636/+20.321/+21.269  +18.634/+20.319/+21.268
+shift hold slow/typ/fast   +0.176/+0.099/+0.043     +0.168/+0.095/+0.043
+capture hold slow/fast     +0.176/+0.043            +0.168/+0.043
+cells, area (um2)          39,019, 554,120          39,527, 558,801
+utilization                55.83%                   56.06%
+wire length (um)           1,573,500                1,607,400
+power (mW, workload)       23.80                    23.87
+IR drop VDD/VSS            0.079% / 0.074%          0.079% / 0.074%
+DRC, LVS                   0, clean                 0, clean
+=========================  =======================  =======================
 
 The worst func setup path at the slow corner is now the new one,
 ``u_slice_input/tag2[16]`` to ``u_kick_output/kick_clipped_event``. Capture
@@ -124,16 +124,16 @@ Clock tree and skew schedule
 
 ``make clock-report-final`` on each database (extracted parasitics):
 
-=========================  ===================  ===================
-Figure                     release 1.0          eco-01
-=========================  ===================  ===================
-clk_core slow min/mean/max 2.262/2.425/2.524    2.270/2.435/2.540
-clk_core skew slow / fast  0.262 / 0.108        0.270 / 0.110
-clk_core sinks             2,448                2,451
-clk_ring sinks             531                  534
-basis_ram slow / fast      -0.776 / -0.314      -0.784 / -0.317
-history_ram slow / fast    -1.238 / -0.506      -1.248 / -0.509
-=========================  ===================  ===================
+===========================  ===================  ===================
+Figure                       release 1.0          eco-01
+===========================  ===================  ===================
+clk_core slow min/mean/max   2.262/2.425/2.524    2.270/2.435/2.540
+clk_core skew slow / fast    0.262 / 0.108        0.270 / 0.110
+clk_core sinks               2,448                2,451
+clk_ring sinks               531                  534
+basis_ram slow / fast        -0.776 / -0.314      -0.784 / -0.317
+history_ram slow / fast      -1.238 / -0.506      -1.248 / -0.509
+===========================  ===================  ===================
 
 The plan is -0.80 / -0.35 ns for ``basis_ram`` and -1.20 / -0.52 ns for
 ``history_ram``; every group is within 48 ps, against 150 ps allowed. The

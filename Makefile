@@ -306,8 +306,8 @@ endif
 # HAND-OFF VIEWS
 # The abstract LEF, the pin table, and constraints and a Liberty model for each mode and corner, each in a
 # session of its own
-VIEWS_OUT   ?= $(BUILD)/views
-VIEWS_DB    ?= $(call STAGE_DB,final)
+VIEWS_OUT   = $(BUILD)/views
+VIEWS_DB    = $(call STAGE_DB,final)
 VIEWS_NAMES  = $(foreach mode,func shift,$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(DESIGN)_$(mode)_$(corner)))
 VIEWS_SDC    = $(VIEWS_NAMES:%=$(VIEWS_OUT)/%.sdc)
 VIEWS_LIBS   = $(VIEWS_NAMES:%=$(VIEWS_OUT)/%.lib)

@@ -79,9 +79,9 @@ From sign-off's ``frozen`` check against ``build/flow/final/launeddas_wbd.odb``
 ==================  ======  ===============================================
 Figure              eco-01  Note
 ==================  ======  ===============================================
-cells_added         512     390 cone gates, 91 boundary buffers and one
-                            inverter, 6 flip-flops, 6 scan delay cells, 19
-                            repair buffers (goal 493 to 567)
+cells_added         512     390 cone gates, 91 boundary cells (90 buffers
+                            and one inverter), 6 flip-flops, 6 scan delay
+                            cells, 19 repair buffers (goal 493 to 567)
 cells_removed       5       the old cone of ``read_value[15]`` (goal at most 10)
 cells_resized       0
 cells_moved         0
@@ -158,9 +158,15 @@ chains 1 and 6 at 352 and 351 flops, ring chain 534). Hold buffers are 97 cells,
 Run time and what went unchecked
 --------------------------------
 
-From the synthesized netlist to GDS the stages took about 26 minutes at 8
-threads: the patch 7 minutes, each functional pass 3 to 11 minutes, the rest
-under 3 minutes each. Sign-off of the ECO took 20 minutes, most of it DRC.
+In the clean-clone run release-1.1 (``release_1_1.rst``, 8 threads, times
+from the build folder's file dates) the ECO took 19.8 minutes from the
+patched copy to GDS: resynthesis 0.4 minutes, cones and patch stage 7.7, the
+timing passes 4.5 (``func``), 3.5 (``func`` 2), 0.8 (``shift``) and 2.2
+(``capture``), the final reports and GDS 0.7. Sign-off of the ECO took 20
+minutes, most of it DRC (1,213 s).
+
+Our own ``scripts/eco_changes.py`` counts 513 added cells, since it also
+counts the one added antenna diode, which ``frozen`` leaves out.
 
 * Overflow is not known: the incremental global route prints no overflow
   table and wrote no congestion report. Detailed routing ended with 0

@@ -130,6 +130,15 @@ failed on a copy of the configuration without ``_58005_`` in the list. The
 scan shift simulation reads the chain lengths that the ECO stage traced from
 each ``scan_out`` port. In run eco-01 all of them passed (``runs/eco_01.rst``).
 
+Inside ``make signoff`` the ECO's view checks first ran on the release
+database: the view paths were exported from the release make with ``?=``, so
+the ECO's sub-make kept them. The checks passed, but on the wrong views; the
+clean-clone run of 39ba4e1 showed it in its log (``83 ports in
+build/flow/final``). The paths are now recomputed in every make, and in run
+release-1.1 the ECO's checks read ``build/eco1/final`` and wrote
+``build/eco1/views`` (``runs/release_1_1.rst``). No check guards against a
+repeat except that log line.
+
 Assertions in the RTL check that the MAC takes exactly one issue per cycle
 (R5), that no history read and write share a macro edge, that no wrapper reads
 and writes together, that ``kick_data`` is zero while ``kick_valid`` is low, and

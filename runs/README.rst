@@ -8,30 +8,33 @@ clocks and placement parasitics after it, and from sign-off's own extraction
 for the routed runs. Hold is the worst over both modes and all three corners
 for the routed runs.
 
-=========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
-Run        Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cell area (um2)  Record
-=========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
-place-01   6f08c88  placement   -1.195    -31.180   +0.423     n/a       n/a  521,573          `place_01_west_to_east.rst`_
-place-02   e7a4777  placement   +0.141    0.000     +0.432     n/a       n/a  518,260          `place_02_met.rst`_
-stitch-01  ca2e269  stitch      +0.076    0.000     +0.433     n/a       n/a  518,811          `stitch_01.rst`_
-cts-01     6aa9b0e  clock tree  +0.045    0.000     +0.275     n/a       n/a  536,660          `cts_01.rst`_
-route-01   08bea7d  GDS         +0.072    0.000     -0.166     0         0    546,984          `route_01.rst`_
-route-02   09cd724  GDS         +0.119    0.000     +0.027     0         0    547,528          `route_02.rst`_
-route-03   7deeeaa  GDS         +0.119    0.000     +0.080     0         0    547,809          `route_03.rst`_
-place-03   903d410  placement   +0.414    0.000     +0.411     n/a       n/a  523,937          `place_03_buffering.rst`_
-route-04   1f92770  GDS         +0.343    0.000     +0.043     0         0    554,120          `route_04.rst`_
-release-1  d4c125b  GDS         +0.343    0.000     +0.043     0         0    554,120          `release_1_0.rst`_
-eco-01     39ba4e1  GDS (ECO)   +0.168    0.000     +0.043     n/a       0    558,801          `eco_01.rst`_
-=========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
+===========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
+Run          Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cell area (um2)  Record
+===========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
+place-01     6f08c88  placement   -1.195    -31.180   +0.423     n/a       n/a  521,573          `place_01_west_to_east.rst`_
+place-02     e7a4777  placement   +0.141    0.000     +0.432     n/a       n/a  518,260          `place_02_met.rst`_
+stitch-01    ca2e269  stitch      +0.076    0.000     +0.433     n/a       n/a  518,811          `stitch_01.rst`_
+cts-01       6aa9b0e  clock tree  +0.045    0.000     +0.275     n/a       n/a  536,660          `cts_01.rst`_
+route-01     08bea7d  GDS         +0.072    0.000     -0.166     0         0    546,984          `route_01.rst`_
+route-02     09cd724  GDS         +0.119    0.000     +0.027     0         0    547,528          `route_02.rst`_
+route-03     7deeeaa  GDS         +0.119    0.000     +0.080     0         0    547,809          `route_03.rst`_
+place-03     903d410  placement   +0.414    0.000     +0.411     n/a       n/a  523,937          `place_03_buffering.rst`_
+route-04     1f92770  GDS         +0.343    0.000     +0.043     0         0    554,120          `route_04.rst`_
+release-1.0  d4c125b  GDS         +0.343    0.000     +0.043     0         0    554,120          `release_1_0.rst`_
+eco-01       39ba4e1  GDS (ECO)   +0.168    0.000     +0.043     n/a       0    558,801          `eco_01.rst`_
+release-1.1  3fe337b  GDS (ECO)   +0.168    0.000     +0.043     n/a       0    558,801          `release_1_1.rst`_
+===========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
 
 All runs had MODES = 3, 8 threads, and the floorplan of die 2077.92 x
 1038.96 um at 52.09% starting utilization. The layout picture of route-04 is
 ``layout_final.png``, made by ``make picture``; ``layout_place.png`` is
-place-02. release-1 is the run release-1.0, ``make signoff`` from a clean
-clone of the release commit. ``fill_01.rst`` records the trial fill that decided where fill is
+place-02. ``fill_01.rst`` records the trial fill that decided where fill is
 done. eco-01 is the functional ECO of release 1.1 on route-04's database;
 ``layout_eco1.png`` marks the cells that it added (``make ECO=eco1
-BUILD=build/eco1 eco-picture``).
+BUILD=build/eco1 eco-picture``). release-1.0 and release-1.1 are ``make
+signoff`` from a clean clone of each release commit; release-1.1 builds
+release 1.0 and the ECO and signs off both, and its row gives the ECO's
+figures.
 
 .. _place_01_west_to_east.rst: place_01_west_to_east.rst
 .. _place_02_met.rst: place_02_met.rst
@@ -44,6 +47,7 @@ BUILD=build/eco1 eco-picture``).
 .. _route_04.rst: route_04.rst
 .. _release_1_0.rst: release_1_0.rst
 .. _eco_01.rst: eco_01.rst
+.. _release_1_1.rst: release_1_1.rst
 
 ``signoff.csv`` holds the figures of the run ``signoff run
 signoff/launeddas_wbd.toml --record --out build/signoff/full-07`` on route-04

@@ -137,9 +137,9 @@ history_ram slow / fast      -1.238 / -0.506      -1.248 / -0.509
 
 The plan is -0.80 / -0.35 ns for ``basis_ram`` and -1.20 / -0.52 ns for
 ``history_ram``; every group is within 48 ps, against 150 ps allowed. The
-tree's cells and places are unchanged (``frozen``, ``clock_tree``); the sinks
-moved slightly because the new flops and rerouted nets changed the leaves'
-loads.
+tree's cells and places are unchanged (``frozen``, ``clock_tree``); the
+arrivals moved slightly because the new flops and rerouted nets changed the
+leaves' loads.
 
 Project checks on the ECO database
 ----------------------------------
@@ -159,11 +159,11 @@ Run time and what went unchecked
 --------------------------------
 
 In the clean-clone run release-1.1 (``release_1_1.rst``, 8 threads, times
-from the build folder's file dates) the ECO took 19.8 minutes from the
-patched copy to GDS: resynthesis 0.4 minutes, cones and patch stage 7.7, the
-timing passes 4.5 (``func``), 3.5 (``func`` 2), 0.8 (``shift``) and 2.2
-(``capture``), the final reports and GDS 0.7. Sign-off of the ECO took 20
-minutes, most of it DRC (1,213 s).
+from the build folder's file dates) the ECO took 21.8 minutes from the
+patched copy to GDS: resynthesis 0.4 minutes, cones and patch stage 9.1, the
+timing passes 4.7 (``func``), 3.6 (``func`` 2), 0.9 (``shift``) and 2.3
+(``capture``), the final reports and GDS 0.8. Sign-off of the ECO took 19.6
+minutes, most of it DRC (1,175 s).
 
 Our own ``scripts/eco_changes.py`` counts 513 added cells, since it also
 counts the one added antenna diode, which ``frozen`` leaves out.

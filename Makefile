@@ -2,8 +2,6 @@ DESIGN    := launeddas_wbd
 RELEASE   := build/flow
 BUILD     ?= $(RELEASE)
 SIGNOFF   := signoff/$(DESIGN).toml
-ECO1      := ECO=eco1 BUILD=build/eco1
-ECO1_SIGNOFF := signoff/$(DESIGN)_eco1.toml
 NUM_CORES ?= 8
 CPUS      ?= 0-$(shell expr $(NUM_CORES) - 1)
 MODES     ?= 3
@@ -43,7 +41,7 @@ NETLIST  = $(BUILD)/synth/$(DESIGN).v
 SCAN_SHIFT = scripts/scan_shift.sh scripts/scan_shift.tcl scripts/scan_shift.sv \
              scripts/scan_shift.flop.v scripts/scan_shift.clock_gate.v
 
-.PHONY: all synth scan floorplan pdn place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final area-report four-state capture-hold power-sources power-sources-check density fill-trial views views-check views-sdc-check views-liberty-check pin-table check-floorplan eco-source eco-except eco-except-check eco-picture eco1 eco1-checks signoff ci picture clean
+.PHONY: all synth scan floorplan pdn gplace spares pin-table-check place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final area-report four-state capture-hold power-sources power-sources-check density fill-trial views views-check views-sdc-check views-liberty-check pin-table check-floorplan eco-source eco-except eco-except-check eco-picture signoff ci picture clean
 
 all: place
 
@@ -51,6 +49,8 @@ synth: $(NETLIST)
 scan: $(call STAGE_DB,scan)
 floorplan: $(call STAGE_DB,floorplan)
 pdn: $(call STAGE_DB,pdn)
+gplace: $(call STAGE_DB,gplace)
+spares: $(call STAGE_DB,spares)
 place: $(call STAGE_DB,place)
 stitch: $(call STAGE_DB,stitch)
 cts: $(call STAGE_DB,cts)
@@ -61,8 +61,8 @@ final: $(call STAGE_DB,final)
 gds: $(BUILD)/final/$(DESIGN).gds
 
 # STAGES
-# ECO is empty for the release build. With ECO=eco1 and BUILD=build/eco1 the same targets build the
-# functional ECO from the release's final database instead (see FUNCTIONAL ECO below).
+# ECO is empty for the release build. With ECO=NAME and BUILD=build/NAME the same targets build the
+# functional ECO in eco/NAME from the release's final database instead (see FUNCTIONAL ECO below).
 ifeq ($(ECO),)
 
 $(NETLIST): $(call src,$(RTL) flow/settings.tcl flow/synth.tcl)
@@ -83,7 +83,22 @@ $(call STAGE_DB,pdn): $(call STAGE_DB,floorplan) $(FLOW) $(call src,flow/pdn.tcl
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(@D)/pdn.log
 
-$(call STAGE_DB,place): $(call STAGE_DB,pdn) $(CONSTR) $(FLOW) $(call src,flow/place.tcl flow/report.tcl)
+# The release 1.0 pins are held by the settings, and the generated table must equal the committed one
+$(BUILD)/pdn/pin_table.rst: $(call STAGE_DB,pdn) $(FLOW) $(call src,scripts/pin_table.tcl)
+	VIEWS_DB=$(call STAGE_DB,pdn) PIN_TABLE=$@ $(OPENROAD) scripts/pin_table.tcl 2>&1 | tee $(@D)/pin_table.log
+
+pin-table-check: $(BUILD)/pdn/pin_table.rst
+	cmp $< doc/pin_table.rst
+
+$(call STAGE_DB,gplace): $(call STAGE_DB,pdn) $(CONSTR) $(FLOW) $(call src,flow/global_place.tcl)
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(@D)/gplace.log
+
+$(call STAGE_DB,spares): $(call STAGE_DB,gplace) $(CONSTR) $(FLOW) $(call src,flow/spares.tcl)
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/spares.tcl 2>&1 | tee $(@D)/spares.log
+
+$(call STAGE_DB,place): $(call STAGE_DB,spares) $(CONSTR) $(FLOW) $(call src,flow/place.tcl flow/report.tcl)
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(@D)/place.log
 
@@ -128,17 +143,25 @@ CHAINS = $(BUILD)/stitch
 else
 
 # FUNCTIONAL ECO
-# The patches in eco/ are applied to a copy of the RTL, model, bench and cases. The patched RTL is
+# The patches in eco/NAME are applied to a copy of the RTL, model, bench and cases. The patched RTL is
 # synthesized with the release settings, and the fan-in cones of the registers that it adds or
 # rewires are copied into the release's final database (flow/eco_patch.tcl). Timing passes repair
-# only the new cells and the nets that reach them (flow/eco_timing.tcl).
+# only the new cells and the nets that reach them (flow/eco_timing.tcl). The ECO's own sign-off
+# configuration is signoff/launeddas_wbd_NAME.toml.
 ECO_SOURCE  = $(BUILD)/source
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_INPUTS  = $(sort $(wildcard rtl/*.sv tb/* model/*.py tests/cases/*.rst tests/cases/*/*)) design.json
+ECO_SIGNOFF = signoff/$(DESIGN)_$(ECO).toml
 RTL        := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+export ECO
 
-# Registers whose next state the change rewires; the registers that it adds are found by name
-ECO_REWIRED = u_ring_node/read_value[15]_reg
+ifeq ($(ECO_PATCHES),)
+$(error eco/$(ECO) holds no patch)
+endif
+
+# Registers whose next state the change rewires, one name per line in eco/NAME/rewired; the registers
+# that it adds are found by name
+ECO_REWIRED = $(shell cat eco/$(ECO)/rewired 2>/dev/null)
 
 # The copy is made in a scratch folder and synchronized by content, so that a file whose patched text
 # is unchanged keeps its date and rebuilds nothing.
@@ -173,7 +196,7 @@ $(BUILD)/cones/cones.tcl: $(NETLIST) $(RELEASE)/synth/$(DESIGN).v $(call src,scr
 	    read_liberty -lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib; \
 	    read_verilog $(NETLIST); write_json $(@D)/$(DESIGN).json"
 	python3 scripts/eco_cones.py --netlist $(@D)/$(DESIGN).json --release $(RELEASE)/synth/$(DESIGN).v \
-	    --rewired '$(ECO_REWIRED)' --out $@.new 2>&1 | tee $(@D)/cones.log
+	    --rewired '$(ECO_REWIRED)' --prefix $(ECO) --out $@.new 2>&1 | tee $(@D)/cones.log
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(call STAGE_DB,patch): $(RELEASE)/final/$(DESIGN).odb $(BUILD)/cones/cones.tcl $(ROUTE) $(call src,flow/eco_patch.tcl)
@@ -206,15 +229,15 @@ eco-source: $(ECO_SOURCE)/design.json
 # The frozen comparison's except list names what the ECO removed and the flip-flops it added
 eco-except: $(call STAGE_DB,final) $(call src,scripts/eco_changes.py)
 	python3 scripts/eco_changes.py $(RELEASE)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).def \
-	    --report $(BUILD)/final/changes.rpt --toml $(ECO1_SIGNOFF)
+	    --report $(BUILD)/final/changes.rpt --toml $(ECO_SIGNOFF)
 
 # The layout picture of the ECO marks every cell that it added, fillers aside
 eco-picture: $(call STAGE_DB,final)
-	$(PYTHON_EXE) scripts/eco_picture.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/changes.rpt runs/layout_eco1.png
+	$(PYTHON_EXE) scripts/eco_picture.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/changes.rpt runs/layout_$(ECO).png
 
 eco-except-check: $(call STAGE_DB,final) $(call src,scripts/eco_changes.py)
 	python3 scripts/eco_changes.py $(RELEASE)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).def \
-	    --report $(BUILD)/final/changes.rpt --toml $(ECO1_SIGNOFF) --check
+	    --report $(BUILD)/final/changes.rpt --toml $(ECO_SIGNOFF) --check
 
 CHAINS = $(BUILD)/patch
 
@@ -354,39 +377,26 @@ $(VIEWS_LIBS): $(VIEWS_OUT)/$(DESIGN)_%.lib: $(VIEWS_OUT)/$(DESIGN)_%.sdc $(VIEW
 	VIEWS_MODE=$(VIEW_MODE) VIEWS_CORNER=$(VIEW_CORNER) $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/$*.lib.log
 
 # SIGN-OFF
-# Every stage of the release and of the ECO to GDS, the project's own checks on both final databases,
-# and the sign-off command on both configurations. The own checks run with -k so that one failure does
-# not hide the others; the target fails if any of them failed.
-OWN_CHECKS   = power-sources-check density views scan-shift-final clock-report-final area-report four-state capture-hold
-
-eco1:
-	$(MAKE) gds
-	$(MAKE) $(ECO1) gds
-
-eco1-checks:
-	$(MAKE) -k $(ECO1) $(OWN_CHECKS) eco-except-check
+# Every stage to GDS, the project's own checks on the final database, and the sign-off command. The own
+# checks run with -k so that one failure does not hide the others; the target fails if any of them failed.
+OWN_CHECKS = pin-table-check check-floorplan power-sources-check density views scan-shift scan-shift-final \
+             clock-report-final area-report four-state capture-hold
 
 signoff:
 	$(MAKE) gds
-	$(MAKE) $(ECO1) gds
-	$(MAKE) -k scan-shift $(OWN_CHECKS); \
-	    release_checks=$$?; \
-	    $(MAKE) -k $(ECO1) $(OWN_CHECKS) eco-except-check; \
-	    eco_checks=$$?; \
-	    signoff run $(SIGNOFF) --out build/signoff/full > build/signoff-full.log 2>&1 & release_run=$$!; \
-	    signoff run $(ECO1_SIGNOFF) --out build/signoff/eco1 > build/signoff-eco1.log 2>&1 & eco_run=$$!; \
-	    wait $$release_run; release_verdict=$$?; \
-	    wait $$eco_run; eco_verdict=$$?; \
-	    tail -n 3 build/signoff-full.log build/signoff-eco1.log; \
-	    echo "own checks: release $$release_checks, eco1 $$eco_checks; sign-off: release $$release_verdict, eco1 $$eco_verdict"; \
-	    test $$release_checks -eq 0 -a $$eco_checks -eq 0 -a $$release_verdict -eq 0 -a $$eco_verdict -eq 0
+	$(MAKE) -k $(OWN_CHECKS); \
+	    checks=$$?; \
+	    signoff run $(SIGNOFF) --out build/signoff/full > build/signoff-full.log 2>&1; \
+	    verdict=$$?; \
+	    tail -n 3 build/signoff-full.log; \
+	    echo "own checks: $$checks; sign-off: $$verdict"; \
+	    test $$checks -eq 0 -a $$verdict -eq 0
 
 ci:
 	signoff lock
 	python3 -m pytest -q model
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-	$(MAKE) $(ECO1) eco-source
-	signoff run $(ECO1_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco1-function
+	$(MAKE) pin-table-check
 	$(MAKE) place
 	signoff run $(SIGNOFF) --early $(call STAGE_DB,place) --out build/signoff/ci-early
 	$(MAKE) check-floorplan

@@ -14,6 +14,9 @@ set buffer_pattern {sg13g2_buf_[0-9]*}
 set sequential_pattern {^sg13g2_(s?dfrbp|s?lgcp|dll|dlh)}
 set domain_muxes {core u_core_clock_mux/u_mux ring u_ring_clock_mux/u_mux}
 
+# New cells and nets are named after the ECO, as the cone file names them
+set eco_prefix $::env(ECO)
+
 # The cones of the changed registers, from the resynthesized netlist
 source $::env(ECO_CONES)
 
@@ -184,7 +187,7 @@ proc tree_nets {net} {
         foreach iterm [[lindex $nets $index] getITerms] {
             set inst [$iterm getInst]
             if {[$iterm isInputSignal] && [string match $::buffer_pattern [[$inst getMaster] getName]] \
-                    && ![string match eco1_* [$inst getName]]} {
+                    && ![string match ${::eco_prefix}_* [$inst getName]]} {
                 set output [[$inst findITerm X] getNet]
                 if {$output ne "NULL"} {
                     lappend nets $output
@@ -207,8 +210,8 @@ proc has_free_net {root} {
 proc boundary_net {key root} {
     if {![dict exists $::boundaries $key]} {
         set index [dict size $::boundaries]
-        set name eco1_boundary_$index
-        set output [eco_net eco1_boundary_net_$index]
+        set name ${::eco_prefix}_boundary_$index
+        set output [eco_net ${::eco_prefix}_boundary_net_$index]
         if {[has_free_net $root]} {
             set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::boundary_buffer] $name]
             [$inst findITerm X] connect $output
@@ -221,7 +224,7 @@ proc boundary_net {key root} {
                 error "no net of the tree of [$root getName] has a free load for the cone input $key"
             }
             if {[$other_pin getNet] eq "NULL"} {
-                $other_pin connect [eco_net eco1_boundary_net_${index}_$other]
+                $other_pin connect [eco_net ${::eco_prefix}_boundary_net_${index}_$other]
             }
             if {[load_count [$other_pin getNet]] >= $::max_fanout} {
                 error "both outputs of $driver have the fanout limit of loads"
@@ -657,8 +660,8 @@ foreach inst $added_registers {
     # A delay cell beside the next flop holds the new link's shift hold, since the start flop itself
     # is held by the timing passes and no repair buffer may go in front of it.
     set index [llength $scan_delays]
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $scan_delay_cell] eco1_scan_delay_$index]
-    set delay_net [eco_net eco1_scan_delay_net_$index]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $scan_delay_cell] ${::eco_prefix}_scan_delay_$index]
+    set delay_net [eco_net ${::eco_prefix}_scan_delay_net_$index]
     [$delay findITerm A] connect [$output getNet]
     [$delay findITerm X] connect $delay_net
     $scan_input connect $delay_net

@@ -9,15 +9,7 @@ proc microns {value} {
     return [expr {double($value) / $::dbu}]
 }
 
-proc grid_floor {value grid} {
-    return [expr {floor($value / $grid + 1e-6) * $grid}]
-}
-
-proc grid_ceil {value grid} {
-    return [expr {ceil($value / $grid - 1e-6) * $grid}]
-}
-
-# CORE SIZE
+# CELL AREA
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -29,9 +21,21 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# MACRO COLUMNS
+# OUTLINE
+lassign $die_box die_lx die_ly die_ux die_uy
+lassign $core_box core_lx core_ly core_ux core_uy
+if {abs(($core_uy - $core_ly) - $core_rows * $row_height) > 1e-3} {
+    error [format "core height %.2f um does not hold %d rows" [expr {$core_uy - $core_ly}] $core_rows]
+}
+initialize_floorplan -site $site -die_area $die_box -core_area $core_box
+
+# Tracks on the cells' grid in both directions, which the platform's own tracks miss
+foreach layer $signal_layers {
+    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+
+# MACROS
 proc find_macro {name} {
     set cells [get_cells -quiet $name]
     if {[llength $cells] != 1} {
@@ -41,72 +45,12 @@ proc find_macro {name} {
 }
 
 set column_names [dict keys $macro_columns]
-set column_widths {}
 foreach column $column_names {
-    set width 0.0
-    foreach name [dict get $macro_columns $column] {
-        set width [expr {max($width, [microns [[[find_macro $name] getMaster] getWidth]])}]
-    }
-    lappend column_widths $width
-}
-set macro_row_width [expr {[tcl::mathop::+ {*}$column_widths] + ([llength $column_names] - 1) * $min_macro_gap}]
-
-# The die is exactly twice as wide as high. With equal margins all round the core would be too narrow
-# for the macro row, so the core keeps the row's width and the spare height goes to the north and
-# south margins.
-set margin_x [grid_ceil $core_margin $site_width]
-set b [expr {2.0 * $margin_x + 2.0 * $aspect_ratio * $core_margin}]
-set c [expr {4.0 * $margin_x * $core_margin - $core_area}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect_ratio * $c)) / (2.0 * $aspect_ratio)}]
-set core_width [grid_floor [expr {$aspect_ratio * $die_height - 2.0 * $margin_x}] $site_width]
-set core_width [expr {max($core_width, [grid_ceil $macro_row_width $site_width])}]
-set rows [expr {round($core_area / $core_width / $row_height)}]
-set die_width [expr {$core_width + 2.0 * $margin_x}]
-set die_height [expr {$die_width / $aspect_ratio}]
-set margin_y [grid_floor [expr {($die_height - $rows * $row_height) / 2.0}] $row_height]
-if {$margin_y < $core_margin / 2.0} {
-    error [format "north and south margins of %.2f um are too small" $margin_y]
-}
-set core_lx $margin_x
-set core_ly $margin_y
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $rows * $row_height}]
-
-initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_lx $core_ly $core_ux $core_uy]
-
-# Tracks on the cells' grid in both directions, which the platform's own tracks miss
-foreach layer $signal_layers {
-    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
-}
-
-# MACROS
-set gap [expr {($core_ux - $core_lx - [tcl::mathop::+ {*}$column_widths]) / ([llength $column_names] - 1)}]
-if {$gap < $min_macro_gap} {
-    error [format "core is %.1f um wide, which leaves %.1f um between macro columns (at least %.1f needed)" \
-        [expr {$core_ux - $core_lx}] $gap $min_macro_gap]
-}
-
-set x $core_lx
-foreach column $column_names width $column_widths {
-    set macro_x [grid_floor [expr {$x - $core_lx}] $site_width]
-    set macro_x [expr {$core_lx + $macro_x}]
     lassign [dict get $macro_columns $column] north south
-
-    # North pins face south, so the lower edge is put on a row boundary
-    set inst [find_macro $north]
-    set height [microns [[$inst getMaster] getHeight]]
-    set north_y [expr {$core_ly + [grid_floor [expr {$core_uy - $core_ly - $height}] $row_height]}]
-    place_macro -macro_name [$inst getName] -location [list $macro_x $north_y] -orientation $north_orientation -exact
-
-    # South pins face north, so the upper edge is put on a row boundary
-    set inst [find_macro $south]
-    set height [microns [[$inst getMaster] getHeight]]
-    set south_y [expr {$core_ly + [grid_ceil $height $row_height] - $height}]
-    place_macro -macro_name [$inst getName] -location [list $macro_x $south_y] -orientation $south_orientation -exact
-
-    set x [expr {$x + $width + $gap}]
+    foreach name [list $north $south] orientation [list $north_orientation $south_orientation] {
+        set inst [find_macro $name]
+        place_macro -macro_name [$inst getName] -location [dict get $macro_origins $name] -orientation $orientation -exact
+    }
 }
 
 foreach inst [$block getInsts] {
@@ -230,6 +174,7 @@ foreach west $column_names east [lrange $column_names 1 end] {
 close $keepout_report
 
 # PINS
+# Each edge's group takes consecutive slots from its first pin, in the group's order
 set ports [lmap bterm [$block getBTerms] { $bterm getName }]
 set placed_ports {}
 proc ports_matching {patterns} {
@@ -244,24 +189,21 @@ proc ports_matching {patterns} {
     return $names
 }
 
-set middle_y [expr {($core_ly + $core_uy) / 2.0}]
-set west_region [format "%.2f-%.2f" [expr {$middle_y - $west_pin_span / 2.0}] [expr {$middle_y + $west_pin_span / 2.0}]]
-set centre_column [lindex $column_names [expr {[llength $column_names] / 2}]]
-set west_column [lindex $column_names [expr {[llength $column_names] / 2 - 1}]]
-foreach side {0 1} edge {north south} {
-    set x1 [expr {[lindex [macro_box [lindex [dict get $macro_columns $west_column] $side]] 2] + $macro_halo}]
-    set x2 [expr {[lindex [macro_box [lindex [dict get $macro_columns $centre_column] $side]] 0] - $macro_halo}]
-    set gap_region($edge) [format "%.2f-%.2f" $x1 $x2]
-}
-set edge_region [dict create \
-    west "left:$west_region" east "right:$west_region" \
-    north "top:$gap_region(north)" south "bottom:$gap_region(south)"]
-
 dict for {edge patterns} $pin_groups {
-    set names [ports_matching $patterns]
-    lappend placed_ports {*}$names
-    set_io_pin_constraint -pin_names $names -region [dict get $edge_region $edge]
-    set_io_pin_constraint -group -order -pin_names $names
+    lassign [dict get $pin_slots $edge] x y step_x step_y
+    if {$edge in {west east}} {
+        set layer $pin_layer_horizontal
+        set size [list $pin_length $pin_width]
+    } else {
+        set layer $pin_layer_vertical
+        set size [list $pin_width $pin_length]
+    }
+    foreach name [ports_matching $patterns] {
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -placed_status
+        lappend placed_ports $name
+        set x [expr {$x + $step_x}]
+        set y [expr {$y + $step_y}]
+    }
 }
 set unplaced {}
 foreach port $ports {
@@ -272,9 +214,13 @@ foreach port $ports {
 if {[llength $unplaced] > 0} {
     error "ports without a pin group: $unplaced"
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
+set start_utilization [expr {($cell_area + $macro_area) / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.2f%%" \
-    $die_width $die_height [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $cell_area $macro_area \
-    [expr {100.0 * ($cell_area + $macro_area) / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]]
+    [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}] [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $cell_area $macro_area \
+    [expr {100.0 * $start_utilization}]]
+if {$start_utilization > $utilization + $utilization_tolerance} {
+    error [format "starting utilization %.2f%% is above %.1f%%" [expr {100.0 * $start_utilization}] \
+        [expr {100.0 * ($utilization + $utilization_tolerance)}]]
+}
 write_stage floorplan

@@ -53,10 +53,15 @@ set scan_enable_port scan_en
 set scan_enable_clock clk_core
 
 # FLOORPLAN
+# The outline, rows, macro origins and pin slots of release 1.0 are held as numbers, so that logic added
+# in a later build moves no macro, strap or pin. Starting utilization is then a result, which must stay
+# within the tolerance of the target.
 set utilization 0.52
 set utilization_tolerance 0.005
 set aspect_ratio 2.0
-set core_margin 10.0
+set die_box {0 0 2077.92 1038.96}
+set core_box {10.08 22.68 2067.84 1013.04}
+set core_rows 262
 set row_height 3.78
 set site_width 0.48
 set track_pitch_x 0.48
@@ -77,6 +82,14 @@ set macro_columns {
 }
 set north_orientation R0
 set south_orientation MX
+set macro_origins {
+    u_proj_basis_a/u_macro  {10.08 892.08}
+    u_proj_basis_b/u_macro  {10.08 24.86}
+    u_history_a/u_macro     {646.56 820.26}
+    u_history_b/u_macro     {646.56 24.12}
+    u_resyn_basis_a/u_macro {1471.20 892.08}
+    u_resyn_basis_b/u_macro {1471.20 24.86}
+}
 set min_macro_gap 40.0
 set macro_halo 5.0
 set pin_channel 10.0
@@ -90,7 +103,16 @@ set pin_groups {
 }
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
-set west_pin_span 80.0
+
+# Centre of each edge's first pin and the step to the next, in um
+set pin_slots {
+    west  {0.36 505.26 0.0 0.84}
+    east  {2077.56 521.22 0.0 0.84}
+    north {618.72 1038.60 0.96 0.0}
+    south {612.00 0.36 0.96 0.0}
+}
+set pin_length 0.72
+set pin_width 0.2
 
 # POWER GRID
 set rail_width 0.44
@@ -103,6 +125,9 @@ set topmetal1_pitch 75.6
 set topmetal1_offset 13.6
 set power_net VDD
 set ground_net VSS
+
+# SPARE CELLS
+set spare_prefix spare_
 
 # PLACEMENT
 set place_density 0.60

@@ -153,15 +153,24 @@ def filter_mode(taps, operands, gain):
     return filtered, gained
 
 
-def resynthesize(gained, tables, basis_set, shift, modes):
-    kicks = []
+def rounded_kicks(gained, tables, basis_set, shift, modes):
+    sums = []
     for slice_index in range(SLICES):
         total = 0
         for mode in range(modes):
             basis_real, basis_imag = tables.coefficient(RESYNTHESIS, basis_set, slice_index, mode)
             total += gained[mode][0] * basis_real - gained[mode][1] * basis_imag
-        kicks.append(saturate(round_half_up(total, shift), 14))
-    return kicks
+        sums.append(round_half_up(total, shift))
+    return sums
+
+
+def resynthesize(gained, tables, basis_set, shift, modes):
+    return [saturate(total, 14) for total in rounded_kicks(gained, tables, basis_set, shift, modes)]
+
+
+# KICK_CLIPPED marks a rounded sum that the 14-bit kick can't hold
+def clipped_slices(sums):
+    return [slice_index for slice_index, total in enumerate(sums) if total != saturate(total, 14)]
 
 
 # SLOT FRAMING
@@ -191,6 +200,7 @@ class Bucket:
     filtered: list = None
     gained: list = None
     kicks: list = None
+    clipped: list = dataclasses.field(default_factory=list)
 
     @property
     def kicked(self):
@@ -218,7 +228,9 @@ def process(bucket, slices, tables, history, modes):
             filtered, gained = filter_mode(config.taps[mode], operands, config.gains[mode])
             bucket.filtered.append(filtered)
             bucket.gained.append(gained)
-        bucket.kicks = resynthesize(bucket.gained, tables, bucket.basis_set, config.resyn_shift, modes)
+        sums = rounded_kicks(bucket.gained, tables, bucket.basis_set, config.resyn_shift, modes)
+        bucket.kicks = [saturate(total, 14) for total in sums]
+        bucket.clipped = clipped_slices(sums)
 
     history[(bucket.turn, bucket.slot)] = bucket.amplitudes
 
@@ -236,6 +248,15 @@ class Result:
     @property
     def framing_errors(self):
         return [bucket.start for bucket in self.buckets if bucket.framing == BROKEN]
+
+    # output cycles that present a clipped kick slice
+    @property
+    def kick_clips(self):
+        cycles = []
+        for bucket in self.buckets:
+            if bucket.kicked:
+                cycles += [bucket.start + LATENCY + slice_index for slice_index in bucket.clipped]
+        return [cycle for cycle in cycles if cycle < len(self.outputs)]
 
 
 def run(tables, configs, stream, modes):

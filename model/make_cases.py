@@ -377,8 +377,9 @@ def summary(name, directory, result):
     broken = len(result.framing_errors)
     rails = " ".join(f"{stage}={count}" for stage, count in rail_counts(result).items())
     errors = len(result.marker_errors)
+    clipped = len(result.kick_clips)
     return (f"{name:9s} modes={result.modes} cycles={len(result.outputs):5d} bytes={size:6d} "
-            f"kicked={kicked:3d} broken={broken:2d} marker_errors={errors} at_rail: {rails}")
+            f"kicked={kicked:3d} broken={broken:2d} marker_errors={errors} clipped={clipped:3d} at_rail: {rails}")
 
 
 def generate(output, modes=DEFAULT_MODES):

@@ -246,6 +246,76 @@ def test_framing(modes):
     assert not any(kick.valid for kick in result.outputs)
 
 
+# KICK_CLIPPED
+
+CLIP_SLICE = 14
+
+
+# a0 = 16 d0 + d1 and a1 = 16 d2 + d3, halved by tap 0 and passed by the gain, so that K14 = 4 g0 + g1 and K15 = 4 g1
+def clip_tables():
+    entries = basis(0, 0, {0: (16, 0, 0, 0), 1: (1, 0, 0, 0), 2: (0, 0, 16, 0), 3: (0, 0, 1, 0)})
+    entries += basis(1, 0, {})
+    entries += basis(2, 0, {CLIP_SLICE: (4, 0, 1, 0), CLIP_SLICE + 1: (0, 0, 4, 0)})
+    return model.Tables(entries + basis(3, 0, {}))
+
+
+def clip_config():
+    config = model.Config(proj_shift=0, resyn_shift=3)
+    for mode in range(2):
+        config.taps[mode][0] = (1024, 0)
+        config.gains[mode] = 256
+    return config
+
+
+# rounded sum, its 14-bit kick, and the first four slices of the bunch that gives it
+CLIP_BOUNDARIES = [
+    (8191, 8191, [2047, 14, 0, -2]),
+    (8192, 8191, [2047, 14, 0, 0]),
+    (-8192, -8192, [-2048, 0, 0, -8]),
+    (-8193, -8192, [-2048, 0, 0, -10]),
+]
+
+
+@pytest.mark.parametrize("rounded, kick, head", CLIP_BOUNDARIES)
+def test_clip_boundaries(rounded, kick, head):
+    stream = filled(head + [0] * 12, marker=True) + empty() * 4
+    result = model.run(clip_tables(), [(0, clip_config())], stream, MODES)
+    bucket = result.buckets[0]
+
+    # g0 = a0 / 2 rounded half up, K14 = 4 g0 + g1 lands at 65532 +- 8, and round(K14, 3) is the boundary
+    sums = model.rounded_kicks(bucket.gained, clip_tables(), 0, 3, MODES)
+    assert sums[CLIP_SLICE] == rounded
+    assert result.outputs[33 + CLIP_SLICE] == model.KickCycle(0, 0, 1, kick)
+    clipped = abs(rounded + 0.5) > 8192
+    assert bucket.clipped == ([CLIP_SLICE] if clipped else [])
+    assert result.kick_clips == ([33 + CLIP_SLICE] if clipped else [])
+
+
+def test_clip_later_slice():
+    stream = filled([0, 0, 2047, 14] + [0] * 12, marker=True) + empty() * 4
+    result = model.run(clip_tables(), [(0, clip_config())], stream, MODES)
+    assert result.outputs[33 + CLIP_SLICE].data == 2048
+    assert result.outputs[34 + CLIP_SLICE].data == 8191
+    assert result.kick_clips == [34 + CLIP_SLICE]
+
+
+def test_clip_needs_a_kicked_bucket():
+    head = [2047, 14, 0, 0] + [0] * 12
+    broken = [model.SliceCycle(0, int(index == 0), int(index < 10), 0, head[index]) for index in range(model.SLICES)]
+    unaligned = [cycle._replace(valid=1) for cycle in empty()]
+    unaligned[0] = unaligned[0]._replace(bunch_start=1)
+    stream = unaligned + filled(head, marker=True) + [cycle._replace(data=head[index]) for index, cycle in enumerate(empty())]
+    stream += broken + filled(head) + empty() * 4
+    result = model.run(clip_tables(), [(0, clip_config())], stream, MODES)
+
+    # the bunch ahead of the marker, the empty slot and the broken slot all carry the clipping bunch's data
+    assert [bucket.framing for bucket in result.buckets] == [model.FILLED, model.EMPTY, model.BROKEN, model.FILLED] + [model.EMPTY] * 4
+    assert result.kick_clips == [16 + 33 + CLIP_SLICE, 64 + 33 + CLIP_SLICE]
+
+    # without a configuration nothing is kicked, so nothing is clipped
+    assert model.run(clip_tables(), [(1, clip_config())], stream, MODES).kick_clips == []
+
+
 # CASE FILES
 
 def test_cases_regenerate_identically(tmp_path):
@@ -275,12 +345,14 @@ def test_cases_for_modes(tmp_path, modes):
 
     workload = results["workload"]
     assert all(bucket.kicked for bucket in workload.buckets if bucket.turn < 8)
+    assert workload.kick_clips == []
 
     # largest complex product and every stage at its rail
     framing = results["framing"]
     assert any(bucket.kicked and bucket.amplitudes[0] == (-32768, -32768)
                and bucket.config.taps[0][0] == (-2048, -2048) for bucket in framing.buckets)
     assert all(make_cases.rail_counts(framing).values())
+    assert framing.kick_clips
 
 
 def test_case_with_unused_mode_set(tmp_path):

@@ -24,6 +24,7 @@ module config_sync
   output logic                  core_kick_enabled,
   output logic                  core_marker_error_event,
   output logic                  core_framing_error_event,
+  output logic                  core_kick_clipped_event,
 
   output logic [BANK_WIDTH-1:0] cfg_bank0,
   output logic [BANK_WIDTH-1:0] cfg_bank1,
@@ -34,6 +35,7 @@ module config_sync
   input  logic                  kick_enabled,
   input  logic                  marker_error,
   input  logic                  framing_error,
+  input  logic                  kick_clipped,
 
   output logic                  table_request,
   output logic [1:0]            table_macro,
@@ -73,7 +75,7 @@ module config_sync
   logic       status_request_ring;
   logic       status_seen;            // acknowledge toggle
   logic       status_fresh;
-  logic [2:0] status_payload_ring;
+  logic [3:0] status_payload_ring;
 
   // Core domain
   logic                  core_in_reset_flag;
@@ -96,9 +98,10 @@ module config_sync
   logic                  table_result;
   logic                  status_ack_core;
   logic                  status_request;  // toggle
-  logic [2:0]            status_payload;
+  logic [3:0]            status_payload;
   logic                  marker_pending;
   logic                  framing_pending;
+  logic                  clipped_pending;
 
   // IN-RESET FLAGS
   // Each flag is set with its own domain's reset and seen by the other domain
@@ -262,6 +265,7 @@ module config_sync
       core_kick_enabled <= 1'b0;
       core_marker_error_event <= 1'b0;
       core_framing_error_event <= 1'b0;
+      core_kick_clipped_event <= 1'b0;
     end else begin
       status_seen <= status_request_ring;
       status_fresh <= status_request_ring != status_seen;
@@ -270,6 +274,7 @@ module config_sync
       end
       core_marker_error_event <= status_fresh & status_payload_ring[1];
       core_framing_error_event <= status_fresh & status_payload_ring[0];
+      core_kick_clipped_event <= status_fresh & status_payload_ring[3];
       if (core_in_reset) begin
         core_kick_enabled <= 1'b0;
       end else if (status_fresh) begin
@@ -426,14 +431,18 @@ module config_sync
       status_payload <= '0;
       marker_pending <= 1'b0;
       framing_pending <= 1'b0;
+      clipped_pending <= 1'b0;
     end else if (status_ack_core == status_request) begin
       status_request <= ~status_request;
-      status_payload <= {kick_enabled, marker_pending | marker_error, framing_pending | framing_error};
+      status_payload <= {clipped_pending | kick_clipped, kick_enabled, marker_pending | marker_error,
+                         framing_pending | framing_error};
       marker_pending <= 1'b0;
       framing_pending <= 1'b0;
+      clipped_pending <= 1'b0;
     end else begin
       marker_pending <= marker_pending | marker_error;
       framing_pending <= framing_pending | framing_error;
+      clipped_pending <= clipped_pending | kick_clipped;
     end
   end
 

@@ -7,10 +7,12 @@ module kick_output
   input  logic [3:0]  slot_position,
   input  bucket_tag_t tag2,
   input  logic [13:0] kick_value,
+  input  logic        kick_clipped,
   output logic [13:0] kick_data,
   output logic        kick_valid,
   output logic        kick_bunch_start,
-  output logic        kick_turn_start
+  output logic        kick_turn_start,
+  output logic        kick_clipped_event
 );
 
   logic kick_active;
@@ -26,11 +28,13 @@ module kick_output
       kick_valid <= 1'b0;
       kick_bunch_start <= 1'b0;
       kick_turn_start <= 1'b0;
+      kick_clipped_event <= 1'b0;
     end else begin
       kick_data <= kick_active ? kick_value : 14'd0;
       kick_valid <= kick_active;
       kick_bunch_start <= kick_active & first_slice;
       kick_turn_start <= tag2.marker & first_slice;
+      kick_clipped_event <= kick_active & kick_clipped;
     end
   end
 

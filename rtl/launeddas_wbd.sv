@@ -67,6 +67,7 @@ module launeddas_wbd
   logic                  core_kick_enabled;
   logic                  core_marker_error_event;
   logic                  core_framing_error_event;
+  logic                  core_kick_clipped_event;
 
   // TABLE WRITES
   logic        table_request;
@@ -94,6 +95,8 @@ module launeddas_wbd
   logic [1:0][15:0]            amplitude_first;
   logic [MODES-1:0][1:0][15:0] filtered;
   logic [13:0]                 kick_value;
+  logic                        kick_clipped;
+  logic                        kick_clipped_event;
 
   // MEMORY PORTS
   logic        proj_read_en_a;
@@ -179,7 +182,8 @@ module launeddas_wbd
     .core_in_reset            (core_in_reset),
     .core_kick_enabled        (core_kick_enabled),
     .core_marker_error_event  (core_marker_error_event),
-    .core_framing_error_event (core_framing_error_event)
+    .core_framing_error_event (core_framing_error_event),
+    .core_kick_clipped_event  (core_kick_clipped_event)
   );
 
   config_sync #(
@@ -204,6 +208,7 @@ module launeddas_wbd
     .core_kick_enabled        (core_kick_enabled),
     .core_marker_error_event  (core_marker_error_event),
     .core_framing_error_event (core_framing_error_event),
+    .core_kick_clipped_event  (core_kick_clipped_event),
     .cfg_bank0                (cfg_bank0),
     .cfg_bank1                (cfg_bank1),
     .bank_landed              (bank_landed),
@@ -213,6 +218,7 @@ module launeddas_wbd
     .kick_enabled             (kick_enabled),
     .marker_error             (marker_error),
     .framing_error            (framing_error),
+    .kick_clipped             (kick_clipped_event),
     .table_request            (table_request),
     .table_macro              (table_macro),
     .table_address            (table_address),
@@ -338,7 +344,8 @@ module launeddas_wbd
     .basis_read_data_b  (resyn_read_data_b),
     .resyn_read_request (resyn_read_request),
     .resyn_sets_in_use  (resyn_sets_in_use),
-    .kick_value         (kick_value)
+    .kick_value         (kick_value),
+    .kick_clipped       (kick_clipped)
   );
 
   kick_output u_kick_output (
@@ -346,11 +353,13 @@ module launeddas_wbd
     .rst_n            (core_reset_n),
     .slot_position    (slot_position),
     .tag2             (tag2),
-    .kick_value       (kick_value),
-    .kick_data        (kick_data),
-    .kick_valid       (kick_valid),
-    .kick_bunch_start (kick_bunch_start),
-    .kick_turn_start  (kick_turn_start)
+    .kick_value         (kick_value),
+    .kick_clipped       (kick_clipped),
+    .kick_data          (kick_data),
+    .kick_valid         (kick_valid),
+    .kick_bunch_start   (kick_bunch_start),
+    .kick_turn_start    (kick_turn_start),
+    .kick_clipped_event (kick_clipped_event)
   );
 
   // BASIS MEMORIES

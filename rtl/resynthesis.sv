@@ -23,7 +23,8 @@ module resynthesis
   output logic                         resyn_read_request,
   output logic [15:0]                  resyn_sets_in_use,
 
-  output logic [13:0]                  kick_value
+  output logic [13:0]                  kick_value,
+  output logic                         kick_clipped
 );
 
   localparam int LANES = 2 * MODES;
@@ -34,6 +35,10 @@ module resynthesis
   logic signed [30:0]      mode_sum [MODES];
   logic signed [30:0]      tree_sum;
   logic signed [30:0]      tree;
+  logic signed [31:0]      tree_wide;
+  logic [3:0]              clip_shift;
+  logic signed [31:0]      clip_high;
+  logic signed [31:0]      clip_low;
 
   // BASIS READ REQUESTS
   // Kick slice s is addressed at edge 28 + s: slices 0 to 4 from tag1 at
@@ -103,5 +108,25 @@ module resynthesis
 
   // KICK ROUNDING
   assign kick_value = saturate14(round_shift(tree, resyn_shift[tag2.bank]));
+
+  // CLIP FLAG
+  // round(K, r) leaves [-2^13, 2^13 - 1] exactly when K >= 2^(r+13) - 2^(r-1) or
+  // K < -2^(r+13) - 2^(r-1) (no half term for r = 0), so the flag compares the adder
+  // tree register with a threshold pair per shift and needs neither shifter nor adder.
+  assign clip_shift = resyn_shift[tag2.bank];
+  assign tree_wide = tree;
+
+  always_comb begin
+    clip_high = 32'sd8192;
+    clip_low = -32'sd8192;
+    for (int shift = 1; shift < 16; shift++) begin
+      if (clip_shift == 4'(shift)) begin
+        clip_high = (32'sd8192 <<< shift) - (32'sd1 <<< (shift - 1));
+        clip_low = -(32'sd8192 <<< shift) - (32'sd1 <<< (shift - 1));
+      end
+    end
+  end
+
+  assign kick_clipped = (tree_wide >= clip_high) | (tree_wide < clip_low);
 
 endmodule

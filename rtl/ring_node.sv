@@ -33,7 +33,8 @@ module ring_node
   input  logic                  core_in_reset,
   input  logic                  core_kick_enabled,
   input  logic                  core_marker_error_event,
-  input  logic                  core_framing_error_event
+  input  logic                  core_framing_error_event,
+  input  logic                  core_kick_clipped_event
 );
 
   localparam logic [2:0] OPCODE_WRITE = 3'b001;
@@ -90,9 +91,9 @@ module ring_node
   logic        bank_clean;
   logic        core_in_reset_previous;
   logic        bank_resend;
-  logic [14:8] sticky;
-  logic [14:8] sticky_set;
-  logic [14:8] sticky_clear;
+  logic [15:8] sticky;
+  logic [15:8] sticky_set;
+  logic [15:8] sticky_clear;
   logic [15:0] status_value;
 
   logic [3:0]  proj_shift;
@@ -247,17 +248,18 @@ module ring_node
   assign sticky_set[12] = frame_end & (position != 3'd4);
   assign sticky_set[13] = core_marker_error_event;
   assign sticky_set[14] = core_framing_error_event;
-  assign sticky_clear = (write_execute && frame_address == ADDRESS_STATUS) ? write_value[14:8] : '0;
+  assign sticky_set[15] = core_kick_clipped_event;
+  assign sticky_clear = (write_execute && frame_address == ADDRESS_STATUS) ? write_value[15:8] : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sticky <= 7'b000_0001;
+      sticky <= 8'b0000_0001;
     end else begin
       sticky <= (sticky & ~sticky_clear) | sticky_set;
     end
   end
 
-  assign status_value = {1'b0, sticky, 3'b0, core_kick_enabled, core_in_reset, bank_clean, table_busy, commit_busy};
+  assign status_value = {sticky, 3'b0, core_kick_enabled, core_in_reset, bank_clean, table_busy, commit_busy};
 
   // BANK REGISTERS
   // Every register has its own clock gate, opened only by an accepted write.

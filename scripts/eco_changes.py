@@ -102,7 +102,7 @@ def main():
 
     if args.toml:
         reason = [
-            'reason = "The removed cells are the gates that the rewired read register left without loads.'
+            'reason = "The removed cells are the gates that the rewired registers left without loads.'
             ' The flip-flops are the registers that the change adds, each a new sink on a leaf of the'
             ' existing clock tree."',
         ]
@@ -115,7 +115,7 @@ def main():
             sys.exit(f"{args.toml}: no generated except list between its markers")
         if args.check:
             if pattern.search(text).group(0) != block:
-                sys.exit(f"{args.toml}: the except list differs from {args.final}; run make ECO=eco1 BUILD=build/eco1 eco-except")
+                sys.exit(f"{args.toml}: the except list differs from {args.final}; run make eco-except with the same ECO and BUILD")
             print(f"except list in {args.toml} matches {args.final}")
         else:
             open(args.toml, "w").write(pattern.sub(lambda _: block, text))

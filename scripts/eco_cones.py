@@ -37,7 +37,7 @@ def main():
     parser.add_argument("--release", required=True, help="release synthesized netlist (Verilog)")
     parser.add_argument("--rewired", nargs="*", default=[], help="existing registers whose next state changes")
     parser.add_argument("--top", default="launeddas_wbd")
-    parser.add_argument("--prefix", default="eco1", help="name prefix of new cells and nets")
+    parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 

@@ -1,0 +1,3 @@
+source flow/setup.tcl
+load_stage gplace
+write_stage spares

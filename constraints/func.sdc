@@ -118,12 +118,12 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # SCAN PORTS
 
 # Nothing samples the scan outputs in functional use. Each is timed against the clock of its chain
-# (chains 0 to 6 on the core, chain 7 on the ring) with a nominal 0.1 ns outside, so that it has
-# almost the whole period and needs no exception.
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# (chains 0 to 5 on the core, chains 6 and 7 on the ring) with a nominal 0.1 ns outside, so that it
+# has almost the whole period and needs no exception.
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set_output_delay {*}$core_outside -max 0.1 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
 
-set ring_scan_outputs [get_ports {scan_out[7]}]
+set ring_scan_outputs [get_ports {scan_out[6] scan_out[7]}]
 set_output_delay {*}$ring_outside -max 0.1 $ring_scan_outputs
 set_output_delay {*}$ring_outside -min 0.0 $ring_scan_outputs

@@ -51,6 +51,12 @@ set scan_dont_use {sg13g2_sdfrbp_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1}
 set scan_chains 8
 set scan_enable_port scan_en
 set scan_enable_clock clk_core
+set domain_clock_muxes {core u_core_clock_mux/u_mux ring u_ring_clock_mux/u_mux}
+
+# Domain of each chain by port index. No chain crosses a domain, so each domain is balanced on its own.
+set scan_chain_domains {core core core core core core ring ring}
+set chain_balance 0.10
+set max_chain_length 410
 
 # FLOORPLAN
 # The outline, rows, macro origins and pin slots of release 1.0 are held as numbers, so that logic added

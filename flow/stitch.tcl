@@ -31,11 +31,11 @@ proc distance {a b} {
 
 # CLOCK DOMAINS AND LEAF GROUPS
 # Each flop's clock is traced back through clock gates and buffers to the clock mux of its domain. The
-# cell that drives the clock pin names the leaf group.
-set domain_muxes {core u_core_clock_mux/u_mux ring u_ring_clock_mux/u_mux}
+# cell that drives the clock pin names the leaf group. Spare flops share the scan master but their clock
+# is tied low, so they are skipped by name.
 set flops {core {} ring {}}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $scan_cell} {
+    if {[[$inst getMaster] getName] ne $scan_cell || [string match $spare_prefix* [plain_name $inst]]} {
         continue
     }
     set net [[$inst findITerm CLK] getNet]
@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
         if {$leaf eq ""} {
             set leaf [plain_name $source]
         }
-        dict for {name mux} $domain_muxes {
+        dict for {name mux} $domain_clock_muxes {
             if {[plain_name $source] eq $mux} {
                 set domain $name
             }
@@ -138,46 +138,59 @@ proc order_units {units start} {
 }
 
 # CHAIN ASSIGNMENT
-# Core units are taken from west to east into seven chains of equal length. A gated group that does not
-# fit in the chain being filled is carried over to open the next one, and the chain is topped up with
-# single flops, so that lengths stay exact and gated groups whole.
-set core_chains 7
-set ring_chain 7
-set core_units [lsort -integer -index 0 [make_units [dict get $flops core]]]
-set core_total [llength [dict get $flops core]]
-set chain_members {}
-set carried {}
-set remaining $core_units
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set target [expr {($core_total * ($chain + 1)) / $core_chains - ($core_total * $chain) / $core_chains}]
-    set taken $carried
-    set carried {}
-    set count 0
-    foreach unit $taken {
-        incr count [llength [lindex $unit 2]]
-    }
-    set left {}
+# Each domain's units are taken from west to east into chains of equal length. A gated group that does
+# not fit in the chain being filled is carried over to open the next one, and the chain is topped up
+# with single flops, so that lengths stay exact and gated groups whole.
+proc assign_chains {units count} {
+    set remaining [lsort -integer -index 0 $units]
+    set total 0
     foreach unit $remaining {
-        set size [llength [lindex $unit 2]]
-        if {$count >= $target} {
-            lappend left $unit
-        } elseif {$count + $size <= $target} {
-            lappend taken $unit
-            incr count $size
-        } elseif {$size == 1} {
-            lappend left $unit
-        } else {
-            lappend carried $unit
+        incr total [llength [lindex $unit 2]]
+    }
+    set members {}
+    set carried {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set target [expr {($total * ($chain + 1)) / $count - ($total * $chain) / $count}]
+        set taken $carried
+        set carried {}
+        set size_taken 0
+        foreach unit $taken {
+            incr size_taken [llength [lindex $unit 2]]
         }
-    }
-    if {$chain == $core_chains - 1} {
-        set taken [concat $taken $carried $left]
         set left {}
+        foreach unit $remaining {
+            set size [llength [lindex $unit 2]]
+            if {$size_taken >= $target} {
+                lappend left $unit
+            } elseif {$size_taken + $size <= $target} {
+                lappend taken $unit
+                incr size_taken $size
+            } elseif {$size == 1} {
+                lappend left $unit
+            } else {
+                lappend carried $unit
+            }
+        }
+        if {$chain == $count - 1} {
+            set taken [concat $taken $carried $left]
+            set left {}
+        }
+        set remaining $left
+        lappend members $taken
     }
-    set remaining $left
-    lappend chain_members $taken
+    return $members
 }
-lappend chain_members [make_units [dict get $flops ring]]
+
+if {[llength $scan_chain_domains] != $scan_chains} {
+    error "scan_chain_domains names [llength $scan_chain_domains] chains, scan_chains is $scan_chains"
+}
+set chain_members [lrepeat $scan_chains {}]
+foreach domain {core ring} {
+    set indices [lsearch -all -exact $scan_chain_domains $domain]
+    foreach chain $indices members [assign_chains [make_units [dict get $flops $domain]] [llength $indices]] {
+        lset chain_members $chain $members
+    }
+}
 
 # CHAIN ORDER
 proc port_point {name} {
@@ -357,7 +370,7 @@ set source_cache {}
 set end_cache {}
 
 set chains {}
-for {set chain 0} {$chain <= $ring_chain} {incr chain} {
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set path [order_units [lindex $chain_members $chain] [port_point "scan_in\[$chain\]"]]
     set path [shorten_path $path [port_point "scan_in\[$chain\]"] [port_point "scan_out\[$chain\]"]]
 
@@ -387,15 +400,15 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
     lappend chains $path
 }
 
-for {set chain 0} {$chain <= $ring_chain} {incr chain} {
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set path [lindex $chains $chain]
     set last [lindex $path end]
     if {[chain_end_allowed [lindex $last 0]]} {
         continue
     }
     set best {}
-    for {set other 0} {$other <= $ring_chain} {incr other} {
-        if {$other == $chain || ($other == $ring_chain) != ($chain == $ring_chain)} {
+    for {set other 0} {$other < $scan_chains} {incr other} {
+        if {$other == $chain || [lindex $scan_chain_domains $other] ne [lindex $scan_chain_domains $chain]} {
             continue
         }
         set other_path [lindex $chains $other]
@@ -489,7 +502,7 @@ foreach path $chains {
 # other domain
 set chain 0
 foreach path $chains {
-    set domain [expr {$chain == $ring_chain ? "ring" : "core"}]
+    set domain [lindex $scan_chain_domains $chain]
     foreach member $path {
         if {[lsearch -exact -index 0 [dict get $flops $domain] [lindex $member 0]] < 0} {
             error "chain $chain holds [plain_name [lindex $member 0]] from outside the $domain domain"
@@ -499,6 +512,17 @@ foreach path $chains {
         error "chain $chain ends on [plain_name [lindex $path end 0]], which may not end a chain"
     }
     incr chain
+}
+
+# Length and balance within each domain
+foreach domain {core ring} {
+    set lengths [lmap chain [lsearch -all -exact $scan_chain_domains $domain] { llength [lindex $chains $chain] }]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    if {$longest > $max_chain_length || $longest > (1.0 + $chain_balance) * $shortest} {
+        error [format "%s chains of %s flops, planned at most %d and within %.0f%%" $domain $lengths \
+            $max_chain_length [expr {100.0 * $chain_balance}]]
+    }
 }
 
 # LEGALIZE AND REPAIR
@@ -516,7 +540,7 @@ set report [open $report_dir/chains.rpt w]
 puts $report [format "%-5s %-6s %6s %7s %9s  %s" chain domain flops groups wire_um "first .. last"]
 set chain 0
 foreach path $chains {
-    set domain [expr {$chain == $ring_chain ? "ring" : "core"}]
+    set domain [lindex $scan_chain_domains $chain]
     set wire 0
     set leaves {}
     set previous [port_point "scan_in\[$chain\]"]

@@ -31,6 +31,19 @@ proc box_text {box} {
     return [format "(%.2f %.2f) (%.2f %.2f)" [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
+proc plain_name {object} {
+    return [string map {\\ {}} [$object getName]]
+}
+
+# Boxes match the settings to the manufacturing grid
+proc same_box {box numbers} {
+    set difference 0.0
+    foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] number $numbers {
+        set difference [expr {max($difference, abs([microns $value] - $number))}]
+    }
+    return [expr {$difference < $::manufacturing_grid / 2.0}]
+}
+
 proc covers {outer x1 y1 x2 y2} {
     return [expr {[$outer xMin] <= $x1 && [$outer yMin] <= $y1 && [$outer xMax] >= $x2 && [$outer yMax] >= $y2}]
 }
@@ -43,6 +56,27 @@ set ratio [expr {double([$die dx]) / [$die dy]}]
 check outline [expr {abs($ratio - $aspect_ratio) < 0.001}] [format "die %.2f x %.2f um, ratio %.4f" \
     [microns [$die dx]] [microns [$die dy]] $ratio]
 check core_inside_die [expr {[covers $die [$core xMin] [$core yMin] [$core xMax] [$core yMax]]}] "core [box_text $core]"
+check die_box [same_box $die $die_box] "die [box_text $die], settings $die_box"
+check core_box [same_box $core $core_box] "core [box_text $core], settings $core_box"
+
+# Rows are cut under the macros and in the gaps between them, so the count is the core height in rows,
+# and every row left must lie on one of those positions
+set row_step [expr {round($row_height * $dbu)}]
+set row_count [expr {double([$core dy]) / $row_step}]
+set row_ys {}
+set off_grid 0
+foreach row [$block getRows] {
+    set y [lindex [$row getOrigin] 1]
+    set position [expr {($y - [$core yMin]) / $row_step}]
+    if {($y - [$core yMin]) % $row_step || $position < 0 || $position >= $core_rows
+            || [[$row getSite] getHeight] != $row_step} {
+        incr off_grid
+    }
+    lappend row_ys $y
+}
+check core_rows [expr {abs($row_count - $core_rows) < 1e-6 && $off_grid == 0}] [format \
+    "core height %.2f um holds %.2f rows of %.2f um, settings %d, %d heights with rows, %d rows off the grid" \
+    [microns [$core dy]] $row_count $row_height $core_rows [llength [lsort -unique $row_ys]] $off_grid]
 
 # UTILIZATION
 # Cell area of the scan-inserted netlist before placement, macros from the placed database
@@ -66,8 +100,9 @@ foreach inst [$block getInsts] {
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set start_utilization [expr {($cell_area + $macro_area) / $core_area}]
 check utilization [expr {abs($start_utilization - $utilization) <= $utilization_tolerance}] [format \
-    "(%.0f + %.0f) / %.0f um2 = %.2f%%, target %.1f%%" $cell_area $macro_area $core_area \
-    [expr {100.0 * $start_utilization}] [expr {100.0 * $utilization}]]
+    "(%.0f + %.0f) / %.0f um2 = %.2f%%, target %.1f%%, %.1f%% to %.1f%% allowed" $cell_area $macro_area $core_area \
+    [expr {100.0 * $start_utilization}] [expr {100.0 * $utilization}] \
+    [expr {100.0 * ($utilization - $utilization_tolerance)}] [expr {100.0 * ($utilization + $utilization_tolerance)}]]
 
 # MACROS
 proc find_macro {name} {
@@ -127,6 +162,11 @@ dict for {column names} $macro_columns {
         check "edge $name" [expr {$margin >= 0 && [microns $margin] < $row_height}] \
             [format "%.2f um from the %s core edge" [microns $margin] $side]
         check "inside_core $name" [covers $core [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [box_text $box]
+        set origin [format "%.2f %.2f" [microns [$box xMin]] [microns [$box yMin]]]
+        set planned [expr {[dict exists $macro_origins $name] ? [dict get $macro_origins $name] : "none"}]
+        set origin_ok [expr {$planned ne "none" && abs([microns [$box xMin]] - [lindex $planned 0]) < $manufacturing_grid / 2.0
+            && abs([microns [$box yMin]] - [lindex $planned 1]) < $manufacturing_grid / 2.0}]
+        check "origin $name" $origin_ok "($origin), settings ($planned)"
         set grid_ok [expr {[on_grid [microns [$box xMin]] $manufacturing_grid] && [on_grid [microns [$box yMin]] $manufacturing_grid]}]
         set site_ok [on_grid [microns [expr {[$box xMin] - [$core xMin]}]] $site_width]
         set edge_y [expr {$facing eq "south" ? [$box yMin] : [$box yMax]}]
@@ -230,48 +270,49 @@ proc pin_side {box} {
 set column_names [dict keys $macro_columns]
 set centre_column [lindex $column_names [expr {[llength $column_names] / 2}]]
 set west_column [lindex $column_names [expr {[llength $column_names] / 2 - 1}]]
-set middle_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
+set port_names [lmap bterm [$block getBTerms] { $bterm getName }]
 set placed_ports {}
+
+# Each edge's group takes consecutive slots from its first pin, in the group's order
 dict for {edge patterns} $pin_groups {
     set names {}
     foreach pattern $patterns {
-        foreach bterm [$block getBTerms] {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-            }
-        }
+        lappend names {*}[lsort -dictionary [lsearch -all -inline -glob $port_names $pattern]]
     }
     lappend placed_ports {*}$names
+    lassign [dict get $pin_slots $edge] slot_x slot_y step_x step_y
     set wrong {}
     foreach name $names {
         set box [pin_box [$block findBTerm $name]]
+        set x [expr {$slot_x}]
+        set y [expr {$slot_y}]
+        set slot_x [expr {$slot_x + $step_x}]
+        set slot_y [expr {$slot_y + $step_y}]
         if {$box eq ""} {
             lappend wrong "$name unplaced"
             continue
         }
         set side [pin_side $box]
         set layer [[$box getTechLayer] getName]
+        set centre_x [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+        set centre_y [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]
         if {$side ne $edge} {
             lappend wrong "$name on $side"
         } elseif {$layer ni $signal_layers} {
             lappend wrong "$name on $layer"
-        } elseif {$edge in {west east}} {
-            set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-            if {abs($y - $middle_y) > $west_pin_span * $dbu / 2.0} {
-                lappend wrong [format "%s at y %.1f" $name [microns $y]]
-            }
-        } else {
+        } elseif {abs($centre_x - $x) > $manufacturing_grid / 2.0 || abs($centre_y - $y) > $manufacturing_grid / 2.0} {
+            lappend wrong [format "%s at (%.2f %.2f), slot (%.2f %.2f)" $name $centre_x $centre_y $x $y]
+        } elseif {$edge in {north south}} {
             set side_index [expr {$edge eq "north" ? 0 : 1}]
             set west_box [[find_macro [lindex [dict get $macro_columns $west_column] $side_index]] getBBox]
             set centre_box [[find_macro [lindex [dict get $macro_columns $centre_column] $side_index]] getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-            if {$x < [$west_box xMax] || $x > [$centre_box xMin]} {
-                lappend wrong [format "%s at x %.1f" $name [microns $x]]
+            if {$centre_x < [microns [$west_box xMax]] || $centre_x > [microns [$centre_box xMin]]} {
+                lappend wrong [format "%s at x %.1f" $name $centre_x]
             }
         }
     }
     check "pins $edge" [expr {[llength $names] > 0 && [llength $wrong] == 0}] \
-        "[llength $names] pins [expr {[llength $wrong] ? "misplaced: [lrange $wrong 0 9]" : "in place"}]"
+        "[llength $names] pins [expr {[llength $wrong] ? "misplaced: [lrange $wrong 0 9]" : "on their slots"}]"
 }
 set strays {}
 foreach bterm [$block getBTerms] {
@@ -282,22 +323,90 @@ foreach bterm [$block getBTerms] {
 check pin_groups [expr {[llength $strays] == 0}] "ports outside every group: [llength $strays] $strays"
 
 # SCAN
+# Spare flops share the scan master but are tied off, so they are counted apart and belong to no chain
 set flops 0
 set plain {}
+set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_*df* $master]} {
+    if {![string match sg13g2_*df* $master]} {
+        continue
+    }
+    if {[string match $spare_prefix* [plain_name $inst]]} {
+        incr spare_flops
+    } elseif {$master ne $scan_cell} {
         incr flops
-        if {$master ne $scan_cell} {
-            lappend plain [$inst getName]
-        }
+        lappend plain [plain_name $inst]
+    } else {
+        incr flops
+        lappend scan_flops $inst
     }
 }
 check scan_flops [expr {$flops > 0 && [llength $plain] == 0}] \
-    "$flops flip-flops, [llength $plain] not $scan_cell [lrange $plain 0 4]"
+    "$flops flip-flops, [llength $plain] not $scan_cell [lrange $plain 0 4], $spare_flops spare flops apart"
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# The clock is traced back through clock gates and buffers to the clock mux of a domain
+proc clock_domain {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return none
+        }
+        set source [$driver getInst]
+        dict for {domain mux} $::domain_clock_muxes {
+            if {[plain_name $source] eq $mux} {
+                return $domain
+            }
+        }
+        set input [$source findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$source findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return none
+        }
+        set net [$input getNet]
+    }
+    return none
+}
+
+set domain_of [dict create]
+set domain_counts [dict create core 0 ring 0 none 0]
+set unclocked {}
+foreach inst $scan_flops {
+    set domain [clock_domain $inst]
+    dict set domain_of $inst $domain
+    dict incr domain_counts $domain
+    if {$domain eq "none"} {
+        lappend unclocked [plain_name $inst]
+    }
+}
+check scan_domains [expr {[llength $unclocked] == 0}] "[dict get $domain_counts core] core and\
+    [dict get $domain_counts ring] ring scan flops, [llength $unclocked] without a domain clock [lrange $unclocked 0 4]"
+
+# Even split of each domain over its chains, as stitching will make it
+foreach domain {core ring} {
+    set count [llength [lsearch -all -exact $scan_chain_domains $domain]]
+    set planned [expr {$count > 0 ? ([dict get $domain_counts $domain] + $count - 1) / $count : 0}]
+    check "scan_plan $domain" [expr {$count > 0 && $planned > 0 && $planned <= $max_chain_length}] \
+        "[dict get $domain_counts $domain] flops over $count chains, longest $planned, at most $max_chain_length"
+}
 
 # Chains are traced from each scan input port through the scan data inputs to a scan output port. A
 # net that holds no scan data input is followed through the one buffer that leads on to the chain.
+# Repair puts up to five repeaters on the long wires from a chain end to its port, so the search goes
+# eight buffers deep.
 proc chain_link {net depth} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -325,29 +434,31 @@ proc chain_link {net depth} {
     return {}
 }
 
-proc chain_length {port} {
+# The flops of one chain in order and the port that it ends on, or an empty port if the trace breaks
+proc chain_flops {port} {
     set net [[$::block findBTerm $port] getNet]
-    set length 0
-    while {$net ne "NULL" && $length < 100000} {
-        lassign [chain_link $net 4] kind object
+    set members {}
+    while {$net ne "NULL" && [llength $members] < 100000} {
+        lassign [chain_link $net 8] kind object
         switch $kind {
             flop {
-                incr length
+                lappend members $object
                 set net [[$object findITerm Q] getNet]
             }
             buffer {
                 set net $object
             }
             port {
-                return $length
+                return [list $members [$object getName]]
             }
             default {
-                return -1
+                return [list $members ""]
             }
         }
     }
-    return -1
+    return [list $members ""]
 }
+
 set stitched 0
 foreach bterm [$block getBTerms] {
     if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]] > 0} {
@@ -356,24 +467,60 @@ foreach bterm [$block getBTerms] {
 }
 if {$stitched == 0} {
     set open_scan_inputs 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $scan_cell && [[$inst findITerm SCD] getNet] eq "NULL"} {
+    foreach inst $scan_flops {
+        if {[[$inst findITerm SCD] getNet] eq "NULL"} {
             incr open_scan_inputs
         }
     }
     puts "NOTE scan_chains: not stitched yet, $open_scan_inputs scan data inputs open"
 } else {
-    set lengths {}
+    set lengths [dict create core {} ring {}]
+    set broken {}
+    set strangers {}
+    set on_chains [dict create]
+    set repeated 0
+    puts [format "%-5s %-6s %6s  %s" chain domain flops "first .. last"]
     for {set index 0} {$index < $scan_chains} {incr index} {
-        lappend lengths [chain_length "scan_in\[$index\]"]
+        set domain [lindex $scan_chain_domains $index]
+        lassign [chain_flops "scan_in\[$index\]"] members end_port
+        if {$end_port ne "scan_out\[$index\]"} {
+            lappend broken "$index ends on '$end_port'"
+        }
+        foreach inst $members {
+            if {[dict exists $on_chains $inst]} {
+                incr repeated
+            }
+            dict set on_chains $inst $index
+            set flop_domain [expr {[dict exists $domain_of $inst] ? [dict get $domain_of $inst] : "spare"}]
+            if {$flop_domain ne $domain} {
+                lappend strangers "[plain_name $inst] ($flop_domain) on $index"
+            }
+        }
+        dict lappend lengths $domain [llength $members]
+        puts [format "%-5d %-6s %6d  %s .. %s" $index $domain [llength $members] \
+            [expr {[llength $members] ? [plain_name [lindex $members 0]] : "-"}] \
+            [expr {[llength $members] ? [plain_name [lindex $members end]] : "-"}]]
     }
-    # The ring domain has a chain of its own, so only the core chains are balanced
-    set core_lengths [lrange $lengths 0 end-1]
-    set shortest [tcl::mathfunc::min {*}$core_lengths]
-    set longest [tcl::mathfunc::max {*}$core_lengths]
-    check scan_chains [expr {[llength $lengths] == $scan_chains && [lindex $lengths end] > 0 && $shortest > 0
-        && $longest <= 1.1 * $shortest}] \
-        "lengths $lengths, the $scan_chains chains complete and the core chains within 10% planned"
+    set missing 0
+    foreach inst $scan_flops {
+        if {![dict exists $on_chains $inst]} {
+            incr missing
+        }
+    }
+    check scan_chains [expr {[llength $broken] == 0 && $missing == 0 && $repeated == 0}] \
+        "$scan_chains chains, [llength $broken] broken [lrange $broken 0 3], [dict size $on_chains] flops on chains,\
+        $missing scan flops on none, $repeated twice"
+    check chain_domains [expr {[llength $strangers] == 0}] \
+        "[llength $strangers] flops on a chain of another domain [lrange $strangers 0 4]"
+    set longest_all 0
+    dict for {domain domain_lengths} $lengths {
+        set shortest [tcl::mathfunc::min {*}$domain_lengths]
+        set longest [tcl::mathfunc::max {*}$domain_lengths]
+        set longest_all [expr {max($longest_all, $longest)}]
+        check "chain_balance $domain" [expr {$shortest > 0 && $longest <= (1.0 + $chain_balance) * $shortest}] \
+            [format "lengths %s, within %.0f%% planned" $domain_lengths [expr {100.0 * $chain_balance}]]
+    }
+    check chain_length [expr {$longest_all <= $max_chain_length}] "longest $longest_all flops, at most $max_chain_length"
 }
 
 # LAYERS

@@ -68,7 +68,7 @@ module four_state;
   int unsigned ring_checks = 0;
   int unsigned unknown_count = 0;
   string       signal_names [SIGNALS] = '{"kick_valid", "kick_bunch_start", "kick_turn_start", "kick_data",
-                                         "ring_out_frame", "scan_out[6:0]", "scan_out[7]"};
+                                         "ring_out_frame", "scan_out[5:0]", "scan_out[7:6]"};
   int unsigned unknown_samples [SIGNALS];
   string       first_unknown [SIGNALS];
   int          first_signal = -1;
@@ -94,7 +94,7 @@ module four_state;
       check(1, "clk_core", core_checks, $isunknown(kick_bunch_start), $sformatf("%b", kick_bunch_start));
       check(2, "clk_core", core_checks, $isunknown(kick_turn_start), $sformatf("%b", kick_turn_start));
       check(3, "clk_core", core_checks, $isunknown(kick_data), $sformatf("%b", kick_data));
-      check(5, "clk_core", core_checks, $isunknown(scan_out[6:0]), $sformatf("%b", scan_out[6:0]));
+      check(5, "clk_core", core_checks, $isunknown(scan_out[5:0]), $sformatf("%b", scan_out[5:0]));
       core_checks++;
     end
   end
@@ -102,7 +102,7 @@ module four_state;
   always @(posedge clk_ring) begin
     if (released && !finished) begin
       check(4, "clk_ring", ring_checks, $isunknown(ring_out_frame), $sformatf("%b", ring_out_frame));
-      check(6, "clk_ring", ring_checks, $isunknown(scan_out[7]), $sformatf("%b", scan_out[7]));
+      check(6, "clk_ring", ring_checks, $isunknown(scan_out[7:6]), $sformatf("%b", scan_out[7:6]));
       ring_checks++;
     end
   end
@@ -129,8 +129,8 @@ module four_state;
     if (!$value$plusargs("run_cycles=%d", run_cycles))
       run_cycles = 20;
     $display("reset low for %0d clk_ring cycles, then %0d clk_ring cycles checked", reset_cycles, run_cycles);
-    $display("checked on every clk_core edge: kick_valid kick_bunch_start kick_turn_start kick_data scan_out[6:0]");
-    $display("checked on every clk_ring edge: ring_out_frame scan_out[7]");
+    $display("checked on every clk_core edge: kick_valid kick_bunch_start kick_turn_start kick_data scan_out[5:0]");
+    $display("checked on every clk_ring edge: ring_out_frame scan_out[7:6]");
 
     // Functional mode with idle control inputs. slice_data, slice_set and ring_in_data stay unknown.
     #(START);

@@ -257,10 +257,10 @@ if {$mode eq "func"} {
          "# SCAN OUTPUTS" \
          "" \
          "# Nothing samples the scan outputs in functional use. Each is timed against the clock of its chain" \
-         "# (chains 0 to 6 on clk_core, chain 7 on clk_ring) with a nominal 0.1 ns outside, so that it has" \
-         "# almost the whole period and needs no exception."
-    port_delays output clk_core 0.1 0.0 "\[get_ports {scan_out\[0\] scan_out\[1\] scan_out\[2\] scan_out\[3\] scan_out\[4\] scan_out\[5\] scan_out\[6\]}\]"
-    port_delays output clk_ring 0.1 0.0 "\[get_ports {scan_out\[7\]}\]"
+         "# (chains 0 to 5 on clk_core, chains 6 and 7 on clk_ring) with a nominal 0.1 ns outside, so that" \
+         "# it has almost the whole period and needs no exception."
+    port_delays output clk_core 0.1 0.0 "\[get_ports {scan_out\[0\] scan_out\[1\] scan_out\[2\] scan_out\[3\] scan_out\[4\] scan_out\[5\]}\]"
+    port_delays output clk_ring 0.1 0.0 "\[get_ports {scan_out\[6\] scan_out\[7\]}\]"
 } else {
     emit "# EVERY PORT (clk_scan)" \
          "" \

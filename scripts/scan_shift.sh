@@ -44,6 +44,26 @@ if [[ ${#lengths[@]} -ne 8 ]]; then
     exit 1
 fi
 
+# Every scan flop of the netlist must be on a chain. Spare flops have the same master but a tied clock,
+# so they are counted apart by their name prefix.
+spare_prefix=$(sed -n 's/^set spare_prefix \([A-Za-z0-9_]*\) *$/\1/p' "$script_dir/../flow/settings.tcl")
+if [[ -z $spare_prefix ]]; then
+    echo "FAIL scan shift: no spare_prefix in $script_dir/../flow/settings.tcl"
+    exit 1
+fi
+read -r scan_flops spare_flops < <(awk -v prefix="$spare_prefix" '
+    $1 == "sg13g2_sdfrbp_1" { name = $2; sub(/^\\/, "", name); if (index(name, prefix) == 1) spares++; else flops++ }
+    END { print flops + 0, spares + 0 }' "$netlist")
+chained=0
+for length in "${lengths[@]}"; do
+    chained=$((chained + ${length#*=}))
+done
+echo "netlist: $scan_flops scan flops and $spare_flops spare flops, $chained on the chains of $chains_report"
+if [[ $scan_flops -ne $chained ]]; then
+    echo "FAIL scan shift: $scan_flops scan flops in $netlist, but the chains hold $chained"
+    exit 1
+fi
+
 # SIMULATION
 log=$out_dir/scan_shift.log
 iverilog -g2012 -o "$out_dir/scan_shift.vvp" -s scan_shift \

@@ -298,7 +298,7 @@ clock-report-final: $(call STAGE_DB,final) $(call src,scripts/clock_report.tcl)
 
 # CHECKS
 
-area-report: $(call STAGE_DB,final) $(RELEASE)/floorplan/$(DESIGN).odb $(call src,scripts/area_report.tcl)
+area-report: $(call STAGE_DB,final) $(RELEASE)/floorplan/$(DESIGN).odb $(call src,scripts/area_report.tcl flow/settings.tcl)
 	AREA_START_DB=$(RELEASE)/floorplan/$(DESIGN).odb $(OPENROAD) scripts/area_report.tcl 2>&1 | tee $(BUILD)/final/area_report.log
 
 FOUR_STATE = scripts/four_state.sh scripts/four_state.tcl scripts/four_state.sv \

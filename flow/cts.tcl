@@ -316,4 +316,32 @@ foreach scene $corners {
     puts $line
 }
 close $summary
+
+# SPARE CLOCKS
+# A spare flop's clock pin must still be driven by its own group's tie-low cell
+set spare_flops 0
+set spare_off_tie {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $spare_prefix* $name] || [[$inst getMaster] getName] ne $scan_cell} {
+        continue
+    }
+    incr spare_flops
+    regexp "^(${spare_prefix}g\\d+)_" $name -> group
+    set net [[$inst findITerm CLK] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match ${group}_* [[$driver getInst] getName]]
+            || [list [[[$driver getInst] getMaster] getName] [[$driver getMTerm] getName]] ne $tie_low} {
+        lappend spare_off_tie $name
+    }
+}
+set spare_report [open $report_dir/spare_clocks.rpt w]
+foreach line [list "spare_flops $spare_flops" "spare_clocks_on_tie [expr {$spare_flops - [llength $spare_off_tie]}]"] {
+    puts $spare_report $line
+    puts $line
+}
+close $spare_report
+if {$spare_flops == 0 || [llength $spare_off_tie] > 0} {
+    error "spare flop clocks off their tie cell: $spare_flops spare flops, [llength $spare_off_tie] off [lrange $spare_off_tie 0 9]"
+}
 write_stage cts

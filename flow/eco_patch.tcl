@@ -12,7 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 set max_fanout 8
 set buffer_pattern {sg13g2_buf_[0-9]*}
 set sequential_pattern {^sg13g2_(s?dfrbp|s?lgcp|dll|dlh)}
-set domain_muxes {core u_core_clock_mux/u_mux ring u_ring_clock_mux/u_mux}
+set domain_muxes $domain_clock_muxes
 
 # New cells and nets are named after the ECO, as the cone file names them
 set eco_prefix $::env(ECO)

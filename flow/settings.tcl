@@ -135,6 +135,30 @@ set ground_net VSS
 # SPARE CELLS
 set spare_prefix spare_
 
+# One group, with the tie cells of the SYNTHESIS section, in placement order over rows of at most
+# spare_row_width um
+set spare_cells {
+    sg13g2_sdfrbp_1 1
+    sg13g2_mux2_1   1
+    sg13g2_xor2_1   1
+    sg13g2_buf_4    1
+    sg13g2_a21oi_1  1
+    sg13g2_o21ai_1  1
+    sg13g2_and2_1   1
+    sg13g2_or2_1    1
+    sg13g2_nand2_1  2
+    sg13g2_nor2_1   2
+    sg13g2_inv_1    2
+}
+set spare_row_width 28.0
+set spare_high_pins {RESET_B}
+
+# Groups as columns x rows over each macro column's band, and over the cells of the dense modules
+set spare_grid {west {3 4} centre {4 3} east {3 4}}
+set spare_dense_modules {u_ring_node u_config_sync}
+set spare_dense_grid {3 3}
+set spare_distance_limit 205.0
+
 # PLACEMENT
 set place_density 0.60
 set timing_driven 1

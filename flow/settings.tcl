@@ -33,6 +33,10 @@ set abc_load_ff 6.0
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
+# Register copies that share D, clock and reset with another register, by flattened name. opt_merge
+# would fold each back into one, so they are kept, and synthesis stops unless every bit of them survives.
+set keep_registers {u_slice_input/tag1_bank*}
+
 # ABC's default script gives slow logic on this kit, so map for delay with sizing and buffering
 set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 

@@ -17,6 +17,7 @@ module kick_output
 
   logic kick_active;
   logic first_slice;
+  logic clipped_slice;    // the slice now on kick_data was clipped
 
   // tag2 holds the bucket from its kick slice 0 (position 0) to slice 15.
   assign kick_active = tag2.active;
@@ -28,13 +29,25 @@ module kick_output
       kick_valid <= 1'b0;
       kick_bunch_start <= 1'b0;
       kick_turn_start <= 1'b0;
-      kick_clipped_event <= 1'b0;
+      clipped_slice <= 1'b0;
     end else begin
       kick_data <= kick_active ? kick_value : 14'd0;
       kick_valid <= kick_active;
       kick_bunch_start <= kick_active & first_slice;
       kick_turn_start <= tag2.marker & first_slice;
-      kick_clipped_event <= kick_active & kick_clipped;
+      clipped_slice <= kick_active & kick_clipped;
+    end
+  end
+
+  // CLIP EVENT
+  // The event leaves one edge after its slice, so that the threshold compare ends at a register
+  // beside the kick registers and only this register drives the route to the status logic. The
+  // STATUS bound has room for the extra edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kick_clipped_event <= 1'b0;
+    end else begin
+      kick_clipped_event <= clipped_slice;
     end
   end
 

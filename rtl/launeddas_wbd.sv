@@ -91,6 +91,8 @@ module launeddas_wbd
   bucket_tag_t                 tag0;
   bucket_tag_t                 tag1;
   bucket_tag_t                 tag2;
+  logic [2*MODES-1:0]          tag1_bank_rounding;
+  logic [MODES-1:0]            tag1_bank_gain;
   logic [MODES-1:0][1:0][15:0] amplitude;
   logic [1:0][15:0]            amplitude_first;
   logic [MODES-1:0][1:0][15:0] filtered;
@@ -255,52 +257,57 @@ module launeddas_wbd
   assign mode_config[1] = cfg_bank1[MODE_BASE +: MODES * MODE_STRIDE];
 
   // DATAPATH
-  slice_input u_slice_input (
-    .clk               (core_clock),
-    .rst_n             (core_reset_n),
-    .slice_data        (slice_data),
-    .slice_valid       (slice_valid),
-    .slice_bunch_start (slice_bunch_start),
-    .slice_turn_start  (slice_turn_start),
-    .slice_set         (slice_set),
-    .bank_landed       (bank_landed),
-    .bank_newest       (bank_newest),
-    .bank_active       (bank_active),
-    .bank_in_use       (bank_in_use),
-    .kick_enabled      (kick_enabled),
-    .marker_error      (marker_error),
-    .framing_error     (framing_error),
-    .slice_sample      (slice_sample),
-    .slot_position     (slot_position),
-    .tag_load          (tag_load),
-    .tag_next          (tag_next),
-    .tag0              (tag0),
-    .tag1              (tag1),
-    .tag2              (tag2)
+  slice_input #(
+    .MODES (MODES)
+  ) u_slice_input (
+    .clk                (core_clock),
+    .rst_n              (core_reset_n),
+    .slice_data         (slice_data),
+    .slice_valid        (slice_valid),
+    .slice_bunch_start  (slice_bunch_start),
+    .slice_turn_start   (slice_turn_start),
+    .slice_set          (slice_set),
+    .bank_landed        (bank_landed),
+    .bank_newest        (bank_newest),
+    .bank_active        (bank_active),
+    .bank_in_use        (bank_in_use),
+    .kick_enabled       (kick_enabled),
+    .marker_error       (marker_error),
+    .framing_error      (framing_error),
+    .slice_sample       (slice_sample),
+    .slot_position      (slot_position),
+    .tag_load           (tag_load),
+    .tag_next           (tag_next),
+    .tag0               (tag0),
+    .tag1               (tag1),
+    .tag2               (tag2),
+    .tag1_bank_rounding (tag1_bank_rounding),
+    .tag1_bank_gain     (tag1_bank_gain)
   );
 
   projection #(
     .MODES (MODES)
   ) u_projection (
-    .clk               (core_clock),
-    .rst_n             (core_reset_n),
-    .test_enable       (scan_en),
-    .slot_position     (slot_position),
-    .tag_load          (tag_load),
-    .tag_next          (tag_next),
-    .tag0              (tag0),
-    .tag1              (tag1),
-    .slice_sample      (slice_sample),
-    .proj_shift        (proj_shift),
-    .basis_read_en_a   (proj_read_en_a),
-    .basis_read_en_b   (proj_read_en_b),
-    .basis_address     (proj_read_address),
-    .basis_read_data_a (proj_read_data_a),
-    .basis_read_data_b (proj_read_data_b),
-    .proj_read_request (proj_read_request),
-    .proj_sets_in_use  (proj_sets_in_use),
-    .amplitude         (amplitude),
-    .amplitude_first   (amplitude_first)
+    .clk                (core_clock),
+    .rst_n              (core_reset_n),
+    .test_enable        (scan_en),
+    .slot_position      (slot_position),
+    .tag_load           (tag_load),
+    .tag_next           (tag_next),
+    .tag0               (tag0),
+    .tag1               (tag1),
+    .tag1_bank_rounding (tag1_bank_rounding),
+    .slice_sample       (slice_sample),
+    .proj_shift         (proj_shift),
+    .basis_read_en_a    (proj_read_en_a),
+    .basis_read_en_b    (proj_read_en_b),
+    .basis_address      (proj_read_address),
+    .basis_read_data_a  (proj_read_data_a),
+    .basis_read_data_b  (proj_read_data_b),
+    .proj_read_request  (proj_read_request),
+    .proj_sets_in_use   (proj_sets_in_use),
+    .amplitude          (amplitude),
+    .amplitude_first    (amplitude_first)
   );
 
   mode_filter #(
@@ -311,6 +318,7 @@ module launeddas_wbd
     .slot_position        (slot_position),
     .tag0                 (tag0),
     .tag1                 (tag1),
+    .tag1_bank_gain       (tag1_bank_gain),
     .mode_config          (mode_config),
     .amplitude            (amplitude),
     .amplitude_first      (amplitude_first),
@@ -349,10 +357,10 @@ module launeddas_wbd
   );
 
   kick_output u_kick_output (
-    .clk              (core_clock),
-    .rst_n            (core_reset_n),
-    .slot_position    (slot_position),
-    .tag2             (tag2),
+    .clk                (core_clock),
+    .rst_n              (core_reset_n),
+    .slot_position      (slot_position),
+    .tag2               (tag2),
     .kick_value         (kick_value),
     .kick_clipped       (kick_clipped),
     .kick_data          (kick_data),

@@ -10,6 +10,7 @@ module mode_filter
   input  logic [3:0]                        slot_position,
   input  bucket_tag_t                       tag0,
   input  bucket_tag_t                       tag1,
+  input  logic [MODES-1:0]                  tag1_bank_gain,   // copies of tag1.bank, one per mode
   input  logic [1:0][MODES*MODE_STRIDE-1:0] mode_config,
 
   input  logic [MODES-1:0][1:0][15:0]  amplitude,
@@ -334,7 +335,7 @@ module mode_filter
     gain = '0;
     for (int m = 0; m < MODES; m++) begin
       if (filter_mode == m[1:0]) begin
-        gain = tag1.bank ? gains[1][m] : gains[0][m];
+        gain = tag1_bank_gain[m] ? gains[1][m] : gains[0][m];
       end
     end
   end

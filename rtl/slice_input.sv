@@ -1,31 +1,35 @@
 // West port registers, turn alignment and bucket tag formation.
 module slice_input
   import launeddas_wbd_pkg::*;
-(
-  input  logic              clk,
-  input  logic              rst_n,
+#(
+  parameter int MODES = 4
+) (
+  input  logic               clk,
+  input  logic               rst_n,
 
-  input  logic [11:0]       slice_data,
-  input  logic              slice_valid,
-  input  logic              slice_bunch_start,
-  input  logic              slice_turn_start,
-  input  logic [3:0]        slice_set,
+  input  logic [11:0]        slice_data,
+  input  logic               slice_valid,
+  input  logic               slice_bunch_start,
+  input  logic               slice_turn_start,
+  input  logic [3:0]         slice_set,
 
-  input  logic [1:0]        bank_landed,
-  input  logic              bank_newest,
-  output logic              bank_active,
-  output logic [1:0]        bank_in_use,
-  output logic              kick_enabled,
-  output logic              marker_error,
-  output logic              framing_error,
+  input  logic [1:0]         bank_landed,
+  input  logic               bank_newest,
+  output logic               bank_active,
+  output logic [1:0]         bank_in_use,
+  output logic               kick_enabled,
+  output logic               marker_error,
+  output logic               framing_error,
 
-  output logic [11:0]       slice_sample,
-  output logic [3:0]        slot_position,
-  output logic              tag_load,
-  output bucket_tag_t       tag_next,
-  output bucket_tag_t       tag0,
-  output bucket_tag_t       tag1,
-  output bucket_tag_t       tag2
+  output logic [11:0]        slice_sample,
+  output logic [3:0]         slot_position,
+  output logic               tag_load,
+  output bucket_tag_t        tag_next,
+  output bucket_tag_t        tag0,
+  output bucket_tag_t        tag1,
+  output bucket_tag_t        tag2,
+  output logic [2*MODES-1:0] tag1_bank_rounding,   // copies of tag1.bank, one per projection lane
+  output logic [MODES-1:0]   tag1_bank_gain        // and one per mode
 );
 
   logic       valid_sample;
@@ -49,6 +53,8 @@ module slice_input
 
   logic        slice_broken;
   bucket_tag_t tag0_checked;
+  bucket_tag_t tag1_fields;   // tag1 but for the bank bit
+  logic        tag1_bank;
 
   // PORT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -139,18 +145,57 @@ module slice_input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag0 <= '0;
-      tag1 <= '0;
+      tag1_fields <= '0;
       tag2 <= '0;
       framing_error <= 1'b0;
     end else if (tag_load) begin
       tag0 <= tag_next;
-      tag1 <= tag0_checked;
+      tag1_fields <= tag0_checked;
       tag2 <= tag1;
       framing_error <= tag0_checked.aligned & tag0_checked.broken;
     end else begin
       tag0 <= tag0_checked;
       framing_error <= 1'b0;
     end
+  end
+
+  // BANK BIT REGISTERS
+  // tag1.bank selects the rounding shift of every projection lane and the gain of every mode, some
+  // 60 gates from the west column to the mode filter, and each shift bit then fans out to a whole
+  // barrel shifter. It is held in tag1_bank for the tag pipeline and the history requests, and in
+  // a copy for each lane and each mode, all loaded exactly like tag1. Synthesis would merge them back
+  // into one register, so they are kept by name and counted there.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag1_bank <= 1'b0;
+    end else if (tag_load) begin
+      tag1_bank <= tag0_checked.bank;
+    end
+  end
+
+  for (genvar lane = 0; lane < 2 * MODES; lane++) begin : g_rounding_bank
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tag1_bank_rounding[lane] <= 1'b0;
+      end else if (tag_load) begin
+        tag1_bank_rounding[lane] <= tag0_checked.bank;
+      end
+    end
+  end
+
+  for (genvar mode = 0; mode < MODES; mode++) begin : g_gain_bank
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tag1_bank_gain[mode] <= 1'b0;
+      end else if (tag_load) begin
+        tag1_bank_gain[mode] <= tag0_checked.bank;
+      end
+    end
+  end
+
+  always_comb begin
+    tag1 = tag1_fields;
+    tag1.bank = tag1_bank;
   end
 
   // BANKS IN FLIGHT
@@ -173,6 +218,8 @@ module slice_input
   // TAG CHECKS
   active_only_when_aligned: assert property (@(posedge clk) disable iff (!rst_n)
     !(tag0.active & ~tag0.aligned) && !(tag1.active & ~tag1.aligned) && !(tag2.active & ~tag2.aligned));
+  bank_copies_follow_tag1: assert property (@(posedge clk) disable iff (!rst_n)
+    (tag1_bank_rounding == {2 * MODES{tag1.bank}}) && (tag1_bank_gain == {MODES{tag1.bank}}));
   slot_start_in_phase: assert property (@(posedge clk) disable iff (!rst_n)
     !(tag_load & aligned & (slot_position != 4'd15)));
 

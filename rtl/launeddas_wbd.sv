@@ -91,7 +91,7 @@ module launeddas_wbd
   bucket_tag_t                 tag0;
   bucket_tag_t                 tag1;
   bucket_tag_t                 tag2;
-  logic [2*MODES-1:0]          tag1_bank_rounding;
+  logic [MODES-1:0]            tag1_bank_rounding;
   logic [MODES-1:0]            tag1_bank_gain;
   logic [MODES-1:0][1:0][15:0] amplitude;
   logic [1:0][15:0]            amplitude_first;

@@ -13,7 +13,7 @@ module projection
   input  bucket_tag_t                  tag_next,
   input  bucket_tag_t                  tag0,
   input  bucket_tag_t                  tag1,
-  input  logic [2*MODES-1:0]           tag1_bank_rounding,   // copies of tag1.bank, one per lane
+  input  logic [MODES-1:0]             tag1_bank_rounding,   // copies of tag1.bank, one per mode
   input  logic [11:0]                  slice_sample,
   input  logic [1:0][3:0]              proj_shift,
 
@@ -99,12 +99,12 @@ module projection
   end
 
   // AMPLITUDE ROUNDING
-  // tag1 holds the bucket whose last product was accumulated at edge 19. Each lane selects its
-  // shift with its own copy of the bank bit.
+  // tag1 holds the bucket whose last product was accumulated at edge 19. The two lanes of a mode
+  // select their shift with that mode's copy of the bank bit.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_round
     logic [3:0] shift;
 
-    assign shift = proj_shift[tag1_bank_rounding[lane]];
+    assign shift = proj_shift[tag1_bank_rounding[lane / 2]];
     assign rounded[lane] = tag1.active
                          ? saturate16(round_shift(31'(signed'(accumulator[lane])), shift))
                          : 16'd0;

@@ -28,8 +28,8 @@ module slice_input
   output bucket_tag_t        tag0,
   output bucket_tag_t        tag1,
   output bucket_tag_t        tag2,
-  output logic [2*MODES-1:0] tag1_bank_rounding,   // copies of tag1.bank, one per projection lane
-  output logic [MODES-1:0]   tag1_bank_gain        // and one per mode
+  output logic [MODES-1:0]   tag1_bank_rounding,   // copies of tag1.bank for the lanes of each mode
+  output logic [MODES-1:0]   tag1_bank_gain        // and for the gain of each mode
 );
 
   logic       valid_sample;
@@ -163,8 +163,9 @@ module slice_input
   // tag1.bank selects the rounding shift of every projection lane and the gain of every mode, some
   // 60 gates from the west column to the mode filter, and each shift bit then fans out to a whole
   // barrel shifter. It is held in tag1_bank for the tag pipeline and the history requests, and in
-  // a copy for each lane and each mode, all loaded exactly like tag1. Synthesis would merge them back
-  // into one register, so they are kept by name and counted there.
+  // two copies per mode, one for the mode's two lanes and one for its gain, all loaded exactly like
+  // tag1. A copy per lane would put the core domain one flop over the 410-flop scan chain limit.
+  // Synthesis would merge the copies back into one register, so they are kept by name and counted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag1_bank <= 1'b0;
@@ -173,12 +174,12 @@ module slice_input
     end
   end
 
-  for (genvar lane = 0; lane < 2 * MODES; lane++) begin : g_rounding_bank
+  for (genvar mode = 0; mode < MODES; mode++) begin : g_rounding_bank
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        tag1_bank_rounding[lane] <= 1'b0;
+        tag1_bank_rounding[mode] <= 1'b0;
       end else if (tag_load) begin
-        tag1_bank_rounding[lane] <= tag0_checked.bank;
+        tag1_bank_rounding[mode] <= tag0_checked.bank;
       end
     end
   end
@@ -219,7 +220,7 @@ module slice_input
   active_only_when_aligned: assert property (@(posedge clk) disable iff (!rst_n)
     !(tag0.active & ~tag0.aligned) && !(tag1.active & ~tag1.aligned) && !(tag2.active & ~tag2.aligned));
   bank_copies_follow_tag1: assert property (@(posedge clk) disable iff (!rst_n)
-    (tag1_bank_rounding == {2 * MODES{tag1.bank}}) && (tag1_bank_gain == {MODES{tag1.bank}}));
+    (tag1_bank_rounding == {MODES{tag1.bank}}) && (tag1_bank_gain == {MODES{tag1.bank}}));
   slot_start_in_phase: assert property (@(posedge clk) disable iff (!rst_n)
     !(tag_load & aligned & (slot_position != 4'd15)));
 

@@ -34,14 +34,14 @@ $(STAMPS)/%.md5: FORCE
 .PHONY: FORCE
 FORCE:
 
-FLOW     = $(call src,flow/settings.tcl flow/setup.tcl)
+FLOW     = $(call src,flow/settings.tcl flow/setup.tcl flow/clock_check.tcl)
 ROUTE    = $(FLOW) $(call src,flow/route_settings.tcl)
 CONSTR   = $(call src,$(SDC))
 NETLIST  = $(BUILD)/synth/$(DESIGN).v
 SCAN_SHIFT = scripts/scan_shift.sh scripts/scan_shift.tcl scripts/scan_shift.sv \
              scripts/scan_shift.flop.v scripts/scan_shift.clock_gate.v
 
-.PHONY: all synth scan floorplan pdn gplace spares pin-table-check place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final area-report four-state capture-hold power-sources power-sources-check density fill-trial views views-check views-sdc-check views-liberty-check pin-table check-floorplan eco-source eco-except eco-except-check eco-picture signoff ci picture clean
+.PHONY: all synth scan floorplan pdn gplace spares pin-table-check place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final bank-bit-report area-report four-state capture-hold power-sources power-sources-check density fill-trial views views-check views-sdc-check views-liberty-check pin-table check-floorplan eco-source eco-except eco-except-check eco-picture signoff ci picture clean
 
 all: place
 
@@ -296,6 +296,11 @@ endif
 clock-report-final: $(call STAGE_DB,final) $(call src,scripts/clock_report.tcl)
 	STAGE=final CLOCK_CHAIN_ORDER=$(CHAINS)/chain_order.rpt $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/final/clock_report.log
 
+# Fanout, repeater depth and slack of the kept bank-bit registers, after placement and on the final database
+bank-bit-report: $(call STAGE_DB,place) $(call STAGE_DB,final) $(call src,scripts/bank_bit_report.tcl)
+	STAGE=place $(OPENROAD) scripts/bank_bit_report.tcl 2>&1 | tee $(BUILD)/place/bank_bit.log
+	STAGE=final $(OPENROAD) scripts/bank_bit_report.tcl 2>&1 | tee $(BUILD)/final/bank_bit.log
+
 # CHECKS
 
 area-report: $(call STAGE_DB,final) $(RELEASE)/floorplan/$(DESIGN).odb $(call src,scripts/area_report.tcl flow/settings.tcl)
@@ -308,7 +313,7 @@ FOUR_STATE_NETLIST ?= $(call STAGE_DB,final)
 four-state: $(FOUR_STATE_NETLIST) $(call src,$(FOUR_STATE))
 	CPUS=$(CPUS) FOUR_STATE_NETLIST=$(FOUR_STATE_NETLIST) FOUR_STATE_OUT=$(BUILD)/four_state scripts/four_state.sh
 
-CAPTURE_HOLD = constraints/capture.sdc scripts/capture_hold.sh scripts/capture_hold.tcl
+CAPTURE_HOLD = constraints/capture.sdc scripts/capture_hold.sh scripts/capture_hold.tcl flow/clock_check.tcl
 
 capture-hold: $(call STAGE_DB,final) $(call src,$(CAPTURE_HOLD) flow/settings.tcl)
 	CPUS=$(CPUS) CAPTURE_HOLD_DB=$(call STAGE_DB,final) CAPTURE_HOLD_SPEF="slow=$(BUILD)/final/$(DESIGN).slow.spef fast=$(BUILD)/final/$(DESIGN).fast.spef" \
@@ -350,7 +355,7 @@ views-check: $(VIEWS_OUT)/$(DESIGN).lef $(VIEWS_LIBS) $(VIEWS_OUT)/pin_table.rst
 	$(OPENROAD) scripts/check_views.tcl 2>&1 | tee $(VIEWS_OUT)/check_views.log
 	cmp $(VIEWS_OUT)/pin_table.rst doc/pin_table.rst
 
-views-sdc-check: $(VIEWS_SDC) $(call src,scripts/check_handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc)
+views-sdc-check: $(VIEWS_SDC) $(call src,scripts/check_handoff_sdc.tcl flow/clock_check.tcl constraints/func.sdc constraints/shift.sdc)
 	$(OPENROAD) scripts/check_handoff_sdc.tcl 2>&1 | tee $(VIEWS_OUT)/check_handoff_sdc.log
 
 views-liberty-check: $(VIEWS_LIBS) $(call src,scripts/check_liberty.tcl)
@@ -380,7 +385,7 @@ $(VIEWS_LIBS): $(VIEWS_OUT)/$(DESIGN)_%.lib: $(VIEWS_OUT)/$(DESIGN)_%.sdc $(VIEW
 # Every stage to GDS, the project's own checks on the final database, and the sign-off command. The own
 # checks run with -k so that one failure does not hide the others; the target fails if any of them failed.
 OWN_CHECKS = pin-table-check check-floorplan power-sources-check density views scan-shift scan-shift-final \
-             clock-report-final area-report four-state capture-hold
+             clock-report-final area-report four-state capture-hold bank-bit-report
 
 signoff:
 	$(MAKE) gds

@@ -12,9 +12,7 @@ if {$mode eq "func"} {
     read_constraints
 } else {
     read_sdc constraints/$mode.sdc
-    if {![check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks]} {
-        error "check_setup failed on constraints/$mode.sdc"
-    }
+    check_clocks constraints/$mode.sdc
     source $platform_dir/setRC.tcl
 }
 set report_dir [stage_dir $eco_stage]

@@ -172,3 +172,10 @@ set routability_driven 0
 # lie on the worst paths. Every net is held to 0.6 ns in the flow, so repair picks stronger cells.
 set max_transition 0.6
 set place_setup_margin 0.3
+
+# CLOCK TREE
+# The basis address registers end the slice_turn_start paths, the longest port paths of the block,
+# while their outputs reach only the SRAM address pins, which have several ns to spare. They are
+# clocked late by late_delay, well inside the 0.6 ns skew allowed among sinks without a planned offset.
+set late_registers {u_proj_basis_*/addr_q*_reg u_proj_basis_*/write_q_reg}
+set late_delay 0.2

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/clock_check.tcl
 set_thread_count $thread_count
 set block_file_name $design.odb
 
@@ -54,24 +55,7 @@ proc read_constraints {} {
     unset_case_analysis $enable
     set_input_delay 0.0 -clock [get_clocks $::scan_enable_clock] $enable
 
-    if {![check_setup -verbose -multiple_clock -loops -generated_clocks]} {
-        error "check_setup failed on $::sdc_file"
-    }
-
-    # A spare flop's clock pin is tied low, so it is the one register clock pin allowed without a clock
-    utl::teeStringBegin
-    check_setup -verbose -no_clock
-    set log [utl::teeStringEnd]
-    set unclocked [regexp -all -inline -line {^  \S+$} $log]
-    set count 0
-    regexp {There (?:is|are) (\d+) unclocked} $log -> count
-    if {$count != [llength $unclocked]} {
-        error "check_setup reports $count unclocked register pin(s) and lists [llength $unclocked]"
-    }
-    set unclocked [lsearch -all -inline -not -glob $unclocked "  $::spare_prefix*/CLK"]
-    if {[llength $unclocked] > 0} {
-        error "[llength $unclocked] register clock pin(s) without a clock:\n[join $unclocked \n]"
-    }
+    check_clocks $::sdc_file
     check_endpoints
 
     set_timing_derate -early [expr {1.0 - $::derate}]

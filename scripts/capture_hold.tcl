@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/clock_check.tcl
 set_thread_count 2
 
 set corner $::env(CAPTURE_HOLD_CORNER)
@@ -68,9 +69,7 @@ if {[llength $unmatched] > 0} {
     error "[llength $unmatched] constraint(s) in $sdc_file match nothing:\n[join $unmatched \n]"
 }
 
-if {![check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks]} {
-    error "check_setup failed on $sdc_file"
-}
+check_clocks $sdc_file
 set endpoint_file $out_dir/$corner.unconstrained.rpt
 check_setup -verbose -unconstrained_endpoints > $endpoint_file
 set endpoint_report [open $endpoint_file]

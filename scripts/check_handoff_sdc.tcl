@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/clock_check.tcl
 set views_dir [expr {[info exists ::env(VIEWS_OUT)] ? $::env(VIEWS_OUT) : "$build_dir/views"}]
 set views_db [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "$build_dir/final/$design.odb"}]
 set sdc_dir [expr {[info exists ::env(HANDOFF_SDC_DIR)] ? $::env(HANDOFF_SDC_DIR) : $views_dir}]
@@ -69,12 +70,15 @@ if {$step eq "handoff"} {
     }
 
     sta::redirect_string_begin
-    set clean [check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]
+    set clean [check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks]
     set log [sta::redirect_string_end]
     foreach line [split $log \n] {
         if {[string trim $line] ne ""} {
             puts $dump [list unconstrained $line]
         }
+    }
+    foreach pin [unclocked_registers] {
+        puts $dump [list unconstrained "no clock: $pin"]
     }
     if {!$clean} {
         puts $dump [list unconstrained "check_setup reports a problem"]

@@ -172,10 +172,15 @@ set routability_driven 0
 # lie on the worst paths. Every net is held to 0.6 ns in the flow, so repair picks stronger cells.
 set max_transition 0.6
 set place_setup_margin 0.3
+set output_buffer_distance 100.0
 
 # CLOCK TREE
 # The basis address registers end the slice_turn_start paths, the longest port paths of the block,
 # while their outputs reach only the SRAM address pins, which have several ns to spare. They are
 # clocked late by late_delay, well inside the 0.6 ns skew allowed among sinks without a planned offset.
+# The insertion limit of 2.7 ns binds them: route-06 with two buffers ended at 2.776 ns, so the branch
+# stops where one more buffer of late_step would pass 2.67 ns at this stage.
 set late_registers {u_proj_basis_*/addr_q*_reg u_proj_basis_*/write_q_reg}
 set late_delay 0.2
+set late_step 0.1
+set late_insertion_limit 2.67

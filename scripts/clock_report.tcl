@@ -25,6 +25,9 @@ set plan {
 }
 set tolerance [expr {[info exists ::env(CLOCK_TOLERANCE)] ? $::env(CLOCK_TOLERANCE) : 0.150}]
 set local_limit 0.300
+set insertion_limit 2.7
+set skew_limit 0.6
+set failures {}
 
 proc emit {line} {
     puts $::report $line
@@ -82,6 +85,12 @@ foreach clock {clk_core clk_ring} {
         dict set register_mean $clock $scene [mean $times]
         emit [format "%-9s %-5s %6d %7.3f %7.3f %7.3f %7.3f" $clock $scene [llength $times] $low \
             [mean $times] $high [expr {$high - $low}]]
+        if {$high > $insertion_limit} {
+            lappend failures [format "%s %s insertion %.3f ns over %.1f ns" $clock $scene $high $insertion_limit]
+        }
+        if {$high - $low > $skew_limit} {
+            lappend failures [format "%s %s skew %.3f ns over %.1f ns" $clock $scene [expr {$high - $low}] $skew_limit]
+        }
     }
 }
 
@@ -157,6 +166,9 @@ foreach scene $corners {
         }
     }
     emit [format "%-5s %7.3f %7.3f %10d  %s" $scene [mean $skews] $worst $over $worst_pair]
+    if {$over > 0} {
+        lappend failures [format "%d register pairs over %.1f ns of local skew at %s" $over $local_limit $scene]
+    }
 }
 
 # SKEW SCHEDULE
@@ -220,7 +232,10 @@ emit [format "clock_tree_cells %d" $clock_cells]
 emit [format "schedule_failures %d" $schedule_failures]
 close $report
 if {$schedule_failures > 0} {
-    puts "CLOCK FAIL: $schedule_failures offset group(s) outside $tolerance ns of plan"
+    lappend failures "$schedule_failures offset group(s) outside $tolerance ns of plan"
+}
+if {[llength $failures] > 0} {
+    puts "CLOCK FAIL: [join $failures {, }]"
     exit 1
 }
 puts "CLOCK PASS"

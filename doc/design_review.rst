@@ -11,7 +11,9 @@ A reading of the signed-off route-03 (its constraints, layout picture and
 worst paths) against the specification gave the items C1 to C6. The STATUS bit
 KICK_CLIPPED of release 1.1 was worked through in the same way for its own
 hazards, which gave K1 to K6, and its implementation as an ECO on the routed
-database gave E1 to E6.
+database gave E1 to E6. A reading of the release 1.2 re-spin plan (KICK_CLIPPED
+in the RTL, spare cells, six core and two ring chains) against the
+requirements and the project as built gave B1 to B6.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +189,34 @@ database gave E1 to E6.
      - low
      - The sweep follows nets by name and skips one already destroyed.
      - ``flow/eco_patch.tcl``, runs eco-01 and release-1.1
+   * - B1
+     - The floorplan script derived the row count from the scan netlist's cell area. The ECO's logic (about 3,600 um2) would give 263 rows, move the core, the south macros and the Metal5 straps 3.78 um south and the west and east pin windows about 1.9 um down, and only the pin table comparison at the end of the release run would show it.
+     - high
+     - Release 1.0's die, core box, 262 rows, macro origins and pin slots are held as numbers in ``flow/settings.tcl`` (specification, Floorplan). Starting utilization is a result and must stay at or under 52.5%.
+     - ``make pin-table-check`` after the power grid stage, in CI and in ``make signoff``; ``make check-floorplan`` reports and checks die, core box, rows, macro origins and pin slots. Runs place-04, route-05, route-06 and route-07: pin table equal to ``doc/pin_table.rst``, starting utilization 52.21% (place-04) and 52.12% (route-05 to route-07).
+   * - B2
+     - Copies of the tag's bank bit have the same D, clock and reset, so opt_merge under ``synth -flatten`` keeps one, and the bank bit's fanout and repeater chains come back.
+     - high
+     - ``keep_registers`` in the settings names the copies. Synthesis sets keep on them before ``synth``, writes ``synth/copies.rpt`` and stops unless every declared bit survives.
+     - ``synth/copies.rpt`` of route-05, route-06 and route-07: 7 of 7 kept. A copy of ``flow/synth.tcl`` without the keep attribute stopped with "1 of 7 kept registers (u_slice_input/tag1_bank*) survive synthesis". ``make bank-bit-report``: after placement in route-05 no copy has more than 8 loads or 2 repeaters in series, worst slack +0.520 ns (the class was +0.285 ns in place-04 and +0.343 ns in release 1.0).
+   * - B3
+     - Stitching takes every ``sg13g2_sdfrbp_1`` as a scan flop and traces its clock to a domain's clock mux. A spare flop's clock leads to a tie cell, so stitching stops, and the floorplan check picks scan flops by the same master.
+     - high
+     - Spares carry the prefix ``spare_`` (``spare_prefix`` in the settings), and stitching, the scan checks and the scan shift simulation skip it. Every constraint reading allows unclocked register pins only on ``spare_*/CLK`` (``flow/clock_check.tcl``).
+     - Stitching with the 45 spare flops placed (route-05 to route-07); ``make scan-shift`` and ``make scan-shift-final`` through all eight chains; ``cts/spare_clocks.rpt``: 45 of 45 spare clocks still on their group's tie-low cell after the tree. Route-05 found that the shift pass of the timing ECO still ran ``check_setup -no_clock`` and stopped on the spare clocks; it now uses the shared check.
+   * - B4
+     - With two ring chains one of ports 0 to 6 is driven by a ring flop, but ``func.sdc``, the hand-off SDC, the four-state check and the floorplan check took ``scan_out[0:6]`` as clk_core outputs, and the floorplan check's 10% rule ran across all eight chains.
+     - medium
+     - The ring chains are ports 6 and 7. ``scan_out[6]`` is timed against clk_ring in ``func``, the hand-off SDC and Liberty follow, the four-state check reads ``scan_out[7:6]`` as ring outputs, and balance is checked within each domain.
+     - Sign-off ``slack``, ``constrained`` and ``sdc`` in ``func`` (route-05 to route-07); ``make views`` (hand-off SDC and Liberty checks); ``make four-state``; ``stitch/chains.rpt`` and ``make check-floorplan``: six core chains of 409 or 410 flops and two ring chains of 267.
+   * - B5
+     - Each pin-edge channel is a hard blockage 15 um deep, and the floorplan check counts any cell inside it. A spare group placed there is moved by legalization or fails the check.
+     - low
+     - ``flow/spares.tcl`` places each group on the nearest free legal sites clear of every hard and soft blockage.
+     - ``make check-floorplan`` on the placed database of route-05, route-06 and route-07 (no cell in a channel).
+   * - B6
+     - 45 groups of 16 cells are about 9,300 um2 (1.7%), not 8,500 um2, and dont_touch does not stop the detailed placements of stitching and the clock tree stage from moving spares.
+     - low
+     - The specification restates the area (45 x 206.84 = 9,308 um2). Groups are placed FIRM at creation, before the place stage legalizes the logic around them, which is earlier than the plan's "after the first legalization" (legalizing the groups in the stage spread them and cost 32 ps on the worst path).
+     - ``make area-report`` on the final database: 45 groups, 720 cells, 9,308 um2 counted apart, every group FIRM, dont_touch and tied, and largest distance from a row point to a group 201.5 um against the specification's 205 um. It failed on copies of route-06's final database with group 0 removed (44 groups, 371.6 um) and with group 0 moved 400 um east (371.6 um).
+

@@ -232,12 +232,20 @@ than three ``clk_ring`` cycles apart can be reported together.
 The bound holds for the clocks of the specification (8.333 ns and 50 ns). The
 core sends a new word as soon as the ring domain has acknowledged the last
 one. The acknowledge crosses two ``clk_core`` stages, so the next word is sent
-at most 33 ns after the ``clk_ring`` edge that took the last one, counting the
-8 ns crossing bound. With that bound again it arrives 9 ns before the next
-``clk_ring`` edge, and words are taken exactly three ``clk_ring`` cycles
-apart. In the worst case the event just misses the word sent at its own edge
-and travels in the next one. Counted in ``clk_ring`` edges after the event
-edge:
+more than two ``clk_core`` cycles and at most 33 ns after the ``clk_ring`` edge
+that took the last one, counting the 8 ns crossing bound. With that bound
+again it arrives 9 ns before the next ``clk_ring`` edge, and words are taken
+exactly three ``clk_ring`` cycles apart.
+
+KICK_ENABLED, TURN_MARKER_ERROR and SLOT_FRAMING_ERROR join the word sent at
+the first ``clk_core`` edge after their own. KICK_CLIPPED passes one more
+``clk_core`` register after the kick port and joins the word sent at the
+second edge. In the worst case the event just misses a word, sent at its own
+edge or, for KICK_CLIPPED, one ``clk_core`` cycle later, and travels in the
+next one. Since words leave more than two ``clk_core`` cycles after a
+``clk_ring`` edge, no ``clk_ring`` edge falls between the event edge and the
+word that misses it, and the count is the same for every bit. Counted in
+``clk_ring`` edges after the event edge:
 
 ====  ================================================================
 Edge  Step
@@ -270,9 +278,9 @@ most once:
 * ``rst_core_n`` falls while the event is pending. The core's status word is
   cleared with the reset, so the event is lost unless the ring domain has
   already taken the word that carries it. It is always lost when the reset
-  falls before the next rising ``clk_core`` edge after the event's edge. If it
-  is not lost, it is in STATUS by the usual bound (the eighth ``clk_ring``
-  edge), never later.
+  falls before the next rising ``clk_core`` edge after the event's edge, or
+  before the second one for KICK_CLIPPED. If it is not lost, it is in STATUS
+  by the usual bound (the eighth ``clk_ring`` edge), never later.
 * ``rst_ring_n`` falls while the event is pending. The event is either in
   STATUS by the tenth rising ``clk_ring`` edge after ``rst_ring_n`` rises, or
   lost. It can be lost because the reset returns the acknowledge toggle to
@@ -404,6 +412,30 @@ Scan
 
 ``scan_mode`` high selects ``clk_scan`` as the clock of both domains and holds
 both internal resets inactive. With ``scan_en`` high every flip-flop shifts
-from ``scan_in[i]`` to ``scan_out[i]`` along chain *i*. Seven chains (0 to 6)
-hold the core domain and chain 7 the ring domain. In the RTL the chains are
-not yet stitched and ``scan_out`` is tied low.
+from ``scan_in[i]`` to ``scan_out[i]`` along chain *i*, one place per rising
+``clk_scan`` edge. A bit driven on ``scan_in[i]`` before edge *n* appears on
+``scan_out[i]`` after edge *n* + *L* - 1, where *L* is the length of chain *i*.
+
+===== ============== =============== ====== ===== ========================
+Chain Input          Output          Domain Flops Clock in functional use
+===== ============== =============== ====== ===== ========================
+0     ``scan_in[0]`` ``scan_out[0]`` core   409   ``clk_core``
+1     ``scan_in[1]`` ``scan_out[1]`` core   410   ``clk_core``
+2     ``scan_in[2]`` ``scan_out[2]`` core   410   ``clk_core``
+3     ``scan_in[3]`` ``scan_out[3]`` core   409   ``clk_core``
+4     ``scan_in[4]`` ``scan_out[4]`` core   410   ``clk_core``
+5     ``scan_in[5]`` ``scan_out[5]`` core   410   ``clk_core``
+6     ``scan_in[6]`` ``scan_out[6]`` ring   267   ``clk_ring``
+7     ``scan_in[7]`` ``scan_out[7]`` ring   267   ``clk_ring``
+===== ============== =============== ====== ===== ========================
+
+The lengths are those of the release 1.2 netlist (2,458 core and 534 ring scan
+flops). The stitch report of each build gives the lengths that its scan shift
+test uses.
+
+In functional mode each ``scan_out`` is driven by the last flop of its chain.
+That flop is known after reset, so ``scan_out`` is never unknown once the
+domain's reset has been released. Note that ``scan_out[6]`` follows
+``clk_ring`` from release 1.2 on. It followed ``clk_core`` in releases 1.0 and
+1.1. Spare flops are on no chain. In the RTL the chains are not yet stitched
+and ``scan_out`` is tied low.

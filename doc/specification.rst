@@ -10,7 +10,8 @@ one flat block in IHP SG13G2, clocked at 120 MHz, with six SRAM macros.
 
 Ports, registers, the ring frame and the outcome of every meeting of requests
 are in the interface notes. This document gives the function, arithmetic,
-pipeline, memories, clocks, floorplan and power grid.
+pipeline, memories, clocks, floorplan, power grid, spare cells and the ECO
+procedure.
 
 Function
 --------
@@ -93,12 +94,23 @@ slice *s* of the bucket is
 
 Each product fits 28 bits and the sum of eight fits 31.
 
-From release 1.1 a slice of a kicked bucket whose rounded sum lies outside
+A slice of a kicked bucket whose rounded sum lies outside
 [-2\ :sup:`13`, 2\ :sup:`13` - 1], so that sat\ :sub:`14` changes it, is a
 clipped kick. It sets KICK_CLIPPED (STATUS bit 15) through the status word, as
 the marker and framing errors do. An empty bucket gives no kick and never sets
-it. The change was made as an ECO on the routed release 1.0 database (see
-`Functional ECO`_).
+it. The flag does not round. It compares the adder tree register with a
+threshold pair chosen by RESYN_SHIFT (*r*):
+
+   *K* >= 2\ :sup:`r+13` - 2\ :sup:`r-1` or *K* < -2\ :sup:`r+13` - 2\ :sup:`r-1`
+
+with no half term for *r* = 0. This is the same test as the rounded compare
+for every shift, and it needs neither shifter nor adder. The compare is
+registered with the kick slice, beside the kick registers, and the event is
+registered once more before it crosses to the status logic by the ring node
+(see `Pipeline and latency`_). The STATUS bound of the interface notes has
+room for two such stages, and one is used. KICK_CLIPPED came in release 1.1 as
+an ECO on the routed release 1.0 database (see `Functional ECO`_), and is part
+of the RTL from release 1.2.
 
 History credit
 ~~~~~~~~~~~~~~
@@ -149,6 +161,8 @@ coefficient registered                             30 + *s*
 resynthesis products registered                    31 + *s*
 adder tree registered                              32 + *s*
 kick slice *s* in the east port register           33 + *s*
+clip flag of slice *s* registered                  33 + *s*
+clip event registered for the status word          34 + *s*
 =================================================  ========================
 
 The latency from slice 0 in to kick slice 0 out is 33 cycles, for every
@@ -182,6 +196,24 @@ every stage takes its history slot, set, taps, gains and shifts from the tag,
 never from a live counter or register. Bucket 63 starts at turn cycle 1008, so
 its history reads, MACs and kicks run into the next turn, which may already use
 another set and bank.
+
+The bank bit of ``tag1`` selects the rounding shift of the projection lanes
+and the gain of every mode, some 60 gates from the west column to the mode
+filter, and each selected shift bit then drives a whole barrel shifter. As one
+register in release 1.0 it reached them through six repeaters, the worst setup
+class of that layout (+0.343 ns at the slow corner). The bit is therefore held
+in registers of its own, all loaded like ``tag1``:
+
+* ``tag1_bank`` for the tag pipeline and the history requests
+* one ``tag1_bank_rounding`` per mode, which selects the shift of the two
+  projection lanes of that mode (real and imaginary part)
+* one ``tag1_bank_gain`` per mode
+
+With three modes that makes 7 registers. A copy per lane would make 10, and
+the core domain would then need a scan chain of 411 flops (see
+`Scan chains`_). Synthesis would merge registers with the same D, clock and
+reset, so it keeps these by name (``keep_registers`` in the flow settings),
+counts them in ``copies.rpt`` and stops unless every one of them survives.
 
 The filled bit formed at slice 0 is final only at slice 15. A slot whose
 framing breaks later is cleared to empty before the amplitude register loads
@@ -286,10 +318,38 @@ func   0         0       clk_core, clk_ring
 shift  1         1       clk_scan through both clock muxes
 ====== ========= ======= =====================================
 
-Scan is full, with mux-D flip-flops (``sg13g2_sdfrbp_1``), in eight chains:
-seven over the core domain and one over the ring domain, stitched by placement
-and balanced within 10%. No chain crosses a domain or ends on a synchronizer's
-first stage.
+Scan chains
+~~~~~~~~~~~
+
+Scan is full, with mux-D flip-flops (``sg13g2_sdfrbp_1``), in eight chains. No
+chain crosses a domain, so the block needs no lock-up latch and has no
+``clk_ring`` to ``clk_core`` scan path in functional mode. Each domain's flops
+are split evenly over its own chains from west to east and then ordered by
+placement, with the flops behind one clock gate kept together. A chain never
+ends on a synchronizer's first stage, and its last flop must hold a known value
+after reset, since it drives ``scan_out`` in functional use as well.
+
+The release 1.2 netlist has 2,458 core and 534 ring scan flops. One shift load
+takes as many ``clk_scan`` cycles as the longest chain, so we pick the split of
+the eight chains that makes it shortest:
+
+=========== =========== ============= ============ ==================
+Core chains Ring chains Longest core  Longest ring One load at 25 MHz
+=========== =========== ============= ============ ==================
+7           1           352           534          21.4 us
+6           2           410           267          16.4 us
+5           3           492           178          19.7 us
+=========== =========== ============= ============ ==================
+
+Six core chains (ports 0 to 5) and two ring chains (ports 6 and 7) give
+410 x 40 ns = 16.4 us per load, against 534 x 40 ns = 21.4 us for the seven and
+one chains of release 1.1. Chains must be balanced within 10% inside each
+domain, and none may be longer than 410 flops. Six such chains hold 2,460 core
+flops, two more than the netlist has. The domains differ by design, so a ring
+chain is shorter than a core chain.
+
+Spare flops (see Spare cells) have the scan flop's master but belong to no
+chain.
 
 Timing budgets
 --------------
@@ -329,6 +389,23 @@ and stage length. Each offset must be met within 150 ps at both corners. Every
 other sink is unskewed (skew within 0.6 ns, insertion at most 2.7 ns), and
 registers that are directly connected or neighbours on a scan chain stay within
 0.3 ns of each other.
+
+One group of registers is clocked late on purpose, inside those limits. The
+turn marker ``slice_turn_start`` reaches the address and write registers of
+the two projection basis macros (``u_proj_basis_*/addr_q``, ``write_q``, 18
+registers) through some 20 gates of slot and set logic. An input path also
+loses the 5% derate at both ends of the tree (about 0.24 ns at 2.45 ns of
+insertion), since its budget counts from the mean register arrival. Those
+registers feed only the macros' A_ADDR, A_MEN, A_WEN and A_REN pins, which
+have several ns of setup to spare and gain A_ADDR hold from a later launch.
+The clock tree stage therefore puts them on branches of their own behind their
+leaves (``late_registers`` in the flow settings). This is not a planned
+offset, so the registers must stay within the 2.7 ns insertion and 0.6 ns
+skew of the unskewed sinks and within 0.3 ns of the registers that feed them.
+Their leaves arrive at about 2.55 ns at the slow corner, so the insertion
+limit leaves room for one buffer of about 0.1 ns. The branch takes buffers
+towards ``late_delay`` (0.2 ns) only while the next one keeps every register
+under ``late_insertion_limit`` (2.67 ns, which leaves 30 ps for routing).
 
 At the slow corner the history macro clock is 1.20 ns early, so its data is
 out 6.48 ns later, 5.28 ns after the mean register edge. That leaves 8.333 - 0.25 - 5.28 = 2.8 ns
@@ -402,6 +479,38 @@ edge with the slice inputs, and the kick outputs on the east edge. The macros
 block Metal1 to Metal4, so only Metal5 crosses them, and a channel is kept free
 of cells along each pin edge for pin access.
 
+This derivation fixed the floorplan of release 1.0, and from release 1.2 the
+flow takes it as numbers from the settings instead of deriving it from the
+netlist again:
+
+============================  ==============================================
+Item                          Value (um)
+============================  ==============================================
+Die                           (0, 0) to (2077.92, 1038.96)
+Core                          (10.08, 22.68) to (2067.84, 1013.04), 262 rows
+``u_proj_basis_a``, ``_b``    (10.08, 892.08), (10.08, 24.86)
+``u_history_a``, ``_b``       (646.56, 820.26), (646.56, 24.12)
+``u_resyn_basis_a``, ``_b``   (1471.20, 892.08), (1471.20, 24.86)
+First pin, step               west (0.36, 505.26) step 0.84 in y,
+                              east (2077.56, 521.22) step 0.84 in y,
+                              north (618.72, 1038.60) step 0.96 in x,
+                              south (612.00, 0.36) step 0.96 in x
+============================  ==============================================
+
+The macro origins are lower left corners. Derived again, 3,600 um2 more logic
+would give 263 rows and move the south macros, the Metal5 straps and the west
+and east pins. Starting utilization is now a result and must stay within
+52% +- 0.5%, which leaves room for about 8,400 um2 more cells than release
+1.0. The pin table generated after the power grid stage must equal
+``doc/pin_table.rst``.
+
+The ring pins sit in the north gap, some 390 um from the ring node, and global
+placement can leave an output port's buffer beside its register. The port then
+sees the slew of that wire, which the hand-off Liberty model does not follow at
+large loads. Before placement repair, every output buffer more than 100 um
+from its pin is moved to the core edge at the pin (``output_buffer_distance``
+in the flow settings), and repair buffers the wire from the register.
+
 Power grid
 ----------
 
@@ -435,44 +544,200 @@ size and state it once here:
 configuration from the TopMetal1 straps of the power grid stage, and
 ``make signoff`` fails if the configuration and the straps disagree.
 
+Spare cells
+-----------
+
+The block carries a reserve of spare cells, so that a later functional fix can
+be made in the metal layers alone. Spares come in groups of 16 cells, and every
+group holds the same mix, chosen from what the status, control and datapath
+logic is made of: one scan flop for a new register or sticky bit, simple gates
+for decodes and enables, a multiplexer, an XOR for compares, the two
+and-or-invert forms for set and clear terms, and a strong buffer for a long or
+loaded net. Each group brings its own tie cells.
+
+=================== ===== ========== ==========
+Cell                Count Width (um) Area (um2)
+=================== ===== ========== ==========
+``sg13g2_sdfrbp_1`` 1     18.24      68.95
+``sg13g2_mux2_1``   1     4.80       18.14
+``sg13g2_xor2_1``   1     3.84       14.52
+``sg13g2_buf_4``    1     3.84       14.52
+``sg13g2_a21oi_1``  1     2.40       9.07
+``sg13g2_o21ai_1``  1     2.40       9.07
+``sg13g2_and2_1``   1     2.40       9.07
+``sg13g2_or2_1``    1     2.40       9.07
+``sg13g2_nand2_1``  2     3.84       14.52
+``sg13g2_nor2_1``   2     3.84       14.52
+``sg13g2_inv_1``    2     2.88       10.89
+``sg13g2_tielo``    1     1.92       7.26
+``sg13g2_tiehi``    1     1.92       7.26
+group               16    54.72      206.84
+=================== ===== ========== ==========
+
+The cells are 3.78 um high. A group is laid out in two rows of at most 28 um:
+the flop, multiplexer and XOR in the first, the rest in the second, which gives
+a block of 27.84 x 7.56 um.
+
+We place 45 groups, 720 cells and 45 x 206.84 = 9,308 um2, about 1.7% of the
+548,000 um2 of cells planned after routing. Spares enter after global
+placement, so they are outside the starting utilization, and ``make
+area-report`` counts them apart from the logic.
+
+Names and ties
+~~~~~~~~~~~~~~
+
+Every spare is named ``spare_g``\ *NN*\ ``_``\ *type*\ ``_``\ *k* (for example
+``spare_g07_nand2_1``, the second NAND of group 7), and its group's tie nets are
+``spare_g``\ *NN*\ ``_low`` and ``spare_g``\ *NN*\ ``_high``. The ``spare_``
+prefix is held in the flow settings, and stitching, the scan checks and the
+scan shift simulation skip spare flops by it. ``RESET_B`` of the flop is tied
+high. Every other input (the flop's ``CLK``, ``D``, ``SCD`` and ``SCE``, and
+every gate input) is tied low, and every output is left open. Spare cells and
+their tie nets are dont_touch in the database, so that no repair or ECO pass
+sizes, buffers or removes them.
+
+Grid and distance
+~~~~~~~~~~~~~~~~~
+
+The standard cells sit in three bands between the macro rows, each bounded by
+the pin-edge channels of its own column's macros. The 30 um gaps between the
+macro columns hold rows as far north and south as the basis bands reach, so
+each gap is counted with its basis band. Each band gets a grid of groups, one
+at the centre of every grid cell:
+
+======== ================= =============== ====== ================ ===============
+Band     x (um)            y (um)          Groups Pitch (um)       Worst point
+======== ================= =============== ====== ================ ===============
+west     10.08 - 641.56    158.64 - 877.08 3 x 4  210.5 x 179.6    195.0 um
+centre   641.56 - 1436.04  230.46 - 805.26 4 x 3  198.6 x 191.6    195.1 um
+east     1436.04 - 2067.84 158.64 - 877.08 3 x 4  210.6 x 179.6    195.1 um
+======== ================= =============== ====== ================ ===============
+
+A point in a band is at most half a pitch from a grid point in each direction,
+so 195.1 um (Manhattan) at worst. The rows in the column gaps reach 5.55 um
+beyond the basis bands (row centres at y = 153.09 and 882.63 um, against the
+channel edges at 158.64 and 877.08 um), which raises the worst case to
+200.7 um. A group is snapped to the site grid and to whole rows, which moves
+its centre up to 2.1 um from its grid point. The limit is therefore:
+
+* every row point outside the hard blockages must lie within 205 um
+  (Manhattan) of the centre of a spare group.
+
+Row points are taken along the middle of every row, and ``make area-report``
+fails when the limit is exceeded.
+
+The other nine groups are the dense share. Late fixes are likeliest in the
+ring node and the status logic, so a 3 x 3 grid covers the middle 80% of the
+cells of ``u_ring_node`` and ``u_config_sync`` in each direction, as global
+placement left them. On the first release 1.2 placement that box is
+582.5 - 1049.3 x 328.6 - 654.1 um, which puts a group every 156 um west to
+east and every 109 um south to north in that area, on top of the centre grid.
+
+Each group takes the free spot nearest to its grid point, on whole rows and the
+site grid, clear of every hard and soft blockage (pin-edge channels, macro
+halos, the column gaps' soft blockages) and of the other groups. Groups are
+placed FIRM before the place stage legalizes the logic around them, because
+dont_touch does not stop the detailed placements of stitching and the clock
+tree stage from moving a cell. The tree builder leaves
+the tied spare clocks alone, and the clock tree stage stops if a spare flop's
+clock pin is no longer driven by its group's tie-low cell
+(``spare_clocks.rpt``). The area report checks each group's mix, its fixed
+placement, dont_touch and ties on the final database.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A fix is built from the cells of the nearest groups, and only the layers from
+Metal1 to Metal5 with Via1 to Via4 change. The base layers (Activ, GatPoly, the
+implants, Cont) keep their masks, as do TopVia1 and TopMetal1 with the supply
+grid and the block pins:
+
+* At each spare input taken into use, its branch of the tie net is cut and the
+  new signal is routed to the pin. The tie cells and every unused spare stay
+  as they are.
+* The spare's output is routed to its loads, and where a load moves from an
+  existing driver, that driver's branch is cut.
+* A spare flop takes its clock from the nearest clock-tree leaf that is still
+  under the fanout limit of 8, and ``RESET_B`` from its domain's reset net.
+  ``SCE`` and ``SCD`` stay tied low, so the flop joins no scan chain.
+* No cell can be added or sized, so a spare ``sg13g2_buf_4`` or a pair of
+  inverters is the only buffer available. Timing and the electrical limits are
+  checked with extracted parasitics, as for any ECO.
+
 Functional ECO
 --------------
 
-Release 1.1 adds STATUS bit 15 (KICK_CLIPPED) without rebuilding the block.
-The release 1.0 RTL, constraints and flow scripts stay as they are, so that
-``make gds`` still rebuilds the release database, and the change is made on
-that routed database:
+A functional change to a signed-off release can be made as an ECO on its
+routed database. The release's RTL, constraints and flow scripts stay as they
+are, so that ``make gds`` still rebuilds the release. The ECO has a name
+(NAME below), and the targets of the Makefile build and check it with
+``ECO=NAME BUILD=build/NAME``, once ``make gds`` has built the release's
+final database under ``build/flow``:
 
-* ``eco/`` holds the change to the RTL, model, bench and cases as patches.
-  Make applies them to a copy under ``build/eco1/source``.
+* The patches ``eco/NAME/*.patch`` change the RTL, model, bench and cases.
+  Make applies them to a copy under ``build/NAME/source``, with a
+  ``design.json`` that points sign-off at the copy. Make stops if
+  ``eco/NAME`` holds no patch.
 * The patched RTL is synthesized with the release settings.
-  ``scripts/eco_cones.py`` finds the registers that the change adds (by name)
-  and the one that it rewires (``u_ring_node/read_value[15]_reg``, since STATUS
-  bit 15 joins the read multiplexer), and takes the fan-in cone of each from
-  the new netlist back to registers, ports and macros. Synthesis buffers are
-  passed through, since placement repair buffers where the load needs it.
-* ``flow/eco_patch.tcl`` copies the cones into the release database, rewires
-  the read register and removes the gates of its old cone that are left
-  without loads. Each added register is placed beside the start registers
-  whose names are most like its own, and each gate at the mean of the pins it
-  joins. Every start cell is locked while the new cells are legalized.
+  ``scripts/eco_cones.py`` takes as changed the registers that the new
+  netlist adds, found by name, and the existing registers whose next state the
+  change alters, listed one per line in ``eco/NAME/rewired``. It takes the
+  fan-in cone of each from the new netlist back to registers, ports and
+  macros. Synthesis buffers are passed through, since placement repair buffers
+  where the load needs it. The script stops if a listed register is not in the
+  netlist, if nothing is added or rewired, if a cone holds a constant or an
+  undriven net, or if an added register also feeds logic outside the cones,
+  which must then be listed as rewired.
+* ``flow/eco_patch.tcl`` copies the cones into the release's final database,
+  rewires the listed registers and removes the gates of their old cones that
+  are left without loads. A cone input from an existing register, macro or
+  port goes through a buffer of its own, so that an existing net gains at most
+  one load. Each added register is placed beside the existing registers whose
+  names are most like its own, and each gate at the mean of the pins it joins.
 * An added register takes the nearest clock leaf, reset net and scan enable
-  net that comes from the same root as a register beside it in the new
-  netlist and still has a free load under the fanout limit of 8. The clock
-  tree itself is not rebuilt.
+  net that comes from the same root as its counterpart in the new netlist and
+  still has a free load under the fanout limit of 8. The clock tree itself is
+  not rebuilt.
 * Each added register goes into the scan link of its own domain that it
-  lengthens least, so the core chains and the ring chain grow by one flop per
-  register that they take.
-* Only the touched nets are routed again (incremental global route, then
-  detailed route), followed by antenna repair.
-* ``flow/eco_timing.tcl`` runs the release's three timing passes (functional,
-  shift, capture) from extracted parasitics, with every start cell and every
-  net that does not reach a new cell held, so that repair can only buffer and
-  size the change.
+  lengthens least, with a delay cell that holds the link's shift hold, so a
+  chain grows by one flop per register that it takes.
+* Every existing cell is locked while the new cells are legalized. Only the
+  touched nets are routed again (incremental global route, then detailed
+  route), followed by antenna repair. The stage stops if an existing cell
+  moved or was resized, or if a net is left unrouted or breaks the antenna
+  rule.
+* ``flow/eco_timing.tcl`` runs the release's timing passes from extracted
+  parasitics: functional twice, since the new wires are known only once
+  routed, then shift and capture. Every existing cell but the rewired
+  registers and every net that does not reach a new cell is held, so repair
+  can only buffer and size the change. A pass stops if repair changed an
+  existing cell.
 
 The ECO has its own sign-off configuration,
-``signoff/launeddas_wbd_eco1.toml``, with the same locked limits. Its
-``[frozen]`` table keeps ports, pin shapes and order, the outline, the
-placement of every start cell and the clock tree, except for the gates removed
-from the old read cone and the added flip-flops, which
-``scripts/eco_changes.py`` lists from the two final DEF files.
+``signoff/launeddas_wbd_NAME.toml``, with the same locked limits, its own
+targets and a ``[frozen]`` table. That table keeps ports, pin shapes and
+order, the outline, the placement of every existing cell and the clock tree,
+except for the gates removed and the flip-flops added, which ``make ECO=NAME
+BUILD=build/NAME eco-except`` lists from the two final DEF files
+(``scripts/eco_changes.py``). ``eco-except-check`` fails if the list differs
+from the DEF files or an existing cell moved or was resized.
+
+The project checks of the final database (``scan-shift-final``, with the
+chain lengths that the ECO stage traced, ``clock-report-final``,
+``area-report``, ``four-state``, ``capture-hold``, ``density``, ``views`` and
+``power-sources-check``) run on the ECO build as on the release.
+``scan-shift``, ``check-floorplan`` and ``clock-report`` check stages of the
+release build and refuse to run with ``ECO`` set. ``make signoff`` builds and
+checks the release alone, so a new ECO must add its build, its checks and its
+sign-off run to it, as release 1.1 did.
+
+The ECO stage adds cells, so it changes the base layers as well. A fix in
+the metal layers alone is built from the spare cells instead (see
+`Using a spare`_), and no script makes one yet.
+
+Release 1.1 used this procedure for KICK_CLIPPED (run eco-01), with patches of
+the RTL, model and bench and ``u_ring_node/read_value[15]_reg`` as the
+rewired register, since STATUS bit 15 joins the read multiplexer. Release 1.2
+takes the change into the RTL of record (see `Resynthesis`_), so the patches
+and the ECO's configuration are kept in the release 1.1 commit only. The ECO
+stage scripts have not been run on the release 1.2 database.

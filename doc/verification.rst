@@ -35,9 +35,9 @@ Run                         Content
 ``test=ring``               register map, reset values, frame lengths, other nodes, reserved opcodes
 ==========================  ===================================================================================
 
-All twelve runs pass in signoff's bench check on the RTL. They were also run
-from random initial states (Verilator ``--x-initial unique``, two seeds each)
-and passed.
+In release 1.0 all twelve runs passed in signoff's bench check on the RTL.
+They were also run from random initial states (Verilator ``--x-initial
+unique``, two seeds each) and passed.
 
 ``test=resets_core`` checks the status event bound of the interface notes
 (STATUS, eight ``clk_ring`` edges from the event's ``clk_core`` edge) and the
@@ -58,9 +58,10 @@ on signoff's mutant of the freshness compare and 20 times on a copy of
 ``config_sync.sv`` with ``status_fresh`` stuck at one. It also fails on a copy
 of ``ring_node.sv`` that delays KICK_ENABLED by two edges.
 
-The figures below come from ``signoff run signoff/launeddas_wbd.toml --only
-lock,design,bench,coverage,mutants --out build/h_bench/signoff``, which gave
-SIGNOFF PARTIAL with all five groups passed.
+The figures of release 1.0 below come from ``signoff run
+signoff/launeddas_wbd.toml --only lock,design,bench,coverage,mutants --out
+build/h_bench/signoff``, which gave SIGNOFF PARTIAL with all five groups
+passed. Those of release 1.2 are in `Release 1.2`_.
 
 =====================  ==============================================================
 Check                  Result
@@ -72,40 +73,48 @@ mutants, all           30 of 30 caught, two others proved equivalent, one set as
 mutants, control       20 of 20 caught, two set aside
 =====================  ==============================================================
 
+Assertions in the RTL check that the MAC takes exactly one issue per cycle
+(R5), that no history read and write share a macro edge, that no wrapper reads
+and writes together, that ``kick_data`` is zero while ``kick_valid`` is low, and
+the bucket tag's invariants.
+
 Release 1.1 (KICK_CLIPPED)
 --------------------------
 
-The patched bench (``eco/03_kick_clipped_bench.patch``) checks STATUS bit 15
-in the same runs, and the model (``eco/02_kick_clipped_model.patch``) predicts
-each clipped slice, so ``test=workload`` must keep the bit clear and
-``test=framing``, whose saturation cases clip, must set it.
+In release 1.1 the bench and the model took STATUS bit 15 as patches of the
+ECO, and from release 1.2 both are part of ``tb/`` and ``model/``. The bench
+checks the bit in the same runs, and the model predicts each clipped slice, so
+``test=workload`` must keep the bit clear and ``test=framing``, whose
+saturation cases clip, must set it.
 
 * ``test=resets_core`` loads a basis set that puts every filled bucket at a
   rounded sum of exactly 8191 or -8192, or of 8192 or -8193 for an event, all
   through the datapath. Empty and broken slots carry data that would clip.
   Events are swept over the 18 phases of the status words (126 events). Each
   must show by the eighth ``clk_ring`` edge and once. The sweep finds the edge
-  that sets the bit (the fifth to the eighth), and a clear written in that
-  edge must leave it set. For this part the ring clock is locked to six core
-  periods (49.998 ns), so that the phase repeats. Core resets at 0 to 90 core
-  cycles after an event lose it up to 28 cycles and show it from 32, and a read
-  in the first ring cycle after the release must still show a set bit.
+  that sets the bit (the fifth to the eighth in release 1.1), and a clear
+  written in that edge must leave it set. For this part the ring clock is
+  locked to six core periods (49.998 ns), so that the phase repeats. Core
+  resets at 0 to 90 core cycles after an event lost it up to 28 cycles and
+  showed it from 32 in release 1.1, and a read in the first ring cycle after
+  the release must still show a set bit.
 * ``test=resets_ring`` puts a ring reset from 22 core cycles before to 90
   after an event. STATUS must read 0x0100 at the third or fourth ring edge
   after the release, and every event that fell inside the reset must show by
   the tenth. At the ninth edge such events are still missing, so ten edges is
   the exact worst case in simulation.
 
-The bench fails on each of these copies of the patched RTL: ``kick_clipped``
-stuck at 0, the upper compare at 8190 or the lower at -8191, the compare taken
-before rounding, a clear that wins over an event in the same edge, no
-``kick_valid`` gate in ``kick_output.sv``, and a ``clipped_pending`` that never
-collects. The copy without the gate first survived, because the resynthesis
+The bench failed on each of these copies of the patched RTL of release 1.1:
+``kick_clipped`` stuck at 0, the upper compare at 8190 or the lower at -8191,
+the compare taken before rounding, a clear that wins over an event in the same
+edge, no ``kick_valid`` gate in ``kick_output.sv``, and a ``clipped_pending``
+that never collects. The copy without the gate first survived, because the resynthesis
 lanes keep the last bucket's operands through empty slots, so that a stale sum
 can clip there. The clips were then moved to slices 14 and 15 and six empty
-slots follow each clip on slice 15. The figures below come from ``signoff run
-signoff/launeddas_wbd_eco1.toml --only lock,design,bench,coverage,mutants`` on
-the patched copy, which gave SIGNOFF PARTIAL with all five groups passed.
+slots follow each clip on slice 15. The figures below come from the lock,
+design, bench, coverage and mutants checks of the ECO's sign-off configuration
+on the patched copy at commit 39ba4e1, which gave SIGNOFF PARTIAL with all
+five groups passed.
 
 =====================  ==============================================================
 Check                  Result
@@ -117,32 +126,138 @@ mutants, all           30 of 30 caught, two others proved equivalent, one set as
 mutants, control       20 of 20 caught, two set aside
 =====================  ==============================================================
 
-None of signoff's mutants fell in the new clip logic, so it rests on the copies
-above.
+None of signoff's mutants fell in the new clip logic, so it rested on the
+copies above.
 
-The ECO database gets the same project checks as release 1.0's (``make -k
-ECO=eco1 BUILD=build/eco1`` with the targets of ``make signoff``), and one of
-its own: ``make ECO=eco1 BUILD=build/eco1 eco-except-check`` compares the
-``[frozen]`` except list of ``signoff/launeddas_wbd_eco1.toml`` with the cells
-that the two final DEF files show removed and the flip-flops that they show
-added, and fails if they differ or if a start cell moved or was resized. It
-failed on a copy of the configuration without ``_58005_`` in the list. The
-scan shift simulation reads the chain lengths that the ECO stage traced from
-each ``scan_out`` port. In run eco-01 all of them passed (``runs/eco_01.rst``).
+The ECO database got the same project checks as release 1.0's, and one of
+its own (``eco-except-check``), which compared the ``[frozen]`` except list
+of the ECO's configuration with the cells that the two final DEF files showed
+removed and the flip-flops that they showed added, and failed if they
+differed or if a start cell moved or was resized. It failed on a copy of the
+configuration without ``_58005_`` in the list. The scan shift simulation read
+the chain lengths that the ECO stage traced from each ``scan_out`` port. In
+run eco-01 all of them passed (``runs/eco_01.rst``).
 
 Inside ``make signoff`` the ECO's view checks first ran on the release
-database: the view paths were exported from the release make with ``?=``, so
-the ECO's sub-make kept them. The checks passed, but on the wrong views; the
-clean-clone run of 39ba4e1 showed it in its log (``83 ports in
+database, because the view paths were exported from the release make with
+``?=`` and the ECO's sub-make kept them. The checks passed, but on the wrong
+views. The clean-clone run of 39ba4e1 showed it in its log (``83 ports in
 build/flow/final``). The paths are now recomputed in every make, and in run
 release-1.1 the ECO's checks read ``build/eco1/final`` and wrote
 ``build/eco1/views`` (``runs/release_1_1.rst``). No check guards against a
 repeat except that log line.
 
-Assertions in the RTL check that the MAC takes exactly one issue per cycle
-(R5), that no history read and write share a macro edge, that no wrapper reads
-and writes together, that ``kick_data`` is zero while ``kick_valid`` is low, and
-the bucket tag's invariants.
+Release 1.2
+-----------
+
+KICK_CLIPPED is in the RTL, model and bench of record, so the checks of
+release 1.1 above now run in every bench run, on the RTL and on the netlists
+that sign-off simulates. The clip event passes one more ``clk_core`` register
+in ``kick_output.sv``, and the bench follows it in two places:
+
+* The eight ``clk_ring`` edge bound of the interface notes still holds and is
+  still checked for every event of the sweep. The extra edge adds no
+  ``clk_ring`` edge, because a status word leaves more than two ``clk_core``
+  cycles after the ``clk_ring`` edge that took the last one. In the sweep the
+  bit was set between the fifth and the eighth ``clk_ring`` edge after the
+  kick (126 events over the 18 phases, ``test=resets_core``).
+* A core reset before the second ``clk_core`` edge after the kick must lose
+  the event, where release 1.1 lost it only before the first. With seed 1 the
+  resets from 0 to 28 core cycles after the kick lost the event and those from
+  32 showed it, as in release 1.1.
+
+The bad copies of the clip logic listed for release 1.1 were made on release
+1.0's RTL with the patch applied and were not repeated on the release 1.2 RTL.
+Sign-off's mutants now fall in the clip logic. A bit of the lower threshold in
+``resynthesis.sv`` (mutant 5) was caught by ``test=resets_ring``, and the
+mutant that drops the reset of ``kick_clipped_event`` survived (see `Known
+weaknesses`_).
+
+The core reset one ``clk_core`` cycle after the kick in ``test=resets_core``
+falls while the event is held only in ``kick_clipped_event``. This is the one
+case in which the surviving mutant holds a value that the RTL does not, and
+the event must be lost there. We ran the bench on a copy of
+``kick_output.sv`` without that reset branch, from an all-ones start as in the
+mutants check (``+verilator+rand+reset+1``). All twelve runs passed, and the
+core reset sweep lost and showed exactly the same events as on the RTL. No
+bench test was added.
+
+The figures below come from ``signoff run signoff/launeddas_wbd.toml --only
+lock,design,bench,coverage,mutants --out build/signoff/fn3`` on the RTL of
+commit 1402aa7, which is the RTL of release 1.2. It gave SIGNOFF PARTIAL with
+all five groups passed.
+
+=====================  ==============================================================
+Check                  Result
+=====================  ==============================================================
+bench                  12 runs pass (17 items)
+coverage, lines        98.3 % (685 of 697)
+coverage, branches     98.0 % (293 of 299)
+mutants, all           29 of 30 caught, two others proved equivalent, one set aside
+mutants, control       20 of 20 caught, two set aside
+mutants, clip logic    2 drawn, 1 caught (5), 1 survived (13)
+=====================  ==============================================================
+
+Kept registers
+~~~~~~~~~~~~~~
+
+Synthesis keeps the seven registers of ``tag1``'s bank bit by name
+(specification, Bucket tag), writes ``copies.rpt`` with the line ``kept
+registers: 7 of 7 declared`` and their names, and stops if the count differs
+from the bits declared in the RTL. With the keep attribute commented out in a
+scratch copy of the synthesis script, synthesis stopped with::
+
+   1 of 7 kept registers (u_slice_input/tag1_bank*) survive synthesis
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+``make pin-table-check`` writes the pin table from the database of the power
+grid stage and compares it with ``doc/pin_table.rst``. CI runs it before
+placement, so a moved pin shows in CI and not only in ``make views`` after
+routing. ``make check-floorplan`` holds the die, the core box, the rows, the
+macro origins and the pin slots to the numbers in the flow settings, and the
+starting utilization to 52% within 0.5 points.
+
+Scan chains
+~~~~~~~~~~~
+
+Stitching stops if a chain holds more than 410 flops, if the longest chain of
+a domain is more than 10% longer than its shortest, if a chain holds a flop of
+another domain, or if a chain ends on a flop that may not end it. It skips
+spare flops by their name prefix. ``make check-floorplan`` reads the placed
+database, before stitching, and checks that every scan flop has a domain
+clock and that the even split of each domain gives no chain over 410 flops.
+Pointed at a stitched database (``CHECK_DB``), it traces every chain from its
+``scan_in`` to its ``scan_out`` port and checks that every scan flop is on
+exactly one chain, that no chain leaves its domain, and the balance within
+each domain and the length. The copies per projection lane of commit f5a9976
+gave 2,461 core scan flops, and six chains would then need one of 411 flops.
+
+``scan_out[6]`` is timed against ``clk_ring`` in ``func``. The hand-off SDC
+and Liberty checks (`Hand-off views`_) and the four-state check, which
+samples each ``scan_out`` on the edges of its chain's clock, follow the
+change.
+
+Spare cells
+~~~~~~~~~~~
+
+``make area-report`` counts the spare cells apart from the logic and fails
+unless the final database holds 45 groups, each with the planned mix, placed
+FIRM, dont_touch and tied as the specification gives (Spare cells), and
+unless every row point outside the hard blockages lies within 205 um of a
+group's centre. It was seen to fail on a copy of the database with a group
+moved or removed. In the trial on a copy of the first release 1.2 global
+placement the largest distance was 201.5 um. In run route-07 the final
+database held 45 groups of 720 cells (9,307.9 um2, 1.68% of the cell area),
+and the largest distance was 201.5 um.
+
+The clock tree stage writes ``spare_clocks.rpt`` with the number of spare
+flops and the number whose clock pin is still driven by their group's tie-low
+cell, and stops unless the two are equal. The trial gave 45 of 45, and so
+did route-07 (``spare_flops 45``, ``spare_clocks_on_tie 45``). The
+constraints check of each stage lets only the spare flops' tied clock pins go
+without a clock, and fails on any other flop whose clock pin is open.
 
 Scan shift
 ----------
@@ -151,11 +266,18 @@ Scan shift
 in Icarus with ``scan_mode`` and ``scan_en`` high and ``clk_scan`` at 40 ns,
 shifts a pseudo-random pattern of the longest chain's length plus 16 bits
 through every chain, and checks each bit on ``scan_out`` after exactly the
-chain's length. It passed on all eight chains (349 to 350 flops on chains 0 to
-6, 531 on chain 7) and failed on a copy with one scan data input tied low. The
-run also stands for the hold cut from clock pins to D pins in
-``constraints/shift.sdc``: with ``scan_en`` high every flip-flop takes its scan
-input, so its D pin is never captured in shift.
+chain's length. The lengths come from the stitch report (``chains.rpt``).
+Before it simulates, the script counts the scan flops of the netlist, spare
+flops apart by their name prefix, and fails unless the chains hold all of
+them. In release 1.2 the chains hold 409 or 410 flops (chains 0 to 5) and
+267 flops (chains 6 and 7). In run route-07 the script found 2,992 scan
+flops and 45 spare flops in each netlist, all 2,992 on the chains, and ``make
+scan-shift`` and ``make scan-shift-final`` passed on all eight chains with a
+pattern of 426 bits. In release 1.0 it passed on all eight chains (349 to
+350 flops on chains 0 to 6, 531 on chain 7) and failed on a copy with one scan
+data input tied low. The run also stands for the hold cut from clock pins to D
+pins in ``constraints/shift.sdc``: with ``scan_en`` high every flip-flop takes
+its scan input, so its D pin is never captured in shift.
 
 The same simulation runs on the final routed netlist (``make
 scan-shift-final``), with its clock tree, hold and repair buffers.
@@ -212,8 +334,17 @@ with ``AREA_HOLD_SHARE_LIMIT=0.0001``, and with
 the start at 54.07%. ``make clock-report-final`` measures
 insertion and skew, local skew over the nearest-to-failing register pairs and
 every scan chain link, and the skew schedule at both corners with extracted
-parasitics, and fails if an offset group is more than 150 ps from plan. With
-``CLOCK_TOLERANCE=0.02`` it fails on three of the four groups of route-03.
+parasitics. It fails if an offset group is more than 150 ps from plan, and
+from release 1.2 also if the insertion of an unskewed register sink passes
+2.7 ns, if the skew among them passes 0.6 ns, or if a register pair passes
+0.3 ns of local skew, at either corner. With ``CLOCK_TOLERANCE=0.02`` it fails
+on three of the four groups of route-03. Until release 1.2 the report gave
+insertion, skew and local skew without judging them, and route-06 passed it
+with 2.776 ns of insertion on its late registers. On route-06's final
+database the report now fails (``CLOCK FAIL: clk_core slow insertion 2.776 ns
+over 2.7 ns``), and on route-05's it passes. On route-07's it passes with
+2.677 ns of insertion at most, 0.379 ns of skew and 0.289 ns of local skew,
+all at the slow corner. The area report's checks of the spare cells are given under `Spare cells`_.
 
 Hand-off views
 --------------
@@ -260,6 +391,22 @@ unfilled GDS (53 rules) and passed on the trial fill of ``runs/fill_01.rst``.
 Known weaknesses
 ----------------
 
+* Sign-off's mutant that drops the reset of ``kick_clipped_event`` in
+  ``kick_output.sv`` survives, and no stimulus that the interface notes allow
+  can show it at the ports. Without its reset the register keeps an event
+  after ``rst_core_n`` falls, but only up to the next ``clk_core`` edge, where
+  it takes ``clipped_slice``, which the reset has cleared. Its only readers,
+  the status word and ``clipped_pending`` in ``config_sync.sv``, are held in
+  reset by the same internal reset in the meantime. ``reset_sync`` releases
+  that reset only after two ``clk_core`` edges, so the register is clear again
+  before any reader leaves reset, however short the pulse and even with
+  ``clk_core`` stopped during the reset. With ``scan_mode`` high the internal
+  resets are held inactive, so neither version is ever reset. The two could
+  differ only if the internal reset were released without a ``clk_core``
+  edge, which needs ``scan_mode`` to rise while ``rst_core_n`` is low, and
+  ``scan_mode`` is static (interface notes, Ports). The reset pins of the
+  flip-flops behind the two ``reset_sync`` outputs are therefore inactive in
+  every scan pattern, and scan tests do not cover them.
 * The stuck freshness bit of the status handshake survived the benches until
   the interface notes gave a bound on status events. Signoff's mutant (the
   synchronized request stuck at 0 in the compare that sets ``status_fresh``)
@@ -303,3 +450,11 @@ Known weaknesses
   lose it, as it can an event of bits 13 and 14 (interface notes). The clear in
   the event's edge is checked with the ring clock locked to the core clock, at
   one ring-to-core phase per seed.
+* In ``make signoff`` and CI the floorplan check reads the placed database,
+  so the stitched chains are held to the chain rules by stitching itself. The
+  floorplan check's trace of the chains runs only when it is pointed at the
+  stitched database.
+* The ECO stage scripts were last run in release 1.1 (runs eco-01 and
+  release-1.1) and have changed since, with the clock multiplexers now taken
+  from the flow settings. They have not been run on the release 1.2
+  database.

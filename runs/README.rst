@@ -23,15 +23,22 @@ route-04     1f92770  GDS         +0.343    0.000     +0.043     0         0    
 release-1.0  d4c125b  GDS         +0.343    0.000     +0.043     0         0    554,120          `release_1_0.rst`_
 eco-01       39ba4e1  GDS (ECO)   +0.168    0.000     +0.043     n/a       0    558,801          `eco_01.rst`_
 release-1.1  3fe337b  GDS (ECO)   +0.168    0.000     +0.043     n/a       0    558,801          `release_1_1.rst`_
+place-04     f7c0a27  placement   -0.151    -0.151    +0.403     n/a       n/a  527,949          `place_04.rst`_
+route-05     1402aa7  GDS         +0.100    0.000     +0.065     0         0    562,408          `route_05.rst`_
+route-06     c8a4b44  GDS         +0.207    0.000     +0.062     0         0    562,616          `route_06.rst`_
+route-07     b097f21  GDS         +0.163    0.000     +0.065     0         0    562,566          `route_07.rst`_
 ===========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
 
-All runs had MODES = 3, 8 threads, and the floorplan of die 2077.92 x
-1038.96 um at 52.09% starting utilization. The layout picture of route-04 is
-``layout_final.png``, made by ``make picture``; ``layout_place.png`` is
-place-02. ``fill_01.rst`` records the trial fill that decided where fill is
+All runs had MODES = 3 and 8 threads. Up to release-1.1 the floorplan was
+die 2077.92 x 1038.96 um at 52.09% starting utilization; from place-04 the
+same floorplan is held as numbers in the settings and the release 1.2 netlist
+starts at 52.21% (place-04) or 52.12% (route-05 on). The layout picture of the current release is
+``layout_final.png``, made by ``make picture`` (route-07, with the spare
+groups in blue; route-04's is in its release commit), ``layout_route_05.png``
+and ``layout_route_06.png`` are route-05 and route-06, and ``layout_place.png`` is place-02. ``fill_01.rst`` records the trial fill that decided where fill is
 done. eco-01 is the functional ECO of release 1.1 on route-04's database;
-``layout_eco1.png`` marks the cells that it added (``make ECO=eco1
-BUILD=build/eco1 eco-picture``). release-1.0 and release-1.1 are ``make
+``layout_eco1.png`` marks the cells that it added (made with
+``eco-picture`` at commit 3fe337b). release-1.0 and release-1.1 are ``make
 signoff`` from a clean clone of each release commit; release-1.1 builds
 release 1.0 and the ECO and signs off both, and its row gives the ECO's
 figures.
@@ -48,11 +55,15 @@ figures.
 .. _release_1_0.rst: release_1_0.rst
 .. _eco_01.rst: eco_01.rst
 .. _release_1_1.rst: release_1_1.rst
+.. _place_04.rst: place_04.rst
+.. _route_05.rst: route_05.rst
+.. _route_06.rst: route_06.rst
+.. _route_07.rst: route_07.rst
+.. _release_1_2.rst: release_1_2.rst
 
 ``signoff.csv`` holds the figures of the run ``signoff run
-signoff/launeddas_wbd.toml --record --out build/signoff/full-07`` on route-04
-(SIGNOFF PASS, 29 checks passed), written by that command, and those of
-``signoff run signoff/launeddas_wbd_eco1.toml --record --out
-build/signoff/eco1-02`` on eco-01 (SIGNOFF PASS, 30 checks passed) under the
-name ``launeddas_wbd_eco1``. Sign-off's ``record`` check holds later runs to
-within 2% of them.
+signoff/launeddas_wbd.toml --record --out build/signoff/r12e`` on route-07
+(SIGNOFF PASS, 29 checks passed, ``record`` not applicable while recording),
+written by that command. Sign-off's ``record`` check holds later runs to
+within 2% of them. Release 1.0's figures (route-04) and the ECO's of release
+1.1 (eco-01, under ``launeddas_wbd_eco1``) are in the file at commit 3fe337b.

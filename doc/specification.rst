@@ -629,9 +629,9 @@ fails when the limit is exceeded.
 The other nine groups are the dense share. Late fixes are likeliest in the
 ring node and the status logic, so a 3 x 3 grid covers the middle 80% of the
 cells of ``u_ring_node`` and ``u_config_sync`` in each direction, as global
-placement left them. On the first release 1.2 placement that box is
-582.5 - 1049.3 x 328.6 - 654.1 um, which puts a group every 156 um west to
-east and every 109 um south to north in that area, on top of the centre grid.
+placement left them. On route-07 that box is 538.7 - 1014.0 x
+325.1 - 644.6 um, which puts a group every 158 um west to east and every
+106 um south to north in that area, on top of the centre grid.
 
 Each group takes the free spot nearest to its grid point, on whole rows and the
 site grid, clear of every hard and soft blockage (pin-edge channels, macro

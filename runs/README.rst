@@ -27,6 +27,7 @@ place-04     f7c0a27  placement   -0.151    -0.151    +0.403     n/a       n/a  
 route-05     1402aa7  GDS         +0.100    0.000     +0.065     0         0    562,408          `route_05.rst`_
 route-06     c8a4b44  GDS         +0.207    0.000     +0.062     0         0    562,616          `route_06.rst`_
 route-07     b097f21  GDS         +0.163    0.000     +0.065     0         0    562,566          `route_07.rst`_
+release-1.2  2cb8558  GDS         +0.163    0.000     +0.065     0         0    562,566          `release_1_2.rst`_
 ===========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
 
 All runs had MODES = 3 and 8 threads. Up to release-1.1 the floorplan was
@@ -38,7 +39,7 @@ groups in blue; route-04's is in its release commit), ``layout_route_05.png``
 and ``layout_route_06.png`` are route-05 and route-06, and ``layout_place.png`` is place-02. ``fill_01.rst`` records the trial fill that decided where fill is
 done. eco-01 is the functional ECO of release 1.1 on route-04's database;
 ``layout_eco1.png`` marks the cells that it added (made with
-``eco-picture`` at commit 3fe337b). release-1.0 and release-1.1 are ``make
+``eco-picture`` at commit 3fe337b). release-1.0, release-1.1 and release-1.2 are ``make
 signoff`` from a clean clone of each release commit; release-1.1 builds
 release 1.0 and the ECO and signs off both, and its row gives the ECO's
 figures.

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/route_settings.tcl
-load_stage eco_capture
+load_stage $::env(FINAL_FROM)
 set ::clock_tree_built 1
 read_constraints
 set final_dir [stage_dir final]

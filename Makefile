@@ -41,7 +41,7 @@ NETLIST  = $(BUILD)/synth/$(DESIGN).v
 SCAN_SHIFT = scripts/scan_shift.sh scripts/scan_shift.tcl scripts/scan_shift.sv \
              scripts/scan_shift.flop.v scripts/scan_shift.clock_gate.v
 
-.PHONY: all synth scan floorplan pdn gplace spares pin-table-check place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final bank-bit-report area-report four-state capture-hold power-sources power-sources-check density fill-trial views views-check views-sdc-check views-liberty-check pin-table check-floorplan eco-source eco-except eco-except-check eco-picture signoff ci picture clean
+.PHONY: edit eco-rerouted mask-changes all synth scan floorplan pdn gplace spares pin-table-check place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final bank-bit-report area-report four-state capture-hold power-sources power-sources-check density fill-trial views views-check views-sdc-check views-liberty-check pin-table check-floorplan eco-source eco-except eco-except-check eco-picture signoff ci picture clean
 
 all: place
 
@@ -139,18 +139,18 @@ $(call STAGE_DB,eco_capture): $(call STAGE_DB,eco_shift) $(BUILD)/eco_shift/$(DE
 	ECO_MODE=capture ECO_FROM=eco_shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 
 CHAINS = $(BUILD)/stitch
+FINAL_FROM = eco_capture
 
 else
 
 # FUNCTIONAL ECO
-# The patches in eco/NAME are applied to a copy of the RTL, model, bench and cases. The patched RTL is
-# synthesized with the release settings, and the fan-in cones of the registers that it adds or
-# rewires are copied into the release's final database (flow/eco_patch.tcl). Timing passes repair
-# only the new cells and the nets that reach them (flow/eco_timing.tcl). The ECO's own sign-off
-# configuration is signoff/launeddas_wbd_NAME.toml.
+# The patches in eco/NAME are applied to a copy of the RTL, model, bench, cases and interface notes,
+# and the patched RTL is synthesized with the release settings as the netlist of record. A metal-only
+# ECO rewires spares by a script of its own, and a cone copy ECO copies the changed registers' cones
+# from that netlist. The ECO's own sign-off configuration is signoff/launeddas_wbd_NAME.toml.
 ECO_SOURCE  = $(BUILD)/source
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_INPUTS  = $(sort $(wildcard rtl/*.sv tb/* model/*.py tests/cases/*.rst tests/cases/*/*)) design.json
+ECO_INPUTS  = $(sort $(wildcard rtl/*.sv tb/* model/*.py tests/cases/*.rst tests/cases/*/* doc/*.rst)) design.json
 ECO_SIGNOFF = signoff/$(DESIGN)_$(ECO).toml
 RTL        := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 export ECO
@@ -168,7 +168,7 @@ ECO_REWIRED = $(shell cat eco/$(ECO)/rewired 2>/dev/null)
 $(ECO_SOURCE)/design.json: $(call src,$(ECO_PATCHES) $(ECO_INPUTS))
 	rm -rf $(BUILD)/source.new
 	mkdir -p $(BUILD)/source.new
-	cp -r rtl tb model tests $(BUILD)/source.new/
+	cp -r rtl tb model tests doc $(BUILD)/source.new/
 	for patch in $(ECO_PATCHES); do patch -s -d $(BUILD)/source.new -p1 < $$patch || exit 1; done
 	python3 -c 'import json, sys; d = json.load(open("design.json")); p = sys.argv[1] + "/"; \
 	    d["files"] = [p + f for f in d["files"]]; b = d["bench"]; \
@@ -188,7 +188,51 @@ $(NETLIST): $(RTL) $(call src,flow/settings.tcl flow/synth.tcl)
 	taskset -c $(CPUS) yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 	@grep -h "cells$$\|Chip area" $(@D)/stat.rpt
 
-# The cone file is replaced only when its text changes
+ifneq ($(wildcard eco/$(ECO)/edit.tcl),)
+
+# METAL-ONLY ECO
+# eco/NAME/edit.tcl rewires spare cells of the release's final database and changes no cell
+# (flow/eco_metal.tcl). The nets that it reuses are found by function in the release netlist, and only
+# the nets whose pins change are routed again. The spares that it takes must equal the committed list
+# eco/NAME/used_spares.txt, which the area report reads.
+ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+$(BUILD)/nodes/nodes.tcl: $(RELEASE)/final/$(DESIGN).v $(call src,eco/$(ECO)/nodes.txt scripts/eco_nodes.py)
+	@mkdir -p $(@D)
+	python3 scripts/eco_nodes.py --netlist $< --liberty $(ECO_LIBERTY) --nodes eco/$(ECO)/nodes.txt \
+	    --out $@.new 2>&1 | tee $(@D)/nodes.log
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(call STAGE_DB,edit): $(RELEASE)/final/$(DESIGN).odb $(BUILD)/nodes/nodes.tcl $(ROUTE) \
+        $(call src,flow/eco_metal.tcl eco/$(ECO)/edit.tcl eco/$(ECO)/used_spares.txt)
+	@mkdir -p $(@D)
+	ECO_START=$(RELEASE)/final/$(DESIGN).odb ECO_NODES=$(BUILD)/nodes/nodes.tcl \
+	    $(OPENROAD) flow/eco_metal.tcl 2>&1 | tee $(@D)/edit.log
+	cmp $(@D)/used_spares.txt eco/$(ECO)/used_spares.txt
+
+edit: $(call STAGE_DB,edit)
+
+# Nets whose wires changed: those with changed pins and the neighbours that the router moved. No supply
+# net may change.
+eco-rerouted: $(call STAGE_DB,final) $(call src,scripts/eco_rerouted.py)
+	python3 scripts/eco_rerouted.py $(RELEASE)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).def \
+	    --touched $(BUILD)/edit/touched_nets.txt --report $(BUILD)/final/rerouted.rpt
+
+# The layout pictures of the ECO, whole and around the change, mark the spares that it took and the
+# wires of the nets that it routed again
+eco-picture: $(call STAGE_DB,final)
+	$(PYTHON_EXE) scripts/eco_metal_picture.py $(BUILD)/final/$(DESIGN).def eco/$(ECO)/used_spares.txt \
+	    $(BUILD)/edit/touched_nets.txt runs/layout_$(ECO).png
+
+FINAL_FROM = edit
+CHAINS = $(RELEASE)/stitch
+
+else
+
+# CONE COPY ECO
+# The fan-in cones of the registers that the patch adds or rewires are copied into the release's final
+# database (flow/eco_patch.tcl), and timing passes repair only the new cells and the nets that reach
+# them (flow/eco_timing.tcl). The cone file is replaced only when its text changes.
 $(BUILD)/cones/cones.tcl: $(NETLIST) $(RELEASE)/synth/$(DESIGN).v $(call src,scripts/eco_cones.py)
 	@mkdir -p $(@D)
 	taskset -c $(CPUS) yosys -q -p "read_liberty -lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
@@ -224,6 +268,15 @@ $(call STAGE_DB,eco_capture): $(call STAGE_DB,eco_shift) $(BUILD)/eco_shift/$(DE
 	@mkdir -p $(@D)
 	ECO_MODE=capture ECO_FROM=eco_shift $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(@D)/eco.log
 
+# The layout picture of the ECO marks every cell that it added, fillers aside
+eco-picture: $(call STAGE_DB,final)
+	$(PYTHON_EXE) scripts/eco_picture.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/changes.rpt runs/layout_$(ECO).png
+
+FINAL_FROM = eco_capture
+CHAINS = $(BUILD)/patch
+
+endif
+
 eco-source: $(ECO_SOURCE)/design.json
 
 # The frozen comparison's except list names what the ECO removed and the flip-flops it added
@@ -231,15 +284,9 @@ eco-except: $(call STAGE_DB,final) $(call src,scripts/eco_changes.py)
 	python3 scripts/eco_changes.py $(RELEASE)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).def \
 	    --report $(BUILD)/final/changes.rpt --toml $(ECO_SIGNOFF)
 
-# The layout picture of the ECO marks every cell that it added, fillers aside
-eco-picture: $(call STAGE_DB,final)
-	$(PYTHON_EXE) scripts/eco_picture.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/changes.rpt runs/layout_$(ECO).png
-
 eco-except-check: $(call STAGE_DB,final) $(call src,scripts/eco_changes.py)
 	python3 scripts/eco_changes.py $(RELEASE)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).def \
 	    --report $(BUILD)/final/changes.rpt --toml $(ECO_SIGNOFF) --check
-
-CHAINS = $(BUILD)/patch
 
 # Stages before the routed database exist only in the release build
 scan-shift check-floorplan clock-report:
@@ -257,9 +304,9 @@ scan-shift-final: $(call STAGE_DB,final) $(call src,$(SCAN_SHIFT))
 $(BUILD)/%/$(DESIGN).spef: $(BUILD)/%/$(DESIGN).odb $(CONSTR) $(ROUTE) $(call src,flow/extract.tcl flow/rc_corners.tcl)
 	EXTRACT_STAGE=$* $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/$*/extract.log
 
-$(call STAGE_DB,final): $(call STAGE_DB,eco_capture) $(CONSTR) $(ROUTE) $(call src,flow/final.tcl flow/report.tcl flow/rc_corners.tcl)
+$(call STAGE_DB,final): $(call STAGE_DB,$(FINAL_FROM)) $(CONSTR) $(ROUTE) $(call src,flow/final.tcl flow/report.tcl flow/rc_corners.tcl)
 	@mkdir -p $(@D)
-	$(OPENROAD) flow/final.tcl 2>&1 | tee $(@D)/final.log
+	FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/final.tcl 2>&1 | tee $(@D)/final.log
 
 # GDS
 # The cell and SRAM layouts come from the kit
@@ -382,20 +429,31 @@ $(VIEWS_LIBS): $(VIEWS_OUT)/$(DESIGN)_%.lib: $(VIEWS_OUT)/$(DESIGN)_%.sdc $(VIEW
 	VIEWS_MODE=$(VIEW_MODE) VIEWS_CORNER=$(VIEW_CORNER) $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/$*.lib.log
 
 # SIGN-OFF
-# Every stage to GDS, the project's own checks on the final database, and the sign-off command. The own
-# checks run with -k so that one failure does not hide the others; the target fails if any of them failed.
+# Every stage to GDS, the project's own checks on the final database, and the sign-off command, for the
+# release and for the ECO of release 1.3 (eco2), which is built from the release's final database. The
+# own checks run with -k so that one failure does not hide the others; the target fails if any of them
+# failed.
 OWN_CHECKS = pin-table-check check-floorplan power-sources-check density views scan-shift scan-shift-final \
              clock-report-final area-report four-state capture-hold bank-bit-report
+ECO_CHECKS = power-sources-check density views scan-shift-final clock-report-final area-report four-state \
+             capture-hold eco-except-check eco-rerouted
+ECO2         = ECO=eco2 BUILD=build/eco2
+ECO2_SIGNOFF = signoff/$(DESIGN)_eco2.toml
 
 signoff:
 	$(MAKE) gds
+	$(MAKE) $(ECO2) gds
 	$(MAKE) -k $(OWN_CHECKS); \
-	    checks=$$?; \
-	    signoff run $(SIGNOFF) --out build/signoff/full > build/signoff-full.log 2>&1; \
-	    verdict=$$?; \
-	    tail -n 3 build/signoff-full.log; \
-	    echo "own checks: $$checks; sign-off: $$verdict"; \
-	    test $$checks -eq 0 -a $$verdict -eq 0
+	    release_checks=$$?; \
+	    $(MAKE) -k $(ECO2) $(ECO_CHECKS); \
+	    eco_checks=$$?; \
+	    signoff run $(SIGNOFF) --out build/signoff/full > build/signoff-full.log 2>&1 & release_run=$$!; \
+	    signoff run $(ECO2_SIGNOFF) --out build/signoff/eco2 > build/signoff-eco2.log 2>&1 & eco_run=$$!; \
+	    wait $$release_run; release_verdict=$$?; \
+	    wait $$eco_run; eco_verdict=$$?; \
+	    tail -n 3 build/signoff-full.log build/signoff-eco2.log; \
+	    echo "own checks: release $$release_checks, eco2 $$eco_checks; sign-off: release $$release_verdict, eco2 $$eco_verdict"; \
+	    test $$release_checks -eq 0 -a $$eco_checks -eq 0 -a $$release_verdict -eq 0 -a $$eco_verdict -eq 0
 
 ci:
 	signoff lock

@@ -224,6 +224,14 @@ eco-picture: $(call STAGE_DB,final)
 	$(PYTHON_EXE) scripts/eco_metal_picture.py $(BUILD)/final/$(DESIGN).def eco/$(ECO)/used_spares.txt \
 	    $(BUILD)/edit/touched_nets.txt runs/layout_$(ECO).png
 
+# The area report checks the used spares against the committed list. The mask comparison allows the
+# release's GDS and the ECO's to differ only in Metal1 to Metal5 and Via1 to Via4.
+AREA_USED_SPARES = eco/$(ECO)/used_spares.txt
+
+mask-changes: $(BUILD)/final/$(DESIGN).gds $(RELEASE)/final/$(DESIGN).gds $(call src,scripts/mask_changes.py)
+	taskset -c $(CPUS) $(PYTHON_EXE) scripts/mask_changes.py $(RELEASE)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).gds \
+	    --top $(DESIGN) --threads $(NUM_CORES) --report $(BUILD)/final/mask_changes.rpt 2>&1 | tee $(BUILD)/final/mask_changes.log
+
 FINAL_FROM = edit
 CHAINS = $(RELEASE)/stitch
 
@@ -280,11 +288,11 @@ endif
 eco-source: $(ECO_SOURCE)/design.json
 
 # The frozen comparison's except list names what the ECO removed and the flip-flops it added
-eco-except: $(call STAGE_DB,final) $(call src,scripts/eco_changes.py)
+eco-except: $(call STAGE_DB,final) $(call src,scripts/eco_changes.py flow/settings.tcl)
 	python3 scripts/eco_changes.py $(RELEASE)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).def \
 	    --report $(BUILD)/final/changes.rpt --toml $(ECO_SIGNOFF)
 
-eco-except-check: $(call STAGE_DB,final) $(call src,scripts/eco_changes.py)
+eco-except-check: $(call STAGE_DB,final) $(call src,scripts/eco_changes.py flow/settings.tcl)
 	python3 scripts/eco_changes.py $(RELEASE)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).def \
 	    --report $(BUILD)/final/changes.rpt --toml $(ECO_SIGNOFF) --check
 
@@ -350,8 +358,10 @@ bank-bit-report: $(call STAGE_DB,place) $(call STAGE_DB,final) $(call src,script
 
 # CHECKS
 
-area-report: $(call STAGE_DB,final) $(RELEASE)/floorplan/$(DESIGN).odb $(call src,scripts/area_report.tcl flow/settings.tcl)
-	AREA_START_DB=$(RELEASE)/floorplan/$(DESIGN).odb $(OPENROAD) scripts/area_report.tcl 2>&1 | tee $(BUILD)/final/area_report.log
+area-report: $(call STAGE_DB,final) $(RELEASE)/floorplan/$(DESIGN).odb $(RELEASE)/final/$(DESIGN).odb \
+        $(call src,scripts/area_report.tcl flow/settings.tcl $(AREA_USED_SPARES))
+	AREA_START_DB=$(RELEASE)/floorplan/$(DESIGN).odb AREA_RELEASE_DB=$(RELEASE)/final/$(DESIGN).odb \
+	    AREA_USED_SPARES=$(AREA_USED_SPARES) $(OPENROAD) scripts/area_report.tcl 2>&1 | tee $(BUILD)/final/area_report.log
 
 FOUR_STATE = scripts/four_state.sh scripts/four_state.tcl scripts/four_state.sv \
              scripts/four_state.cells.v scripts/four_state.sram.v
@@ -436,7 +446,7 @@ $(VIEWS_LIBS): $(VIEWS_OUT)/$(DESIGN)_%.lib: $(VIEWS_OUT)/$(DESIGN)_%.sdc $(VIEW
 OWN_CHECKS = pin-table-check check-floorplan power-sources-check density views scan-shift scan-shift-final \
              clock-report-final area-report four-state capture-hold bank-bit-report
 ECO_CHECKS = power-sources-check density views scan-shift-final clock-report-final area-report four-state \
-             capture-hold eco-except-check eco-rerouted
+             capture-hold eco-except-check eco-rerouted mask-changes
 ECO2         = ECO=eco2 BUILD=build/eco2
 ECO2_SIGNOFF = signoff/$(DESIGN)_eco2.toml
 

@@ -2,6 +2,8 @@ source flow/settings.tcl
 set stage_db [expr {[info exists ::env(AREA_DB)] ? $::env(AREA_DB) : "$build_dir/final/$design.odb"}]
 set start_db [expr {[info exists ::env(AREA_START_DB)] ? $::env(AREA_START_DB) : "$build_dir/floorplan/$design.odb"}]
 set hold_share_limit [expr {[info exists ::env(AREA_HOLD_SHARE_LIMIT)] ? $::env(AREA_HOLD_SHARE_LIMIT) : 0.08}]
+set used_spares_file [expr {[info exists ::env(AREA_USED_SPARES)] ? $::env(AREA_USED_SPARES) : ""}]
+set release_db [expr {[info exists ::env(AREA_RELEASE_DB)] ? $::env(AREA_RELEASE_DB) : ""}]
 
 proc open_block {path} {
     if {![file exists $path]} {
@@ -45,10 +47,53 @@ proc measure {block} {
     return $figures
 }
 
+# USED SPARES
+# One line per spare taken into use by an ECO: the instance and the input pins that it connects
+proc read_used_spares {path} {
+    if {[catch {open $path} channel]} {
+        puts "AREA FAIL: cannot read the used spares in $path"
+        exit 1
+    }
+    set used {}
+    set number 0
+    while {[gets $channel line] >= 0} {
+        incr number
+        set fields [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+        if {[llength $fields] == 0} {
+            continue
+        }
+        set name [lindex $fields 0]
+        if {[dict exists $used $name]} {
+            close $channel
+            puts "AREA FAIL: $path line $number lists $name again"
+            exit 1
+        }
+        dict set used $name [lrange $fields 1 end]
+    }
+    close $channel
+    return $used
+}
+
+proc drives_load {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 1
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # SPARE GROUPS
-# Every group must still hold its own mix, fixed and dont_touch, with each input on one of the group's
-# two tie nets and each output open. Returns the problems found and the centre of each group.
-proc spare_groups {block} {
+# Every group must still hold its own mix, fixed and dont_touch, with its two tie nets dont_touch.
+# Unused spares keep each input on one of the group's tie nets and each output open. A used spare has
+# its listed inputs off the tie nets, the others still tied, an output with a load, and the place that
+# it has in the release. Returns the problems found and the centre of each group.
+proc spare_groups {block used release_places} {
     set expected {}
     dict for {master count} $::spare_cells {
         dict set expected $master $count
@@ -59,6 +104,7 @@ proc spare_groups {block} {
     set problems {}
     set masters {}
     set boxes {}
+    set used_found {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![string match $::spare_prefix* $name]} {
@@ -75,14 +121,55 @@ proc spare_groups {block} {
         if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
             lappend problems "$name is [$inst getPlacementStatus], not fixed"
         }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
-            if {[$iterm isInputSignal] && $net_name ni [list ${group}_low ${group}_high]} {
-                lappend problems "input $name/[[$iterm getMTerm] getName] is on $net_name"
+        set ties [list ${group}_low ${group}_high]
+        if {[dict exists $used $name]} {
+            set listed [dict get $used $name]
+            dict set used_found $name $group
+            foreach pin $listed {
+                set iterm [$inst findITerm $pin]
+                if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+                    lappend problems "$name has no input $pin"
+                }
             }
-            if {[$iterm isOutputSignal] && $net_name ni [list "no net" ${group}_low ${group}_high]} {
-                lappend problems "output $name/[[$iterm getMTerm] getName] drives $net_name"
+            set loaded 0
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+                if {[$iterm isInputSignal] && $pin in $listed && $net_name in [concat $ties {{no net}}]} {
+                    lappend problems "used input $name/$pin is on $net_name"
+                }
+                if {[$iterm isInputSignal] && $pin ni $listed && $net_name ni $ties} {
+                    lappend problems "unused input $name/$pin is on $net_name"
+                }
+                if {[$iterm isOutputSignal] && $net_name in $ties} {
+                    lappend problems "output $name/$pin of a used spare drives $net_name"
+                }
+                if {[$iterm isOutputSignal] && $net ne "NULL" && [drives_load $net]} {
+                    set loaded 1
+                }
+            }
+            if {!$loaded} {
+                lappend problems "no output of used spare $name drives a load"
+            }
+            if {[dict exists $release_places $name]} {
+                set place [list {*}[$inst getLocation] [$inst getOrient]]
+                if {$place ne [dict get $release_places $name]} {
+                    lappend problems "used spare $name is at $place, not at [dict get $release_places $name] as in the release"
+                }
+            } else {
+                lappend problems "used spare $name is not in the release database"
+            }
+        } else {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+                if {[$iterm isInputSignal] && $net_name ni $ties} {
+                    lappend problems "input $name/[[$iterm getMTerm] getName] is on $net_name"
+                }
+                if {[$iterm isOutputSignal] && $net_name ni [concat $ties {{no net}}]} {
+                    lappend problems "output $name/[[$iterm getMTerm] getName] drives $net_name"
+                }
             }
         }
         set box [$inst getBBox]
@@ -97,9 +184,23 @@ proc spare_groups {block} {
         dict set boxes $group [list $x1 $y1 $x2 $y2]
     }
 
+    foreach name [dict keys $used] {
+        if {![dict exists $used_found $name]} {
+            lappend problems "used spare $name is not a spare of this database"
+        }
+    }
+
     set centres {}
     set dbu [$block getDbUnitsPerMicron]
     dict for {group box} $boxes {
+        foreach tie {low high} {
+            set net [$block findNet ${group}_$tie]
+            if {$net eq "NULL"} {
+                lappend problems "tie net ${group}_$tie is missing"
+            } elseif {![$net isDoNotTouch]} {
+                lappend problems "tie net ${group}_$tie is not dont_touch"
+            }
+        }
         dict for {master count} $expected {
             set found [expr {[dict exists $masters $group,$master] ? [dict get $masters $group,$master] : 0}]
             if {$found != $count} {
@@ -114,7 +215,7 @@ proc spare_groups {block} {
             lappend problems "[lindex [split $key ,] 0] holds $count [lindex [split $key ,] 1]"
         }
     }
-    return [list $problems $centres]
+    return [list $problems $centres [lsort -unique [dict values $used_found]]]
 }
 
 # Largest Manhattan distance from a row point outside the hard blockages to the nearest group centre,
@@ -180,7 +281,27 @@ set start [measure [open_block $start_db]]
 set final_block [open_block $stage_db]
 set final [measure $final_block]
 set hold_share [expr {[dict get $final hold_area] / [dict get $final cell_area]}]
-lassign [spare_groups $final_block] spare_problems spare_centres
+
+# Used spares are compared with their places in the release database
+set used {}
+if {$used_spares_file ne ""} {
+    set used [read_used_spares $used_spares_file]
+}
+set release_places {}
+if {[dict size $used] > 0} {
+    if {$release_db eq ""} {
+        puts "AREA FAIL: AREA_RELEASE_DB must name the release database to check the places of used spares"
+        exit 1
+    }
+    set release_block [open_block $release_db]
+    foreach name [dict keys $used] {
+        set inst [$release_block findInst $name]
+        if {$inst ne "NULL"} {
+            dict set release_places $name [list {*}[$inst getLocation] [$inst getOrient]]
+        }
+    }
+}
+lassign [spare_groups $final_block $used $release_places] spare_problems spare_centres used_groups
 set group_count [llength $spare_centres]
 set expected_groups [tcl::mathop::* {*}$spare_dense_grid]
 foreach grid [dict values $spare_grid] {
@@ -197,6 +318,8 @@ puts [format "final utilization %.2f%% (%s): %d cells, %.0f um2, spares apart" [
     $stage_db [dict get $final cells] [dict get $final cell_area]]
 puts [format "spares %d groups (%d planned), %d cells, %.1f um2, %.2f%% of cell area" $group_count $expected_groups \
     [dict get $final spare_cells] [dict get $final spare_area] [expr {100.0 * [dict get $final spare_area] / [dict get $final cell_area]}]]
+puts [format "used spares %d in %d groups (%s)" [dict size $used] [llength $used_groups] \
+    [expr {$used_spares_file eq "" ? "no list" : $used_spares_file}]]
 if {$spare_point ne ""} {
     puts [format "largest distance to a spare group %.1f um at %.1f %.1f um (limit %.1f um)" $spare_distance \
         {*}$spare_point $spare_distance_limit]

@@ -469,6 +469,9 @@ ci:
 	signoff lock
 	python3 -m pytest -q model
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) $(ECO2) eco-source
+	python3 -m pytest -q build/eco2/source/model
+	signoff run $(ECO2_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco2-function
 	$(MAKE) pin-table-check
 	$(MAKE) place
 	signoff run $(SIGNOFF) --early $(call STAGE_DB,place) --out build/signoff/ci-early

@@ -13,7 +13,10 @@ KICK_CLIPPED of release 1.1 was worked through in the same way for its own
 hazards, which gave K1 to K6, and its implementation as an ECO on the routed
 database gave E1 to E6. A reading of the release 1.2 re-spin plan (KICK_CLIPPED
 in the RTL, spare cells, six core and two ring chains) against the
-requirements and the project as built gave B1 to B6.
+requirements and the project as built gave B1 to B6. A reading of the release
+1.3 plan (TABLE_LANDED and the IDENT revision as a metal-only ECO on the spare
+cells of release 1.2) against the requirements and the project as built at
+release 1.2 gave M1 to M5.
 
 .. list-table::
    :header-rows: 1
@@ -219,4 +222,28 @@ requirements and the project as built gave B1 to B6.
      - low
      - The specification restates the area (45 x 206.84 = 9,308 um2). Groups are placed FIRM at creation, before the place stage legalizes the logic around them, which is earlier than the plan's "after the first legalization" (legalizing the groups in the stage spread them and cost 32 ps on the worst path).
      - ``make area-report`` on the final database: 45 groups, 720 cells, 9,308 um2 counted apart, every group FIRM, dont_touch and tied, and largest distance from a row point to a group 201.5 um against the specification's 205 um. It failed on copies of route-06's final database with group 0 removed (44 groups, 371.6 um) and with group 0 moved 400 um east (371.6 um).
-
+   * - M1
+     - Sign-off's ``frozen`` check compares the sinks of the clock tree, so the spare flop that takes a ring leaf is a new sink. The generated except list named only removed cells and added ``sg13g2_sdfrbp_1`` cells, while a used spare has the same master and place in both final DEF files. The list came out empty and ``frozen`` failed, and a name added by hand fails ``eco-except-check``.
+     - medium
+     - ``scripts/eco_changes.py`` also names every spare flop whose clock pin has left its group's tie net, with its own reason (specification, Functional ECO).
+     - Sign-off ``frozen`` in the ECO's configuration with the generated list (``spare_g42_sdfrbp_0``), and ``eco-except-check`` in ``make signoff``. Run eco-02: ``frozen`` failed on the new sink without the name and passed with the generated list.
+   * - M2
+     - The area report required every spare input on its group's tie nets and every output open, so the nine used spares fail it on the ECO's database. The release 1.1 timing passes (``flow/eco_timing.tcl``) clear dont_touch on every instance and net, so all 720 spares would fail and the unused ones would lose their protection for the next change.
+     - medium
+     - The area report takes the ECO's list of used spares (``AREA_USED_SPARES``) and checks them as connected, dont_touch, fixed and in their place in the release database (``AREA_RELEASE_DB``), and every other spare as tied. The metal-only build runs no repair pass, and ``flow/eco_metal.tcl`` stops if a spare or tie net has lost dont_touch.
+     - ``make area-report`` on the ECO's final database. Run eco-02: passed with 9 used spares in 4 groups, and failed with ``spare_g16_or2_0`` left off the list.
+   * - M3
+     - ``read_value`` loads only at ``address_byte & read_ours``, so its D cone holds the register through a multiplexer. A term ORed in at D acts at every edge: with TABLE_LANDED set, a read of TAP_RE at 0x20 (value 0) whose bytes 2 and 3 are 0x02 and 0x00 returns 0x0030. Decoded from ``frame_address``, a read of IDENT right after a frame to STATUS returns 0x4C33. The write strobe, the load enable and the decodes are inline expressions with no net names after synthesis.
+     - medium
+     - Each read term is gated with the load enable and decoded from ``in_data``, and ORed in after the old D cone. ``scripts/eco_nodes.py`` finds the shared nets by function in the D cones of ``sticky[8..15]`` and ``read_value[*]``. The change takes one flop and eight gates from four groups (specification, Using a spare).
+     - Bench ``test=ring``: every register read with TABLE_LANDED set and random bytes 2 and 3, and IDENT read right after a frame to STATUS, in gate simulation of the ECO's final netlist (sign-off ``gatesim``). Sign-off ``equiv`` against the resynthesized patched RTL.
+   * - M4
+     - A core reset after the macro write but before the ring node has seen the acknowledge returns the acknowledge toggle to zero, and the node sets TABLE_ABORTED for a word that is in the macro. A ring reset while the core waits for a free edge can let the word land while STATUS is cleared, against the interface notes' "nothing lands".
+     - low
+     - None in the RTL. TABLE_LANDED means that the word is in its macro, TABLE_DISCARDED that it is not, and TABLE_ABORTED or a ring reset while TABLE_BUSY is set that it may or may not be, so the host writes it again. The interface notes are corrected (Table writes, Outcomes where requests meet).
+     - Bench ``test=sweep_table``: a core reset at each ``clk_core`` edge of a table write, from before the macro write to after the acknowledge, and a ring reset at each edge including the core's wait, each checking the word in the macro against the outcome bits.
+   * - M5
+     - A correct change whose short nets use only Metal1 to Metal3 leaves Metal4, Metal5, Via3 and Via4 unchanged, so a mask comparison that requires every one of them to change fails.
+     - low
+     - No layer other than the drawing layers of Metal1 to Metal5 and Via1 to Via4 may differ, and the comparison lists those that do (``scripts/mask_changes.py``).
+     - ``make mask-changes`` on the release 1.3 GDS, in ``make signoff``. Run eco-02: passed with all nine layers changed, and failed on a GDS copy with one nand2 moved by 0.48 um.

@@ -349,7 +349,11 @@ flops, two more than the netlist has. The domains differ by design, so a ring
 chain is shorter than a core chain.
 
 Spare flops (see Spare cells) have the scan flop's master but belong to no
-chain.
+chain. From release 1.3 one of them, ``spare_g42_sdfrbp_0``, holds
+TABLE_LANDED on the ring clock (see `Using a spare`_). Its ``SCE`` and ``SCD``
+stay tied low, so it takes its functional D at every edge, in shift too, and
+the chains and their lengths stay those of release 1.2. Scan test therefore
+neither loads nor observes it.
 
 Timing budgets
 --------------
@@ -642,7 +646,8 @@ tree stage from moving a cell. The tree builder leaves
 the tied spare clocks alone, and the clock tree stage stops if a spare flop's
 clock pin is no longer driven by its group's tie-low cell
 (``spare_clocks.rpt``). The area report checks each group's mix, its fixed
-placement, dont_touch and ties on the final database.
+placement, dont_touch and ties on the final database, and on an ECO's
+database holds the spares that the ECO uses to its list of them.
 
 Using a spare
 ~~~~~~~~~~~~~
@@ -663,6 +668,99 @@ grid and the block pins:
 * No cell can be added or sized, so a spare ``sg13g2_buf_4`` or a pair of
   inverters is the only buffer available. Timing and the electrical limits are
   checked with extracted parasitics, as for any ECO.
+* A long new net into a small spare gate can break the antenna rule, and no
+  diode can be added. New nets are kept short by the choice of group, and a
+  violation must be repaired by routing alone (a layer change near the gate).
+
+Release 1.3 is the first fix made this way. It adds TABLE_LANDED (STATUS bit
+5, sticky) and sets REVISION (IDENT bits 7:4) to 1, both in the ring domain
+(interface notes, Register map, STATUS and Table writes). The sticky bit takes
+
+   *next* = *set* | (*Q* & ~\ *clear*)
+
+where *set* is ``table_finish & ~table_result_ring`` in ``config_sync``, true
+in the edge at which TABLE_BUSY falls for a word that is in its macro, and
+*clear* is the STATUS write with write data bit 5. Two terms join the read
+data: bit 5 of ``read_value`` gains *load* & (``in_data`` = 0x02) & *Q*, and
+bit 4 gains *load* & (``in_data`` = 0x00). ``read_value`` loads only at
+``address_byte & read_ours`` (*load*), and the library has no enable flop, so
+its D cone holds the register through a multiplexer. A term ORed in at D
+without *load* would act at every edge and corrupt other reads. Each term is
+therefore gated with *load* and ORed in after the old cone. The decode is
+taken from ``in_data``, which addresses the read multiplexer while it holds
+byte 1 of the frame.
+
+Synthesis keeps the names of registers and ports only, so the write strobe,
+the load enable and the address decodes have no net of their own name.
+``eco/eco2/nodes.txt`` gives each as a function of register outputs, with the
+registers whose D cones hold it (``sticky[*]`` or ``read_value[*]``).
+``scripts/eco_nodes.py`` simulates every net of those cones whose support lies
+within the function's registers over all their values, and keeps the nets
+that equal the function or its complement. In release 1.2's final netlist it
+found these, and the edit took the one nearest its cells that had fewer than
+8 loads (run eco-02):
+
+================  ===============================  =========================  ======================================
+Node              Function                         Net taken                  Other nets found
+================  ===============================  =========================  ======================================
+``status_write``  write executed at STATUS (0x02)  ``_31185_``                ``_31948_``, ``net11050`` (complement)
+``read_load``     ``address_byte & read_ours``     ``_20886_``, and           ``_20887_``, ``net11541``,
+                                                   ``net11540`` (complement)  ``net11542`` (complement)
+``read_status``   ``in_data`` = 0x02               ``_20824_``                ``net11939``
+``read_ident``    ``in_data`` = 0x00               ``_20819_``                ``net11940``
+================  ===============================  =========================  ======================================
+
+Each spare is the first free cell of its type in the group whose centre lies
+nearest the mean position of the cells that it joins. The change uses one
+flop and eight gates from four groups: two of the dense share by the ring
+node (g42 and g43), one of the west grid (g08) and one of the centre grid
+(g16).
+
+========================  =====================================================================
+Spare                     Function
+========================  =====================================================================
+``spare_g42_sdfrbp_0``    TABLE_LANDED
+``spare_g42_o21ai_0``     *next* = o21ai(*Q_N*, *clear*, ~\ *set*), into D of the flop
+``spare_g08_nand2_0``     ~\ *set* from Q of ``table_finish`` and Q_N of ``table_result_ring``
+``spare_g42_and2_0``      *clear* = ``status_write`` & ``write_low[5]``
+``spare_g42_nand2_0``     ~(STATUS decode & *Q*)
+``spare_g42_nor2_0``      bit 5 term, from ~\ *load* and the nand2 above
+``spare_g43_or2_0``       D of ``read_value[5]``, the old D or the bit 5 term
+``spare_g43_and2_0``      bit 4 term, *load* & IDENT decode
+``spare_g16_or2_0``       D of ``read_value[4]``, the old D or the bit 4 term
+========================  =====================================================================
+
+Counted from register outputs, the change would take up to about 40 gates.
+The netlist already had the write strobe, the load enable with its
+complement and both decodes as nets, and the Q_N output of
+``table_result_ring``, open in release 1.2, gives ~\ ``table_result_ring``
+without an inverter. Only the new terms take spares, and no buffer is
+needed.
+
+The flop must have the clock, edge and reset of the sticky bits in
+``ring_node``, so that it adds no crossing. The edit walks back from the clock
+pin of ``sticky[15]`` through the tree's buffers to the root of the ungated
+ring register tree, and takes the leaf nearest the flop that drives registers
+and has fewer than 8 loads. In run eco-02 that was
+``clknet_5_14_0_ring_clock_regs``, the nearest of 32 such leaves, with 4
+loads before the change. ``RESET_B`` takes the reset net of the nearest ``u_ring_node``
+register whose net has fewer than 8 loads, ``net12358``, which had 7 loads
+and now has 8. ``SCE`` and ``SCD`` stay on ``spare_g42_low``, so the flop is
+on no chain (see `Scan chains`_). Every other input of the nine cells is in
+use. Branches are cut from five tie nets (``spare_g08_low``,
+``spare_g16_low``, ``spare_g42_low``, ``spare_g42_high`` and
+``spare_g43_low``), and the other 711 spares stay tied with open outputs.
+
+The edit changes the pins of 27 nets: the 10 new nets on spare outputs (named
+``eco2_*``), 12 existing signal nets that gain or lose a load (the clock leaf,
+the reset net and the old D nets of ``read_value[5]`` and ``read_value[4]``
+among them) and the 5 tie nets. In run eco-02 the incremental global route
+rerouted those 27 with no overflow, detailed routing left no violation, and
+no net broke the antenna rule. The change is in the ring domain, with a 50 ns
+period. The flow's own timing of the final database (its own extraction, not
+sign-off's) gave +0.139 ns of setup at the slow corner and +0.085 ns of hold
+at the fast corner, against +0.139 ns and +0.086 ns on release 1.2's final
+database.
 
 Functional ECO
 --------------
@@ -672,14 +770,61 @@ routed database. The release's RTL, constraints and flow scripts stay as they
 are, so that ``make gds`` still rebuilds the release. The ECO has a name
 (NAME below), and the targets of the Makefile build and check it with
 ``ECO=NAME BUILD=build/NAME``, once ``make gds`` has built the release's
-final database under ``build/flow``:
+final database under ``build/flow``. An ECO is either metal-only, which
+rewires spare cells and changes only Metal1 to Metal5 and Via1 to Via4, or a
+cone copy, which adds cells and so changes the base layers as well. Make
+takes the metal-only kind when ``eco/NAME/edit.tcl`` exists. Both kinds start
+the same way:
 
-* The patches ``eco/NAME/*.patch`` change the RTL, model, bench and cases.
-  Make applies them to a copy under ``build/NAME/source``, with a
-  ``design.json`` that points sign-off at the copy. Make stops if
+* The patches ``eco/NAME/*.patch`` change the RTL, model, bench, cases and
+  interface notes. Make applies them to a copy under ``build/NAME/source``,
+  with a ``design.json`` that points sign-off at the copy. Make stops if
   ``eco/NAME`` holds no patch.
-* The patched RTL is synthesized with the release settings.
-  ``scripts/eco_cones.py`` takes as changed the registers that the new
+* The patched RTL is synthesized with the release settings. This netlist is
+  the one that sign-off's ``equiv`` compares with the ECO's final netlist.
+
+Metal-only
+~~~~~~~~~~
+
+The cells and the rules are those of `Using a spare`_.
+
+* ``scripts/eco_nodes.py`` finds the nets of the release's final netlist that
+  ``eco/NAME/nodes.txt`` describes by function, and writes them for the edit.
+* ``flow/eco_metal.tcl`` loads the release's final database and sources
+  ``eco/NAME/edit.tcl``, a short script of database edits. The stage gives it
+  procedures that take the free spare of a type from the group nearest a
+  point, join a spare input to a net (which cuts its tie branch) and drive a
+  new net from a spare output. The edit only connects and disconnects pins.
+* Spare cells and their tie nets keep dont_touch. The stage lifts the flag
+  for each pin change and sets it again, and stops if a spare or a tie net has
+  lost it or a spare has lost its fixed placement.
+* The stage writes the spares that it took with their input pins, and make
+  stops unless that list equals the committed ``eco/NAME/used_spares.txt``,
+  which the area report reads.
+* Routing is incremental. Only the nets whose pins changed lose their wires,
+  and global routing in incremental mode and detailed routing route them
+  again. The stage stops if the edit touched a supply net, if a net is left
+  unrouted, or on any antenna violation.
+* No pass runs ``repair_design`` or ``repair_timing``, since no cell may be
+  added or sized. The timing passes of the cone copy clear dont_touch on every
+  instance, so they are not run. The final stage starts from the edit
+  (``FINAL_FROM`` is ``edit``), extracts parasitics and writes the database,
+  netlists and reports.
+* The scan chains are those of the release, so ``scan-shift-final`` and
+  ``clock-report-final`` take the chains from the release's stitch reports.
+
+``make ECO=NAME BUILD=build/NAME edit`` runs the stage alone,
+``eco-rerouted`` lists the nets whose wires changed, ``mask-changes``
+compares the GDS with the release's, and ``eco-picture`` draws the used
+spares and the rerouted wires.
+
+Cone copy
+~~~~~~~~~
+
+Make takes this kind when ``eco/NAME`` holds no ``edit.tcl``. The stage adds
+cells, so it changes the base layers as well.
+
+* ``scripts/eco_cones.py`` takes as changed the registers that the new
   netlist adds, found by name, and the existing registers whose next state the
   change alters, listed one per line in ``eco/NAME/rewired``. It takes the
   fan-in cone of each from the new netlist back to registers, ports and
@@ -713,31 +858,50 @@ final database under ``build/flow``:
   can only buffer and size the change. A pass stops if repair changed an
   existing cell.
 
+Sign-off of an ECO
+~~~~~~~~~~~~~~~~~~
+
 The ECO has its own sign-off configuration,
 ``signoff/launeddas_wbd_NAME.toml``, with the same locked limits, its own
-targets and a ``[frozen]`` table. That table keeps ports, pin shapes and
-order, the outline, the placement of every existing cell and the clock tree,
-except for the gates removed and the flip-flops added, which ``make ECO=NAME
-BUILD=build/NAME eco-except`` lists from the two final DEF files
-(``scripts/eco_changes.py``). ``eco-except-check`` fails if the list differs
-from the DEF files or an existing cell moved or was resized.
+targets and a ``[frozen]`` table that starts from the release's final
+database. That table keeps ports, pin shapes and order, the outline, the
+placement of every existing cell and the clock tree. A metal-only ECO also
+keeps the base layers, TopVia1 and TopMetal1. The except list names what the
+change may alter, each kind with its own reason, and ``make ECO=NAME
+BUILD=build/NAME eco-except`` writes it from the two final DEF files
+(``scripts/eco_changes.py``). It holds the gates that a cone copy removed and
+the flip-flops that it added, and every spare flop whose clock pin has left
+its group's tie net. Such a spare keeps its master and place but is a new sink
+of the clock tree. ``eco-except-check`` fails if the list differs from the DEF
+files or an existing cell moved or was resized.
+
+A metal-only ECO has ``cells_added``, ``cells_removed``, ``cells_resized``
+and ``cells_moved`` at 0 as targets, and ``nets_rerouted`` in a range derived
+from its edit. Every net whose pins change loses its wires and is routed
+again, which gives the lower end. The router may also move neighbours to make
+room, and we allow up to half as many again. The release 1.3 edit changes the
+pins of 27 nets, so the range is 27 to 40 (27 x 1.5 = 40.5). Run eco-02
+rerouted 28 nets, one of them a neighbour (``net14406``).
 
 The project checks of the final database (``scan-shift-final``, with the
-chain lengths that the ECO stage traced, ``clock-report-final``,
-``area-report``, ``four-state``, ``capture-hold``, ``density``, ``views`` and
-``power-sources-check``) run on the ECO build as on the release.
+chain lengths that the cone copy stage traced or those of the release,
+``clock-report-final``, ``area-report``, ``four-state``, ``capture-hold``,
+``density``, ``views`` and ``power-sources-check``) run on the ECO build as on
+the release, and ``eco-except-check`` with them. A metal-only ECO adds
+``eco-rerouted``, which fails on a changed supply net, and ``mask-changes``,
+which lists the layers that differ from the release's GDS and fails if any
+other than the drawing layers of Metal1 to Metal5 and Via1 to Via4 does.
 ``scan-shift``, ``check-floorplan`` and ``clock-report`` check stages of the
-release build and refuse to run with ``ECO`` set. ``make signoff`` builds and
-checks the release alone, so a new ECO must add its build, its checks and its
-sign-off run to it, as release 1.1 did.
+release build and refuse to run with ``ECO`` set. ``make signoff`` builds
+release 1.2 and the ECO eco2, runs the project checks of both and both
+sign-off configurations, and fails if any of them failed.
 
-The ECO stage adds cells, so it changes the base layers as well. A fix in
-the metal layers alone is built from the spare cells instead (see
-`Using a spare`_), and no script makes one yet.
-
-Release 1.1 used this procedure for KICK_CLIPPED (run eco-01), with patches of
+Release 1.1 used the cone copy for KICK_CLIPPED (run eco-01), with patches of
 the RTL, model and bench and ``u_ring_node/read_value[15]_reg`` as the
 rewired register, since STATUS bit 15 joins the read multiplexer. Release 1.2
 takes the change into the RTL of record (see `Resynthesis`_), so the patches
-and the ECO's configuration are kept in the release 1.1 commit only. The ECO
-stage scripts have not been run on the release 1.2 database.
+and the ECO's configuration are kept in the release 1.1 commit only. The cone
+copy stage scripts have not been run on the release 1.2 database.
+
+Release 1.3 is the metal-only ECO eco2 on release 1.2's database, for
+TABLE_LANDED and the IDENT revision (see `Using a spare`_).

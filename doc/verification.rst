@@ -259,6 +259,94 @@ did route-07 (``spare_flops 45``, ``spare_clocks_on_tie 45``). The
 constraints check of each stage lets only the spare flops' tied clock pins go
 without a clock, and fails on any other flop whose clock pin is open.
 
+Release 1.3 (TABLE_LANDED)
+--------------------------
+
+Release 1.3 is the metal-only ECO eco2 on release 1.2's database
+(specification, Using a spare and Functional ECO). Its patches take
+TABLE_LANDED and REVISION into a copy of the RTL, model, bench and interface
+notes. CI makes that copy and runs its model tests and signoff's lock, design,
+bench, coverage and mutants checks of ``signoff/launeddas_wbd_eco2.toml`` on
+it, beside those of release 1.2. The full sign-off of the ECO adds gate
+simulation of every run on the netlist synthesized from the patched RTL and
+on the ECO's final netlist, ``equiv`` of the final netlist against that
+netlist and ``rtl`` against the patched RTL. These show that the edit, written by hand on the
+database, does what the patched RTL does.
+
+The bench checks the new bit in its existing runs:
+
+* ``test=ring`` finds the edge at which TABLE_BUSY falls after a table write
+  with the core idle, and checks that TABLE_LANDED is set exactly from that
+  edge, that a clear in that edge leaves it set and one an edge later removes
+  it, and that each sticky bit follows its own bit of a clearing write. With
+  TABLE_LANDED set it reads every register that the node decodes and a few
+  that it does not, with random bytes 2 and 3 that are often the STATUS or
+  IDENT address (the first a read of TAP_RE at 0x20 with bytes 0x02 and
+  0x00), and it reads IDENT right after a read and a write of STATUS (M3).
+* ``test=sweep_table`` puts a core reset and a ring reset in each ``clk_core``
+  cycle of a table write, and a core reset near the commit edge, and checks
+  the outcome bits against the word in the macro. After a core reset exactly
+  one of TABLE_LANDED, TABLE_DISCARDED and TABLE_ABORTED is set, TABLE_LANDED
+  only for a word that landed and TABLE_DISCARDED only for one that did not.
+  After a ring reset none of them is set (M4).
+* Every other table write must show exactly one of TABLE_LANDED and
+  TABLE_DISCARDED when TABLE_BUSY falls, and IDENT must read 0x4C1\ *m* with
+  ``MODES`` as *m*.
+
+Sign-off of run eco-02 (``signoff run signoff/launeddas_wbd_eco2.toml
+--record``, ``runs/eco_02.rst``) gave:
+
+=====================  ==============================================================
+Check                  Result
+=====================  ==============================================================
+bench                  12 runs pass on the patched RTL, 17 of 17 items
+gate simulation        24 of 24, the 12 runs on each of the two netlists
+equiv, rtl             6 of 6 and 7 of 7 items
+coverage, lines        98.29% (690 of 702)
+coverage, branches     98.01% (295 of 301)
+mutants, all           29 of 30 caught, 2 equivalent, 1 set aside; survivor 13 as before
+mutants, control       20 of 20 caught
+=====================  ==============================================================
+
+Checks of the metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco_metal.tcl`` stops if a spare or a tie net has lost dont_touch or a
+spare its fixed placement, if the edit touched a supply net, if a net is left
+unrouted or if a net breaks the antenna rule. Make stops if the spares that
+the edit took differ from ``eco/eco2/used_spares.txt``. Four scripts check the
+final database against the release's, and each was seen to fail once on a
+bad copy:
+
+* ``scripts/eco_changes.py`` (``eco-except``, ``eco-except-check``) names
+  every spare flop whose clock pin has left its group's tie net, besides the
+  cells removed and the flip-flops added (M1). On the database of run eco-02 it
+  lists ``spare_g42_sdfrbp_0`` on ``clknet_5_14_0_ring_clock_regs`` and no
+  cell added, removed, resized or moved. Sign-off's ``frozen`` check failed on
+  the new clock sink while the list did not name the flop, and passed with
+  the generated list.
+* ``make area-report`` holds the used spares to ``eco/eco2/used_spares.txt``
+  (M2, see `Area and clock reports`_). On eco-02 it passed with 9 used spares
+  in 4 groups, and it failed with ``spare_g16_or2_0`` left off the list, on
+  its output and both of its inputs.
+* ``scripts/mask_changes.py`` (``make mask-changes``) compares the release's
+  GDS and the ECO's layer by layer on the flattened layout, and every library
+  cell on its own (M5). Only the drawing datatype of Metal1 to Metal5 and Via1
+  to Via4 may differ, because the pin and text datatypes carry the ports. On
+  eco-02 it passed in 93 s with all nine of those layers changed and no
+  library cell. It failed on a copy with one nand2 moved by 0.48 um (Activ,
+  GatPoly, Cont, Metal1.pin and pSD differed) and on a copy in which the
+  library cell ``sg13g2_inv_1`` differed.
+* ``scripts/eco_rerouted.py`` (``make eco-rerouted``) compares the wiring of
+  every net in the two final DEF files and lists the nets whose wires changed,
+  the neighbours apart from the nets whose pins the edit changed. It fails on
+  a changed supply net and on a net whose pins changed but whose wires did not.
+  On eco-02 it found 28 nets, 27 with changed pins and one neighbour
+  (``net14406``), and it failed on a DEF copy with one VDD via moved.
+
+Sign-off's ``frozen`` check gives ``nets_rerouted``, and its goal of 27 to 40
+is derived in the specification (Functional ECO). It was 28 on eco-02.
+
 Scan shift
 ----------
 
@@ -345,6 +433,18 @@ database the report now fails (``CLOCK FAIL: clk_core slow insertion 2.776 ns
 over 2.7 ns``), and on route-05's it passes. On route-07's it passes with
 2.677 ns of insertion at most, 0.379 ns of skew and 0.289 ns of local skew,
 all at the slow corner. The area report's checks of the spare cells are given under `Spare cells`_.
+
+For an ECO that uses spares, ``AREA_USED_SPARES`` names its list of used
+spares (one line each, the instance and the input pins that the edit
+connects) and ``AREA_RELEASE_DB`` the release's final database. Make sets
+both for a metal-only ECO. A listed spare must have those inputs off its
+group's tie nets and every other input on them, an output that drives a load
+and none on a tie net, dont_touch, fixed placement, and the place and
+orientation that it has in the release database. Every other spare is held
+to the rules of an unused one, and both tie nets of every group must be
+dont_touch. The report fails if the list cannot be read, names a spare twice
+or names one that the database lacks, and if a list is given without
+``AREA_RELEASE_DB``. It prints the number of used spares and their groups.
 
 Hand-off views
 --------------
@@ -454,7 +554,25 @@ Known weaknesses
   so the stitched chains are held to the chain rules by stitching itself. The
   floorplan check's trace of the chains runs only when it is pointed at the
   stitched database.
-* The ECO stage scripts were last run in release 1.1 (runs eco-01 and
+* The cone copy stage scripts were last run in release 1.1 (runs eco-01 and
   release-1.1) and have changed since, with the clock multiplexers now taken
   from the flow settings. They have not been run on the release 1.2
-  database.
+  database. The metal-only stage was first run on it in eco-02.
+* The TABLE_LANDED flop ``spare_g42_sdfrbp_0`` is on no scan chain, so scan
+  test neither loads nor observes it, and the gates of its D cone
+  (``spare_g42_o21ai_0``, ``spare_g08_nand2_0`` and ``spare_g42_and2_0``) are
+  not covered either. Its Q also reaches two gates of the read path
+  (``spare_g42_nand2_0`` and ``spare_g42_nor2_0``). ``read_value[5]``
+  observes them, but their input from the flop takes only the value that the
+  flop happens to hold. The flop and these gates rest on the bench in gate
+  simulation and on sign-off's equivalence checks.
+* The mask comparison compares labels cell by cell (the top cell's own and
+  each library cell's own), not on the flattened layout as it does shapes, so
+  a label held in a routing via cell is not compared.
+* The area report checks that each used spare input has left its tie net, not
+  that the net that it joins has a driver. A used input on an undriven net
+  passes the report.
+* ``scripts/eco_changes.py`` lists only the spare flops whose clock pin has
+  left its tie net. A later ECO that puts a used spare flop back on its tie
+  net removes a sink from the clock tree, and the generated list does not
+  name it, so ``frozen`` would fail with no exception to give.

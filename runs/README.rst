@@ -28,6 +28,7 @@ route-05     1402aa7  GDS         +0.100    0.000     +0.065     0         0    
 route-06     c8a4b44  GDS         +0.207    0.000     +0.062     0         0    562,616          `route_06.rst`_
 route-07     b097f21  GDS         +0.163    0.000     +0.065     0         0    562,566          `route_07.rst`_
 release-1.2  2cb8558  GDS         +0.163    0.000     +0.065     0         0    562,566          `release_1_2.rst`_
+eco-02       ee81c3f  GDS (ECO)   +0.163    0.000     +0.065     0         0    562,566          `eco_02.rst`_
 ===========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
 
 All runs had MODES = 3 and 8 threads. Up to release-1.1 the floorplan was
@@ -37,7 +38,10 @@ starts at 52.21% (place-04) or 52.12% (route-05 on). The layout picture of the c
 ``layout_final.png``, made by ``make picture`` (route-07, with the spare
 groups in blue; route-04's is in its release commit), ``layout_route_05.png``
 and ``layout_route_06.png`` are route-05 and route-06, and ``layout_place.png`` is place-02. ``fill_01.rst`` records the trial fill that decided where fill is
-done. eco-01 is the functional ECO of release 1.1 on route-04's database;
+done. eco-02 is the metal-only ECO of release 1.3 on route-07's database;
+``layout_eco2.png`` and ``layout_eco2_detail.png`` mark the spares that it
+took and the wires that it routed again (``eco-picture``). eco-01 is the
+functional ECO of release 1.1 on route-04's database;
 ``layout_eco1.png`` marks the cells that it added (made with
 ``eco-picture`` at commit 3fe337b). release-1.0, release-1.1 and release-1.2 are ``make
 signoff`` from a clean clone of each release commit; release-1.1 builds
@@ -61,10 +65,14 @@ figures.
 .. _route_06.rst: route_06.rst
 .. _route_07.rst: route_07.rst
 .. _release_1_2.rst: release_1_2.rst
+.. _eco_02.rst: eco_02.rst
 
 ``signoff.csv`` holds the figures of the run ``signoff run
 signoff/launeddas_wbd.toml --record --out build/signoff/r12e`` on route-07
 (SIGNOFF PASS, 29 checks passed, ``record`` not applicable while recording),
 written by that command. Sign-off's ``record`` check holds later runs to
-within 2% of them. Release 1.0's figures (route-04) and the ECO's of release
-1.1 (eco-01, under ``launeddas_wbd_eco1``) are in the file at commit 3fe337b.
+within 2% of them. The rows under ``launeddas_wbd_eco2`` are those of
+``signoff run signoff/launeddas_wbd_eco2.toml --record --out
+build/signoff/eco2-rec`` on eco-02 (SIGNOFF PASS, 30 checks passed). Release
+1.0's figures (route-04) and the ECO's of release 1.1 (eco-01, under
+``launeddas_wbd_eco1``) are in the file at commit 3fe337b.

@@ -17,3 +17,21 @@ launeddas_wbd,setup_slack_ns,0.163281
 launeddas_wbd,synth_cells,39147
 launeddas_wbd,timed_endpoints,15695
 launeddas_wbd,wire_length_um,1.54603e+06
+launeddas_wbd_eco2,bench_cycles,41196
+launeddas_wbd_eco2,bench_kick_slices_per_cycle,1
+launeddas_wbd_eco2,bench_latency_cycles,33
+launeddas_wbd_eco2,bench_workload_end_ns,342899
+launeddas_wbd_eco2,bench_workload_start_ns,274102
+launeddas_wbd_eco2,cell_area_um2,562566
+launeddas_wbd_eco2,core_area_um2,2.03792e+06
+launeddas_wbd_eco2,die_area_um2,2.15888e+06
+launeddas_wbd_eco2,excepted_endpoints,4554
+launeddas_wbd_eco2,exceptions,12
+launeddas_wbd_eco2,hold_slack_ns,0.064879
+launeddas_wbd_eco2,max_delays_ns,8
+launeddas_wbd_eco2,period_ns,8.333
+launeddas_wbd_eco2,power_mw,22.9837
+launeddas_wbd_eco2,setup_slack_ns,0.163
+launeddas_wbd_eco2,synth_cells,38864
+launeddas_wbd_eco2,timed_endpoints,15698
+launeddas_wbd_eco2,wire_length_um,1.54759e+06

@@ -313,8 +313,13 @@ Checks of the metal-only ECO
 
 ``flow/eco_metal.tcl`` stops if a spare or a tie net has lost dont_touch or a
 spare its fixed placement, if the edit touched a supply net, if a net is left
-unrouted or if a net breaks the antenna rule. Make stops if the spares that
-the edit took differ from ``eco/eco2/used_spares.txt``. Four scripts check the
+unrouted or if a net breaks the antenna rule. It stopped as it should on an
+edit that cleared dont_touch on a spare flop (``spare spare_g05_sdfrbp_0 lost
+dont_touch or its fixed placement``). Make stops if the spares that the edit
+took differ from ``eco/eco2/used_spares.txt``. ``scripts/eco_nodes.py`` stops
+if a node names a register that the netlist lacks or if no net of the cones
+computes a node. It stopped on a node file with ``in_data`` = 0x03 & ``armed``,
+which no net of the ``read_value`` cones computes. Four scripts check the
 final database against the release's, and each was seen to fail once on a
 bad copy:
 

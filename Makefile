@@ -440,9 +440,10 @@ $(VIEWS_LIBS): $(VIEWS_OUT)/$(DESIGN)_%.lib: $(VIEWS_OUT)/$(DESIGN)_%.sdc $(VIEW
 
 # SIGN-OFF
 # Every stage to GDS, the project's own checks on the final database, and the sign-off command, for the
-# release and for the ECO of release 1.3 (eco2), which is built from the release's final database. The
-# own checks run with -k so that one failure does not hide the others; the target fails if any of them
-# failed.
+# release and for the ECO of release 1.3 (eco2), which is built from the release's final database. A
+# metal-only ECO's stages do not read the resynthesized patched RTL, so its synthesis is asked for by
+# name: sign-off compares the final netlist with it. The own checks run with -k so that one failure does
+# not hide the others; the target fails if any of them failed.
 OWN_CHECKS = pin-table-check check-floorplan power-sources-check density views scan-shift scan-shift-final \
              clock-report-final area-report four-state capture-hold bank-bit-report
 ECO_CHECKS = power-sources-check density views scan-shift-final clock-report-final area-report four-state \
@@ -452,7 +453,7 @@ ECO2_SIGNOFF = signoff/$(DESIGN)_eco2.toml
 
 signoff:
 	$(MAKE) gds
-	$(MAKE) $(ECO2) gds
+	$(MAKE) $(ECO2) synth gds
 	$(MAKE) -k $(OWN_CHECKS); \
 	    release_checks=$$?; \
 	    $(MAKE) -k $(ECO2) $(ECO_CHECKS); \

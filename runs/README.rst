@@ -29,6 +29,7 @@ route-06     c8a4b44  GDS         +0.207    0.000     +0.062     0         0    
 route-07     b097f21  GDS         +0.163    0.000     +0.065     0         0    562,566          `route_07.rst`_
 release-1.2  2cb8558  GDS         +0.163    0.000     +0.065     0         0    562,566          `release_1_2.rst`_
 eco-02       ee81c3f  GDS (ECO)   +0.163    0.000     +0.065     0         0    562,566          `eco_02.rst`_
+release-1.3  c0df3b4  GDS (ECO)   +0.163    0.000     +0.065     0         0    562,566          `release_1_3.rst`_
 ===========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
 
 All runs had MODES = 3 and 8 threads. Up to release-1.1 the floorplan was
@@ -43,10 +44,10 @@ done. eco-02 is the metal-only ECO of release 1.3 on route-07's database;
 took and the wires that it routed again (``eco-picture``). eco-01 is the
 functional ECO of release 1.1 on route-04's database;
 ``layout_eco1.png`` marks the cells that it added (made with
-``eco-picture`` at commit 3fe337b). release-1.0, release-1.1 and release-1.2 are ``make
-signoff`` from a clean clone of each release commit; release-1.1 builds
-release 1.0 and the ECO and signs off both, and its row gives the ECO's
-figures.
+``eco-picture`` at commit 3fe337b). release-1.0 to release-1.3 are ``make
+signoff`` from a clean clone of each release commit. release-1.1 builds
+release 1.0 and its ECO, release-1.3 builds release 1.2 and its ECO, each
+signs off both, and its row gives the ECO's figures.
 
 .. _place_01_west_to_east.rst: place_01_west_to_east.rst
 .. _place_02_met.rst: place_02_met.rst
@@ -66,6 +67,7 @@ figures.
 .. _route_07.rst: route_07.rst
 .. _release_1_2.rst: release_1_2.rst
 .. _eco_02.rst: eco_02.rst
+.. _release_1_3.rst: release_1_3.rst
 
 ``signoff.csv`` holds the figures of the run ``signoff run
 signoff/launeddas_wbd.toml --record --out build/signoff/r12e`` on route-07

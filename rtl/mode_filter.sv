@@ -210,7 +210,7 @@ module mode_filter
     end
   end
 
-  // Mode 0 is issued at edge 20 while the amplitude register loads, so it
+  // Mode 0 is issued at edge 21 while the amplitude register loads, so it
   // takes the rounded value directly.
   always_comb begin
     current_amplitude = amplitude_first;
@@ -278,8 +278,8 @@ module mode_filter
   end
 
   // PARTIAL SUMS
-  // One sum per mode is enough: a mode's sum lives from edge 10 + 3m to
-  // edge 23 + m of its bucket, and the next bucket starts it at edge 26 + 3m.
+  // One sum per mode is enough: a mode's sum lives from edge 11 + 3m to
+  // edge 24 + m of its bucket, and the next bucket starts it at edge 27 + 3m.
   assign term_re = 31'(product_rr) - 31'(product_ii);
   assign term_im = 31'(product_ri) + 31'(product_ir);
 
@@ -330,7 +330,7 @@ module mode_filter
   end
 
   // GAIN
-  // The gain product of mode m is formed at edge 24 + m, when tag1 still holds the bucket.
+  // The gain product of mode m is formed at edge 25 + m, when tag1 still holds the bucket.
   always_comb begin
     gain = '0;
     for (int m = 0; m < MODES; m++) begin

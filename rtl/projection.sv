@@ -66,7 +66,7 @@ module projection
   end
 
   // LANES
-  // A bucket occupies its lanes from edge 2 to edge 19, so the clock runs
+  // A bucket occupies its lanes from edge 3 to edge 20, so the clock runs
   // from slot position 1 of its own slot to position 2 of the next one.
   assign lane_enable = (tag0.active & (slot_position != 4'd0))
                      | (tag1.active & (slot_position <= 4'd2));
@@ -99,7 +99,7 @@ module projection
   end
 
   // AMPLITUDE ROUNDING
-  // tag1 holds the bucket whose last product was accumulated at edge 19. The two lanes of a mode
+  // tag1 holds the bucket whose last product was accumulated at edge 20. The two lanes of a mode
   // select their shift with that mode's copy of the bank bit.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_round
     logic [3:0] shift;

@@ -41,7 +41,7 @@ module resynthesis
   logic signed [31:0]      clip_low;
 
   // BASIS READ REQUESTS
-  // Kick slice s is addressed at edge 28 + s: slices 0 to 4 from tag1 at
+  // Kick slice s is addressed at edge 29 + s: slices 0 to 4 from tag1 at
   // positions 11 to 15, slices 5 to 15 from tag2 at positions 0 to 10.
   assign read_tag = (slot_position >= 4'd11) ? tag1 : tag2;
   assign resyn_read_request = read_tag.active;
@@ -63,7 +63,7 @@ module resynthesis
   end
 
   // LANES
-  // Operands are taken at edge 30, after the last mode's gained amplitude.
+  // Operands are taken at edge 31, after the last mode's gained amplitude.
   assign operand_load = (slot_position == 4'd13) & tag1.active;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

@@ -32,8 +32,13 @@ module slice_input
   output logic [MODES-1:0]   tag1_bank_gain        // and for the gain of each mode
 );
 
-  logic       valid_sample;
-  logic       bunch_sample;
+  logic [11:0] data_port;       // port registers: every slice_* input, with no logic in front
+  logic        valid_port;
+  logic        bunch_port;
+  logic        turn_start_port;
+  logic [3:0]  set_port;
+  logic        valid_sample;    // second stage, beside the data's, for the framing check
+  logic        bunch_sample;
   logic       aligned;
   logic [9:0] position;
   logic [9:0] position_next;
@@ -57,25 +62,46 @@ module slice_input
   logic        tag1_bank;
 
   // PORT REGISTERS
+  // Every slice_* input goes straight to a port register. Everything behind them sees the stream one
+  // edge later than the pins, with the relations among its uses unchanged: the tag and the turn
+  // state take the port registers, and the framing check and the data take the second stage, one
+  // edge behind the tag.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_port <= '0;
+      valid_port <= 1'b0;
+      bunch_port <= 1'b0;
+      turn_start_port <= 1'b0;
+      set_port <= '0;
+    end else begin
+      data_port <= slice_data;
+      valid_port <= slice_valid;
+      bunch_port <= slice_bunch_start;
+      turn_start_port <= slice_turn_start;
+      set_port <= slice_set;
+    end
+  end
+
+  // SECOND STAGE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slice_sample <= '0;
       valid_sample <= 1'b0;
       bunch_sample <= 1'b0;
     end else begin
-      slice_sample <= slice_data;
-      valid_sample <= slice_valid;
-      bunch_sample <= slice_bunch_start;
+      slice_sample <= data_port;
+      valid_sample <= valid_port;
+      bunch_sample <= bunch_port;
     end
   end
 
   // CYCLE COUNTER
   // The first marker after reset is taken wherever it comes; later ones
   // only at the wrap, and any other marker is flagged and ignored.
-  assign first_marker = ~aligned & slice_turn_start;
+  assign first_marker = ~aligned & turn_start_port;
   assign turn_end = aligned & (position == 10'd1023);
   assign turn_begin = first_marker | turn_end;
-  assign marker_accept = first_marker | (turn_end & slice_turn_start);
+  assign marker_accept = first_marker | (turn_end & turn_start_port);
   assign tag_load = first_marker | (aligned & (position[3:0] == 4'd15));
   assign position_next = first_marker ? 10'd0 : position + 10'd1;
 
@@ -85,9 +111,9 @@ module slice_input
       position <= '0;
       marker_error <= 1'b0;
     end else begin
-      aligned <= aligned | slice_turn_start;
+      aligned <= aligned | turn_start_port;
       position <= position_next;
-      marker_error <= aligned & (slice_turn_start != (position == 10'd1023));
+      marker_error <= aligned & (turn_start_port != (position == 10'd1023));
     end
   end
 
@@ -97,7 +123,7 @@ module slice_input
   assign bank_select = bank_landed[bank_newest] ? bank_newest : bank_active;
   assign turn_valid_next = bank_landed[bank_select];
   assign credit_next = !turn_valid ? 3'd0 : (credit == 3'd7) ? 3'd7 : credit + 3'd1;
-  assign turn_set_next = marker_accept ? slice_set : turn_set;
+  assign turn_set_next = marker_accept ? set_port : turn_set;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -120,9 +146,9 @@ module slice_input
   // TAG FORMATION
   always_comb begin
     tag_next.aligned = 1'b1;
-    tag_next.active = (turn_begin ? turn_valid_next : turn_valid) & slice_valid & slice_bunch_start;
-    tag_next.occupied = slice_valid;
-    tag_next.broken = slice_valid ^ slice_bunch_start;
+    tag_next.active = (turn_begin ? turn_valid_next : turn_valid) & valid_port & bunch_port;
+    tag_next.occupied = valid_port;
+    tag_next.broken = valid_port ^ bunch_port;
     tag_next.marker = marker_accept;
     tag_next.bank = turn_begin ? bank_select : bank_active;
     tag_next.set = turn_set_next;
@@ -164,7 +190,7 @@ module slice_input
   // 60 gates from the west column to the mode filter, and each shift bit then fans out to a whole
   // barrel shifter. It is held in tag1_bank for the tag pipeline and the history requests, and in
   // two copies per mode, one for the mode's two lanes and one for its gain, all loaded exactly like
-  // tag1. A copy per lane would put the core domain one flop over the 410-flop scan chain limit.
+  // tag1. A copy per lane would add a flop to the longest core scan chain.
   // Synthesis would merge the copies back into one register, so they are kept by name and counted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

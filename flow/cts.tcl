@@ -279,51 +279,6 @@ dict for {group pins} $macro_groups {
     }
 }
 
-# LATE REGISTERS
-# Each group of late registers on a leaf gets a branch of its own, padded until it sits late_delay
-# after the leaf, as long as the next buffer (the last one's delay, late_step for the first) keeps
-# every register under late_insertion_limit.
-set late_index 0
-set late_leaves {}
-foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    set late 0
-    foreach pattern $late_registers {
-        set late [expr {$late || [string match $pattern $name]}]
-    }
-    if {!$late} {
-        continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    dict lappend late_leaves [[$clock_pin getNet] getName] [list $name/CLK {*}[iterm_location $clock_pin]]
-}
-dict for {leaf sinks} $late_leaves {
-    set pins [lmap sink $sinks {lindex $sink 0}]
-    set location [list [mean_of [lmap sink $sinks {lindex $sink 1}]] [mean_of [lmap sink $sinks {lindex $sink 2}]]]
-    set arrivals [lmap pin $pins {dict get [pin_arrival $pin] slow}]
-    set start [mean_of $arrivals]
-    set arrival $start
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    set step $late_step
-    set buffers 0
-    while {$arrival < $start + $late_delay - 0.03 && $latest + $step <= $late_insertion_limit && $buffers < 4} {
-        insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $pins] -location $location \
-            -buffer_name clock_late_$late_index -net_name clock_late_$late_index
-        incr late_index
-        incr buffers
-        refresh_timing
-        set arrivals [lmap pin $pins {dict get [pin_arrival $pin] slow}]
-        set step [expr {[mean_of $arrivals] - $arrival}]
-        set arrival [mean_of $arrivals]
-        set latest [tcl::mathfunc::max {*}$arrivals]
-    }
-    puts [format "late registers on %s: %d, %d buffers, slow arrival %.3f to %.3f, latest %.3f" $leaf \
-        [llength $pins] $buffers $start $arrival $latest]
-}
-if {[dict size $late_leaves] == 0} {
-    error "no register matches late_registers ($late_registers)"
-}
-
 detailed_placement
 check_placement -verbose
 

@@ -60,7 +60,11 @@ set domain_clock_muxes {core u_core_clock_mux/u_mux ring u_ring_clock_mux/u_mux}
 # Domain of each chain by port index. No chain crosses a domain, so each domain is balanced on its own.
 set scan_chain_domains {core core core core core core ring ring}
 set chain_balance 0.10
-set max_chain_length 410
+
+# Scan flops per domain as the specification counts them. Synthesis merges registers that share D,
+# clock and reset, and such a merge shows as a short count.
+set domain_scan_flops {core 2477 ring 535}
+set max_chain_length 413
 
 # FLOORPLAN
 # The outline, rows, macro origins and pin slots of release 1.0 are held as numbers, so that logic added
@@ -174,13 +178,3 @@ set max_transition 0.6
 set place_setup_margin 0.3
 set output_buffer_distance 100.0
 
-# CLOCK TREE
-# The basis address registers end the slice_turn_start paths, the longest port paths of the block,
-# while their outputs reach only the SRAM address pins, which have several ns to spare. They are
-# clocked late by late_delay, well inside the 0.6 ns skew allowed among sinks without a planned offset.
-# The insertion limit of 2.7 ns binds them: route-06 with two buffers ended at 2.776 ns, so the branch
-# stops where one more buffer of late_step would pass 2.67 ns at this stage.
-set late_registers {u_proj_basis_*/addr_q*_reg u_proj_basis_*/write_q_reg}
-set late_delay 0.2
-set late_step 0.1
-set late_insertion_limit 2.67

@@ -395,6 +395,11 @@ foreach inst $scan_flops {
 check scan_domains [expr {[llength $unclocked] == 0}] "[dict get $domain_counts core] core and\
     [dict get $domain_counts ring] ring scan flops, [llength $unclocked] without a domain clock [lrange $unclocked 0 4]"
 
+foreach domain {core ring} {
+    check "scan_count $domain" [expr {[dict get $domain_counts $domain] == [dict get $domain_scan_flops $domain]}] \
+        "[dict get $domain_counts $domain] $domain scan flops, [dict get $domain_scan_flops $domain] in the specification"
+}
+
 # Even split of each domain over its chains, as stitching will make it
 foreach domain {core ring} {
     set count [llength [lsearch -all -exact $scan_chain_domains $domain]]

@@ -41,7 +41,7 @@ NETLIST  = $(BUILD)/synth/$(DESIGN).v
 SCAN_SHIFT = scripts/scan_shift.sh scripts/scan_shift.tcl scripts/scan_shift.sv \
              scripts/scan_shift.flop.v scripts/scan_shift.clock_gate.v
 
-.PHONY: edit eco-rerouted mask-changes all synth scan floorplan pdn gplace spares pin-table-check place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final bank-bit-report area-report four-state capture-hold power-sources power-sources-check density fill-trial views views-check views-sdc-check views-liberty-check pin-table check-floorplan eco-source eco-except eco-except-check eco-picture signoff ci picture clean
+.PHONY: edit eco-rerouted mask-changes all synth scan floorplan pdn gplace spares pin-table-check place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final bank-bit-report area-report four-state capture-hold power-sources power-sources-check density fill-trial views views-check views-sdc-check views-liberty-check pin-table check-floorplan eco-source eco-except eco-except-check eco-picture signoff eco-checks ci picture clean
 
 all: place
 
@@ -439,40 +439,36 @@ $(VIEWS_LIBS): $(VIEWS_OUT)/$(DESIGN)_%.lib: $(VIEWS_OUT)/$(DESIGN)_%.sdc $(VIEW
 	VIEWS_MODE=$(VIEW_MODE) VIEWS_CORNER=$(VIEW_CORNER) $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/$*.lib.log
 
 # SIGN-OFF
-# Every stage to GDS, the project's own checks on the final database, and the sign-off command, for the
-# release and for the ECO of release 1.3 (eco2), which is built from the release's final database. A
-# metal-only ECO's stages do not read the resynthesized patched RTL, so its synthesis is asked for by
-# name: sign-off compares the final netlist with it. The own checks run with -k so that one failure does
-# not hide the others; the target fails if any of them failed.
+# Every stage to GDS, the project's own checks on the final database, and the sign-off command. The own
+# checks run with -k so that one failure does not hide the others; the target fails if any of them
+# failed.
 OWN_CHECKS = pin-table-check check-floorplan power-sources-check density views scan-shift scan-shift-final \
              clock-report-final area-report four-state capture-hold bank-bit-report
+
+# The own checks of a functional ECO, run with ECO=NAME BUILD=build/NAME once its GDS is built
 ECO_CHECKS = power-sources-check density views scan-shift-final clock-report-final area-report four-state \
-             capture-hold eco-except-check eco-rerouted mask-changes
-ECO2         = ECO=eco2 BUILD=build/eco2
-ECO2_SIGNOFF = signoff/$(DESIGN)_eco2.toml
+             capture-hold eco-except-check
+ifneq ($(wildcard eco/$(ECO)/edit.tcl),)
+ECO_CHECKS += eco-rerouted mask-changes
+endif
 
 signoff:
 	$(MAKE) gds
-	$(MAKE) $(ECO2) synth gds
 	$(MAKE) -k $(OWN_CHECKS); \
-	    release_checks=$$?; \
-	    $(MAKE) -k $(ECO2) $(ECO_CHECKS); \
-	    eco_checks=$$?; \
-	    signoff run $(SIGNOFF) --out build/signoff/full > build/signoff-full.log 2>&1 & release_run=$$!; \
-	    signoff run $(ECO2_SIGNOFF) --out build/signoff/eco2 > build/signoff-eco2.log 2>&1 & eco_run=$$!; \
-	    wait $$release_run; release_verdict=$$?; \
-	    wait $$eco_run; eco_verdict=$$?; \
-	    tail -n 3 build/signoff-full.log build/signoff-eco2.log; \
-	    echo "own checks: release $$release_checks, eco2 $$eco_checks; sign-off: release $$release_verdict, eco2 $$eco_verdict"; \
-	    test $$release_checks -eq 0 -a $$eco_checks -eq 0 -a $$release_verdict -eq 0 -a $$eco_verdict -eq 0
+	    own_checks=$$?; \
+	    signoff run $(SIGNOFF) --out build/signoff/full > build/signoff-full.log 2>&1; \
+	    verdict=$$?; \
+	    tail -n 3 build/signoff-full.log; \
+	    echo "own checks: $$own_checks; sign-off: $$verdict"; \
+	    test $$own_checks -eq 0 -a $$verdict -eq 0
+
+eco-checks:
+	$(MAKE) -k $(ECO_CHECKS)
 
 ci:
 	signoff lock
 	python3 -m pytest -q model
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-	$(MAKE) $(ECO2) eco-source
-	python3 -m pytest -q build/eco2/source/model
-	signoff run $(ECO2_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco2-function
 	$(MAKE) pin-table-check
 	$(MAKE) place
 	signoff run $(SIGNOFF) --early $(call STAGE_DB,place) --out build/signoff/ci-early

@@ -77,11 +77,12 @@ in both cases. ``slice_data`` of empty and broken slots has no effect.
 Kick stream
 -----------
 
-The kick stream follows the slice stream at a fixed latency of 33 ``clk_core``
+The kick stream follows the slice stream at a fixed latency of 34 ``clk_core``
 edges, counted from the edge that samples an input to the edge that drives the
-matching output. If slice 0 of bucket *b* is sampled at a rising edge *n*, kick slice 0 of the
-same bucket is driven from rising edge *n* + 33, and kick slice *s* from edge
-*n* + 33 + *s*. The latency is the same for every bucket.
+matching output. If slice 0 of bucket *b* is sampled at a rising edge *n*, kick
+slice 0 of the same bucket is driven from rising edge *n* + 34, and kick slice
+*s* from edge *n* + 34 + *s*. The latency is the same for every bucket. It was
+33 edges in releases 1.0 to 1.3.
 
 ``kick_valid`` is high on the 16 cycles of a bucket when all of these hold:
 
@@ -91,7 +92,7 @@ same bucket is driven from rising edge *n* + 33, and kick slice *s* from edge
 * the cycle counter was aligned when the bucket's slice 0 arrived.
 
 ``kick_bunch_start`` is high on kick slice 0 of every bucket with
-``kick_valid`` high. ``kick_turn_start`` is high 33 cycles after every accepted
+``kick_valid`` high. ``kick_turn_start`` is high 34 cycles after every accepted
 turn marker, whether or not the bucket in slot 0 is kicked. ``kick_data`` is
 zero whenever ``kick_valid`` is low. All four outputs are low while the core is
 in reset.
@@ -146,7 +147,7 @@ commit. Reset values hold after ``rst_ring_n``.
 ===============  ===========  =======  ====================================================  ======
 Address          Name         Access   Bits                                                  Reset
 ===============  ===========  =======  ====================================================  ======
-0x00             IDENT        R        [15:8] 0x4C, [3:0] ``MODES``                          0x4C03
+0x00             IDENT        R        [15:8] 0x4C, [7:4] REVISION, [3:0] ``MODES``          0x4C23
 0x01             CONTROL      W        [0] COMMIT                                            0
 0x02             STATUS       R/W1C    see below                                             0x0100
 0x04             TABLE_DATA0  RW       [15:0] table word bits 15:0                           0
@@ -164,6 +165,11 @@ Address          Name         Access   Bits                                     
 Here *m* is 0 to 3 and *t* is 0 to 3. Registers of modes at or above
 ``MODES`` read as zero and ignore writes. CONTROL reads as zero.
 
+REVISION is 2 from release 1.4 on, so IDENT reads 0x4C23 with ``MODES`` 3.
+It was 1 in release 1.3 (0x4C13) and 0 in releases 1.0 to 1.2 (0x4C03). A host
+reads REVISION to learn whether STATUS has TABLE_LANDED (REVISION 1 or more)
+and which kick latency applies (34 cycles from REVISION 2, 33 before).
+
 The table word's macro field selects 0 ``u_proj_basis_a``, 1
 ``u_proj_basis_b``, 2 ``u_resyn_basis_a``, 3 ``u_resyn_basis_b``. The word
 layout is given in the specification under Memories.
@@ -179,9 +185,10 @@ Bit  Name                Kind    Meaning
 2    BANK_CLEAN          live    the ring bank equals the last commit
 3    CORE_IN_RESET       live    the core domain is in reset, as seen in the ring domain
 4    KICK_ENABLED        live    the core tags its turns with a landed configuration bank
+5    TABLE_LANDED        sticky  a table write landed and its word is in its macro
 8    BANK_LOST           sticky  the ring domain was reset; the ring bank holds reset values
 9    TABLE_DISCARDED     sticky  a table write addressed the set in use and was discarded
-10   TABLE_ABORTED       sticky  a table write was aborted by a core reset
+10   TABLE_ABORTED       sticky  a table write was aborted by a core reset, and its word may be in its macro
 11   WRITE_REFUSED       sticky  a register write or commit was refused because a transfer was busy
 12   RING_FRAME_ERROR    sticky  a frame of the wrong length arrived
 13   TURN_MARKER_ERROR   sticky  a turn marker came at the wrong count, or a turn start had none
@@ -190,6 +197,8 @@ Bit  Name                Kind    Meaning
 ===  ==================  ======  ==================================================================
 
 KICK_CLIPPED is present from release 1.1. In release 1.0 bit 15 reads zero.
+TABLE_LANDED is present from release 1.3. In releases 1.0 to 1.2 bit 5 reads
+zero.
 
 Sticky bits are cleared by writing one to them; an event in the same edge as
 the clearing write leaves the bit set. Live bits ignore writes. KICK_ENABLED
@@ -237,15 +246,15 @@ that took the last one, counting the 8 ns crossing bound. With that bound
 again it arrives 9 ns before the next ``clk_ring`` edge, and words are taken
 exactly three ``clk_ring`` cycles apart.
 
-KICK_ENABLED, TURN_MARKER_ERROR and SLOT_FRAMING_ERROR join the word sent at
-the first ``clk_core`` edge after their own. KICK_CLIPPED passes one more
-``clk_core`` register after the kick port and joins the word sent at the
-second edge. In the worst case the event just misses a word, sent at its own
-edge or, for KICK_CLIPPED, one ``clk_core`` cycle later, and travels in the
-next one. Since words leave more than two ``clk_core`` cycles after a
-``clk_ring`` edge, no ``clk_ring`` edge falls between the event edge and the
-word that misses it, and the count is the same for every bit. Counted in
-``clk_ring`` edges after the event edge:
+Each event passes one ``clk_core`` register after its own edge, behind the
+west port registers for KICK_ENABLED, TURN_MARKER_ERROR and
+SLOT_FRAMING_ERROR and behind the kick port for KICK_CLIPPED. It therefore
+joins the first word sent at or after the second ``clk_core`` edge after its
+own. In the worst case the event just misses a word sent one ``clk_core``
+cycle after its edge, and travels in the next one. Since words leave more than
+two ``clk_core`` cycles after a ``clk_ring`` edge, no ``clk_ring`` edge falls
+between the event edge and the word that misses it, and the count is the same
+for every bit. Counted in ``clk_ring`` edges after the event edge:
 
 ====  ================================================================
 Edge  Step
@@ -278,9 +287,9 @@ most once:
 * ``rst_core_n`` falls while the event is pending. The core's status word is
   cleared with the reset, so the event is lost unless the ring domain has
   already taken the word that carries it. It is always lost when the reset
-  falls before the next rising ``clk_core`` edge after the event's edge, or
-  before the second one for KICK_CLIPPED. If it is not lost, it is in STATUS
-  by the usual bound (the eighth ``clk_ring`` edge), never later.
+  falls before the second rising ``clk_core`` edge after the event's edge. If
+  it is not lost, it is in STATUS by the usual bound (the eighth ``clk_ring``
+  edge), never later.
 * ``rst_ring_n`` falls while the event is pending. The event is either in
   STATUS by the tenth rising ``clk_ring`` edge after ``rst_ring_n`` rises, or
   lost. It can be lost because the reset returns the acknowledge toggle to
@@ -328,37 +337,67 @@ to the core and written into the selected macro at an edge at which that
 macro's pair has no read. A macro pair is the two projection macros or the two
 resynthesis macros.
 
-The *set in use* by a pair is the set tagged on every bucket from the capture
-of its slice 0 until its last read of that pair, for filled and empty slots
-alike, counted from the first accepted turn marker after a core reset. Before
-that marker no set is in use. For the resynthesis pair the window opens at the
-second edge after the capture of slice 0. Its first read of a bucket comes 29
-edges after that capture, so a write that lands at the first edge is still
-complete before any read of that bucket, and the decision needs no path
-from the west inputs to the east macros. A write whose set is in use at the edge at which
-it would land is discarded and sets TABLE_DISCARDED. A write waits while its
-pair reads, so every turn needs at least one empty slot for writes to land
-without waiting for the next one.
+The *set in use* by a pair is the set tagged on a bucket, filled or empty,
+while that bucket can still read it. Buckets are tagged from the first
+accepted turn marker after a core reset, and before that marker no set is in
+use. Edges are counted from the edge that samples the bucket's slice 0 (edge
+0), and a word is said to land at the edge at which its macro writes it:
+
+===========  =====================  ============================
+Pair         Reads of the bucket    Set in use for words landing
+===========  =====================  ============================
+projection   edges 2 to 17          at edges 2 to 17
+resynthesis  edges 30 to 45         at edges 3 to 45
+===========  =====================  ============================
+
+A write whose set is in use at the edge at which it would land is discarded
+and sets TABLE_DISCARDED. A write waits while its pair reads, so every turn
+needs at least one empty slot for writes to land without waiting for the next
+one.
+
+A set that a turn marker switches to therefore comes into use by the
+projection pair at edge 2 of bucket 0, its first read. A word for that set
+that lands at edge 1 or earlier is kept, and one that would land at edge 2 or
+later is discarded. For the resynthesis pair the set comes into use at edge 3,
+and a word that lands at edge 2 is complete 28 edges before that pair's first
+read of the bucket.
+
+TABLE_BUSY falls when the ring node has the core's decision, and in the same
+``clk_ring`` edge TABLE_LANDED or TABLE_DISCARDED is set. A read that shows
+TABLE_BUSY clear therefore shows the outcome too. The outcomes are these:
+
+* TABLE_LANDED means that the word is in its macro.
+* TABLE_DISCARDED means that it is not.
+* TABLE_ABORTED, or a ring reset while TABLE_BUSY is set, means that the word
+  may or may not have landed, and the host writes it again.
+
+Both open cases come from resets. A core reset after the macro write but
+before the ring node has seen the acknowledge returns the acknowledge to zero,
+so the node sets TABLE_ABORTED for a word that was written. A ring reset
+clears STATUS at once, while the core withdraws a waiting word only when it
+sees the ring's in-reset flag, so the word can still land in between.
 
 Outcomes where requests meet
 ----------------------------
 
-==========================================================  ========================================================
+==========================================================  ===============================================================
 Case                                                        Outcome
-==========================================================  ========================================================
+==========================================================  ===============================================================
 Bank register write while COMMIT_BUSY                       refused, WRITE_REFUSED set, ring bank unchanged
 COMMIT while COMMIT_BUSY                                    refused, WRITE_REFUSED set
 TABLE_DATA or TABLE_WRITE write while TABLE_BUSY            refused, WRITE_REFUSED set
 Table write to the set in use                               discarded, TABLE_DISCARDED set, TABLE_BUSY falls
 Table write to another set while the pair reads             waits for an edge without a read, then lands
+Table write to the set that a turn marker switches to       lands by edge 1 (projection) or 2 (resynthesis), else discarded
 Commit while the core's free bank is in use                 waits; COMMIT_BUSY stays high
 Two commits land in one turn                                the next turn takes the second
 Commit and table write together                             independent; either may land first
 COMMIT while the core is in reset                           taken; the bank is sent once the core leaves reset
 Table write while the core is in reset                      aborted at once, TABLE_ABORTED set
 ``rst_core_n`` during a commit                              the commit is dropped and sent again after the reset
-``rst_core_n`` during a table write                         aborted, TABLE_ABORTED set
-``rst_ring_n`` during a commit or table write               the core drops the transfer; nothing lands
+``rst_core_n`` during a table write                         aborted, TABLE_ABORTED set, the word may have landed
+``rst_ring_n`` during a commit                              dropped unless the core has already landed it
+``rst_ring_n`` during a table write                         no outcome bit, the word may or may not have landed
 ``rst_ring_n`` in a commit's hold after another has landed  both are lost; the next turn keeps the bank in use
 ``rst_core_n`` while a core event is pending                lost, or in STATUS by the bound (see STATUS)
 ``rst_ring_n`` while a core event is pending                lost, or in STATUS once after the release (see STATUS)
@@ -370,7 +409,7 @@ Frame shorter or longer than four bytes                     forwarded, no effect
 Frame arrives within two edges of the ring's reset release  not parsed or forwarded (see `Resets`_)
 Slot with broken framing                                    treated as empty, SLOT_FRAMING_ERROR set
 Turn marker at the wrong count                              ignored, TURN_MARKER_ERROR set, phase kept
-==========================================================  ========================================================
+==========================================================  ===============================================================
 
 Resets
 ------
@@ -399,7 +438,9 @@ Ring reset alone
   and stay low in reset. A frame passing at that time is cut short at a clock
   edge. The ring bank, table staging and status return to reset values and
   BANK_LOST is set. The core keeps running with its landed banks, and its
-  events from the reset on are reported after the release (see STATUS).
+  events from the reset on are reported after the release (see STATUS). A
+  table word that the core lands before it sees the ring's in-reset flag stays
+  in its macro, with no outcome bit in STATUS (see `Table writes`_).
   After the release the node forwards and parses nothing until it has seen
   ``ring_in_frame`` low, so it never starts inside a frame.
 
@@ -416,26 +457,28 @@ from ``scan_in[i]`` to ``scan_out[i]`` along chain *i*, one place per rising
 ``clk_scan`` edge. A bit driven on ``scan_in[i]`` before edge *n* appears on
 ``scan_out[i]`` after edge *n* + *L* - 1, where *L* is the length of chain *i*.
 
-===== ============== =============== ====== ===== ========================
-Chain Input          Output          Domain Flops Clock in functional use
-===== ============== =============== ====== ===== ========================
-0     ``scan_in[0]`` ``scan_out[0]`` core   409   ``clk_core``
-1     ``scan_in[1]`` ``scan_out[1]`` core   410   ``clk_core``
-2     ``scan_in[2]`` ``scan_out[2]`` core   410   ``clk_core``
-3     ``scan_in[3]`` ``scan_out[3]`` core   409   ``clk_core``
-4     ``scan_in[4]`` ``scan_out[4]`` core   410   ``clk_core``
-5     ``scan_in[5]`` ``scan_out[5]`` core   410   ``clk_core``
-6     ``scan_in[6]`` ``scan_out[6]`` ring   267   ``clk_ring``
-7     ``scan_in[7]`` ``scan_out[7]`` ring   267   ``clk_ring``
-===== ============== =============== ====== ===== ========================
+===== ============== =============== ====== ========================
+Chain Input          Output          Domain Clock in functional use
+===== ============== =============== ====== ========================
+0     ``scan_in[0]`` ``scan_out[0]`` core   ``clk_core``
+1     ``scan_in[1]`` ``scan_out[1]`` core   ``clk_core``
+2     ``scan_in[2]`` ``scan_out[2]`` core   ``clk_core``
+3     ``scan_in[3]`` ``scan_out[3]`` core   ``clk_core``
+4     ``scan_in[4]`` ``scan_out[4]`` core   ``clk_core``
+5     ``scan_in[5]`` ``scan_out[5]`` core   ``clk_core``
+6     ``scan_in[6]`` ``scan_out[6]`` ring   ``clk_ring``
+7     ``scan_in[7]`` ``scan_out[7]`` ring   ``clk_ring``
+===== ============== =============== ====== ========================
 
-The lengths are those of the release 1.2 netlist (2,458 core and 534 ring scan
-flops). The stitch report of each build gives the lengths that its scan shift
-test uses.
+Each domain's flops are split evenly over its own chains, so chains of one
+domain differ in length by one flop at most. The flop counts and the longest
+chain are given in the specification (Scan chains), and the stitch report of
+each build gives the lengths that its scan shift test uses.
 
 In functional mode each ``scan_out`` is driven by the last flop of its chain.
 That flop is known after reset, so ``scan_out`` is never unknown once the
 domain's reset has been released. Note that ``scan_out[6]`` follows
 ``clk_ring`` from release 1.2 on. It followed ``clk_core`` in releases 1.0 and
-1.1. Spare flops are on no chain. In the RTL the chains are not yet stitched
+1.1. Spare flops are on no chain, and from release 1.4 TABLE_LANDED is on chain
+6 or 7 with the other ring flops. In the RTL the chains are not yet stitched
 and ``scan_out`` is tied low.

@@ -137,65 +137,94 @@ Pipeline and latency
 Edges are counted from the rising edge at which slice 0 of bucket *b* is
 captured in the west port register (edge 0).
 
+Every ``slice_*`` input goes straight to a port register, with no logic in
+front of it. The cycle counter, the marker check, the set register and the tag
+take the port registers. The framing check lags the tag by one edge, so
+``slice_valid`` and ``slice_bunch_start`` have a second register beside the
+data's, and each slice stays with its own framing. That takes 19 flops more
+than release 1.3 had: the port registers of ``slice_turn_start`` and
+``slice_set`` (5), the second stage of valid and bunch start (2) and of the
+data (12). None of them shares its D, clock and reset with another register,
+since synthesis would merge the two.
+
 =================================================  ========================
 Step                                               Edge
 =================================================  ========================
-slice 0 captured, bucket tag formed                0
-basis address for slice *k* registered             *k*
-basis macro read of slice *k*                      *k* + 1
-coefficient and slice registered at the lane       *k* + 2
-lane product registered                            *k* + 3
-product accumulated (slice 15 last)                *k* + 4 (19)
-amplitudes rounded into the amplitude register     20
-current-turn MAC operands, modes 0 to 3            20 to 23
-history write of bucket *b* (macro edge)           21
-history MAC operands (12)                          8 to 19
-MAC sum of mode *m* complete                       22 + *m*
-filtered amplitude *f*\ :sub:`m` registered        23 + *m*
-gain product registered                            24 + *m*
-gained amplitude *y*\ :sub:`m` registered          25 + *m* (28 for mode 3)
-resynthesis address for kick slice *s* registered  28 + *s*
-resynthesis macro read                             29 + *s*
-resynthesis operands loaded (whole bucket)         30
-coefficient registered                             30 + *s*
-resynthesis products registered                    31 + *s*
-adder tree registered                              32 + *s*
-kick slice *s* in the east port register           33 + *s*
-clip flag of slice *s* registered                  33 + *s*
-clip event registered for the status word          34 + *s*
+slice 0 captured in the port registers             0
+bucket tag formed (``tag0``)                       1
+slice *k* and its framing in the second stage      *k* + 1
+basis address for slice *k* registered             *k* + 1
+basis macro read of slice *k*                      *k* + 2
+coefficient and slice registered at the lane       *k* + 3
+lane product registered                            *k* + 4
+product accumulated (slice 15 last)                *k* + 5 (20)
+amplitudes rounded into the amplitude register     21
+current-turn MAC operands, modes 0 to 3            21 to 24
+history write of bucket *b* (macro edge)           22
+history MAC operands (12)                          9 to 20
+MAC sum of mode *m* complete                       23 + *m*
+filtered amplitude *f*\ :sub:`m` registered        24 + *m*
+gain product registered                            25 + *m*
+gained amplitude *y*\ :sub:`m` registered          26 + *m* (29 for mode 3)
+resynthesis address for kick slice *s* registered  29 + *s*
+resynthesis macro read                             30 + *s*
+resynthesis operands loaded (whole bucket)         31
+coefficient registered                             31 + *s*
+resynthesis products registered                    32 + *s*
+adder tree registered                              33 + *s*
+kick slice *s* in the east port register           34 + *s*
+clip flag of slice *s* registered                  34 + *s*
+clip event registered for the status word          35 + *s*
 =================================================  ========================
 
-The latency from slice 0 in to kick slice 0 out is 33 cycles, for every
-bucket, against the limit of 40. The seven spare cycles are kept as a reserve
-for a stage that placed timing may demand.
+The latency from slice 0 in to kick slice 0 out is 34 cycles, for every
+bucket, against the limit of 40. It was 33 in releases 1.0 to 1.3, before the
+port registers. The east framing outputs are the input framing delayed by the
+same 34 cycles. The six spare cycles are kept as a reserve for a stage that
+placed timing may demand.
+
+Every schedule of the block (basis reads, table-write decisions, history reads
+and writes, MAC issues, bank commits, the sets in use and the buckets in
+flight) is taken from the slot position and the tags. Both follow the port
+registers, so the schedules keep their relations to each other and to the
+stream.
 
 MAC schedule
 ~~~~~~~~~~~~
 
 One complex multiply-accumulate unit (four 16 x 12 multipliers) serves every
 mode, so it must take exactly 16 issues in every 16-cycle slot. An issue is
-counted at the edge that loads the MAC operand register. At slot edges 4 to 7
-the unit takes the current-turn MACs of the previous bucket (its edges 20 to
-23). At slot edges 8 to 19 it takes the 12 history MACs of the current bucket,
-in the order mode 0 taps 1 to 3, mode 1 taps 1 to 3, and so on. Their history
-addresses are registered at edges 6 to 17 and read at macro edges 7 to 18.
+counted at the edge that loads the MAC operand register. Slot edges are
+counted like bucket edges, from the capture of the slot's slice 0, and run
+past 15 into the next slot. At slot edges 5 to 8 the unit takes the
+current-turn MACs of the previous bucket (its edges 21 to 24). At slot edges 9
+to 20 it takes the 12 history MACs of the current bucket, in the order mode 0
+taps 1 to 3, mode 1 taps 1 to 3, and so on. Their history addresses are
+registered at edges 7 to 18 and read at macro edges 8 to 19.
 
-The history pair is therefore read at slot edges 7 to 18, written at slot edge
-5, and idle at 3, 4 and 6. Both macros of the pair are read with the same
-address, and a mode multiplexer selects the amplitude of the mode at issue.
-The history sums of a bucket are held in one of two partial-sum banks, chosen
-by bucket parity, until its current-turn MACs complete them.
+The history pair is therefore read at slot edges 8 to 19, written at slot edge
+6 (the previous bucket's edge 22), and idle at 4, 5 and 7. The write and the
+reads come from disjoint slot positions in ``mode_filter``, so no history
+write meets a read. Both macros of the pair are read with the same address,
+and a mode multiplexer selects the amplitude of the mode at issue.
+
+Each mode has one partial sum. The tap 1 product of mode *m* starts it at edge
+11 + 3\ *m* of a bucket, the current-turn product completes it at edge
+23 + *m*, and the filter takes it at the next edge. The next bucket starts it
+again at edge 27 + 3\ *m* of the first, so one sum register per mode is
+enough.
 
 Bucket tag
 ~~~~~~~~~~
 
-Every bucket gets a tag at slice 0: the turn slot (turn number modulo 8), the
-basis set, the configuration bank, the history credit, and the filled,
-valid-turn and turn-marker bits. The tag travels with the bucket's data, and
-every stage takes its history slot, set, taps, gains and shifts from the tag,
-never from a live counter or register. Bucket 63 starts at turn cycle 1008, so
-its history reads, MACs and kicks run into the next turn, which may already use
-another set and bank.
+Every bucket gets a tag at edge 1, formed from slice 0 in the port registers:
+the turn slot (turn number modulo 8), the basis set, the configuration bank,
+the history credit, and the filled, valid-turn and turn-marker bits. It moves
+from ``tag0`` to ``tag1`` at edge 17 and to ``tag2`` at edge 33. The tag
+travels with the bucket's data, and every stage takes its history slot, set,
+taps, gains and shifts from the tag, never from a live counter or register.
+Bucket 63 starts at turn cycle 1008, so its history reads, MACs and kicks run
+into the next turn, which may already use another set and bank.
 
 The bank bit of ``tag1`` selects the rounding shift of the projection lanes
 and the gain of every mode, some 60 gates from the west column to the mode
@@ -210,14 +239,18 @@ in registers of its own, all loaded like ``tag1``:
 * one ``tag1_bank_gain`` per mode
 
 With three modes that makes 7 registers. A copy per lane would make 10, and
-the core domain would then need a scan chain of 411 flops (see
-`Scan chains`_). Synthesis would merge registers with the same D, clock and
-reset, so it keeps these by name (``keep_registers`` in the flow settings),
-counts them in ``copies.rpt`` and stops unless every one of them survives.
+the three more core flops (2,480 in release 1.4) would need a core chain of
+414, one longer than the split allows (see `Scan chains`_), so the copies are
+per mode. Synthesis would merge
+registers with the same D, clock and reset, so it keeps these by name
+(``keep_registers`` in the flow settings), counts them in ``copies.rpt`` and
+stops unless every one of them survives.
 
-The filled bit formed at slice 0 is final only at slice 15. A slot whose
-framing breaks later is cleared to empty before the amplitude register loads
-at edge 20, so it writes zeros and gives no kick.
+The framing check compares each slice in the second stage with ``tag0``, one
+edge behind the tag, so the filled bit formed from slice 0 is final only when
+slice 15 has been checked, as the tag moves to ``tag1`` at edge 17. A slot
+whose framing breaks is cleared to empty by then, before the amplitude
+register loads at edge 21, so it writes zeros and gives no kick.
 
 Configuration banks
 ~~~~~~~~~~~~~~~~~~~
@@ -225,8 +258,8 @@ Configuration banks
 The core holds two configuration banks of PROJ_SHIFT, RESYN_SHIFT and, per
 mode, the four taps, the gain and the three offsets (476 bits). A commit is
 written into the bank that no bucket in flight uses. The next turn's first
-bucket takes it. A bucket is in flight from its slice 0 to its last kick slice
-(edge 48).
+bucket takes it. A bucket is in flight from the capture of its slice 0 in the
+port registers (edge 0) to its last kick slice (edge 49).
 
 Memories
 --------
@@ -250,16 +283,43 @@ Im of the upper mode, 12 bits each. History words hold the same order at 16
 bits each.
 
 * The basis pairs are read once per cycle while their stream carries a filled
-  slot. The projection pair reads at bucket edges 1 to 16, the resynthesis pair
-  at 29 to 44.
+  slot. The projection pair reads at bucket edges 2 to 17, the resynthesis pair
+  at 30 to 45.
 * The history pair takes 12 reads and one write per slot. Every bucket of a
   valid or aligned turn writes its amplitudes, zero for an empty slot, so a
   turn slot holds one whole turn. A turn slot not written since the reset reads
   as zero through the credit rule, since the macros themselves are not cleared.
-* Table writes come from the ring and land in an edge at which the pair has no
-  read. The set in use is taken from the pair's own read pipeline (the tags),
-  not from the input stream or ``kick_valid``, since the resynthesis pair reads
-  28 to 44 edges behind the input.
+* Table writes come from the ring and land at an edge at which the pair has no
+  read (see `Table writes`_).
+
+Table writes
+~~~~~~~~~~~~
+
+``table_writer`` decides a waiting word in a cycle in which its pair has no
+read request. The wrapper registers the write at the next edge and the macro
+writes one edge later, so a word decided in the cycle after edge *e* lands at
+macro edge *e* + 2. A pair's read request and its write enable are formed in
+the same cycle and registered at the same wrapper edge, and the enable is
+blocked by the request, so no word lands at an edge at which its macro is read.
+
+The set in use is taken from the pair's own read pipeline, the tags, and not
+from the input stream or ``kick_valid``, because the resynthesis pair reads a
+bucket 30 to 45 edges after its slice 0 is captured. A word is discarded when
+its set is in use by its pair:
+
+* projection pair: the set of ``tag_next`` in the cycle after edge 0, then of
+  ``tag0`` until the last address of the bucket, so for a word that would land
+  at edges 2 to 17, exactly the bucket's reads;
+* resynthesis pair: the sets of ``tag0``, ``tag1`` and ``tag2`` until the last
+  address of the bucket, so for a word that would land at edges 3 to 45.
+
+At a turn boundary the new set reaches the projection pair's decision through
+``tag_next`` while the marker that names it sits in the port register, in the
+cycle after edge 0 of bucket 0, so a word for that set decided then is
+discarded. One decided a cycle earlier, while the marker is still on the pins,
+lands at macro edge 1, before the set's first read at edge 2. The resynthesis
+window starts at ``tag0``, so that its decision needs no path from the west
+inputs to the east macros.
 
 Clocks
 ------
@@ -301,6 +361,12 @@ take the synchronized reset at a clock edge, so that a reset never moves a
 macro input inside its setup or hold window and the next node never sees a
 change between its clock edges.
 
+The west port registers take the core reset like the rest of the core and are
+cleared asynchronously. A slice held in them when the reset ends therefore
+never starts a bucket. After the release the cycle counter is not aligned, and
+every slot counts as empty until the port register samples the first turn
+marker.
+
 The ring node sees the core's in-reset flag through two ``clk_ring`` stages, so
 ``rst_core_n`` must stay low for at least three ``clk_ring`` edges. We set its
 minimum at four ``clk_ring`` cycles (200 ns, 24 ``clk_core`` cycles), which
@@ -329,31 +395,31 @@ placement, with the flops behind one clock gate kept together. A chain never
 ends on a synchronizer's first stage, and its last flop must hold a known value
 after reset, since it drives ``scan_out`` in functional use as well.
 
-The release 1.2 netlist has 2,458 core and 534 ring scan flops. One shift load
-takes as many ``clk_scan`` cycles as the longest chain, so we pick the split of
-the eight chains that makes it shortest:
+One shift load takes as many ``clk_scan`` cycles as the longest chain, so we
+pick the split of the eight chains that makes it shortest. The synthesized
+netlist of release 1.4 has 2,477 scan flops on ``clk_core`` and 535 on
+``clk_ring`` (2,458 and 534 in release 1.2), which gives the splits in the
+table. Six core chains (ports 0 to 5) and two ring chains (ports 6 and 7)
+still give the shortest load, 413 x 40 ns = 16.5 us, and no chain may be
+longer than that split's longest, 413 flops (``max_chain_length`` in the flow
+settings).
 
 =========== =========== ============= ============ ==================
 Core chains Ring chains Longest core  Longest ring One load at 25 MHz
 =========== =========== ============= ============ ==================
-7           1           352           534          21.4 us
-6           2           410           267          16.4 us
-5           3           492           178          19.7 us
+7           1           354           535          21.4 us
+6           2           413           268          16.5 us
+5           3           496           179          19.8 us
 =========== =========== ============= ============ ==================
 
-Six core chains (ports 0 to 5) and two ring chains (ports 6 and 7) give
-410 x 40 ns = 16.4 us per load, against 534 x 40 ns = 21.4 us for the seven and
-one chains of release 1.1. Chains must be balanced within 10% inside each
-domain, and none may be longer than 410 flops. Six such chains hold 2,460 core
-flops, two more than the netlist has. The domains differ by design, so a ring
-chain is shorter than a core chain.
+Chains must be balanced within 10% inside each domain. The domains differ by
+design, so a ring chain is shorter than a core chain.
 
-Spare flops (see Spare cells) have the scan flop's master but belong to no
-chain. From release 1.3 one of them, ``spare_g42_sdfrbp_0``, holds
-TABLE_LANDED on the ring clock (see `Using a spare`_). Its ``SCE`` and ``SCD``
-stay tied low, so it takes its functional D at every edge, in shift too, and
-the chains and their lengths stay those of release 1.2. Scan test therefore
-neither loads nor observes it.
+Spare flops (see `Spare cells`_) have the scan flop's master but belong to no
+chain. TABLE_LANDED (``table_landed_flag`` in ``ring_node``) is an ordinary
+ring-domain scan flop from release 1.4. In release 1.3 it was held on a spare
+flop outside every chain (see `Using a spare`_), which scan test could neither
+load nor observe.
 
 Timing budgets
 --------------
@@ -372,7 +438,10 @@ Setup uncertainty is 0.25 ns on clk_core and 1.0 ns on clk_ring and clk_scan;
 hold uncertainty is 0.05 ns. Every port is driven by ``sg13g2_buf_2`` and
 loaded with 20 fF. A slice input therefore has 8.333 - 3.3 - 0.25 = 4.78 ns
 to the port register, and a kick output 8.333 - 3.8 - 0.25 = 4.28 ns from it,
-less clock-to-output.
+less clock-to-output. No logic stands between a ``slice_*`` pin and its port
+register, so that budget holds a wire and the flop's setup, and about 4.54 ns
+remain once the 5% derate at both ends of the clock tree (about 0.24 ns) is
+taken off.
 
 Clock-skew schedule
 -------------------
@@ -394,23 +463,6 @@ other sink is unskewed (skew within 0.6 ns, insertion at most 2.7 ns), and
 registers that are directly connected or neighbours on a scan chain stay within
 0.3 ns of each other.
 
-One group of registers is clocked late on purpose, inside those limits. The
-turn marker ``slice_turn_start`` reaches the address and write registers of
-the two projection basis macros (``u_proj_basis_*/addr_q``, ``write_q``, 18
-registers) through some 20 gates of slot and set logic. An input path also
-loses the 5% derate at both ends of the tree (about 0.24 ns at 2.45 ns of
-insertion), since its budget counts from the mean register arrival. Those
-registers feed only the macros' A_ADDR, A_MEN, A_WEN and A_REN pins, which
-have several ns of setup to spare and gain A_ADDR hold from a later launch.
-The clock tree stage therefore puts them on branches of their own behind their
-leaves (``late_registers`` in the flow settings). This is not a planned
-offset, so the registers must stay within the 2.7 ns insertion and 0.6 ns
-skew of the unskewed sinks and within 0.3 ns of the registers that feed them.
-Their leaves arrive at about 2.55 ns at the slow corner, so the insertion
-limit leaves room for one buffer of about 0.1 ns. The branch takes buffers
-towards ``late_delay`` (0.2 ns) only while the next one keeps every register
-under ``late_insertion_limit`` (2.67 ns, which leaves 30 ps for routing).
-
 At the slow corner the history macro clock is 1.20 ns early, so its data is
 out 6.48 ns later, 5.28 ns after the mean register edge. That leaves 8.333 - 0.25 - 5.28 = 2.8 ns
 for the multiplexer, 400 um of route and setup. The basis read leaves
@@ -426,27 +478,30 @@ the macro clock pins, so that placed timing includes it.
 
 The core register tree is delayed behind the macro branch point until the
 longest macro branch can still be early by its offset, which puts its mean
-insertion at about 2.4 ns at the slow corner. The ring tree needs much less,
-but in scan capture both trees carry ``clk_scan`` and the ring-to-core
-payload paths would then race the late core clock. The ring tree is therefore
-delayed at its root to a mean insertion of 2.2 ns at the slow corner, within
-the same range. The two trees are then about 0.2 ns apart at the slow corner
+insertion at about 2.4 ns at the slow corner. Every register sits on an
+ordinary leaf. We expected the latest at about 2.59 ns, as in route-05
+(2.593 ns), which built the release 1.2 netlist without a late branch, and
+route-08, the layout of release 1.4, has it at 2.482 ns. The
+ring tree needs much less, but in scan capture both trees carry ``clk_scan``
+and the ring-to-core payload paths would then race the late core clock. The
+ring tree is therefore delayed at its root to a mean insertion of 2.2 ns at
+the slow corner, within the same range. The two trees are then about 0.2 ns apart at the slow corner
 and 0.15 ns at the fast one, and the capture hold check is left with a few
 paths for hold repair.
 
-Measured on route-04, the layout of release 1.0, with extracted parasitics (``make
-clock-report-final``), as the mean arrival at each group's macro clock pins
-less the mean arrival at the ``clk_core`` registers:
+Measured on route-08, the layout of release 1.4, with extracted parasitics
+(``make clock-report-final``), as the mean arrival at each group's macro clock
+pins less the mean arrival at the ``clk_core`` registers:
 
 =============== ========= ========= ========= =========
 Group           Plan slow Achieved  Plan fast Achieved
 =============== ========= ========= ========= =========
-``basis_ram``   -0.800    -0.776    -0.350    -0.314
-``history_ram`` -1.200    -1.238    -0.520    -0.506
+``basis_ram``   -0.800    -0.765    -0.350    -0.309
+``history_ram`` -1.200    -1.270    -0.520    -0.519
 =============== ========= ========= ========= =========
 
-Every offset is within 38 ps of plan. The hold repair that the schedule and the
-two trees leave took 97 buffers and delay cells, 704 um2 or 0.13% of the cell
+Every offset is within 70 ps of plan. The hold repair that the schedule and the
+two trees leave took 81 buffers and delay cells, 617 um2 or 0.11% of the cell
 area (``make area-report``), against the limit of 8%.
 
 Floorplan
@@ -672,27 +727,36 @@ grid and the block pins:
   diode can be added. New nets are kept short by the choice of group, and a
   violation must be repaired by routing alone (a layer change near the gate).
 
-Release 1.3 is the first fix made this way. It adds TABLE_LANDED (STATUS bit
-5, sticky) and sets REVISION (IDENT bits 7:4) to 1, both in the ring domain
-(interface notes, Register map, STATUS and Table writes). The sticky bit takes
+Release 1.3 edit
+^^^^^^^^^^^^^^^^
+
+Release 1.3 (release commit c0df3b4) is the one fix made this way so far, and
+it serves as the worked example of the method. On release 1.2's routed
+database it added TABLE_LANDED (STATUS bit 5, sticky) and set REVISION (IDENT
+bits 7:4) to 1, both in the ring domain (interface notes, Register map, STATUS
+and Table writes). From release 1.4 the function is in the RTL
+(``ring_node``), its flop is an ordinary ring-domain scan flop, REVISION is 2,
+and the nine spares that the edit used are plain spares again.
+
+The edit built the sticky bit as
 
    *next* = *set* | (*Q* & ~\ *clear*)
 
 where *set* is ``table_finish & ~table_result_ring`` in ``config_sync``, true
 in the edge at which TABLE_BUSY falls for a word that is in its macro, and
-*clear* is the STATUS write with write data bit 5. Two terms join the read
-data: bit 5 of ``read_value`` gains *load* & (``in_data`` = 0x02) & *Q*, and
-bit 4 gains *load* & (``in_data`` = 0x00). ``read_value`` loads only at
+*clear* is the STATUS write with write data bit 5. Two terms joined the read
+data: bit 5 of ``read_value`` gained *load* & (``in_data`` = 0x02) & *Q*, and
+bit 4 gained *load* & (``in_data`` = 0x00). ``read_value`` loads only at
 ``address_byte & read_ours`` (*load*), and the library has no enable flop, so
 its D cone holds the register through a multiplexer. A term ORed in at D
-without *load* would act at every edge and corrupt other reads. Each term is
-therefore gated with *load* and ORed in after the old cone. The decode is
+without *load* would act at every edge and corrupt other reads. Each term was
+therefore gated with *load* and ORed in after the old cone. The decode was
 taken from ``in_data``, which addresses the read multiplexer while it holds
 byte 1 of the frame.
 
 Synthesis keeps the names of registers and ports only, so the write strobe,
 the load enable and the address decodes have no net of their own name.
-``eco/eco2/nodes.txt`` gives each as a function of register outputs, with the
+``eco/eco2/nodes.txt`` gave each as a function of register outputs, with the
 registers whose D cones hold it (``sticky[*]`` or ``read_value[*]``).
 ``scripts/eco_nodes.py`` simulates every net of those cones whose support lies
 within the function's registers over all their values, and keeps the nets
@@ -711,7 +775,7 @@ Node              Function                         Net taken                  Ot
 ================  ===============================  =========================  ======================================
 
 Each spare is the first free cell of its type in the group whose centre lies
-nearest the mean position of the cells that it joins. The change uses one
+nearest the mean position of the cells that it joins. The change used one
 flop and eight gates from four groups: two of the dense share by the ring
 node (g42 and g43), one of the west grid (g08) and one of the centre grid
 (g16).
@@ -730,44 +794,46 @@ Spare                     Function
 ``spare_g16_or2_0``       D of ``read_value[4]``, the old D or the bit 4 term
 ========================  =====================================================================
 
-Counted from register outputs, the change would take up to about 40 gates.
-The netlist already had the write strobe, the load enable with its
+Counted from register outputs, the change would have taken up to about 40
+gates. The netlist already had the write strobe, the load enable with its
 complement and both decodes as nets, and the Q_N output of
-``table_result_ring``, open in release 1.2, gives ~\ ``table_result_ring``
-without an inverter. Only the new terms take spares, and no buffer is
+``table_result_ring``, open in release 1.2, gave ~\ ``table_result_ring``
+without an inverter. Only the new terms took spares, and no buffer was
 needed.
 
-The flop must have the clock, edge and reset of the sticky bits in
-``ring_node``, so that it adds no crossing. The edit walks back from the clock
-pin of ``sticky[15]`` through the tree's buffers to the root of the ungated
-ring register tree, and takes the leaf nearest the flop that drives registers
-and has fewer than 8 loads. In run eco-02 that was
-``clknet_5_14_0_ring_clock_regs``, the nearest of 32 such leaves, with 4
-loads before the change. ``RESET_B`` takes the reset net of the nearest ``u_ring_node``
-register whose net has fewer than 8 loads, ``net12358``, which had 7 loads
-and now has 8. ``SCE`` and ``SCD`` stay on ``spare_g42_low``, so the flop is
-on no chain (see `Scan chains`_). Every other input of the nine cells is in
-use. Branches are cut from five tie nets (``spare_g08_low``,
-``spare_g16_low``, ``spare_g42_low``, ``spare_g42_high`` and
-``spare_g43_low``), and the other 711 spares stay tied with open outputs.
+The flop had to have the clock, edge and reset of the sticky bits in
+``ring_node``, so that it added no crossing. The edit walked back from the
+clock pin of ``sticky[15]`` through the tree's buffers to the root of the
+ungated ring register tree, and took the leaf nearest the flop that drives
+registers and has fewer than 8 loads. In run eco-02 that was
+``clknet_5_14_0_ring_clock_regs``, the nearest of 32 such leaves, with 4 loads
+before the change. ``RESET_B`` took the reset net of the nearest
+``u_ring_node`` register whose net had fewer than 8 loads, ``net12358``, which
+went from 7 loads to 8. ``SCE`` and ``SCD`` stayed on ``spare_g42_low``, so
+the flop was on no chain and scan test could neither load nor observe it.
+Every other input of the nine cells was in use. Branches were cut from five
+tie nets (``spare_g08_low``, ``spare_g16_low``, ``spare_g42_low``,
+``spare_g42_high`` and ``spare_g43_low``), and the other 711 spares stayed
+tied with open outputs.
 
-The edit changes the pins of 27 nets: the 10 new nets on spare outputs (named
-``eco2_*``), 12 existing signal nets that gain or lose a load (the clock leaf,
-the reset net and the old D nets of ``read_value[5]`` and ``read_value[4]``
-among them) and the 5 tie nets. In run eco-02 the incremental global route
-rerouted those 27 with no overflow, detailed routing left no violation, and
-no net broke the antenna rule. The change is in the ring domain, with a 50 ns
-period. The flow's own timing of the final database (its own extraction, not
-sign-off's) gave +0.139 ns of setup at the slow corner and +0.085 ns of hold
-at the fast corner, against +0.139 ns and +0.086 ns on release 1.2's final
-database.
+The edit changed the pins of 27 nets: the 10 new nets on spare outputs (named
+``eco2_*``), 12 existing signal nets that gained or lost a load (the clock
+leaf, the reset net and the old D nets of ``read_value[5]`` and
+``read_value[4]`` among them) and the 5 tie nets. In run eco-02 the
+incremental global route rerouted those 27 with no overflow, detailed routing
+left no violation, and no net broke the antenna rule. The change was in the
+ring domain, with a 50 ns period. The flow's own timing of the final database
+(its own extraction, not sign-off's) gave +0.139 ns of setup at the slow
+corner and +0.085 ns of hold at the fast corner, against +0.139 ns and
++0.086 ns on release 1.2's final database.
 
 Functional ECO
 --------------
 
-A functional change to a signed-off release can be made as an ECO on its
-routed database. The release's RTL, constraints and flow scripts stay as they
-are, so that ``make gds`` still rebuilds the release. The ECO has a name
+The RTL is frozen as of commit aa7fb16 (release 1.4). A functional change to a
+signed-off release can be made as an ECO on its routed database. The
+release's RTL, constraints and flow scripts stay as they are, so that ``make
+gds`` still rebuilds the release. The ECO has a name
 (NAME below), and the targets of the Makefile build and check it with
 ``ECO=NAME BUILD=build/NAME``, once ``make gds`` has built the release's
 final database under ``build/flow``. An ECO is either metal-only, which
@@ -879,8 +945,8 @@ A metal-only ECO has ``cells_added``, ``cells_removed``, ``cells_resized``
 and ``cells_moved`` at 0 as targets, and ``nets_rerouted`` in a range derived
 from its edit. Every net whose pins change loses its wires and is routed
 again, which gives the lower end. The router may also move neighbours to make
-room, and we allow up to half as many again. The release 1.3 edit changes the
-pins of 27 nets, so the range is 27 to 40 (27 x 1.5 = 40.5). Run eco-02
+room, and we allow up to half as many again. The release 1.3 edit changed
+the pins of 27 nets, so its range was 27 to 40 (27 x 1.5 = 40.5). Run eco-02
 rerouted 28 nets, one of them a neighbour (``net14406``).
 
 The project checks of the final database (``scan-shift-final``, with the
@@ -892,16 +958,20 @@ the release, and ``eco-except-check`` with them. A metal-only ECO adds
 which lists the layers that differ from the release's GDS and fails if any
 other than the drawing layers of Metal1 to Metal5 and Via1 to Via4 does.
 ``scan-shift``, ``check-floorplan`` and ``clock-report`` check stages of the
-release build and refuse to run with ``ECO`` set. ``make signoff`` builds
-release 1.2 and the ECO eco2, runs the project checks of both and both
-sign-off configurations, and fails if any of them failed.
+release build and refuse to run with ``ECO`` set. For release 1.3, ``make
+signoff`` built release 1.2 and the ECO eco2, ran the project checks and the
+sign-off configurations of both, and failed if any of them failed.
 
 Release 1.1 used the cone copy for KICK_CLIPPED (run eco-01), with patches of
 the RTL, model and bench and ``u_ring_node/read_value[15]_reg`` as the
 rewired register, since STATUS bit 15 joins the read multiplexer. Release 1.2
 takes the change into the RTL of record (see `Resynthesis`_), so the patches
 and the ECO's configuration are kept in the release 1.1 commit only. The cone
-copy stage scripts have not been run on the release 1.2 database.
+copy stage has not been run since, on release 1.2's database or a later one.
 
 Release 1.3 is the metal-only ECO eco2 on release 1.2's database, for
-TABLE_LANDED and the IDENT revision (see `Using a spare`_).
+TABLE_LANDED and the IDENT revision (see `Release 1.3 edit`_). Release 1.4
+takes both into the RTL of record, so the patches, the edit and the sign-off
+configuration of eco2 are kept in the release 1.3 commit only, from which
+release 1.3 still builds. The metal-only stage, its scripts and its checks
+stay for the next change.

@@ -9,7 +9,6 @@ TURN_CYCLES = SLICES * SLOTS
 MIN_MODES = 2
 MAX_MODES = 4
 TAPS = 4
-LATENCY = 33
 MAX_CREDIT = 7
 
 PROJECTION = 0
@@ -18,6 +17,22 @@ RESYNTHESIS = 1
 FILLED = "filled"
 EMPTY = "empty"
 BROKEN = "broken"
+
+# PIPELINE EDGES
+# Counted from the edge that takes slice 0 of a bucket into the west port register. A step that
+# repeats per slice, mode or kick slice adds its number.
+PORT_EDGE = 0
+BASIS_READ_EDGE = 2
+ACCUMULATE_EDGE = 5
+AMPLITUDE_EDGE = 21
+HISTORY_WRITE_EDGE = 22
+GAINED_EDGE = 26
+RESYNTHESIS_READ_EDGE = 30
+RESYNTHESIS_LOAD_EDGE = 31
+KICK_EDGE = 34
+
+LATENCY = KICK_EDGE - PORT_EDGE
+LATENCY_LIMIT = 40
 
 SliceCycle = collections.namedtuple("SliceCycle", "turn_start bunch_start valid basis_set data")
 KickCycle = collections.namedtuple("KickCycle", "turn_start bunch_start valid data")
@@ -319,6 +334,31 @@ def run(tables, configs, stream, modes):
     kicks = [KickCycle(*values) for values in outputs]
     return Result(modes=modes, outputs=kicks, buckets=buckets, markers=markers,
                   marker_errors=marker_errors)
+
+
+# RING REGISTERS
+
+IDENT_CODE = 0x4C
+REVISION = 2
+STATUS_RESET = 0x0100
+TABLE_LANDED = 1 << 5
+TABLE_DISCARDED = 1 << 9
+TABLE_ABORTED = 1 << 10
+STICKY_BITS = 0xff20
+
+
+def ident(modes):
+    return IDENT_CODE << 8 | REVISION << 4 | modes
+
+
+# Sticky bits after one clk_ring edge. An event in the edge of a clearing write leaves its bit set.
+def sticky_next(status, events, clear):
+    return (status & ~(clear & STICKY_BITS)) | (events & STICKY_BITS)
+
+
+# Bit set as TABLE_BUSY falls after a table write that the core decided
+def table_outcome(discarded):
+    return TABLE_DISCARDED if discarded else TABLE_LANDED
 
 
 # CASE FILES

@@ -151,16 +151,30 @@ def test_latency(modes):
     stream = filled(bunch, marker=True) + empty() * 4 + filled(bunch) + empty() * 8
     result = model.run(latency_tables(), [(0, latency_config())], stream, modes)
     outputs = result.outputs
+    first = model.LATENCY
+    second = first + 5 * model.SLICES
 
     # a0 = 512 * 2047 / 1024 = 1024, f0 = 512, kick slice s = 512 (s + 1)
-    assert outputs[:33] == [IDLE] * 33
-    assert outputs[33] == model.KickCycle(1, 1, 1, 512)
-    assert outputs[34] == model.KickCycle(0, 0, 1, 1024)
-    assert outputs[47] == model.KickCycle(0, 0, 1, 7680)
-    assert outputs[48] == model.KickCycle(0, 0, 1, 8191)
-    assert outputs[49:113] == [IDLE] * 64
-    assert outputs[113] == model.KickCycle(0, 1, 1, 512)
-    assert outputs[129:] == [IDLE] * (len(stream) - 129)
+    assert outputs[:first] == [IDLE] * first
+    assert outputs[first] == model.KickCycle(1, 1, 1, 512)
+    assert outputs[first + 1] == model.KickCycle(0, 0, 1, 1024)
+    assert outputs[first + 14] == model.KickCycle(0, 0, 1, 7680)
+    assert outputs[first + 15] == model.KickCycle(0, 0, 1, 8191)
+    assert outputs[first + 16:second] == [IDLE] * 64
+    assert outputs[second] == model.KickCycle(0, 1, 1, 512)
+    assert outputs[second + 16:] == [IDLE] * (len(stream) - second - 16)
+
+
+def test_pipeline_edges():
+    assert model.LATENCY == 34
+    assert model.LATENCY_LIMIT - model.LATENCY == 6
+
+    # each step has its inputs: slice 15 accumulated before rounding, the amplitude before its history
+    # write, and the gained amplitude of the last mode before the resynthesis operands load
+    assert model.BASIS_READ_EDGE < model.ACCUMULATE_EDGE
+    assert model.ACCUMULATE_EDGE + model.SLICES - 1 < model.AMPLITUDE_EDGE < model.HISTORY_WRITE_EDGE
+    assert model.GAINED_EDGE + model.MAX_MODES - 1 < model.RESYNTHESIS_LOAD_EDGE
+    assert model.RESYNTHESIS_READ_EDGE < model.RESYNTHESIS_LOAD_EDGE < model.KICK_EDGE
 
 
 @pytest.mark.parametrize("modes", ALL_MODES)
@@ -178,7 +192,7 @@ def test_mode_sum(modes):
     bucket = result.buckets[0]
     assert bucket.amplitudes == [(2, 0), (20, 0), (200, 0), (2000, 0)][:modes]
     assert bucket.gained == [(1, 0), (10, 0), (100, 0), (1000, 0)][:modes]
-    assert result.outputs[33] == model.KickCycle(1, 1, 1, {2: 11, 3: 111, 4: 1111}[modes])
+    assert result.outputs[model.LATENCY] == model.KickCycle(1, 1, 1, {2: 11, 3: 111, 4: 1111}[modes])
     limited = model.run(model.Tables(entries), [(0, config.for_modes(modes))], stream, modes)
     assert limited.outputs == result.outputs
 
@@ -221,7 +235,8 @@ def test_markers():
     assert result.marker_errors == [517, 32 + 2 * model.TURN_CYCLES]
     assert [bucket.start for bucket in result.buckets[:2]] == [32, 48]
     assert result.buckets[2 * model.SLOTS].basis_set == 4
-    assert [cycle for cycle, kick in enumerate(result.outputs) if kick.turn_start] == [65, 1089]
+    markers = [32 + model.LATENCY, 32 + model.TURN_CYCLES + model.LATENCY]
+    assert [cycle for cycle, kick in enumerate(result.outputs) if kick.turn_start] == markers
 
 
 @pytest.mark.parametrize("modes", ALL_MODES)
@@ -285,18 +300,18 @@ def test_clip_boundaries(rounded, kick, head):
     # g0 = a0 / 2 rounded half up, K14 = 4 g0 + g1 lands at 65532 +- 8, and round(K14, 3) is the boundary
     sums = model.rounded_kicks(bucket.gained, clip_tables(), 0, 3, MODES)
     assert sums[CLIP_SLICE] == rounded
-    assert result.outputs[33 + CLIP_SLICE] == model.KickCycle(0, 0, 1, kick)
+    assert result.outputs[model.LATENCY + CLIP_SLICE] == model.KickCycle(0, 0, 1, kick)
     clipped = abs(rounded + 0.5) > 8192
     assert bucket.clipped == ([CLIP_SLICE] if clipped else [])
-    assert result.kick_clips == ([33 + CLIP_SLICE] if clipped else [])
+    assert result.kick_clips == ([model.LATENCY + CLIP_SLICE] if clipped else [])
 
 
 def test_clip_later_slice():
     stream = filled([0, 0, 2047, 14] + [0] * 12, marker=True) + empty() * 4
     result = model.run(clip_tables(), [(0, clip_config())], stream, MODES)
-    assert result.outputs[33 + CLIP_SLICE].data == 2048
-    assert result.outputs[34 + CLIP_SLICE].data == 8191
-    assert result.kick_clips == [34 + CLIP_SLICE]
+    assert result.outputs[model.LATENCY + CLIP_SLICE].data == 2048
+    assert result.outputs[model.LATENCY + CLIP_SLICE + 1].data == 8191
+    assert result.kick_clips == [model.LATENCY + CLIP_SLICE + 1]
 
 
 def test_clip_needs_a_kicked_bucket():
@@ -310,10 +325,35 @@ def test_clip_needs_a_kicked_bucket():
 
     # the bunch ahead of the marker, the empty slot and the broken slot all carry the clipping bunch's data
     assert [bucket.framing for bucket in result.buckets] == [model.FILLED, model.EMPTY, model.BROKEN, model.FILLED] + [model.EMPTY] * 4
-    assert result.kick_clips == [16 + 33 + CLIP_SLICE, 64 + 33 + CLIP_SLICE]
+    assert result.kick_clips == [16 + model.LATENCY + CLIP_SLICE, 64 + model.LATENCY + CLIP_SLICE]
 
     # without a configuration nothing is kicked, so nothing is clipped
     assert model.run(clip_tables(), [(1, clip_config())], stream, MODES).kick_clips == []
+
+
+# RING REGISTERS
+
+@pytest.mark.parametrize("modes", ALL_MODES)
+def test_ident(modes):
+    assert model.ident(modes) == 0x4C20 | modes
+
+
+def test_table_outcome():
+    assert model.table_outcome(discarded=False) == model.TABLE_LANDED == 0x0020
+    assert model.table_outcome(discarded=True) == model.TABLE_DISCARDED == 0x0200
+
+
+def test_table_landed_sticky():
+    status = model.sticky_next(model.STATUS_RESET, model.table_outcome(discarded=False), 0)
+    assert status == 0x0120
+
+    # a clearing write in the edge of a new event leaves the bit set
+    assert model.sticky_next(status, model.TABLE_LANDED, model.TABLE_LANDED) == 0x0120
+
+    # bit 5 at 0 keeps TABLE_LANDED, bit 5 at 1 clears it, and live bits ignore the write
+    assert model.sticky_next(status, 0, 0xffdf) == 0x0020
+    assert model.sticky_next(status, 0, 0x003f) == 0x0100
+    assert model.sticky_next(status | model.TABLE_ABORTED, 0, 0x0420) == 0x0100
 
 
 # CASE FILES

@@ -16,7 +16,10 @@ in the RTL, spare cells, six core and two ring chains) against the
 requirements and the project as built gave B1 to B6. A reading of the release
 1.3 plan (TABLE_LANDED and the IDENT revision as a metal-only ECO on the spare
 cells of release 1.2) against the requirements and the project as built at
-release 1.2 gave M1 to M5.
+release 1.2 gave M1 to M5. A reading of the release 1.4 plan (a registered
+west stream with latency 34, no late clock branch, and TABLE_LANDED in the
+RTL) against the requirements and the project as built at releases 1.2 and
+1.3 gave W1 to W4.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +250,23 @@ release 1.2 gave M1 to M5.
      - low
      - No layer other than the drawing layers of Metal1 to Metal5 and Via1 to Via4 may differ, and the comparison lists those that do (``scripts/mask_changes.py``).
      - ``make mask-changes`` on the release 1.3 GDS, in ``make signoff``. Run eco-02: passed with all nine layers changed, and failed on a GDS copy with one nand2 moved by 0.48 um.
+   * - W1
+     - If every use of the stream simply takes the port register's copy, the tag loads one edge later while the framing check still compares a copy one stage deep. At slot position 15 that copy holds slice 0 of the next slot, so every filled bucket is marked broken, writes zeros and gives no kick, and the workload measures 0 kick slices per cycle. Port registers on ``slice_valid`` and ``slice_bunch_start`` with the D of the existing ones would also be merged by synthesis, so 19 new flops would come out 17.
+     - medium
+     - Each use keeps its relation to the stream, one edge later: valid and bunch start get a second stage beside the data's, so the new flops are 5 port registers, 2 framing bits and 12 data bits, none sharing D, clock and reset with another register (specification, Pipeline and latency).
+     - Bench ``test=workload`` (latency 34 for every bunch, ``FIGURE kick_slices_per_cycle`` 1.0) and the framing breaks at slice 1 and slice 15 in ``test=resets_core``; a copy of the RTL with the framing check on the first stage gave 0 kick slices per cycle. ``make check-floorplan`` compares the scan flops with the specification's 2,477 core and 535 ring; run route-08 passed, and the check failed with the core count set to 2,475.
+   * - W2
+     - The plan said that the clip flag's eight-edge bound moves. It does not, since KICK_CLIPPED counts from the edge that drives the kick. KICK_ENABLED, TURN_MARKER_ERROR and SLOT_FRAMING_ERROR, which come from the west input, now join the status word at the second core edge after the edge that samples the input.
+     - low
+     - The interface notes' sentence on those three changes (STATUS). Words still leave more than two core cycles after a ring edge, so the eight-edge bound holds.
+     - Bench ``test=resets_core``: TURN_MARKER_ERROR and SLOT_FRAMING_ERROR at exactly the ``clk_ring`` edge measured for KICK_CLIPPED at each of the 18 phases, and all three bits at the eight-edge bound. Copies of the RTL with either error one edge late failed. KICK_ENABLED is checked at the bound only (verification notes, Known weaknesses).
+   * - W3
+     - The plan put the late branch's gain at 0.1 ns. It was 0.063 ns (+0.100 ns in route-05, +0.163 ns in route-07).
+     - low
+     - Figure corrected. The late branch is gone from the flow.
+     - Run records route-05 and route-07 (figures), route-08 (no late branch, ``late_registers`` and its options removed).
+   * - W4
+     - The plan expected insertion of about 2.55 ns without the late branch, which is the arrival of the late registers' own leaves. Route-05, the same netlist without the branch, reached 2.593 ns.
+     - low
+     - Figure corrected to about 2.59 ns, inside the 2.7 ns limit.
+     - ``make clock-report-final`` on route-08: insertion 2.482 ns at most against 2.7 ns (mean 2.407, skew 0.233 ns slow), every offset within 70 ps of plan.

@@ -30,14 +30,16 @@ route-07     b097f21  GDS         +0.163    0.000     +0.065     0         0    
 release-1.2  2cb8558  GDS         +0.163    0.000     +0.065     0         0    562,566          `release_1_2.rst`_
 eco-02       ee81c3f  GDS (ECO)   +0.163    0.000     +0.065     0         0    562,566          `eco_02.rst`_
 release-1.3  c0df3b4  GDS (ECO)   +0.163    0.000     +0.065     0         0    562,566          `release_1_3.rst`_
+route-08     02a7480  GDS         +0.522    0.000     +0.055     0         0    564,643          `route_08.rst`_
 ===========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
 
 All runs had MODES = 3 and 8 threads. Up to release-1.1 the floorplan was
 die 2077.92 x 1038.96 um at 52.09% starting utilization; from place-04 the
 same floorplan is held as numbers in the settings and the release 1.2 netlist
 starts at 52.21% (place-04) or 52.12% (route-05 on). The layout picture of the current release is
-``layout_final.png``, made by ``make picture`` (route-07, with the spare
-groups in blue; route-04's is in its release commit), ``layout_route_05.png``
+``layout_final.png``, made by ``make picture`` (route-08, with the spare
+groups in blue; route-04's is in its release commit), ``layout_route_07.png``
+is route-07, ``layout_route_05.png``
 and ``layout_route_06.png`` are route-05 and route-06, and ``layout_place.png`` is place-02. ``fill_01.rst`` records the trial fill that decided where fill is
 done. eco-02 is the metal-only ECO of release 1.3 on route-07's database;
 ``layout_eco2.png`` and ``layout_eco2_detail.png`` mark the spares that it
@@ -68,13 +70,14 @@ signs off both, and its row gives the ECO's figures.
 .. _release_1_2.rst: release_1_2.rst
 .. _eco_02.rst: eco_02.rst
 .. _release_1_3.rst: release_1_3.rst
+.. _route_08.rst: route_08.rst
 
 ``signoff.csv`` holds the figures of the run ``signoff run
-signoff/launeddas_wbd.toml --record --out build/signoff/r12e`` on route-07
-(SIGNOFF PASS, 29 checks passed, ``record`` not applicable while recording),
-written by that command. Sign-off's ``record`` check holds later runs to
-within 2% of them. The rows under ``launeddas_wbd_eco2`` are those of
-``signoff run signoff/launeddas_wbd_eco2.toml --record --out
-build/signoff/eco2-rec`` on eco-02 (SIGNOFF PASS, 30 checks passed). Release
-1.0's figures (route-04) and the ECO's of release 1.1 (eco-01, under
-``launeddas_wbd_eco1``) are in the file at commit 3fe337b.
+signoff/launeddas_wbd.toml --record --out build/signoff/route08`` on route-08
+(SIGNOFF PASS, 29 checks passed, ``record`` not applicable while recording), written by that command. Sign-off's ``record`` check
+holds later runs to within 2% of them. The rows under ``launeddas_wbd_eco2``
+are those of ``signoff run signoff/launeddas_wbd_eco2.toml --record --out
+build/signoff/eco2-rec`` on eco-02 (SIGNOFF PASS, 30 checks passed), kept for
+release 1.3. Route-07's figures (release 1.2) are in the file at commit
+c0df3b4, and release 1.0's (route-04) and the ECO's of release 1.1 (eco-01,
+under ``launeddas_wbd_eco1``) at commit 3fe337b.

@@ -69,5 +69,5 @@ The release figures are those of route-07 (``runs/route_07.rst``). Setup at
 the slow corner is +0.163 ns, 5 ps short of release 1.1's +0.168 ns, and is
 listed in ``signoff/pending``.
 
-.. image:: layout_final.png
+.. image:: layout_route_07.png
    :width: 700

@@ -5,7 +5,7 @@ Commit b097f21 to GDS at 8 threads (run r12e in the logs), with the project
 checks and ``signoff run signoff/launeddas_wbd.toml --record --out
 build/signoff/r12e`` in its own worktree. This is the layout of release 1.2.
 
-.. image:: layout_final.png
+.. image:: layout_route_07.png
    :width: 700
 
 The spare groups are drawn in blue. Synthesis to stitching matches route-05

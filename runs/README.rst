@@ -31,6 +31,7 @@ release-1.2  2cb8558  GDS         +0.163    0.000     +0.065     0         0    
 eco-02       ee81c3f  GDS (ECO)   +0.163    0.000     +0.065     0         0    562,566          `eco_02.rst`_
 release-1.3  c0df3b4  GDS (ECO)   +0.163    0.000     +0.065     0         0    562,566          `release_1_3.rst`_
 route-08     02a7480  GDS         +0.522    0.000     +0.055     0         0    564,643          `route_08.rst`_
+release-1.4  dd1d9c1  GDS         +0.522    0.000     +0.055     0         0    564,643          `release_1_4.rst`_
 ===========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
 
 All runs had MODES = 3 and 8 threads. Up to release-1.1 the floorplan was
@@ -71,6 +72,7 @@ signs off both, and its row gives the ECO's figures.
 .. _eco_02.rst: eco_02.rst
 .. _release_1_3.rst: release_1_3.rst
 .. _route_08.rst: route_08.rst
+.. _release_1_4.rst: release_1_4.rst
 
 ``signoff.csv`` holds the figures of the run ``signoff run
 signoff/launeddas_wbd.toml --record --out build/signoff/route08`` on route-08

@@ -8,6 +8,7 @@ module config_sync
   input  logic                  core_reset_n,
   input  logic                  ring_clock,
   input  logic                  ring_reset_n,
+  input  logic                  test_enable,
 
   input  logic [BANK_WIDTH-1:0] ring_bank,
   input  logic                  commit_start,
@@ -88,8 +89,10 @@ module config_sync
   logic                  target_was_landed;
   logic [1:0]            bank_hold_count;
   logic                  bank_capture;
-  logic [USED_WIDTH-1:0] bank0;
-  logic [USED_WIDTH-1:0] bank1;
+  logic [1:0]            bank_load;
+  logic [1:0][USED_WIDTH-1:0] bank;
+  logic                  table_word_load;
+  logic                  table_word_clock;
   logic                  table_request_core;
   logic                  table_ack;   // toggle
   logic                  table_pending;
@@ -342,24 +345,77 @@ module config_sync
     end
   end
 
-  always_ff @(posedge core_clock or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      bank0 <= '0;
-      bank1 <= '0;
-    end else if (bank_capture) begin
-      if (bank_target) begin
-        bank1 <= ring_bank[USED_WIDTH-1:0];
+  // BANK REGISTERS
+  // A bank loads only at a commit, so it runs on gated clocks and has no recirculating multiplexer.
+  // Each bank has one gate per destination unit, placed with the flops of that field. The ring bank
+  // is held by the commit handshake for the whole capture edge, gated or not.
+  assign bank_load[0] = bank_capture & ~bank_target;
+  assign bank_load[1] = bank_capture & bank_target;
+
+  for (genvar index = 0; index < 2; index++) begin : g_bank
+    logic                       projection_clock;
+    logic                       resynthesis_clock;
+    logic                       mode_clock;
+    logic [3:0]                 projection_shift;
+    logic [3:0]                 resynthesis_shift;
+    logic [USED_WIDTH-1:8]      modes;
+
+    clock_gate u_projection_gate (
+      .clk         (core_clock),
+      .enable      (bank_load[index]),
+      .test_enable (test_enable),
+      .clk_gated   (projection_clock)
+    );
+
+    clock_gate u_resynthesis_gate (
+      .clk         (core_clock),
+      .enable      (bank_load[index]),
+      .test_enable (test_enable),
+      .clk_gated   (resynthesis_clock)
+    );
+
+    clock_gate u_mode_gate (
+      .clk         (core_clock),
+      .enable      (bank_load[index]),
+      .test_enable (test_enable),
+      .clk_gated   (mode_clock)
+    );
+
+    always_ff @(posedge projection_clock or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        projection_shift <= '0;
       end else begin
-        bank0 <= ring_bank[USED_WIDTH-1:0];
+        projection_shift <= ring_bank[3:0];
       end
     end
+
+    always_ff @(posedge resynthesis_clock or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        resynthesis_shift <= '0;
+      end else begin
+        resynthesis_shift <= ring_bank[7:4];
+      end
+    end
+
+    always_ff @(posedge mode_clock or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        modes <= '0;
+      end else begin
+        modes <= ring_bank[USED_WIDTH-1:8];
+      end
+    end
+
+    assign bank[index] = {modes, resynthesis_shift, projection_shift};
+
+    bank_loads_only_on_capture: assert property (@(posedge core_clock) disable iff (!core_reset_n)
+      !(bank_load[index] | test_enable) |=> $stable(bank[index]));
   end
 
   always_comb begin
     cfg_bank0 = '0;
     cfg_bank1 = '0;
-    cfg_bank0[USED_WIDTH-1:0] = bank0;
-    cfg_bank1[USED_WIDTH-1:0] = bank1;
+    cfg_bank0[USED_WIDTH-1:0] = bank[0];
+    cfg_bank1[USED_WIDTH-1:0] = bank[1];
   end
 
   // CORE SIDE OF THE TABLE HANDSHAKE
@@ -410,17 +466,31 @@ module config_sync
 
   // The word and outcome registers have no reset, so that a core reset cannot
   // change the macro's data input between the write request and the macro
-  // edge, nor the outcome while the ring takes it.
+  // edge, nor the outcome while the ring takes it. The word loads once per
+  // table word, on a gated clock.
+  assign table_word_load = (table_state == TABLE_IDLE) & table_pending & ~ring_in_reset;
+
+  clock_gate u_table_word_gate (
+    .clk         (core_clock),
+    .enable      (table_word_load),
+    .test_enable (test_enable),
+    .clk_gated   (table_word_clock)
+  );
+
+  always_ff @(posedge table_word_clock) begin
+    table_macro <= table_word_macro;
+    table_address <= table_word_address;
+    table_data <= table_word_data;
+  end
+
   always_ff @(posedge core_clock) begin
-    if (table_state == TABLE_IDLE && table_pending && !ring_in_reset) begin
-      table_macro <= table_word_macro;
-      table_address <= table_word_address;
-      table_data <= table_word_data;
-    end
     if (table_request && table_done) begin
       table_result <= table_discarded;
     end
   end
+
+  table_word_loads_only_when_taken: assert property (@(posedge core_clock) disable iff (!core_reset_n)
+    !(table_word_load | test_enable) |=> $stable({table_macro, table_address, table_data}));
 
   // CORE SIDE OF THE STATUS HANDSHAKE
   // A new status word is sent whenever the previous one has been taken.

@@ -82,6 +82,9 @@ module launeddas_wbd
   logic        resyn_b_write_en;
   logic [7:0]  table_write_address;
   logic [47:0] table_write_data;
+  logic [7:0]  pair_write_address;
+  logic [47:0] pair_write_data;
+  logic [47:0] pair_write_mask;
 
   // DATAPATH
   logic [11:0]                 slice_sample;
@@ -195,6 +198,7 @@ module launeddas_wbd
     .core_reset_n             (core_reset_n),
     .ring_clock               (ring_clock),
     .ring_reset_n             (ring_reset_n),
+    .test_enable              (scan_en),
     .ring_bank                (ring_bank),
     .commit_start             (commit_start),
     .table_start              (table_start),
@@ -262,6 +266,7 @@ module launeddas_wbd
   ) u_slice_input (
     .clk                (core_clock),
     .rst_n              (core_reset_n),
+    .test_enable        (scan_en),
     .slice_data         (slice_data),
     .slice_valid        (slice_valid),
     .slice_bunch_start  (slice_bunch_start),
@@ -371,7 +376,19 @@ module launeddas_wbd
   );
 
   // BASIS MEMORIES
-  // A table write takes the address of its wrapper only in its own cycle.
+  // A table write takes the address of its wrapper only in its own cycle. With three modes a word of
+  // _b holds mode 2 of slices 2j and 2j + 1, so a table word for _b is written into its half of the
+  // even slice's word through the bit mask.
+  if (MODES == 3) begin : g_paired_write
+    assign pair_write_address = {table_write_address[7:1], 1'b0};
+    assign pair_write_data = {2{table_write_data[23:0]}};
+    assign pair_write_mask = {{24{table_write_address[0]}}, {24{~table_write_address[0]}}};
+  end else begin : g_full_write
+    assign pair_write_address = table_write_address;
+    assign pair_write_data = table_write_data;
+    assign pair_write_mask = '1;
+  end
+
   ram_256x48 u_proj_basis_a (
     .clk        (core_clock),
     .rst_n      (core_reset_n),
@@ -379,6 +396,7 @@ module launeddas_wbd
     .write_en   (proj_a_write_en),
     .addr       (proj_a_write_en ? table_write_address : proj_read_address),
     .write_data (table_write_data),
+    .write_mask ('1),
     .read_data  (proj_read_data_a)
   );
 
@@ -387,8 +405,9 @@ module launeddas_wbd
     .rst_n      (core_reset_n),
     .read_en    (proj_read_en_b),
     .write_en   (proj_b_write_en),
-    .addr       (proj_b_write_en ? table_write_address : proj_read_address),
-    .write_data (table_write_data),
+    .addr       (proj_b_write_en ? pair_write_address : proj_read_address),
+    .write_data (pair_write_data),
+    .write_mask (pair_write_mask),
     .read_data  (proj_read_data_b)
   );
 
@@ -399,6 +418,7 @@ module launeddas_wbd
     .write_en   (resyn_a_write_en),
     .addr       (resyn_a_write_en ? table_write_address : resyn_read_address),
     .write_data (table_write_data),
+    .write_mask ('1),
     .read_data  (resyn_read_data_a)
   );
 
@@ -407,10 +427,26 @@ module launeddas_wbd
     .rst_n      (core_reset_n),
     .read_en    (resyn_read_en_b),
     .write_en   (resyn_b_write_en),
-    .addr       (resyn_b_write_en ? table_write_address : resyn_read_address),
-    .write_data (table_write_data),
+    .addr       (resyn_b_write_en ? pair_write_address : resyn_read_address),
+    .write_data (pair_write_data),
+    .write_mask (pair_write_mask),
     .read_data  (resyn_read_data_b)
   );
+
+  // PAIRED READ CHECKS
+  // An odd slice's request must follow the read of its even slice's word in the cycle before, with
+  // no read or write of the same macro in its own cycle, so that A_DOUT still holds that word when
+  // the odd slice takes its upper half.
+  if (MODES == 3) begin : g_paired_checks
+    projection_odd_slice_after_even_read: assert property (@(posedge core_clock) disable iff (!core_reset_n)
+      (proj_read_request & proj_read_address[0]) |->
+        $past(proj_read_en_b) & ($past(proj_read_address) == {proj_read_address[7:1], 1'b0}) &
+        ~proj_read_en_b & ~proj_b_write_en);
+    resynthesis_odd_slice_after_even_read: assert property (@(posedge core_clock) disable iff (!core_reset_n)
+      (resyn_read_request & resyn_read_address[0]) |->
+        $past(resyn_read_en_b) & ($past(resyn_read_address) == {resyn_read_address[7:1], 1'b0}) &
+        ~resyn_read_en_b & ~resyn_b_write_en);
+  end
 
   // HISTORY MEMORIES
   ram_512x64 u_history_a (

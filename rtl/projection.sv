@@ -30,6 +30,7 @@ module projection
 );
 
   localparam int LANES = 2 * MODES;
+  localparam bit PAIRED_SLICES = MODES == 3;
 
   logic [11:0]                slice_delay;
   logic                       lane_enable;
@@ -38,12 +39,14 @@ module projection
   logic [LANES-1:0][27:0]     accumulator;
   logic [LANES-1:0][15:0]     rounded;
   logic                       amplitude_load;
+  logic                       amplitude_clock;
+  logic [23:0]                pair_half;
 
   // BASIS READ REQUESTS
   // Slice 0 is addressed from the tag being formed, the rest from tag0.
   assign proj_read_request = tag_load ? tag_next.active : tag0.active;
   assign basis_read_en_a = proj_read_request;
-  assign basis_read_en_b = (MODES > 2) & proj_read_request;
+  assign basis_read_en_b = (MODES > 2) & proj_read_request & (!PAIRED_SLICES | ~basis_address[0]);
   assign basis_address = tag_load ? {tag_next.set, 4'd0} : {tag0.set, slot_position + 4'd1};
 
   always_comb begin
@@ -72,11 +75,19 @@ module projection
                      | (tag1.active & (slot_position <= 4'd2));
   assign accumulate_clear = (slot_position == 4'd3);
 
+  // PAIRED SLICES
+  // With three modes, slices 2j and 2j + 1 share one word of _b and only the even slice reads it. The
+  // odd slice's data arrives at an even slot position and takes the upper half, while A_DOUT still
+  // holds the word of the even read.
+  assign pair_half = slot_position[0] ? basis_read_data_b[23:0] : basis_read_data_b[47:24];
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [11:0] coefficient;
 
     if (lane < 4) begin : g_macro_a
       assign coefficient = basis_read_data_a[12 * lane +: 12];
+    end else if (PAIRED_SLICES) begin : g_macro_b_paired
+      assign coefficient = pair_half[12 * (lane - 4) +: 12];
     end else begin : g_macro_b
       assign coefficient = basis_read_data_b[12 * (lane - 4) +: 12];
     end

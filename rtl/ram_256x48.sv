@@ -6,6 +6,7 @@ module ram_256x48 (
   input  logic        write_en,
   input  logic [7:0]  addr,
   input  logic [47:0] write_data,
+  input  logic [47:0] write_mask,
   output logic [47:0] read_data
 );
 
@@ -36,7 +37,7 @@ module ram_256x48 (
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
     .A_DOUT      (read_data),
-    .A_BM        ({48{1'b1}}),
+    .A_BM        (write_mask),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
     .A_BIST_MEN  (1'b0),

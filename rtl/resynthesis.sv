@@ -28,6 +28,7 @@ module resynthesis
 );
 
   localparam int LANES = 2 * MODES;
+  localparam bit PAIRED_SLICES = MODES == 3;
 
   bucket_tag_t             read_tag;
   logic                    operand_load;
@@ -39,6 +40,7 @@ module resynthesis
   logic [3:0]              clip_shift;
   logic signed [31:0]      clip_high;
   logic signed [31:0]      clip_low;
+  logic [23:0]             pair_half;
 
   // BASIS READ REQUESTS
   // Kick slice s is addressed at edge 29 + s: slices 0 to 4 from tag1 at
@@ -46,7 +48,7 @@ module resynthesis
   assign read_tag = (slot_position >= 4'd11) ? tag1 : tag2;
   assign resyn_read_request = read_tag.active;
   assign basis_read_en_a = resyn_read_request;
-  assign basis_read_en_b = (MODES > 2) & resyn_read_request;
+  assign basis_read_en_b = (MODES > 2) & resyn_read_request & (!PAIRED_SLICES | ~basis_address[0]);
   assign basis_address = {read_tag.set, slot_position + 4'd5};
 
   always_comb begin
@@ -66,11 +68,18 @@ module resynthesis
   // Operands are taken at edge 31, after the last mode's gained amplitude.
   assign operand_load = (slot_position == 4'd13) & tag1.active;
 
+  // PAIRED SLICES
+  // As in the projection, an odd kick slice takes the upper half of the word read for its even slice.
+  // Its data arrives at an even slot position.
+  assign pair_half = slot_position[0] ? basis_read_data_b[23:0] : basis_read_data_b[47:24];
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [11:0] coefficient;
 
     if (lane < 4) begin : g_macro_a
       assign coefficient = basis_read_data_a[12 * lane +: 12];
+    end else if (PAIRED_SLICES) begin : g_macro_b_paired
+      assign coefficient = pair_half[12 * (lane - 4) +: 12];
     end else begin : g_macro_b
       assign coefficient = basis_read_data_b[12 * (lane - 4) +: 12];
     end

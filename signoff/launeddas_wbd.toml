@@ -6,3 +6,10 @@ patience = 4
 synth = "build/flow/synth/launeddas_wbd.v"
 odb = "build/flow/final/launeddas_wbd.odb"
 gds = "build/flow/final/launeddas_wbd.gds"
+
+# POWER
+# Release 1.5 recovers at least 15% of release 1.4's 23.41 mW on the held workload at the typical corner.
+
+[[goal]]
+figure = "power_mw"
+max = 19.90

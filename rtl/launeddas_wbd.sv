@@ -266,7 +266,6 @@ module launeddas_wbd
   ) u_slice_input (
     .clk                (core_clock),
     .rst_n              (core_reset_n),
-    .test_enable        (scan_en),
     .slice_data         (slice_data),
     .slice_valid        (slice_valid),
     .slice_bunch_start  (slice_bunch_start),

@@ -39,7 +39,6 @@ module projection
   logic [LANES-1:0][27:0]     accumulator;
   logic [LANES-1:0][15:0]     rounded;
   logic                       amplitude_load;
-  logic                       amplitude_clock;
   logic [23:0]                pair_half;
 
   // BASIS READ REQUESTS

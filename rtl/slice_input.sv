@@ -6,7 +6,6 @@ module slice_input
 ) (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               test_enable,
 
   input  logic [11:0]        slice_data,
   input  logic               slice_valid,
@@ -61,8 +60,6 @@ module slice_input
   bucket_tag_t tag0_checked;
   bucket_tag_t tag1_fields;   // tag1 but for the bank bit
   logic        tag1_bank;
-  logic        tag1_clock;
-  logic        tag2_clock;
 
   // PORT REGISTERS
   // Every slice_* input goes straight to a port register. Everything behind them sees the stream one
@@ -171,15 +168,16 @@ module slice_input
   end
 
   // TAG PIPELINE
-  // tag0 carries the framing check on every edge and framing_error is a one-edge pulse, so both stay
-  // on the core clock. tag1 with its bank-bit copies and tag2 load only at tag_load, each group on
-  // its own gated clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag0 <= '0;
+      tag1_fields <= '0;
+      tag2 <= '0;
       framing_error <= 1'b0;
     end else if (tag_load) begin
       tag0 <= tag_next;
+      tag1_fields <= tag0_checked;
+      tag2 <= tag1;
       framing_error <= tag0_checked.aligned & tag0_checked.broken;
     end else begin
       tag0 <= tag0_checked;
@@ -187,66 +185,36 @@ module slice_input
     end
   end
 
-  clock_gate u_tag1_gate (
-    .clk         (clk),
-    .enable      (tag_load),
-    .test_enable (test_enable),
-    .clk_gated   (tag1_clock)
-  );
-
-  clock_gate u_tag2_gate (
-    .clk         (clk),
-    .enable      (tag_load),
-    .test_enable (test_enable),
-    .clk_gated   (tag2_clock)
-  );
-
-  always_ff @(posedge tag1_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      tag1_fields <= '0;
-    end else begin
-      tag1_fields <= tag0_checked;
-    end
-  end
-
-  always_ff @(posedge tag2_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      tag2 <= '0;
-    end else begin
-      tag2 <= tag1;
-    end
-  end
-
   // BANK BIT REGISTERS
   // tag1.bank selects the rounding shift of every projection lane and the gain of every mode, some
   // 60 gates from the west column to the mode filter, and each shift bit then fans out to a whole
   // barrel shifter. It is held in tag1_bank for the tag pipeline and the history requests, and in
-  // two copies per mode, one for the mode's two lanes and one for its gain, all on the clock of tag1.
-  // A copy per lane would add a flop to the longest core scan chain.
+  // two copies per mode, one for the mode's two lanes and one for its gain, all loaded exactly like
+  // tag1. A copy per lane would add a flop to the longest core scan chain.
   // Synthesis would merge the copies back into one register, so they are kept by name and counted.
-  always_ff @(posedge tag1_clock or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag1_bank <= 1'b0;
-    end else begin
+    end else if (tag_load) begin
       tag1_bank <= tag0_checked.bank;
     end
   end
 
   for (genvar mode = 0; mode < MODES; mode++) begin : g_rounding_bank
-    always_ff @(posedge tag1_clock or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         tag1_bank_rounding[mode] <= 1'b0;
-      end else begin
+      end else if (tag_load) begin
         tag1_bank_rounding[mode] <= tag0_checked.bank;
       end
     end
   end
 
   for (genvar mode = 0; mode < MODES; mode++) begin : g_gain_bank
-    always_ff @(posedge tag1_clock or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         tag1_bank_gain[mode] <= 1'b0;
-      end else begin
+      end else if (tag_load) begin
         tag1_bank_gain[mode] <= tag0_checked.bank;
       end
     end
@@ -279,8 +247,6 @@ module slice_input
     !(tag0.active & ~tag0.aligned) && !(tag1.active & ~tag1.aligned) && !(tag2.active & ~tag2.aligned));
   bank_copies_follow_tag1: assert property (@(posedge clk) disable iff (!rst_n)
     (tag1_bank_rounding == {MODES{tag1.bank}}) && (tag1_bank_gain == {MODES{tag1.bank}}));
-  tags_load_only_at_tag_load: assert property (@(posedge clk) disable iff (!rst_n)
-    !(tag_load | test_enable) |=> $stable({tag1_fields, tag1_bank, tag1_bank_rounding, tag1_bank_gain, tag2}));
   slot_start_in_phase: assert property (@(posedge clk) disable iff (!rst_n)
     !(tag_load & aligned & (slot_position != 4'd15)));
 

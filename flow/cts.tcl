@@ -148,6 +148,62 @@ foreach net [$block getNets] {
 }
 puts "fanout split: $split_index buffers"
 
+# GATED SUBTREES
+# The builder balances each clock gate's subtree against the register tree from its own estimate of
+# the subtree, and leaves the gated sinks about 0.2 ns earlier than the ungated ones at the slow
+# corner. Each core gate whose sinks are early by more than the step below gets buffers at its
+# clock input until it sits on the ungated mean. This raises the mean towards the planned insertion
+# without moving the latest sink.
+proc slow_mean {pins} {
+    return [mean_of [lmap pin $pins {dict get [pin_arrival $pin] slow}]]
+}
+
+refresh_timing
+set gate_master sg13g2_slgcp_1
+set gate_step 0.05
+set ungated_pins {}
+set gated_pins {}
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in $macro_masters} {
+        continue
+    }
+    set net [[[sta::sta_to_db_inst $cell] findITerm CLK] getNet]
+    set gate ""
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set source [[$net getFirstOutput] getInst]
+        if {[[$source getMaster] getName] eq $gate_master} {
+            set gate [string map {\\ {}} [$source getName]]
+            break
+        }
+        set clock_input [$source findITerm A]
+        set net [expr {$clock_input eq "NULL" ? "NULL" : [$clock_input getNet]}]
+    }
+    if {$gate eq ""} {
+        lappend ungated_pins [get_full_name $pin]
+    } else {
+        dict lappend gated_pins $gate [get_full_name $pin]
+    }
+}
+set ungated_mean [slow_mean $ungated_pins]
+set gate_index 0
+dict for {gate pins} $gated_pins {
+    set gate_mean [slow_mean $pins]
+    set gate_input [[sta::sta_to_db_inst [get_cells $gate]] findITerm CLK]
+    set added 0
+    while {$ungated_mean - $gate_mean > $gate_step && $added < 8} {
+        insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $gate/CLK] \
+            -location [iterm_location $gate_input] \
+            -buffer_name clock_gate_delay_$gate_index -net_name clock_gate_delay_$gate_index
+        incr gate_index
+        incr added
+        refresh_timing
+        set gate_mean [slow_mean $pins]
+    }
+    puts [format "gated subtree %-44s %4d sinks, %d buffers, mean %.3f against %.3f" $gate \
+        [llength $pins] $added $gate_mean $ungated_mean]
+}
+
 # CLOCK TRUNK
 # The clock pin sits on the west edge and the clock mux near the die centre. The tree builder leaves
 # that wire alone because it has a single sink, and the port's own driver would take 0.6 ns and leave
@@ -211,7 +267,8 @@ refresh_timing
 
 # REGISTER TREE DELAY
 # The register tree is delayed behind the branch point until every SRAM can be clocked early by its
-# offset and the mean insertion reaches the planned range.
+# offset and the mean insertion reaches the planned range. The buffers stand beside the branch point,
+# so that each adds one buffer delay and the long wire to the tree keeps a single driver.
 set offsets {
     basis_ram {slow -0.80 fast -0.35}
     history_ram {slow -1.20 fast -0.52}
@@ -230,7 +287,7 @@ set delay_index 0
 set mean [register_mean]
 while {[dict get $mean slow] < $needed && $delay_index < 40} {
     set loads [lsearch -all -inline -not -glob [net_loads [$block findNet $clock_net_name]] clock_branch_*]
-    set location [toward $tree_point $source_point [expr {$delay_index * $stage_length}]]
+    set location [toward $source_point $tree_point 5.0]
     insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $loads] -location $location \
         -buffer_name clock_delay_$delay_index -net_name clock_delay_$delay_index
     incr delay_index

@@ -18,9 +18,10 @@ if {$mode eq "func"} {
 set report_dir [stage_dir $eco_stage]
 
 # Routing the repair's own cells took back 20 to 30 ps of hold in route-02, so the passes repair to a
-# wider margin than the earlier stages.
+# wider margin than the earlier stages. Setup is repaired to the release target of +0.343 ns with
+# 0.1 ns to spare, since the rerouted nets gave back up to 0.33 ns in route-09.
 set hold_margin 0.08
-set setup_margin 0.1
+set setup_margin 0.45
 set_dont_use $synth_dont_use
 routing_setup
 
@@ -71,40 +72,42 @@ if {![slack_summary "before repair"]} {
 remove_fillers
 set before [instance_states]
 global_route -start_incremental
-if {$mode eq "func"} {
-    repair_design
 
-    # MACRO OUTPUT LOADS
-    # repair_design leaves the nets that the SRAMs drive alone, and a rerouted neighbour can push one of
-    # them over the 64 fF limit of A_DOUT. A net above 50 fF at the slow corner gets a buffer beside
-    # the macro pin that takes every load.
-    set macro_output_buffer sg13g2_buf_4
-    set macro_output_limit 50e-15
-    set slow_scene [lindex [sta::scenes] [lsearch $corners slow]]
-    set dbu [$block getDbUnitsPerMicron]
-    set output_index 0
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
+# MACRO OUTPUT LOADS
+# repair_design leaves the nets that the SRAMs drive alone, and a rerouted neighbour can push one of
+# them over the 64 fF limit of A_DOUT. A net above 45 fF at the slow corner gets a buffer beside
+# the macro pin that takes every load. Every pass does this, because the shift and capture passes
+# reroute too (A_DOUT[3] of u_proj_basis_b ended at 67 fF after them in route-09).
+set macro_output_buffer sg13g2_buf_4
+set macro_output_limit 45e-15
+set slow_scene [lindex [sta::scenes] [lsearch $corners slow]]
+set dbu [$block getDbUnitsPerMicron]
+set output_index 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
             continue
         }
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-                continue
-            }
-            set pin [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
-            set net [get_nets -of_objects $pin]
-            if {[$net capacitance $slow_scene max] <= $macro_output_limit} {
-                continue
-            }
-            set loads [get_pins -of_objects $net -filter "direction == input"]
-            lassign [$iterm getAvgXY] found x y
-            insert_buffer -buffer_cell $macro_output_buffer -load_pins $loads \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name macro_output_$output_index -net_name macro_output_$output_index
-            incr output_index
+        set pin [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+        set net [get_nets -of_objects $pin]
+        if {[$net capacitance $slow_scene max] <= $macro_output_limit} {
+            continue
         }
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell $macro_output_buffer -load_pins $loads \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name macro_output_${mode}_$output_index -net_name macro_output_${mode}_$output_index
+        incr output_index
     }
-    puts "eco: $output_index macro output nets buffered"
+}
+puts "eco: $output_index macro output nets buffered"
+
+if {$mode eq "func"} {
+    repair_design
 
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 }

@@ -41,7 +41,7 @@ NETLIST  = $(BUILD)/synth/$(DESIGN).v
 SCAN_SHIFT = scripts/scan_shift.sh scripts/scan_shift.tcl scripts/scan_shift.sv \
              scripts/scan_shift.flop.v scripts/scan_shift.clock_gate.v
 
-.PHONY: edit eco-rerouted mask-changes all synth scan floorplan pdn gplace spares pin-table-check place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final bank-bit-report area-report four-state capture-hold power-sources power-sources-check density fill-trial views views-check views-sdc-check views-liberty-check pin-table check-floorplan eco-source eco-except eco-except-check eco-picture signoff eco-checks ci picture clean
+.PHONY: edit eco-rerouted mask-changes assertions power-breakdown all synth scan floorplan pdn gplace spares pin-table-check place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final bank-bit-report area-report four-state capture-hold power-sources power-sources-check density fill-trial views views-check views-sdc-check views-liberty-check pin-table check-floorplan eco-source eco-except eco-except-check eco-picture signoff eco-checks ci picture clean
 
 all: place
 
@@ -383,6 +383,25 @@ power-sources: $(RELEASE)/pdn/$(DESIGN).odb $(call src,scripts/power_sources.py)
 power-sources-check: $(RELEASE)/pdn/$(DESIGN).odb $(call src,scripts/power_sources.py)
 	python3 scripts/power_sources.py --check $(RELEASE)/pdn/topmetal1_straps.rpt signoff/$(DESIGN).common.toml
 
+# RTL ASSERTIONS
+# The held bench, built with the assertions on, runs its twelve runs, and every labelled assertion of
+# the RTL must be in the built model, so that a lost assertion is seen. A failure names its assertion.
+assertions: $(call src,scripts/assertions.sh scripts/assertions.cells.v scripts/scan_shift.clock_gate.v design.json $(RTL))
+	@mkdir -p $(BUILD)
+	CPUS=$(CPUS) scripts/assertions.sh $(BUILD)/assertions 2>&1 | tee $(BUILD)/assertions.log
+
+# POWER BREAKDOWN
+# Power by group, macro, unit and register group from a sign-off run's power check, with the macros
+# also from their counted accesses. The counted figure must stay 15% under release 1.4's 26.972 mW.
+POWER_RUN ?= build/signoff/full
+PROJECT_POWER_MAX ?= 22.93
+power-breakdown: $(call STAGE_DB,final) $(call src,scripts/power_breakdown.tcl)
+	@mkdir -p $(BUILD)/power
+	PROJECT_POWER_MAX=$(PROJECT_POWER_MAX) \
+	SIGNOFF_DIR=$(POWER_RUN) FINAL_DB=$(call STAGE_DB,final) SYNTH_NETLIST=$(NETLIST) \
+	    REPORT=$(BUILD)/power/breakdown.rst $(OPENROAD) -threads 2 scripts/power_breakdown.tcl 2>&1 | \
+	    tee $(BUILD)/power/breakdown.log
+
 ifeq ($(ECO),)
 check-floorplan: $(call STAGE_DB,place)
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
@@ -443,7 +462,7 @@ $(VIEWS_LIBS): $(VIEWS_OUT)/$(DESIGN)_%.lib: $(VIEWS_OUT)/$(DESIGN)_%.sdc $(VIEW
 # checks run with -k so that one failure does not hide the others; the target fails if any of them
 # failed.
 OWN_CHECKS = pin-table-check check-floorplan power-sources-check density views scan-shift scan-shift-final \
-             clock-report-final area-report four-state capture-hold bank-bit-report
+             clock-report-final area-report four-state capture-hold bank-bit-report assertions
 
 # The own checks of a functional ECO, run with ECO=NAME BUILD=build/NAME once its GDS is built
 ECO_CHECKS = power-sources-check density views scan-shift-final clock-report-final area-report four-state \
@@ -459,8 +478,10 @@ signoff:
 	    signoff run $(SIGNOFF) --out build/signoff/full > build/signoff-full.log 2>&1; \
 	    verdict=$$?; \
 	    tail -n 3 build/signoff-full.log; \
-	    echo "own checks: $$own_checks; sign-off: $$verdict"; \
-	    test $$own_checks -eq 0 -a $$verdict -eq 0
+	    $(MAKE) power-breakdown; \
+	    breakdown=$$?; \
+	    echo "own checks: $$own_checks; sign-off: $$verdict; power breakdown: $$breakdown"; \
+	    test $$own_checks -eq 0 -a $$verdict -eq 0 -a $$breakdown -eq 0
 
 eco-checks:
 	$(MAKE) -k $(ECO_CHECKS)
@@ -469,6 +490,7 @@ ci:
 	signoff lock
 	python3 -m pytest -q model
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) assertions
 	$(MAKE) pin-table-check
 	$(MAKE) place
 	signoff run $(SIGNOFF) --early $(call STAGE_DB,place) --out build/signoff/ci-early

@@ -19,7 +19,12 @@ cells of release 1.2) against the requirements and the project as built at
 release 1.2 gave M1 to M5. A reading of the release 1.4 plan (a registered
 west stream with latency 34, no late clock branch, and TABLE_LANDED in the
 RTL) against the requirements and the project as built at releases 1.2 and
-1.3 gave W1 to W4.
+1.3 gave W1 to W4. A reading of the release 1.5 plan (clock gates on the
+rarely loaded core registers and half-rate reads of the upper basis macros)
+against the requirements, the project as built at release 1.4, the macro and
+cell Liberty, the macro's model and datasheet and the timer's power method
+gave P1 to P5. P5 was a risk that the reading could not show without a trial
+of the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -270,3 +275,28 @@ RTL) against the requirements and the project as built at releases 1.2 and
      - low
      - Figure corrected to about 2.59 ns, inside the 2.7 ns limit.
      - ``make clock-report-final`` on route-08: insertion 2.482 ns at most against 2.7 ns (mean 2.407, skew 0.233 ns slow), every offset within 70 ps of plan.
+   * - P1
+     - The library has no enable flop, so each gated flop gives up its recirculating multiplexer, about 16 um2 (a nand2 and an o21ai for a bank flop in the release 1.4 netlist). Every group that the gating rule admits (banks, table word, tags, amplitude, filter, gain, filtered amplitude, resynthesis operands, partial sums) is 1,361 flops and 22,432 um2 by the count of run power-01, which takes starting utilization from 52.22% to 51.12%, under the 51.5% that ``make check-floorplan`` and the area report allow.
+     - high
+     - The multiplexer area is counted in the release 1.4 netlist first (run power-01), and groups are gated in order while starting utilization stays at or above 51.6%. Banks, table word and tags gave 51.64% at the floorplan of their netlist (route-09), and the amplitude register next gave 51.49%, so it is left ungated, as are the other slot-rate registers. The tags were then taken off their gates for setup (``runs/route_09.rst``), and the banks and table word give 51.62%. No multiplexer is kept behind a gate to hold the area (specification, Utilization floor).
+     - ``make check-floorplan`` and ``make area-report`` on route-10: starting utilization 51.62%, final 55.54% (spares apart)
+   * - P2
+     - The timer weights each ``when`` group of A_CLK by the product of its pins' duties. A_MEN and A_REN are one waveform during reads, so a macro that reads on a fraction f of the cycles is charged about f squared of its read energy, and the timer alone misstates any change in macro reads. In the workload run the basis macros read on 19.9% of the cycles, so the timer shows about 0.27 mW of the 0.90 mW that the half-rate reads save. The plan expected the timer to overstate that saving, which holds only for a macro that reads on every cycle.
+     - high
+     - The power breakdown gives beside the timer's figure the project's own, with the macros from the reads and writes counted in the workload times the Liberty energies: 23.411 mW and 26.972 mW for release 1.4. The 15% target holds in both figures, each against release 1.4 by the same method: at most 19.90 mW (the goal on ``power_mw`` in the sign-off configuration) and at most 22.93 mW.
+     - ``runs/power_01.rst`` (release 1.4) and the release 1.5 power record ``runs/route_10.rst``: 17.07 mW and 20.00 mW
+   * - P3
+     - ``tag0`` takes ``tag0_checked`` on every edge to carry the framing check, and ``framing_error`` is a one-edge pulse. The workload has no broken slot, so its toggles show ``tag0`` changing only at ``tag_load``. Gated that way, a filled slot with ``slice_bunch_start`` on slice 7 only never clears ``tag0.active``, the broken bucket is projected and kicked, and SLOT_FRAMING_ERROR is not set.
+     - medium
+     - Groups are chosen by their load enable in the RTL, at most one edge in four by the design's own schedule, not by workload toggles. ``tag0`` and ``framing_error`` stay on the core clock (specification, Clock gating).
+     - Held bench ``test=framing`` on the RTL and both netlists (sign-off ``bench`` and ``gatesim`` of route-10): 17 of 17 items, 12 runs, 24 of 24 runs
+   * - P4
+     - A select register at each pair's macro output adds two core flops that share D, clock and reset, so synthesis merges them, and 2,479 core flops need a chain of 414 against ``max_chain_length`` 413.
+     - low
+     - No select flop was added. The half select is ``slot_position[0]`` in ``slice_input``, a register that already holds the slice parity. The ``read_q`` registers of the ``_b`` wrappers lost the D that they shared with the ``_a`` ones, and synthesis no longer merges them, so the core has 2,479 scan flops all the same. The split is derived again: six core and two ring chains, longest 414, 16.56 us a load (specification, Scan chains).
+     - Synthesis count and ``make check-floorplan`` (``domain_scan_flops {core 2479 ring 535}``, ``max_chain_length`` 414) on route-10: 77 passed, 0 failed (2,479 core and 535 ring scan flops, longest planned chain 414). Stitching gave five core chains of 413 and one of 414.
+   * - P5
+     - One gate per bank would drive sinks from the projection lanes in the west to the resynthesis lanes in the east, against 0.218 ns of insertion headroom at the slow corner (2.482 ns of 2.7 ns in route-08).
+     - risk
+     - One gate per bank per destination field (projection shift, mode fields, resynthesis shift), six in all, each placed with its flops. A trial of the clock tree with them still left the gated sinks about 0.2 ns early and reached 2.769 ns, so the clock tree stage now delays each core gate's clock input until its sinks sit within 0.05 ns of the ungated mean, and the register tree delay buffers stand beside the branch point (specification, Clock-skew schedule). The trial then gave 2.308 to 2.589 ns and 0.281 ns of skew at the clock-tree stage.
+     - ``make clock-report-final`` on route-10 with the gated sinks: insertion 2.630, skew 0.297 ns slow, 0.118 ns fast, local skew 0.276 ns

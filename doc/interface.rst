@@ -172,7 +172,9 @@ and which kick latency applies (34 cycles from REVISION 2, 33 before).
 
 The table word's macro field selects 0 ``u_proj_basis_a``, 1
 ``u_proj_basis_b``, 2 ``u_resyn_basis_a``, 3 ``u_resyn_basis_b``. The word
-layout is given in the specification under Memories.
+layout is given in the specification under Memories, and it does not depend
+on how a macro stores the word. With three modes a ``_b`` word carries mode 2
+in bits 23:0, and bits 47:24 are ignored.
 
 STATUS
 ~~~~~~
@@ -470,10 +472,11 @@ Chain Input          Output          Domain Clock in functional use
 7     ``scan_in[7]`` ``scan_out[7]`` ring   ``clk_ring``
 ===== ============== =============== ====== ========================
 
-Each domain's flops are split evenly over its own chains, so chains of one
-domain differ in length by one flop at most. The flop counts and the longest
-chain are given in the specification (Scan chains), and the stitch report of
-each build gives the lengths that its scan shift test uses.
+Each domain's flops are split over its own chains within 10% of each other,
+with the flops behind one clock gate on one chain, so chains of one domain can
+differ by a few flops. The flop counts and the longest chain are given in the
+specification (Scan chains), and the stitch report of each build gives the
+lengths that its scan shift test uses.
 
 In functional mode each ``scan_out`` is driven by the last flop of its chain.
 That flop is known after reset, so ``scan_out`` is never unknown once the

@@ -10,8 +10,8 @@ one flat block in IHP SG13G2, clocked at 120 MHz, with six SRAM macros.
 
 Ports, registers, the ring frame and the outcome of every meeting of requests
 are in the interface notes. This document gives the function, arithmetic,
-pipeline, memories, clocks, floorplan, power grid, spare cells and the ECO
-procedure.
+pipeline, memories, clocks, clock gating, floorplan, power grid, spare cells and
+the ECO procedure.
 
 Function
 --------
@@ -147,14 +147,14 @@ than release 1.3 had: the port registers of ``slice_turn_start`` and
 data (12). None of them shares its D, clock and reset with another register,
 since synthesis would merge the two.
 
-=================================================  ========================
+=================================================  ==========================================
 Step                                               Edge
-=================================================  ========================
+=================================================  ==========================================
 slice 0 captured in the port registers             0
 bucket tag formed (``tag0``)                       1
 slice *k* and its framing in the second stage      *k* + 1
 basis address for slice *k* registered             *k* + 1
-basis macro read of slice *k*                      *k* + 2
+basis macro read of slice *k*                      *k* + 2 (``_b`` with three modes: even *k*)
 coefficient and slice registered at the lane       *k* + 3
 lane product registered                            *k* + 4
 product accumulated (slice 15 last)                *k* + 5 (20)
@@ -167,7 +167,7 @@ filtered amplitude *f*\ :sub:`m` registered        24 + *m*
 gain product registered                            25 + *m*
 gained amplitude *y*\ :sub:`m` registered          26 + *m* (29 for mode 3)
 resynthesis address for kick slice *s* registered  29 + *s*
-resynthesis macro read                             30 + *s*
+resynthesis macro read                             30 + *s* (``_b`` with three modes: even *s*)
 resynthesis operands loaded (whole bucket)         31
 coefficient registered                             31 + *s*
 resynthesis products registered                    32 + *s*
@@ -175,7 +175,10 @@ adder tree registered                              33 + *s*
 kick slice *s* in the east port register           34 + *s*
 clip flag of slice *s* registered                  34 + *s*
 clip event registered for the status word          35 + *s*
-=================================================  ========================
+=================================================  ==========================================
+
+With three modes an odd slice takes the upper half of the ``_b`` word read for
+the slice before it (see `Paired slices`_).
 
 The latency from slice 0 in to kick slice 0 out is 34 cycles, for every
 bucket, against the limit of 40. It was 33 in releases 1.0 to 1.3, before the
@@ -231,17 +234,17 @@ and the gain of every mode, some 60 gates from the west column to the mode
 filter, and each selected shift bit then drives a whole barrel shifter. As one
 register in release 1.0 it reached them through six repeaters, the worst setup
 class of that layout (+0.343 ns at the slow corner). The bit is therefore held
-in registers of its own, all loaded like ``tag1``:
+in registers of its own, all loaded exactly like ``tag1``:
 
 * ``tag1_bank`` for the tag pipeline and the history requests
 * one ``tag1_bank_rounding`` per mode, which selects the shift of the two
   projection lanes of that mode (real and imaginary part)
 * one ``tag1_bank_gain`` per mode
 
-With three modes that makes 7 registers. A copy per lane would make 10, and
-the three more core flops (2,480 in release 1.4) would need a core chain of
-414, one longer than the split allows (see `Scan chains`_), so the copies are
-per mode. Synthesis would merge
+With three modes that makes 7 registers. A copy per lane would make 10. The
+copies were made per mode in release 1.4, when the three more core flops
+(2,480) would have needed a core chain of 414, one longer than that split
+allowed (see `Scan chains`_). Synthesis would merge
 registers with the same D, clock and reset, so it keeps these by name
 (``keep_registers`` in the flow settings), counts them in ``copies.rpt`` and
 stops unless every one of them survives.
@@ -256,19 +259,29 @@ Configuration banks
 ~~~~~~~~~~~~~~~~~~~
 
 The core holds two configuration banks of PROJ_SHIFT, RESYN_SHIFT and, per
-mode, the four taps, the gain and the three offsets (476 bits). A commit is
-written into the bank that no bucket in flight uses. The next turn's first
-bucket takes it. A bucket is in flight from the capture of its slice 0 in the
-port registers (edge 0) to its last kick slice (edge 49).
+mode, the four taps, the gain and the three offsets (476 bits, of which 359
+are used with three modes). A commit is written into the bank that no bucket
+in flight uses. The next turn's first bucket takes it. A bucket is in flight
+from the capture of its slice 0 in the port registers (edge 0) to its last
+kick slice (edge 49).
+
+Each bank is held in three registers, one per destination unit:
+``g_bank[b].projection_shift`` (bits 3:0, the projection lanes in the west),
+``g_bank[b].modes`` (bits 358:8, the mode filter in the middle) and
+``g_bank[b].resynthesis_shift`` (bits 7:4, the resynthesis lanes in the east).
+Each register has its own clock gate (see `Clock gating`_).
 
 Memories
 --------
 
 All six memories are single-port IHP macros behind wrappers (``ram_256x48``,
-``ram_512x64``). BIST inputs are tied inactive, A_DLY is tied to 1 and A_BM is
-tied high, since every write is a full word. A wrapper never asserts A_WEN
+``ram_512x64``). BIST inputs are tied inactive and A_DLY is tied to 1. A_BM is
+tied high on every macro but the two upper basis macros, which with three
+modes write half words (see `Paired slices`_). A wrapper never asserts A_WEN
 together with A_REN, so no access is a write-through. The registers that drive
 A_MEN, A_WEN, A_REN and A_ADDR are in the wrapper and take a synchronous reset.
+A_MEN is the OR of the read and write registers, so a cycle with neither is a
+no operation.
 
 =======================  ===============================  ========================  ==================================
 Instances                Macro                            Address                   Word
@@ -280,17 +293,57 @@ Instances                Macro                            Address               
 
 Basis words hold, from bit 0 upwards, Re and Im of the lower mode, then Re and
 Im of the upper mode, 12 bits each. History words hold the same order at 16
-bits each.
+bits each. With three modes the upper basis macros hold mode 2 only, two
+slices to a word (see `Paired slices`_).
 
-* The basis pairs are read once per cycle while their stream carries a filled
-  slot. The projection pair reads at bucket edges 2 to 17, the resynthesis pair
-  at 30 to 45.
+* The basis pairs are read while their stream carries a filled slot. The
+  ``_a`` macros read once per cycle, the projection macro at bucket edges 2 to
+  17 and the resynthesis macro at 30 to 45. With three modes the ``_b``
+  macros read on every other cycle, at the even slices (edges 2, 4, ... 16 and
+  30, 32, ... 44), and with four modes on every cycle like the ``_a`` macros.
 * The history pair takes 12 reads and one write per slot. Every bucket of a
   valid or aligned turn writes its amplitudes, zero for an empty slot, so a
   turn slot holds one whole turn. A turn slot not written since the reset reads
   as zero through the credit rule, since the macros themselves are not cleared.
 * Table writes come from the ring and land at an edge at which the pair has no
   read (see `Table writes`_).
+
+Paired slices
+~~~~~~~~~~~~~
+
+With three modes ``u_proj_basis_b`` and ``u_resyn_basis_b`` hold only mode 2,
+24 bits a slice, so two slices share a word. Mode 2's coefficients of slices
+2\ *j* and 2\ *j* + 1 sit in the word at address {set, 2\ *j*}, the even
+slice in bits 23:0 and the odd slice in bits 47:24, each as Re then Im. Words
+at odd addresses are not used.
+
+* Each ``_b`` macro is read at the even slices only: ``basis_read_en_b`` also
+  needs bit 0 of the basis address clear. The odd slice's data reaches the
+  lanes one cycle after the even slice's, at an even slot position, and takes
+  the upper half of A_DOUT through a 24-bit multiplexer at the lanes'
+  coefficient input. The select is ``slot_position[0]``, bit 0 of the
+  position counter in ``slice_input``, which already holds the slice parity,
+  so no flop is added for it.
+* The odd slice relies on A_DOUT still holding the even slice's word after the
+  odd slice's macro edge, at which the macro neither reads nor writes. The
+  macro datasheet (RM_IHPSG13_1P_256x48_c2_bm_bist, sections Operation Tables
+  and Timing Diagrams) gives A_MEN low, or A_MEN high with A_REN and A_WEN
+  low, as No Operation, and shows A_DOUT keeping MEMORY(A_ADDR2) through the
+  NO OPERATION cycle. The kit's behavioural model changes A_DOUT only on a read
+  or a write-through.
+* A table word for ``_b`` at address {set, *s*} is written at {set, *s* with
+  bit 0 cleared}. Its bits 23:0 drive both halves of A_DIN, and A_BM selects
+  the half given by *s*\ [0], so the other half keeps its value. Bits 47:24 of
+  the word, the mode 3 field, are ignored as before. The table addresses and
+  the TABLE_DATA fields that the ring sees are those of the interface notes.
+* The table writer still decides against the pair's read request, which is
+  high on every cycle of a filled slot, at odd slices too (see `Table
+  writes`_). No write reaches a ``_b`` macro between an even read and its odd
+  use, and every table-write window and outcome of the interface notes stays
+  as it is.
+
+With four modes the ``_b`` macros are read at every slice and written with
+full words.
 
 Table writes
 ~~~~~~~~~~~~
@@ -301,6 +354,8 @@ writes one edge later, so a word decided in the cycle after edge *e* lands at
 macro edge *e* + 2. A pair's read request and its write enable are formed in
 the same cycle and registered at the same wrapper edge, and the enable is
 blocked by the request, so no word lands at an edge at which its macro is read.
+The request is that of the whole pair, so a ``_b`` macro with three modes takes
+no write at an odd slice either, although it does not read there.
 
 The set in use is taken from the pair's own read pipeline, the tags, and not
 from the input stream or ``kick_valid``, because the resynthesis pair reads a
@@ -336,8 +391,10 @@ clk_scan   40 ns    tester                    both domains in test
 neighbours. ``clk_ring`` is asynchronous to it. A ``clock_mux`` in each domain
 selects ``clk_scan`` while ``scan_mode`` is high. Clock gates are
 ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable on
-``scan_en``: one per projection lane, off in empty slots, and one per ring
-register group, on for a write to the group.
+``scan_en``, so that every gate is transparent in shift. There is one per
+projection lane, off in empty slots, one per ring register group, on for a
+write to the group, and the nine gates of the rarely loaded core registers
+(see `Clock gating`_).
 
 Crossings
 ~~~~~~~~~
@@ -346,9 +403,11 @@ Three toggle handshakes cross between the domains: the configuration bank
 (ring to core), the table word with its macro and address (ring to core), and
 the status word (core to ring). Each has a request and an acknowledge through
 ``sync_2ff``, with the payload held stable and taken by the receiving side's
-enable. Each domain also sees the other's in-reset flag through ``sync_2ff``.
-Every crossing path is bounded by ``set_max_delay`` 8.0 ns, below one
-``clk_core`` period, with hold cut.
+enable. In the core that enable opens the clock gates of the bank registers or
+of the table word, so the payload is taken at the same edge as it would be by
+a multiplexer, and the crossing scheme is the same. Each domain also sees the
+other's in-reset flag through ``sync_2ff``. Every crossing path is bounded by
+``set_max_delay`` 8.0 ns, below one ``clk_core`` period, with hold cut.
 
 Resets
 ~~~~~~
@@ -397,23 +456,29 @@ after reset, since it drives ``scan_out`` in functional use as well.
 
 One shift load takes as many ``clk_scan`` cycles as the longest chain, so we
 pick the split of the eight chains that makes it shortest. The synthesized
-netlist of release 1.4 has 2,477 scan flops on ``clk_core`` and 535 on
-``clk_ring`` (2,458 and 534 in release 1.2), which gives the splits in the
-table. Six core chains (ports 0 to 5) and two ring chains (ports 6 and 7)
-still give the shortest load, 413 x 40 ns = 16.5 us, and no chain may be
-longer than that split's longest, 413 flops (``max_chain_length`` in the flow
-settings).
+netlist has 2,479 scan flops on ``clk_core`` and 535 on ``clk_ring``, 3,014 in
+all (``domain_scan_flops`` in the flow settings). The core count was 2,477 in
+release 1.4, when the ``read_q`` registers of the ``_b`` basis wrappers had
+the same D as those of the ``_a`` wrappers and synthesis merged each pair. With
+three modes the ``_b`` read enable also needs an even slice, so the two
+registers now stand on their own. The counts give the splits in the table. Six
+core chains (ports 0 to 5) and two ring chains (ports 6 and 7) still give the
+shortest load, 414 x 40 ns = 16.56 us, and no chain may be longer than that
+split's longest, 414 flops (``max_chain_length`` in the flow settings).
 
 =========== =========== ============= ============ ==================
 Core chains Ring chains Longest core  Longest ring One load at 25 MHz
 =========== =========== ============= ============ ==================
-7           1           354           535          21.4 us
-6           2           413           268          16.5 us
+7           1           355           535          21.4 us
+6           2           414           268          16.56 us
 5           3           496           179          19.8 us
 =========== =========== ============= ============ ==================
 
 Chains must be balanced within 10% inside each domain. The domains differ by
-design, so a ring chain is shorter than a core chain.
+design, so a ring chain is shorter than a core chain. The flops behind one
+clock gate are not split between chains, so the chains of one domain can
+differ by a few flops. The stitch report of run route-10 gives five core
+chains of 413 flops and one of 414, and ring chains of 267 and 268.
 
 Spare flops (see `Spare cells`_) have the scan flop's master but belong to no
 chain. TABLE_LANDED (``table_landed_flag`` in ``ring_node``) is an ordinary
@@ -459,9 +524,9 @@ Group           Sinks                       Slow      Fast      Path it serves
 The fast plan is the slow one times 0.42 to 0.44, the fast-to-slow delay ratio
 of a buffered clock stage, so the macro branches use the register tree's cells
 and stage length. Each offset must be met within 150 ps at both corners. Every
-other sink is unskewed (skew within 0.6 ns, insertion at most 2.7 ns), and
-registers that are directly connected or neighbours on a scan chain stay within
-0.3 ns of each other.
+other sink is unskewed (skew within 0.6 ns, insertion at most 2.7 ns, gated
+sinks included), and registers that are directly connected or neighbours on a
+scan chain stay within 0.3 ns of each other.
 
 At the slow corner the history macro clock is 1.20 ns early, so its data is
 out 6.48 ns later, 5.28 ns after the mean register edge. That leaves 8.333 - 0.25 - 5.28 = 2.8 ns
@@ -478,7 +543,7 @@ the macro clock pins, so that placed timing includes it.
 
 The core register tree is delayed behind the macro branch point until the
 longest macro branch can still be early by its offset, which puts its mean
-insertion at about 2.4 ns at the slow corner. Every register sits on an
+insertion at about 2.4 to 2.5 ns at the slow corner. Every register sits on an
 ordinary leaf. We expected the latest at about 2.59 ns, as in route-05
 (2.593 ns), which built the release 1.2 netlist without a late branch, and
 route-08, the layout of release 1.4, has it at 2.482 ns. The
@@ -489,20 +554,182 @@ the slow corner, within the same range. The two trees are then about 0.2 ns apar
 and 0.15 ns at the fast one, and the capture hold check is left with a few
 paths for hold repair.
 
-Measured on route-08, the layout of release 1.4, with extracted parasitics
-(``make clock-report-final``), as the mean arrival at each group's macro clock
-pins less the mean arrival at the ``clk_core`` registers:
+The tree builder balances each clock gate's subtree against the register tree
+from its own estimate of the subtree. With the core gates of `Clock gating`_
+it left the gated sinks about 0.2 ns earlier than the ungated ones at the slow
+corner, and a trial of the clock-tree stage reached the ``clk_core``
+registers between 2.304 and 2.769 ns (skew 0.465 ns), over the 2.7 ns limit.
+Two steps of the clock tree stage correct this:
 
-=============== ========= ========= ========= =========
-Group           Plan slow Achieved  Plan fast Achieved
-=============== ========= ========= ========= =========
-``basis_ram``   -0.800    -0.765    -0.350    -0.309
-``history_ram`` -1.200    -1.270    -0.520    -0.519
-=============== ========= ========= ========= =========
+* After the builder, each ``clk_core`` gate whose sinks arrive on average more
+  than 0.05 ns before the ungated registers (slow corner) gets buffers at its
+  clock input, one at a time and at most eight, until its mean is within
+  0.05 ns of theirs. This raises the early sinks and leaves the latest one
+  where it is.
+* The buffers that delay the register tree behind the branch point stand
+  beside the branch point, so each adds one buffer delay (about 0.15 ns) and
+  the long wire to the tree keeps a single driver. Spread along that wire they
+  added about 0.26 ns each, a step too coarse for the mean to stop near the
+  insertion that the macro branches need.
 
-Every offset is within 70 ps of plan. The hold repair that the schedule and the
-two trees leave took 81 buffers and delay cells, 617 um2 or 0.11% of the cell
-area (``make area-report``), against the limit of 8%.
+With both steps the trial reached the ``clk_core`` registers between 2.308 and
+2.589 ns at the slow corner (skew 0.281 ns, local skew at most 0.241 ns), with
+every offset within 21 ps of plan. These figures are from the clock-tree stage
+with placement parasitics (``runs/route_10.rst``). In run route-10, routed and
+extracted, the registers are reached between 2.334 and
+2.630 ns, with 0.297 ns slow, 0.118 ns fast of skew and 0.276 ns of local skew.
+
+Measured with extracted parasitics (``make clock-report-final``) on route-08,
+the layout of release 1.4, and on route-10, the layout of release 1.5, as the
+mean arrival at each group's macro clock pins less the mean arrival at the
+``clk_core`` registers:
+
+=============== ========= ======== ======== ========= ======== ========
+Group           Plan slow route-08 route-10 Plan fast route-08 route-10
+=============== ========= ======== ======== ========= ======== ========
+``basis_ram``   -0.800    -0.765   -0.815   -0.350    -0.309   -0.331
+``history_ram`` -1.200    -1.270   -1.180   -0.520    -0.519   -0.482
+=============== ========= ======== ======== ========= ======== ========
+
+In route-08 every offset is within 70 ps of plan, and in route-10 within
+38 ps. The hold repair that the schedule and the two trees leave
+took 81 buffers and delay cells in route-08, 617 um2 or 0.11% of the cell area
+(``make area-report``), and 0.81% (619 cells, 4,514 um2) in route-10, against the limit of
+8%.
+
+Clock gating
+------------
+
+Many core flops load on a small share of the edges but take every edge of the
+core clock, and the library has no enable flop, so a register that holds its
+value does so through a recirculating multiplexer on D. A core register group
+of eight or more flops can run on a gated clock when its load enable in the
+RTL holds on at most one edge in four by the design's own schedule. The gate
+takes that enable, and its flops load on every edge of the gated clock with no
+multiplexer. Groups that meet the rule are gated in turn while the
+utilization floor allows (see `Utilization floor`_), and the table gives those
+that are. Every gate is ``sg13g2_slgcp_1`` behind ``clock_gate`` with its
+test enable on ``scan_en``, so every gated flop shifts with the others.
+
+==========================================  ============  ===================  ==============================================
+Group                                       Flops         Enable               Gate
+==========================================  ============  ===================  ==============================================
+``g_bank[b].projection_shift`` (bits 3:0)   4 per bank    ``bank_load[b]``     ``u_config_sync/g_bank[b].u_projection_gate``
+``g_bank[b].modes`` (bits 358:8)            351 per bank  ``bank_load[b]``     ``u_config_sync/g_bank[b].u_mode_gate``
+``g_bank[b].resynthesis_shift`` (bits 7:4)  4 per bank    ``bank_load[b]``     ``u_config_sync/g_bank[b].u_resynthesis_gate``
+table word                                  58            ``table_word_load``  ``u_config_sync/u_table_word_gate``
+==========================================  ============  ===================  ==============================================
+
+``bank_load[b]`` is ``bank_capture`` with ``bank_target`` naming bank *b*. The
+table word is ``table_macro``, ``table_address`` and ``table_data``, and
+``table_word_load`` holds when ``table_state`` is idle with a word pending and
+the ring not in reset. A bank loads only at a commit and the table word once
+per table word.
+
+The rule reads the RTL, not what a workload happens to toggle. ``tag0`` takes
+``tag0_checked`` on every edge to carry the framing check, and
+``framing_error`` is a one-edge pulse, so both stay on the core clock,
+although in a workload without broken slots ``tag0`` changes only at
+``tag_load``. Gated at ``tag_load``, a slot whose ``slice_bunch_start`` comes
+on slice 7 alone would never clear ``tag0.active``, and the broken bucket would
+be kicked. Port registers, accumulators and counters stay on the core clock as
+well. The slot-rate registers (amplitude, filter, gain, filtered amplitude and
+resynthesis operands) meet the rule but stay ungated because of the
+utilization floor below.
+
+``tag1`` with its bank-bit copies and ``tag2`` meet the rule too (they load at
+``tag_load``, once per 16-cycle slot) and were gated in the trial layout
+route-09, but they stay on the core clock. A gate puts its whole group on one
+clock net, and placement then pulls the group together beside the gate. The
+bank-bit copies exist to sit apart, each near its own lanes or gain, and
+``tag2.bank`` drives the kick rounding at the east edge. In route-09
+``tag2.bank`` to ``kick_data`` fell to -0.064 ns at sign-off and
+``tag1_bank_rounding`` to the mode filter operands to +0.424 ns, for 0.22 mW
+of saving (power-01).
+
+A bank feeds the projection lanes in the west, the mode filter in the middle
+and the resynthesis lanes in the east. A single gate per bank would drive
+sinks across the die, and route-08 left only 0.218 ns of insertion headroom at
+the slow corner (2.482 ns of 2.7 ns). Each bank therefore has one gate per
+destination unit, placed with that unit's flops.
+
+A gate's latch is clocked earlier than its flops by the gate's share of the
+insertion, so its enable has less than a full period. Every enable here is a
+few gates from registers, so the latch's setup at the slow corner is not at
+risk. The bank registers take the ring bank, which the commit handshake holds
+for the capture edge whether the bank is gated or not, so gating moves no
+capture edge and the crossing stays as the sign-off configuration gives it
+(targets ``u_config_sync.g_bank[*]``).
+
+Utilization floor
+~~~~~~~~~~~~~~~~~
+
+Removing multiplexers lowers the starting utilization, which the floorplan
+check holds to 52% +- 0.5% (see `Floorplan`_). Run power-01 counted the
+multiplexers in the release 1.4 netlist: a bank flop holds through a nand2 and
+an o21ai, about 16 um2, and the other groups need 13 to 19 um2 a flop. The
+floorplan of route-08 starts at (480,595 + 583,604) / 2,037,923 um2 = 52.22%,
+cells and macros over the core. We keep at least 51.6%, 0.1 point inside the
+check, which allows cells down to 0.516 x 2,037,923 - 583,604 = 467,960 um2,
+or about 12,600 um2 less than release 1.4. The groups are taken in order
+while the floorplan of the new netlist stays at or above that floor:
+
+==========================================================  ===========  ===========
+Netlist                                                     Cells (um2)  Utilization
+==========================================================  ===========  ===========
+release 1.4 (route-08)                                      480,595      52.22%
+floor                                                       467,960      51.60%
+banks, table word, ``tag1``, ``tag2``, amplitude (gates-a)  465,742      51.49%
+banks, table word, ``tag1``, ``tag2`` (route-09)            468,714      51.64%
+banks and table word (route-10)                              468,436      51.62%
+==========================================================  ===========  ===========
+
+The figures are from the floorplan stage of each netlist (``runs/route_09.rst``).
+Synthesis maps each netlist afresh, so the area removed is not the sum of the
+groups' counts in the release 1.4 netlist, which would have stopped after the
+banks. The amplitude register (96 flops, loaded at slot position 3) takes the
+netlist under the floor and under the check's 51.5%, so gating stops before
+it. No cell is added to hold the size, since a multiplexer kept behind a gate
+would be logic added to reach it.
+
+Power
+~~~~~
+
+Run power-01 split release 1.4's power on the held workload (route-08, typical
+corner) by group, macro and register group. Its activity covers the whole
+bench run, in which slots are filled on 8,192 of 41,196 cycles, so a cost paid
+on every edge outweighs one paid per filled slot. The timer weights a macro
+read by the product of the duties of A_MEN and A_REN, which are one waveform
+during reads, so it charges a macro that reads on 19.9% of the cycles about
+0.04 of its read energy, and at half rate about 0.01. Beside the timer's
+figure we therefore give the project's own, with the macros taken from the
+accesses counted in the run times the typical Liberty energies (37.82 pJ a
+basis read).
+
+A bank flop spends 4.6 to 5.2 uW, nearly all of it internal power on clock
+edges, and about 7 uW with its share of the leaf buffers. A gated flop and its
+leaves see an edge only when the group loads. The half-rate reads save
+2 x 4,096 reads x 37.82 pJ over the 343.29 us run.
+
+==============================  ===============  =================  ================
+Measure                         Timer (mW)       Counted (mW)       From power-01
+==============================  ===============  =================  ================
+banks gated                     5.01             5.01               flops and leaves
+table word gated                0.36             0.36               flops and leaves
+half-rate ``_b`` reads          0.27             0.90               macro reads
+all measures, at most           5.64             6.27
+release 1.4 (route-08)          23.411           26.972
+release 1.4 less the measures   17.77            20.70
+target, 15% under release 1.4   19.90            22.93
+release 1.5 (route-10)          17.07            20.00
+==============================  ===============  =================  ================
+
+The gating figures are upper bounds. They count the whole power of the flops
+and their leaf share as saved, and leave out the gates themselves, the leaves
+built under them and the tree above. The timer's target is the goal on
+``power_mw`` in the sign-off configuration. The counted figure is checked
+against its target by ``make power-breakdown`` on the release 1.5 sign-off
+power run (``runs/route_10.rst``).
 
 Floorplan
 ---------
@@ -560,8 +787,8 @@ The macro origins are lower left corners. Derived again, 3,600 um2 more logic
 would give 263 rows and move the south macros, the Metal5 straps and the west
 and east pins. Starting utilization is now a result and must stay within
 52% +- 0.5%, which leaves room for about 8,400 um2 more cells than release
-1.0. The pin table generated after the power grid stage must equal
-``doc/pin_table.rst``.
+1.0. Release 1.5 starts at 51.64% (see `Utilization floor`_). The pin table
+generated after the power grid stage must equal ``doc/pin_table.rst``.
 
 The ring pins sit in the north gap, some 390 um from the ring node, and global
 placement can leave an output port's buffer beside its register. The port then
@@ -830,9 +1057,9 @@ corner and +0.085 ns of hold at the fast corner, against +0.139 ns and
 Functional ECO
 --------------
 
-The RTL is frozen as of commit aa7fb16 (release 1.4). A functional change to a
-signed-off release can be made as an ECO on its routed database. The
-release's RTL, constraints and flow scripts stay as they are, so that ``make
+The RTL is frozen as of commit 35a1a43 (release 1.5). A functional
+change to a signed-off release can be made as an ECO on its routed database.
+The release's RTL, constraints and flow scripts stay as they are, so that ``make
 gds`` still rebuilds the release. The ECO has a name
 (NAME below), and the targets of the Makefile build and check it with
 ``ECO=NAME BUILD=build/NAME``, once ``make gds`` has built the release's

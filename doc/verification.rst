@@ -223,14 +223,14 @@ starting utilization to 52% within 0.5 points.
 Scan chains
 ~~~~~~~~~~~
 
-Stitching stops if a chain holds more than 413 flops (410 in releases 1.2 and
-1.3), if the longest chain of
-a domain is more than 10% longer than its shortest, if a chain holds a flop of
-another domain, or if a chain ends on a flop that may not end it. It skips
-spare flops by their name prefix. ``make check-floorplan`` reads the placed
-database, before stitching, and checks that every scan flop has a domain
-clock, that each domain has exactly the specification's count of scan flops
-(2,477 core and 535 ring from release 1.4, ``domain_scan_flops`` in the flow
+Stitching stops if a chain holds more than 414 flops (413 in release 1.4, 410
+in releases 1.2 and 1.3), if the longest chain of a domain is more than 10%
+longer than its shortest, if a chain holds a flop of another domain, or if a
+chain ends on a flop that may not end it. It skips spare flops by their name
+prefix. ``make check-floorplan`` reads the placed database, before stitching,
+and checks that every scan flop has a domain clock, that each domain has
+exactly the specification's count of scan flops (2,479 core and 535 ring from
+release 1.5, 2,477 core in release 1.4, ``domain_scan_flops`` in the flow
 settings), and that the even split of each domain gives no chain over the
 limit. The count check shows a register that synthesis merged with another
 of the same D, clock and reset: with the core count set to 2,475 in a copy of
@@ -268,6 +268,130 @@ cell, and stops unless the two are equal. The trial gave 45 of 45, and so
 did route-07 (``spare_flops 45``, ``spare_clocks_on_tie 45``). The
 constraints check of each stage lets only the spare flops' tied clock pins go
 without a clock, and fails on any other flop whose clock pin is open.
+
+Release 1.5 (clock gates and half-rate reads)
+---------------------------------------------
+
+Release 1.5 changes no function. The bench and its cases are held at release
+1.4, so every run must pass as it is, and no test was added for the new logic.
+The existing runs reach it: every commit and table write passes the bank or
+table word gates, and with three modes every
+filled slot takes its odd mode 2 coefficients from the held A_DOUT of a
+``_b`` macro. A gate that misses a load, a wrong half, a wrong bit mask or a
+lost hold would change the kicks that the runs check. The checks are these:
+
+* Sign-off's bench runs the twelve runs on the RTL, and its gate simulation on
+  the synthesized and the final netlist. ``test=workload`` must still give
+  latency 34 and 1.0 kick slice per cycle. ``test=framing`` and the framing
+  breaks of ``test=resets_core`` show that ``tag0`` still clears a broken slot
+  (P3).
+* ``make assertions`` (``scripts/assertions.sh``) builds the held bench with
+  Verilator ``--assert`` on the kit's behavioural SRAM models and runs its
+  twelve runs. It fails if a labelled assertion of the RTL is missing from the
+  built model, and a run fails on its first failed assertion, on a timeout or
+  without ``BENCH PASS``. Verilator 5.046 builds the same model with and
+  without ``--assert`` (compared on the release 1.5 RTL), so sign-off's bench
+  evaluates the assertions as well. This check adds that every one of them is
+  compiled in and names the one that fails.
+* Sign-off's ``equiv`` and ``rtl`` checks, with the seven new gates in both
+  netlists.
+* Sign-off's crossing check, with the targets of the bank crossing renamed to
+  ``u_config_sync.g_bank[*].projection_shift[*]_reg``, ``.modes[*]_reg`` and
+  ``.resynthesis_shift[*]_reg`` in ``signoff/launeddas_wbd.common.toml``. The
+  scheme and its reason are unchanged.
+* ``make four-state`` on the final netlist, with the gated groups behind gates
+  whose enables come from reset registers. The table word has no reset, as
+  before.
+* ``make scan-shift`` and ``make scan-shift-final`` through the eight chains,
+  with every gate transparent under ``scan_en``: 3,014 scan flops and a pattern
+  of 414 + 16 = 430 bits.
+* Coverage and mutants, as CI runs them.
+
+The new assertions:
+
+=========================================================  =================  ========================================================================
+Assertion                                                  Module             Rule
+=========================================================  =================  ========================================================================
+``g_bank[*].bank_loads_only_on_capture``                   ``config_sync``    a bank changes only at an edge with its ``bank_load`` high
+``table_word_loads_only_when_taken``                       ``config_sync``    the table word changes only at an edge with ``table_word_load`` high
+``g_paired_checks.projection_odd_slice_after_even_read``   ``launeddas_wbd``  an odd-slice request follows a ``_b`` read of its even word in the cycle
+                                                                              before, with no read or write of ``u_proj_basis_b`` in its own cycle
+``g_paired_checks.resynthesis_odd_slice_after_even_read``  ``launeddas_wbd``  the same for ``u_resyn_basis_b``
+=========================================================  =================  ========================================================================
+
+Each new assertion was seen to fail on a scratch copy of the RTL that breaks
+its rule, each run as ``ASSERTIONS_RTL=COPY scripts/assertions.sh``:
+
+===============================================  ===========  ==========================================  ===============
+Copy                                             Runs failed  First assertion that failed                 Bench alone
+===============================================  ===========  ==========================================  ===============
+a bank's projection-shift gate on                12 of 12     ``g_bank[0].bank_loads_only_on_capture``    fails 7 of 12
+``bank_capture`` alone (both banks load)
+table word gate one edge late                    12 of 12     ``table_word_loads_only_when_taken``        passes
+``_b`` read at odd slices only                   11 of 12     ``projection_odd_slice_after_even_read``    fails 11
+``_b`` read at every slice (projection)          11 of 12     ``projection_odd_slice_after_even_read``    fails 11
+the same, with the address held on the even      11 of 12     ``projection_odd_slice_after_even_read``    passes
+word
+``_b`` read at every slice (resynthesis)         11 of 12     ``resynthesis_odd_slice_after_even_read``   fails 11
+table writer seeing no read request at odd       4 of 12      ``projection_odd_slice_after_even_read``    fails 1 of 12
+slices, for ``_b``
+``~proj_read_request`` dropped from              4 of 12      ``never_read_and_write`` (wrapper), then    fails 4 of 12
+``proj_b_write_en``                                           the projection paired check
+===============================================  ===========  ==========================================  ===============
+
+"Bench alone" is the bench's own verdict with the assertion failures made
+non-fatal. ``test=ring`` carries no slot traffic, so no slot assertion can fire
+in it. Two copies fail only through an assertion: the late table word gate and
+the every-slice read with the address held even, which is a fault of power
+alone. A ``_b`` write in the odd slice's cycle leaves A_DOUT unchanged in the
+kit's model, so the bench sees it only through one outcome in ``test=tables``,
+and the paired check is the guard. The gate assertions take the gate's own
+enable as their antecedent, so they check that the group follows its gate, not
+that the enable itself keeps the schedule; a bank enable moved to a wrong edge
+is left to the bench. The tag and amplitude gate assertions of the trial RTL
+(``tags_load_only_at_tag_load``, ``amplitude_loads_only_at_position_3``) were
+seen to fail in the same way before those gates were taken out.
+
+The figures below come from run route-10 (``signoff run
+signoff/launeddas_wbd.toml``) and from ``make assertions`` at commit
+35a1a43.
+
+===============================================  =====================
+Check                                            Result
+===============================================  =====================
+bench, 12 runs on the RTL                        17 of 17 items, 12 runs
+gate simulation, synthesized and final netlists  24 of 24 runs
+``make assertions``, 12 runs                     12 of 12 runs, 18 assertions from 12 labels
+equiv, rtl                                       6 of 6 and 7 of 7 items
+crossings                                        10 of 10 items
+``make four-state``                              FOUR-STATE PASS
+``make scan-shift``, ``make scan-shift-final``   SCAN SHIFT PASS, 8 chains, pattern of 430 bits
+coverage, lines                                  98.34%
+coverage, branches                               98.04%
+mutants, all                                     29 of 30 (survivor 13, as since release 1.2)
+mutants, control                                 20 of 20
+===============================================  =====================
+
+Each finding of the review of the release 1.5 plan has its check:
+
+=======  ==========================================================================================  ========================
+Finding  Check                                                                                       Result
+=======  ==========================================================================================  ========================
+P1       ``make check-floorplan`` and ``make area-report``, starting utilization within 52% +- 0.5%  51.62% at start, 55.54% final (spares apart)
+P2       sign-off's power check against the 19.90 mW goal, and ``make power-breakdown`` with         17.07 mW and
+         counted macro accesses against 22.93 mW                                                     20.00 mW
+P3       bench ``test=framing`` and the framing breaks of ``test=resets_core`` on the RTL and        17 of 17 items, 12 runs, 24 of 24 runs
+         both netlists
+P4       synthesis count, then ``make check-floorplan``: 2,479 core and 535 ring scan flops,         77 passed, 0 failed (2,479 core and 535 ring scan flops, longest planned chain 414)
+         no chain over 414
+P5       ``make clock-report-final``: insertion, skew and local skew of the unskewed sinks,          2.630, 0.297 ns slow, 0.118 ns fast,
+         gated ones included                                                                         0.276 ns
+=======  ==========================================================================================  ========================
+
+The synthesized netlist of run route-10 has 3,014 flops, 2,479 on ``clk_core``
+and 535 on ``clk_ring``, which is the specification's count. The two more core
+flops are the ``read_q`` registers of the ``_b`` basis wrappers, no longer
+merged with those of the ``_a`` wrappers.
 
 Release 1.4 (registered west stream)
 ------------------------------------
@@ -648,6 +772,14 @@ Known weaknesses
   so the stitched chains are held to the chain rules by stitching itself. The
   floorplan check's trace of the chains runs only when it is pointed at the
   stitched database.
+* Sign-off's bench is built without ``--assert``. With the installed
+  Verilator 5.046 that makes no difference to the model, but a later
+  Verilator that honours the option would leave the RTL assertions to
+  ``make assertions`` alone.
+* The bench is held at release 1.4 for release 1.5 and cannot take new tests.
+  A mutant that survives in the new logic (the gate enables, the half select,
+  the paired write or the even-slice read enable) therefore stays open in this
+  release.
 * The cone copy stage scripts were last run in release 1.1 (runs eco-01 and
   release-1.1) and have changed since, with the clock multiplexers now taken
   from the flow settings. They have not been run on the release 1.2

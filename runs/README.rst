@@ -32,15 +32,19 @@ eco-02       ee81c3f  GDS (ECO)   +0.163    0.000     +0.065     0         0    
 release-1.3  c0df3b4  GDS (ECO)   +0.163    0.000     +0.065     0         0    562,566          `release_1_3.rst`_
 route-08     02a7480  GDS         +0.522    0.000     +0.055     0         0    564,643          `route_08.rst`_
 release-1.4  dd1d9c1  GDS         +0.522    0.000     +0.055     0         0    564,643          `release_1_4.rst`_
+power-01     9863cb4  report      +0.522    0.000     +0.055     0         0    564,643          `power_01.rst`_
+gates-a      a89c070  floorplan   n/a       n/a       n/a        n/a       n/a  465,742          `route_09.rst`_
+route-09     a89c070  GDS         -0.064    -0.321    +0.068     0         0    558,296          `route_09.rst`_
+route-10     4c5c9f9  GDS         +0.424    0.000     +0.081     0         0    557,596          `route_10.rst`_
 ===========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
 
 All runs had MODES = 3 and 8 threads. Up to release-1.1 the floorplan was
 die 2077.92 x 1038.96 um at 52.09% starting utilization; from place-04 the
 same floorplan is held as numbers in the settings and the release 1.2 netlist
 starts at 52.21% (place-04) or 52.12% (route-05 on). The layout picture of the current release is
-``layout_final.png``, made by ``make picture`` (route-08, with the spare
-groups in blue; route-04's is in its release commit), ``layout_route_07.png``
-is route-07, ``layout_route_05.png``
+``layout_final.png``, made by ``make picture`` (route-10, with the spare
+groups in blue; route-04's is in its release commit), ``layout_route_08.png``
+is route-08, ``layout_route_07.png`` is route-07, ``layout_route_05.png``
 and ``layout_route_06.png`` are route-05 and route-06, and ``layout_place.png`` is place-02. ``fill_01.rst`` records the trial fill that decided where fill is
 done. eco-02 is the metal-only ECO of release 1.3 on route-07's database;
 ``layout_eco2.png`` and ``layout_eco2_detail.png`` mark the spares that it
@@ -50,7 +54,10 @@ functional ECO of release 1.1 on route-04's database;
 ``eco-picture`` at commit 3fe337b). release-1.0 to release-1.3 are ``make
 signoff`` from a clean clone of each release commit. release-1.1 builds
 release 1.0 and its ECO, release-1.3 builds release 1.2 and its ECO, each
-signs off both, and its row gives the ECO's figures.
+signs off both, and its row gives the ECO's figures. power-01 is the power
+breakdown of route-08 and makes no layout, and gates-a is the floorplan trial
+of the release 1.5 netlist with the amplitude register gated (51.49%). From
+route-09 on, starting utilization is 51.64% (route-09) and 51.62% (route-10).
 
 .. _place_01_west_to_east.rst: place_01_west_to_east.rst
 .. _place_02_met.rst: place_02_met.rst
@@ -72,6 +79,9 @@ signs off both, and its row gives the ECO's figures.
 .. _eco_02.rst: eco_02.rst
 .. _release_1_3.rst: release_1_3.rst
 .. _route_08.rst: route_08.rst
+.. _route_09.rst: route_09.rst
+.. _route_10.rst: route_10.rst
+.. _power_01.rst: power_01.rst
 .. _release_1_4.rst: release_1_4.rst
 
 ``signoff.csv`` holds the figures of the run ``signoff run

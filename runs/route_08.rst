@@ -9,7 +9,7 @@ synthesis of the committed RTL gave a byte-identical netlist. The
 ``domain_scan_flops`` setting came after the run too and is read only by
 ``check-floorplan``.
 
-.. image:: layout_final.png
+.. image:: layout_route_08.png
    :width: 700
 
 The spare groups are drawn in blue. Synthesis gave 3,012 flops (2,992 in

@@ -4,19 +4,19 @@ launeddas_wbd,bench_kick_slices_per_cycle,1
 launeddas_wbd,bench_latency_cycles,34
 launeddas_wbd,bench_workload_end_ns,342899
 launeddas_wbd,bench_workload_start_ns,274102
-launeddas_wbd,cell_area_um2,564643
+launeddas_wbd,cell_area_um2,557596
 launeddas_wbd,core_area_um2,2.03792e+06
 launeddas_wbd,die_area_um2,2.15888e+06
-launeddas_wbd,excepted_endpoints,4568
+launeddas_wbd,excepted_endpoints,4570
 launeddas_wbd,exceptions,12
-launeddas_wbd,hold_slack_ns,0.054827
+launeddas_wbd,hold_slack_ns,0.080765
 launeddas_wbd,max_delays_ns,8
 launeddas_wbd,period_ns,8.333
-launeddas_wbd,power_mw,23.4109
-launeddas_wbd,setup_slack_ns,0.522287
-launeddas_wbd,synth_cells,39253
-launeddas_wbd,timed_endpoints,15795
-launeddas_wbd,wire_length_um,1.55971e+06
+launeddas_wbd,power_mw,17.0654
+launeddas_wbd,setup_slack_ns,0.424055
+launeddas_wbd,synth_cells,36273
+launeddas_wbd,timed_endpoints,16009
+launeddas_wbd,wire_length_um,1.53438e+06
 launeddas_wbd_eco2,bench_cycles,41196
 launeddas_wbd_eco2,bench_kick_slices_per_cycle,1
 launeddas_wbd_eco2,bench_latency_cycles,33

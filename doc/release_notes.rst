@@ -1,0 +1,406 @@
+Release notes
+=============
+
+launeddas_wbd is the head-tail mode feedback processor of a wideband
+transverse damper, hardened as one flat block in IHP SG13G2 at 120 MHz with
+six SRAM macros and full scan.
+
+Release 1.4
+-----------
+
+Release 1.4 is a base-layer build with the ports, pins, outline, macro
+placement and power grid of releases 1.0 to 1.3. Every ``slice_*`` input now
+ends at a port register, which removes the west port path that limited
+releases 1.2 and 1.3 and the late clock branch that propped it up, and the
+latency becomes 34 cycles. TABLE_LANDED, which release 1.3 held on a spare
+flop, is in the RTL of record on a scan chain, and IDENT reads 0x4C23. Its
+figures are those of run route-08 (``runs/route_08.rst``): SIGNOFF PASS with
+setup at +0.522 ns at the slow corner, against release 1.0's +0.343 ns. ``make
+signoff`` in a clean clone of the release commit dd1d9c1 (run release-1.4,
+``runs/release_1_4.rst``) rebuilt it with a final DEF byte-identical to
+route-08's, passed every project check and gave SIGNOFF PASS, ``lock`` and
+``record`` included, in 60.2 minutes on 8 cores.
+
+It keeps the ports, pin shapes, positions and order
+(``doc/pin_table.rst`` is unchanged and compared in CI), the die and core
+boxes, the floorplan held as numbers, macro placement and orientation, the
+power grid and its TopMetal1 pins, the clocks, modes and skew-schedule plan,
+every limit, and the 45 spare groups on their grid. Inside, it changes these:
+
+* Every ``slice_*`` input goes straight to a port register (``slice_input.sv``,
+  commit aa7fb16). The turn counter, marker check, set register and tag take
+  the port registers, and the framing bits and the data get a second stage
+  beside each other, so the framing check stays one edge behind the tag. That
+  is 19 new core flops. Every step from the tag on moves one edge later, and
+  the latency is 34 cycles for every bunch, with six in reserve
+  (specification, Pipeline and latency).
+* KICK_ENABLED, TURN_MARKER_ERROR and SLOT_FRAMING_ERROR join the status word
+  at the second ``clk_core`` edge after the edge that samples the input, and
+  the eight-edge bound of the interface notes holds.
+* TABLE_LANDED (STATUS bit 5) is ``table_landed_flag`` in ``ring_node.sv``, an
+  ordinary ring-domain scan flop, with release 1.3's outcome meanings and
+  reset cases. IDENT REVISION is 2, so IDENT reads 0x4C23.
+* The clock tree stage has no late branch (``late_registers`` and its options
+  are gone), and the basis address registers are on ordinary leaves.
+* The scan split is derived again from 2,477 core and 535 ring flops: six core
+  chains of at most 413 flops and two ring chains, 16.5 us a load.
+  ``check-floorplan`` compares each domain's count with the specification's.
+* ``eco/eco2`` and ``signoff/launeddas_wbd_eco2.toml`` are gone from main. The
+  metal-only and cone copy stages and their scripts stay for the next change.
+
+==================================  =============================  =============================  =============================
+Figure                              Release 1.2 (route-07)         Release 1.3 (eco-02)           Release 1.4 (route-08)
+==================================  =============================  =============================  =============================
+Setup, func, slow/typ/fast          +0.163/+1.944/+2.969 ns        +0.163/+1.944/+2.969 ns        +0.522/+3.484/+4.007 ns
+Hold, func, slow/typ/fast           +0.284/+0.164/+0.086 ns        +0.282/+0.163/+0.085 ns        +0.281/+0.157/+0.081 ns
+Hold, shift, slow/typ/fast          +0.239/+0.127/+0.065 ns        +0.238/+0.126/+0.065 ns        +0.197/+0.107/+0.055 ns
+Worst setup class, func, slow       ``slice_turn_start`` to        the same                       ``filter_mode`` to
+                                    ``u_proj_basis_*/addr_q``                                     ``gain_im`` (gain select)
+Insertion, slow, max                2.677 ns (late branch)         2.677 ns                       2.482 ns
+Latency                             33 cycles                      33 cycles                      34 cycles
+IDENT                               0x4C03                         0x4C13                         0x4C23
+Scan flops, core / ring             2,458 / 534                    2,458 / 534 (+1 unscanned)     2,477 / 535
+Longest chain, one load             410, 16.4 us                   410, 16.4 us                   413, 16.5 us
+Starting utilization                52.12%                         52.12%                         52.22%
+Cells, area                         39,723, 562,566 um2            39,723, 562,566 um2            39,779, 564,643 um2
+Power (workload)                    23.5 mW                        23.0 mW                        23.4 mW
+==================================  =============================  =============================  =============================
+
+The measured figures are those of release 1.4 (run route-08). Timing is
+sign-off's, with its own extraction, 5% derates and the specification's
+uncertainty.
+
+=============================================  ====================================  ==================================================
+Target                                         Specification's limit                 Measured
+=============================================  ====================================  ==================================================
+Throughput (``FIGURE kick_slices_per_cycle``)  1 kick slice per cycle                1.0 (bench workload)
+Latency (``FIGURE latency_cycles``)            at most 40 cycles, fixed              34, the same for every bunch
+Placed cells                                   about 31,000 (``MODES`` 2 to 4)       39,779 at ``MODES`` = 3 after routing
+Outline                                        2:1, die 2,148,000 to 2,170,000 um2,  die 2077.92 x 1038.96 um (2,158,876 um2),
+                                               52% starting utilization              52.22% at start, 55.89% final (spares apart)
+Setup, func, slow / typ / fast                 no negative slack                     +0.522 / +3.484 / +4.007 ns, TNS 0
+Hold, func, slow / typ / fast                  no negative slack                     +0.281 / +0.157 / +0.081 ns
+Setup, shift, slow / typ / fast                no negative slack                     +20.779 / +21.677 / +22.173 ns
+Hold, shift, slow / typ / fast                 no negative slack                     +0.197 / +0.107 / +0.055 ns
+Hold in scan capture, slow / fast              no negative slack                     +0.197 / +0.055 ns (project script)
+Insertion delay, unskewed sinks                at most 2.7 ns                        2.482 ns max, 2.407 mean (clk_core, slow)
+Skew among unskewed sinks                      at most 0.6 ns                        0.233 ns slow, 0.091 fast
+Planned offsets                                within 150 ps of plan                 all four within 70 ps
+Hold buffers                                   under 8% of cell area                 0.11% (81 cells, 617 um2)
+Static IR drop                                 3% per rail                           0.08% VDD, 0.06% VSS (0.96 mV)
+Power (workload, typical)                      none given                            23.4 mW
+DRC and LVS                                    clean, no waiver                      0 markers, LVS clean
+Metal density                                  no window above the kit's maximum     highest window 34.26% (Activ, limit 65%)
+=============================================  ====================================  ==================================================
+
+The skew schedule, planned against achieved arrival at the macro clock pins
+(mean over the group, less the mean ``clk_core`` register arrival, extracted
+parasitics, ``make clock-report-final``):
+
+============  ========  ========  =========  =========
+Group         Plan      Achieved  Plan       Achieved
+              slow      slow      fast       fast
+============  ========  ========  =========  =========
+basis_ram     -0.800    -0.765    -0.350     -0.309
+history_ram   -1.200    -1.270    -0.520     -0.519
+============  ========  ========  =========  =========
+
+Closed in release 1.4:
+
+* The setup miss of releases 1.2 and 1.3, at its cause. The west stream's
+  classes end at the port registers, the turn counter's path to the basis
+  address registers has a whole period, and setup at the slow corner is
+  +0.522 ns against the aim of +0.343 ns. The new worst class is the gain
+  select of the filtered mode into the gain multiplier in ``mode_filter.sv``.
+* The late clock branch and its 23 ps margin to the insertion limit. The
+  latest register is at 2.482 ns.
+* Release 1.3's scan gap: the TABLE_LANDED flop is on ring chain 6.
+
+Open, none of which fails a check:
+
+* The Liberty models carry no OCV derate or clock uncertainty. The chip
+  applies them (integration notes).
+* The fill is the chip's to draw and to extract.
+* A core or ring reset can lose a status event on its way to STATUS
+  (interface notes, STATUS).
+* The cone copy ECO stage has not been run since release 1.1, and the
+  metal-only stage not since release 1.3.
+* The weaknesses listed in ``doc/verification.rst``.
+* ``signoff/pending`` is empty at release 1.4.
+
+The RTL was frozen as of commit 1402aa7 for releases 1.2 and 1.3, and
+release 1.3's change lived in ``eco/eco2`` as patches. It reopened for release
+1.4 for two changes, each with the report that asked for it:
+
+* The registered west stream, for the worst path of route-07's sign-off
+  (``slice_turn_start`` to ``u_proj_basis_b/addr_q[5]``, +0.163 ns, a port
+  path with 4.78 ns of budget through some 20 gates).
+* TABLE_LANDED and REVISION 2 in the RTL of record, for the scan gap of
+  release 1.3 (``doc/verification.rst``).
+
+The RTL was frozen again as of commit aa7fb16.
+
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only ECO on release 1.2's spare cells and the first
+change made on them. It keeps every cell, the base layers, TopVia1 and
+TopMetal1 of release 1.2 and changes only Metal1 to Metal5 and Via1 to Via4.
+What the host sees:
+
+* STATUS bit 5, TABLE_LANDED, sticky and cleared by writing one. It is set at
+  the ``clk_ring`` edge at which TABLE_BUSY falls for a table write whose word
+  is in its macro. STATUS still resets to 0x0100.
+* IDENT bits 7:4, REVISION, read 1, so IDENT reads 0x4C13 (0x4C03 before).
+* The interface notes give the outcome bits' meaning and correct the old
+  statement that nothing lands after a ring reset during a table write.
+
+It was built as an ECO of the project's form, and its release commit c0df3b4
+still builds it with ``make signoff`` in a clean clone (run release-1.3).
+There, main's RTL, constraints and flow are release 1.2's, so ``make gds``
+builds release 1.2, the patches in ``eco/eco2`` change a copy of the RTL,
+model, bench and interface notes, and ``signoff/launeddas_wbd_eco2.toml`` is
+the ECO's sign-off configuration with the locked limits. The gate-level change
+is ``eco/eco2/edit.tcl``, a short script of database edits run by
+``flow/eco_metal.tcl`` on release 1.2's final database (specification, Using a
+spare and Functional ECO):
+
+* The write strobe of STATUS, the load enable of ``read_value`` and the STATUS
+  and IDENT decodes of ``in_data`` have no names after synthesis, so
+  ``scripts/eco_nodes.py`` finds them by function in the D cones of
+  ``sticky[8..15]`` and ``read_value[*]``.
+* The edit takes one spare flop and eight spare gates from four groups
+  (``eco/eco2/used_spares.txt``), clocks the flop from the nearest ungated
+  ring leaf under the fanout limit and resets it from the ring node's reset.
+  ``SCE`` and ``SCD`` stay tied low. Each new read term is gated with the load
+  enable, so other reads are not corrupted.
+* No cell is added, removed, moved or sized, no repair pass runs, and every
+  spare and tie net keeps dont_touch. Only the 27 nets whose pins changed lose
+  their wires, and routing is incremental (0 overflow, 0 antenna
+  violations).
+
+In that commit the ECO eco2 is built with ``make ECO=eco2 BUILD=build/eco2
+synth gds``. The synthesis of the patched RTL is not read by the metal-only
+stages, but sign-off compares the final netlist with it.
+
+==================================  =============================  ==============================================
+Figure                              Release 1.2 (route-07)         Release 1.3 (eco-02)
+==================================  =============================  ==============================================
+Setup, func, slow/typ/fast          +0.163/+1.944/+2.969 ns        +0.163/+1.944/+2.969 ns
+Hold, func, slow/typ/fast           +0.284/+0.164/+0.086 ns        +0.282/+0.163/+0.085 ns
+Hold, shift, slow/typ/fast          +0.239/+0.127/+0.065 ns        +0.238/+0.126/+0.065 ns
+Cells added/removed/resized/moved   --                             0/0/0/0 (goals of ``frozen``)
+Nets rerouted                       --                             28 (27 with changed pins, one neighbour;
+                                                                   goal 27 to 40), no supply net
+Spares used                         none                           9 in 4 groups (711 left tied)
+Changed masks                       all                            Metal1 to Metal5 and Via1 to Via4 (drawing)
+Scan flops (unscanned flops)        2,992 (0)                      2,992 (1, the TABLE_LANDED flop)
+Power (workload)                    23.5 mW                        23.0 mW (longer bench workload)
+==================================  =============================  ==============================================
+
+The project checks of release 1.2 all pass on the ECO's final database, and
+three more cover the ECO: ``eco-except-check`` (the ``frozen`` except list
+names the used spare flop, which is a new clock sink), ``eco-rerouted`` (no
+supply net changed) and ``mask-changes`` (a layer-by-layer comparison of the
+two GDS files, which fails on any change outside Metal1 to Metal5 and Via1 to
+Via4). The area report checks the used spares against the committed list.
+The abstract LEF is unchanged but for its header line.
+
+Not covered by scan: ``spare_g42_sdfrbp_0``, which holds TABLE_LANDED, is on
+no chain, and the three gates of its D cone (o21ai, nand2, and2) are observed
+only through it. Release 1.2's setup miss stands unchanged in release 1.3.
+Release 1.4 closes both.
+
+Release 1.2
+-----------
+
+Release 1.2 was a base-layer re-spin with KICK_CLIPPED in the RTL, 45 groups
+of spare cells and six core and two ring chains. It rebuilds from its release
+commit, 2cb8558, with ``make signoff`` in a clean clone (run release-1.2).
+
+It keeps every port, pin shape, pin position and pin order, the
+outline, the macro placement, the power grid, the clocks and modes, the skew
+schedule's plan and every limit. ``doc/pin_table.rst`` is unchanged. Inside,
+it changes these:
+
+* KICK_CLIPPED is in the RTL, model and testbench of record (commit f7c0a27),
+  with the threshold-pair compare that release 1.1 signed off. Its event now
+  passes one more ``clk_core`` register in ``kick_output.sv`` and still
+  reaches STATUS within the eight ``clk_ring`` edges of the interface notes.
+* The bank bit of ``tag1`` is held in seven registers: ``tag1_bank``, one
+  ``tag1_bank_rounding`` per mode for the two projection lanes of that mode,
+  and one ``tag1_bank_gain`` per mode (commits f5a9976 and 1402aa7).
+  Synthesis keeps them by name and stops unless all seven survive
+  (``build/flow/synth/copies.rpt``).
+* 45 groups of 16 spare cells (720 cells, 9,308 um2) are placed after global
+  placement by ``flow/spares.tcl``, tied off, dont_touch and fixed
+  (specification, Spare cells).
+* Six core chains (``scan_in``/``scan_out`` 0 to 5) and two ring chains (6 and
+  7) replace the seven core chains and one ring chain of release 1.1. No chain
+  crosses a domain, chains are balanced within 10% in each domain, and the
+  longest has 410 flops against 534 before. The functional output constraints
+  of ``scan_out[6]`` are now on ``clk_ring``.
+* The floorplan of release 1.0 is held as numbers in ``flow/settings.tcl``
+  (specification, Floorplan), and CI compares the pin table generated after
+  the power grid stage with ``doc/pin_table.rst``.
+* ``eco/`` and ``signoff/launeddas_wbd_eco1.toml`` are gone from main. The ECO
+  stage stays for a later change (specification, Functional ECO).
+
+The layout is run route-07 (commit b097f21), the third of release 1.2. Since
+the first, route-05, two flow changes decide its timing and its views:
+
+* The 18 address and write registers of the projection basis macros
+  (``u_proj_basis_*/addr_q``, ``write_q``) are clocked late by the clock tree
+  stage, with one buffer behind each of their leaves. The stage adds no buffer
+  that would take a register past 2.67 ns of insertion after the tree (flow
+  settings ``late_registers``, ``late_delay``, ``late_step`` and
+  ``late_insertion_limit``, and specification, Clock-skew schedule). Their
+  input class from ``slice_turn_start`` was the worst path of route-05, at
+  +0.100 ns at sign-off. Route-06 gave them two buffers per leaf and reached
+  +0.207 ns, but with 2.776 ns of insertion, over the 2.7 ns limit. In
+  route-07 they reach 2.677 ns after routing, and the class is at +0.163 ns.
+* Output buffers more than 100 um from their pin are moved to the core edge
+  at the pin before placement repair. Route-06 failed the hand-off Liberty
+  check on ``ring_out_data[0]`` and ``[1]``, whose buffers sat 390 um from
+  their pins.
+
+``make clock-report-final`` now fails on insertion over 2.7 ns, skew over
+0.6 ns or local skew over 0.3 ns, and every constraint check allows unclocked
+register pins only on ``spare_*/CLK`` (``flow/clock_check.tcl``).
+
+==================================  =============================  ==============================================
+Figure                              Release 1.1                    Release 1.2
+==================================  =============================  ==============================================
+Scan flops, ``clk_core``            2,451                          2,458
+Scan flops, ``clk_ring``            534                            534
+Chains, longest                     7 core + 1 ring, 534           6 core + 2 ring, 410
+One shift load at 25 MHz            21.4 us                        16.4 us
+Spare cells                         none                           720 in 45 groups, 9,308 um2
+Registers holding the bank bit      1                              7
+Starting utilization                52.09%                         52.12%
+Worst setup path, func, slow        clip flag, +0.168 ns           ``slice_turn_start`` to ``addr_q``, +0.163 ns
+Bank-bit class, func, slow          +0.343 ns (release 1.0)        +0.490 ns, worst copy (bank-bit report)
+Cells, area                         39,527, 558,801 um2            39,723, 562,566 um2
+Utilization (final)                 56.06%                         56.24%
+Largest distance to a spare group   --                             201.5 um (limit 205 um)
+Power (workload)                    23.9 mW                        23.5 mW
+==================================  =============================  ==============================================
+
+The scan flop counts are those of the synthesized netlist of commit 1402aa7,
+and the chain lengths follow from them (specification, Scan chains). The other
+figures of release 1.2 are those of run route-07.
+
+Closed in release 1.2:
+
+* KICK_CLIPPED in the RTL of record, so that synthesis, scan, placement and
+  the clock tree see it, and every netlist check covers it.
+* The bank bit's repeater chains, open since release 1.0, and the clip flag
+  path, the worst of release 1.1, each fixed at its cause in the RTL. On
+  route-07's final database the worst bank-bit copy has +0.490 ns and the
+  clip flag register ``u_kick_output/clipped_slice_reg`` +1.502 ns (the
+  flow's own extracted timing at the slow corner).
+* Shift time. The ring chain no longer sets the length of a load, and the
+  specification's 10% balance holds in each domain.
+* A floorplan that no longer moves with the netlist's area, and a pin table
+  that CI checks.
+* A reserve of spare cells within 205 um of every row point.
+
+Missed in release 1.2:
+
+* Setup in ``func`` at the slow corner is +0.163 ns in route-07. Release 1.2
+  was to end no worse than release 1.1 (+0.168 ns), with release 1.0's
+  +0.343 ns as its aim, and it reaches neither. The worst class is
+  ``slice_turn_start`` to the basis address registers. It passes some 20
+  gates from the west pin, and as a port path it loses the 5% derate on both
+  ends of the tree, since its budget counts from the mean register arrival.
+  The late clock of those registers is bounded by the 2.7 ns insertion limit,
+  and the RTL is frozen. The miss is listed in ``signoff/pending``.
+
+Open, none of which fails a check:
+
+* The Liberty models carry no OCV derate or clock uncertainty. The chip
+  applies them (integration notes).
+* The fill is the chip's to draw and to extract.
+* A core or ring reset can lose a status event on its way to STATUS, and for
+  KICK_CLIPPED a core reset before the second ``clk_core`` edge after the kick
+  always does (interface notes, STATUS).
+* No script used a spare in release 1.2. Release 1.3 is the first change made
+  on them. The cone copy ECO stage, which adds cells, has not been run on the
+  release 1.2 database.
+* The weaknesses listed in ``doc/verification.rst``.
+* ``signoff/pending`` held one entry, the setup miss above.
+
+The RTL was frozen as of commit e7a4777 for releases 1.0 and 1.1, and release
+1.1's change lived in ``eco/`` as a patch. It reopened for release 1.2 for
+three changes, each with the report that asked for it:
+
+* KICK_CLIPPED (commit f7c0a27), signed off in release 1.1 as ECO eco-01 and
+  taken into the RTL of record unchanged.
+* The bank-bit registers (commits f5a9976 and 1402aa7). The placed timing
+  report of the first release 1.2 placement showed ``tag1``'s bank bit to the
+  gain select at +0.285 ns, the path class that was +0.343 ns in release 1.0
+  through six repeaters. A copy per projection lane (ten registers) was tried
+  first and gave 2,461 core scan flops, which six chains can hold only with
+  one chain of 411, over the limit of 410. The copies are therefore per mode.
+* The extra register on the clip event (commit f5a9976), for release 1.1's
+  worst path, the clip flag at +0.168 ns.
+
+The RTL was frozen again as of commit 1402aa7.
+
+Release 1.1
+-----------
+
+Release 1.1 added STATUS bit 15 (KICK_CLIPPED, sticky), set when a kick slice
+of a kicked bucket is saturated at the resynthesis output. It was made as a
+functional ECO on the routed release 1.0 database (run eco-01,
+``runs/eco_01.rst``), with release 1.0's RTL, constraints and flow unchanged.
+The change was three patches of the RTL, model and bench, applied by make to a
+copy, and the ECO stage of the flow on the release database. Its own sign-off
+configuration, whose ``[frozen]`` table held ports, pins, pin order, outline,
+placement and the clock tree, gave SIGNOFF PASS in both modes at all three
+corners at commit 39ba4e1. ``make signoff`` in a clean clone of the release
+commit 3fe337b rebuilt release 1.0 and the ECO with the same figures and gave
+SIGNOFF PASS on both configurations in 95.9 minutes on 8 cores (run
+release-1.1, ``runs/release_1_1.rst``).
+
+=============================  ==========================  ===========================
+Figure (sign-off)              Release 1.0 (route-04,      Release 1.1 (eco-01,
+                               d4c125b)                    39ba4e1)
+=============================  ==========================  ===========================
+Setup, func, slow/typ/fast     +0.343/+2.105/+3.050 ns     +0.168/+2.103/+3.048 ns
+Hold, func, slow/typ/fast      +0.247/+0.137/+0.081 ns     +0.254/+0.141/+0.083 ns
+Setup, shift, slow/typ/fast    +18.636/+20.321/+21.269 ns  +18.634/+20.319/+21.268 ns
+Hold, shift, slow/typ/fast     +0.176/+0.099/+0.043 ns     +0.168/+0.095/+0.043 ns
+Cells, area                    39,019, 554,120 um2         39,527, 558,801 um2
+Utilization (final)            55.83%                      56.06%
+Planned offsets                within 38 ps                within 48 ps
+Hold buffers                   0.13% (97 cells)            0.13% (97 cells)
+IR drop VDD / VSS              0.079% / 0.074%             0.079% / 0.074%
+Power (workload)               23.8 mW                     23.9 mW
+DRC, LVS                       0, clean                    0, clean
+ECO cells added / removed      --                          512 / 5 (none moved or
+                                                           resized), 850 nets rerouted
+=============================  ==========================  ===========================
+
+Release 1.1 left open the loss of a status event to a reset, sign-off mutants
+that did not reach the clip logic, and the clip flag as the worst setup path,
+which release 1.2 fixes in the RTL.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit d4c125b, with the RTL frozen as of e7a4777 and the
+layout of run route-04 (``runs/route_04.rst``), built by the flow of commit
+1f92770. ``signoff run
+signoff/launeddas_wbd.toml --record`` gave SIGNOFF PASS in modes ``func`` and
+``shift`` at the slow, typical and fast corners, against the locked limits
+with the outline goal, and every project check passed. ``make signoff`` and
+``make views`` in a clean clone of the release commit rebuilt it with the same
+figures and SIGNOFF PASS in 62.5 minutes on 8 cores (run release-1.0,
+``runs/release_1_0.rst``). Its figures are in the table of release 1.1 above.
+
+It closed the outline goal, the assumed chip TopMetal2 grid for the drop
+analysis, stronger fanout buffering on the worst path class
+(``runs/place_03_buffering.rst``), the decision to leave fill to the chip
+(``runs/fill_01.rst``) and hand-off views that stand alone. It left open the
+six repeaters on the tag's bank bit, which release 1.2 removes at the cause.

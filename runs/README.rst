@@ -36,6 +36,7 @@ power-01     9863cb4  report      +0.522    0.000     +0.055     0         0    
 gates-a      a89c070  floorplan   n/a       n/a       n/a        n/a       n/a  465,742          `route_09.rst`_
 route-09     a89c070  GDS         -0.064    -0.321    +0.068     0         0    558,296          `route_09.rst`_
 route-10     4c5c9f9  GDS         +0.424    0.000     +0.081     0         0    557,596          `route_10.rst`_
+release-1.5  334896f  GDS         +0.424    0.000     +0.081     0         0    557,596          `release_1_5.rst`_
 ===========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
 
 All runs had MODES = 3 and 8 threads. Up to release-1.1 the floorplan was
@@ -51,7 +52,7 @@ done. eco-02 is the metal-only ECO of release 1.3 on route-07's database;
 took and the wires that it routed again (``eco-picture``). eco-01 is the
 functional ECO of release 1.1 on route-04's database;
 ``layout_eco1.png`` marks the cells that it added (made with
-``eco-picture`` at commit 3fe337b). release-1.0 to release-1.3 are ``make
+``eco-picture`` at commit 3fe337b). release-1.0 to release-1.5 are ``make
 signoff`` from a clean clone of each release commit. release-1.1 builds
 release 1.0 and its ECO, release-1.3 builds release 1.2 and its ECO, each
 signs off both, and its row gives the ECO's figures. power-01 is the power
@@ -82,6 +83,7 @@ route-09 on, starting utilization is 51.64% (route-09) and 51.62% (route-10).
 .. _route_09.rst: route_09.rst
 .. _route_10.rst: route_10.rst
 .. _power_01.rst: power_01.rst
+.. _release_1_5.rst: release_1_5.rst
 .. _release_1_4.rst: release_1_4.rst
 
 ``signoff.csv`` holds the figures of the run ``signoff run

@@ -13,9 +13,9 @@ Ports
 Every port is synchronous to the clock given in the table. All resets are
 active low.
 
-=====================  =====  ====  =========  =================================================
+=====================  =====  ====  =========  ===================================================
 Port                   Width  Dir   Clock      Meaning
-=====================  =====  ====  =========  =================================================
+=====================  =====  ====  =========  ===================================================
 ``clk_core``           1      in               core clock, 120 MHz (8.333 ns)
 ``rst_core_n``         1      in    async      core reset
 ``slice_data``         12     in    clk_core   signed slice sample, two's complement
@@ -39,7 +39,7 @@ Port                   Width  Dir   Clock      Meaning
 ``scan_en``            1      in    clk_scan   shift enable
 ``scan_in``            8      in    clk_scan   scan chain inputs
 ``scan_out``           8      out   clk_scan   scan chain outputs
-=====================  =====  ====  =========  =================================================
+=====================  =====  ====  =========  ===================================================
 
 In functional use ``scan_mode``, ``scan_en`` and ``scan_in`` are held low and
 ``clk_scan`` may be stopped. ``ring_node_id`` must not change while
@@ -179,9 +179,9 @@ in bits 23:0, and bits 47:24 are ignored.
 STATUS
 ~~~~~~
 
-===  ==================  ======  ==================================================================
+===  ==================  ======  ===========================================================================
 Bit  Name                Kind    Meaning
-===  ==================  ======  ==================================================================
+===  ==================  ======  ===========================================================================
 0    COMMIT_BUSY         live    a commit (or the resend after a core reset) has not yet landed
 1    TABLE_BUSY          live    a table write has neither landed nor been discarded or aborted
 2    BANK_CLEAN          live    the ring bank equals the last commit
@@ -196,7 +196,7 @@ Bit  Name                Kind    Meaning
 13   TURN_MARKER_ERROR   sticky  a turn marker came at the wrong count, or a turn start had none
 14   SLOT_FRAMING_ERROR  sticky  a broken slot was seen
 15   KICK_CLIPPED        sticky  a kick slice of a kicked bucket was saturated at the resynthesis output
-===  ==================  ======  ==================================================================
+===  ==================  ======  ===========================================================================
 
 KICK_CLIPPED is present from release 1.1. In release 1.0 bit 15 reads zero.
 TABLE_LANDED is present from release 1.3. In releases 1.0 to 1.2 bit 5 reads

@@ -147,9 +147,9 @@ than release 1.3 had: the port registers of ``slice_turn_start`` and
 data (12). None of them shares its D, clock and reset with another register,
 since synthesis would merge the two.
 
-=================================================  ==========================================
+=================================================  ============================================
 Step                                               Edge
-=================================================  ==========================================
+=================================================  ============================================
 slice 0 captured in the port registers             0
 bucket tag formed (``tag0``)                       1
 slice *k* and its framing in the second stage      *k* + 1
@@ -175,7 +175,7 @@ adder tree registered                              33 + *s*
 kick slice *s* in the east port register           34 + *s*
 clip flag of slice *s* registered                  34 + *s*
 clip event registered for the status word          35 + *s*
-=================================================  ==========================================
+=================================================  ============================================
 
 With three modes an odd slice takes the upper half of the ``_b`` word read for
 the slice before it (see `Paired slices`_).
@@ -379,13 +379,13 @@ inputs to the east macros.
 Clocks
 ------
 
-========== ======== ========================= ========================================
+========== ======== ========================= ==================================================
 Clock      Period   Source                    Domain
-========== ======== ========================= ========================================
+========== ======== ========================= ==================================================
 clk_core   8.333 ns chip clock block          datapath, table writer, core side of the crossings
 clk_ring   50 ns    configuration controller  ring node, ring bank, table staging
 clk_scan   40 ns    tester                    both domains in test
-========== ======== ========================= ========================================
+========== ======== ========================= ==================================================
 
 ``clk_core`` is 16 times the 7.5 MHz bunch frequency and synchronous with both
 neighbours. ``clk_ring`` is asynchronous to it. A ``clock_mux`` in each domain
@@ -514,12 +514,12 @@ Clock-skew schedule
 The macro read paths close on a planned skew: the macros' clock pins are
 clocked early against the mean arrival at the core registers.
 
-=============== =========================== ========= ========= =================================================
+=============== =========================== ========= ========= ===========================================================
 Group           Sinks                       Slow      Fast      Path it serves
-=============== =========================== ========= ========= =================================================
+=============== =========================== ========= ========= ===========================================================
 ``basis_ram``   A_CLK of the basis macros   -0.80 ns  -0.35 ns  5.32 ns read into the lane coefficient register
 ``history_ram`` A_CLK of the history macros -1.20 ns  -0.52 ns  6.48 ns read, mode multiplexer and route to the MAC operand
-=============== =========================== ========= ========= =================================================
+=============== =========================== ========= ========= ===========================================================
 
 The fast plan is the slow one times 0.42 to 0.44, the fast-to-slow delay ratio
 of a buffered clock stage, so the macro branches use the register tree's cells
@@ -743,13 +743,13 @@ area. The six macros take 4 x (596.48 x 118.78) + 2 x (784.48 x 191.34) =
 The macros sit on the north and south edges in three columns, one per stage, so
 that data flows from west to east:
 
-======== ================================ ================================= ==========================================
+======== ================================ ================================= =============================================
 Column   North edge, R0 (pins face south) South edge, MX (pins face north)  Logic between
-======== ================================ ================================= ==========================================
+======== ================================ ================================= =============================================
 west     ``u_proj_basis_a``               ``u_proj_basis_b``                input registers, projection lanes 0-3 and 4-7
 centre   ``u_history_a``                  ``u_history_b``                   MAC, mode multiplexer, gain, ring node
 east     ``u_resyn_basis_a``              ``u_resyn_basis_b``               resynthesis lanes, adder tree, kick registers
-======== ================================ ================================= ==========================================
+======== ================================ ================================= =============================================
 
 The macro rows need 596 + 784 + 596 = 1,976 um plus two gaps of at least
 40 um, so the core must be at least 2,056 um wide. With three modes the

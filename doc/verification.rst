@@ -322,22 +322,19 @@ Assertion                                                  Module             Ru
 Each new assertion was seen to fail on a scratch copy of the RTL that breaks
 its rule, each run as ``ASSERTIONS_RTL=COPY scripts/assertions.sh``:
 
-===============================================  ===========  ==========================================  ===============
-Copy                                             Runs failed  First assertion that failed                 Bench alone
-===============================================  ===========  ==========================================  ===============
-a bank's projection-shift gate on                12 of 12     ``g_bank[0].bank_loads_only_on_capture``    fails 7 of 12
-``bank_capture`` alone (both banks load)
-table word gate one edge late                    12 of 12     ``table_word_loads_only_when_taken``        passes
-``_b`` read at odd slices only                   11 of 12     ``projection_odd_slice_after_even_read``    fails 11
-``_b`` read at every slice (projection)          11 of 12     ``projection_odd_slice_after_even_read``    fails 11
-the same, with the address held on the even      11 of 12     ``projection_odd_slice_after_even_read``    passes
-word
-``_b`` read at every slice (resynthesis)         11 of 12     ``resynthesis_odd_slice_after_even_read``   fails 11
-table writer seeing no read request at odd       4 of 12      ``projection_odd_slice_after_even_read``    fails 1 of 12
-slices, for ``_b``
-``~proj_read_request`` dropped from              4 of 12      ``never_read_and_write`` (wrapper), then    fails 4 of 12
-``proj_b_write_en``                                           the projection paired check
-===============================================  ===========  ==========================================  ===============
+==========================================================================  ===========  ==========================================  ===============
+Copy                                                                        Runs failed  First assertion that failed                 Bench alone
+==========================================================================  ===========  ==========================================  ===============
+a bank's projection-shift gate on ``bank_capture`` alone (both banks load)  12 of 12     ``g_bank[0].bank_loads_only_on_capture``    fails 7 of 12
+table word gate one edge late                                               12 of 12     ``table_word_loads_only_when_taken``        passes
+``_b`` read at odd slices only                                              11 of 12     ``projection_odd_slice_after_even_read``    fails 11
+``_b`` read at every slice (projection)                                     11 of 12     ``projection_odd_slice_after_even_read``    fails 11
+the same, with the address held on the even word                            11 of 12     ``projection_odd_slice_after_even_read``    passes
+``_b`` read at every slice (resynthesis)                                    11 of 12     ``resynthesis_odd_slice_after_even_read``   fails 11
+table writer seeing no read request at odd slices, for ``_b``               4 of 12      ``projection_odd_slice_after_even_read``    fails 1 of 12
+``~proj_read_request`` dropped from ``proj_b_write_en``                     4 of 12      ``never_read_and_write`` (wrapper), then    fails 4 of 12
+                                                                                         the projection paired check
+==========================================================================  ===========  ==========================================  ===============
 
 "Bench alone" is the bench's own verdict with the assertion failures made
 non-fatal. ``test=ring`` carries no slot traffic, so no slot assertion can fire
@@ -356,9 +353,9 @@ The figures below come from run route-10 (``signoff run
 signoff/launeddas_wbd.toml``) and from ``make assertions`` at commit
 35a1a43.
 
-===============================================  =====================
+===============================================  ==============================================
 Check                                            Result
-===============================================  =====================
+===============================================  ==============================================
 bench, 12 runs on the RTL                        17 of 17 items, 12 runs
 gate simulation, synthesized and final netlists  24 of 24 runs
 ``make assertions``, 12 runs                     12 of 12 runs, 18 assertions from 12 labels
@@ -370,23 +367,23 @@ coverage, lines                                  98.34%
 coverage, branches                               98.04%
 mutants, all                                     29 of 30 (survivor 13, as since release 1.2)
 mutants, control                                 20 of 20
-===============================================  =====================
+===============================================  ==============================================
 
 Each finding of the review of the release 1.5 plan has its check:
 
-=======  ==========================================================================================  ========================
+=======  ==========================================================================================  ============================================
 Finding  Check                                                                                       Result
-=======  ==========================================================================================  ========================
+=======  ==========================================================================================  ============================================
 P1       ``make check-floorplan`` and ``make area-report``, starting utilization within 52% +- 0.5%  51.62% at start, 55.54% final (spares apart)
 P2       sign-off's power check against the 19.90 mW goal, and ``make power-breakdown`` with         17.07 mW and
          counted macro accesses against 22.93 mW                                                     20.00 mW
 P3       bench ``test=framing`` and the framing breaks of ``test=resets_core`` on the RTL and        17 of 17 items, 12 runs, 24 of 24 runs
          both netlists
-P4       synthesis count, then ``make check-floorplan``: 2,479 core and 535 ring scan flops,         77 passed, 0 failed (2,479 core and 535 ring scan flops, longest planned chain 414)
-         no chain over 414
+P4       synthesis count, then ``make check-floorplan``: 2,479 core and 535 ring scan flops,         77 passed, 0 failed (2,479 core and 535 ring
+         no chain over 414                                                                           scan flops, longest planned chain 414)
 P5       ``make clock-report-final``: insertion, skew and local skew of the unskewed sinks,          2.630, 0.297 ns slow, 0.118 ns fast,
          gated ones included                                                                         0.276 ns
-=======  ==========================================================================================  ========================
+=======  ==========================================================================================  ============================================
 
 The synthesized netlist of run route-10 has 3,014 flops, 2,479 on ``clk_core``
 and 535 on ``clk_ring``, which is the specification's count. The two more core
@@ -434,9 +431,9 @@ as 0x4C2\ *m*. The new cases sit in the existing runs:
 
 Each new check was seen to fail on a scratch copy of the RTL or bench:
 
-====================================================  ===============================================
+====================================================  =================================================
 Bad input                                             Result
-====================================================  ===============================================
+====================================================  =================================================
 framing check reading the first stage (W1's fault)    ``test=workload`` fails, 0 kick slices per cycle
 framing check skipping slice 15, or slice 1           the framing break case kicks the broken slot
 bench latency 33                                      ``test=workload`` fails
@@ -448,7 +445,7 @@ turn-start port register without its reset            ``test=resets_core`` fails
                                                       ``kick_turn_start``)
 broken slots writing their amplitudes to history      ``test=resets_core`` fails
 KICK_ENABLED one edge later                           passes (see `Known weaknesses`_)
-====================================================  ===============================================
+====================================================  =================================================
 
 The bench takes 1,316,951 ``clk_core`` cycles in all, 4.7% more than before.
 The figures below come from ``signoff run signoff/launeddas_wbd.toml --only
@@ -509,9 +506,9 @@ The bench checks the new bit in its existing runs:
 Sign-off of run eco-02 (``signoff run signoff/launeddas_wbd_eco2.toml
 --record``, ``runs/eco_02.rst``) gave:
 
-=====================  ==============================================================
+=====================  =================================================================
 Check                  Result
-=====================  ==============================================================
+=====================  =================================================================
 bench                  12 runs pass on the patched RTL, 17 of 17 items
 gate simulation        24 of 24, the 12 runs on each of the two netlists
 equiv, rtl             6 of 6 and 7 of 7 items
@@ -519,7 +516,7 @@ coverage, lines        98.29% (690 of 702)
 coverage, branches     98.01% (295 of 301)
 mutants, all           29 of 30 caught, 2 equivalent, 1 set aside; survivor 13 as before
 mutants, control       20 of 20 caught
-=====================  ==============================================================
+=====================  =================================================================
 
 Checks of the metal-only ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -76,9 +76,9 @@ Cells and nets
 From sign-off's ``frozen`` check against ``build/flow/final/launeddas_wbd.odb``
 (ports, pins, pin order, outline, placement and clock tree kept):
 
-==================  ======  ===============================================
+==================  ======  ====================================================
 Figure              eco-01  Note
-==================  ======  ===============================================
+==================  ======  ====================================================
 cells_added         512     390 cone gates, 91 boundary cells (90 buffers
                             and one inverter), 6 flip-flops, 6 scan delay
                             cells, 19 repair buffers (goal 493 to 567)
@@ -87,7 +87,7 @@ cells_resized       0
 cells_moved         0
 nets_rerouted       850     611 routed by the patch, the rest ripped up by the
                             router or the repair (goal at most 980)
-==================  ======  ===============================================
+==================  ======  ====================================================
 
 At 39ba4e1 the goal was 499 to 575, from a count of 97 boundary inputs that
 took in the six from added flip-flops. The derivation was corrected after the

@@ -7,9 +7,9 @@ became commit f7c0a27 (the spare stage was still a pass-through), at 8
 threads. It decided two things: that the fixed floorplan takes the larger
 netlist, and that the bank bit of ``tag1`` still asks for a fix in the RTL.
 
-=============================  ==========================  ==========================
+=============================  ==========================  ====================================
 Figure                         Release 1.0 (place-03)      place-04
-=============================  ==========================  ==========================
+=============================  ==========================  ====================================
 Scan netlist                   --                          30,582 cells, 480,464 um2
 Scan flops                     2,971                       2,985
 Rows, die, macro origins       262, release 1.0's          262, equal (numbers in the settings)
@@ -18,7 +18,7 @@ Pin table                      --                          equal to ``doc/pin_ta
 Placed cells, area             --, 523,937 um2             36,453, 527,949 um2
 WNS / TNS, slow (ns)           +0.414 / 0.000              -0.151 / -0.151
 Hold, slow (ns)                +0.411                      +0.403
-=============================  ==========================  ==========================
+=============================  ==========================  ====================================
 
 The worst path ran from ``slice_turn_start`` to ``u_slice_input/tag0[17]_reg``
 through some 30 ``rebuffer`` cells of ``sg13g2_buf_1`` that were already in

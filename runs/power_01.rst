@@ -88,29 +88,28 @@ leaves staying in the clock tree. Register, clock gate and macro names give
 the unit directly. The units add up to ``power_mw`` with a difference under
 0.0001 mW.
 
-=====================  ======  =====  ==========  =============  =====  =====  =====
-Unit                   Cells   Clock  Sequential  Combinational  Macro  mW     Share
-=====================  ======  =====  ==========  =============  =====  =====  =====
-``u_config_sync``      3,085   2.096  3.881       0.003          --     5.979  25.5%
-``u_mode_filter``      10,927  1.258  2.899       0.801          --     4.958  21.2%
-``u_resynthesis``      6,599   0.841  2.015       0.562          --     3.417  14.6%
-``u_projection``       7,451   0.707  1.543       0.553          --     2.803  12.0%
-``u_slice_input``      325     0.242  0.562       0.005          --     0.809   3.5%
-``u_resyn_basis_a``    152     0.109  0.074       0.011          0.196  0.391   1.7%
-``u_proj_basis_a``     180     0.115  0.069       0.007          0.195  0.386   1.6%
-``u_resyn_basis_b``    46      0.108  0.075       0.006          0.196  0.385   1.6%
-``u_proj_basis_b``     45      0.118  0.067       0.003          0.194  0.381   1.6%
-``u_ring_node``        1,869   0.114  0.120       0.022          --     0.256   1.1%
-``u_kick_output``      606     0.056  0.106       0.029          --     0.191   0.8%
-``u_history_b``        180     0.054  0.056       0.027          0.022  0.159   0.7%
-``u_history_a``        28      0.030  0.005       0.001          0.033  0.069   0.3%
-reset_sync, clock_mux  9       0.011  0.012       0.003          --     0.026   0.1%
-clock tree             137     2.121  --          --             --     2.121   9.1%
-timing-repair buffers  4,432   --     --          1.076          --     1.076   4.6%
-hold buffers           81      --     --          0.004          --     0.004   0.0%
-tie, spare, fill and   80,095  --     --          --             --     0.000   0.0%
-antenna cells
-=====================  ======  =====  ==========  =============  =====  =====  =====
+==================================  ======  =====  ==========  =============  =====  =====  =====
+Unit                                Cells   Clock  Sequential  Combinational  Macro  mW     Share
+==================================  ======  =====  ==========  =============  =====  =====  =====
+``u_config_sync``                   3,085   2.096  3.881       0.003          --     5.979  25.5%
+``u_mode_filter``                   10,927  1.258  2.899       0.801          --     4.958  21.2%
+``u_resynthesis``                   6,599   0.841  2.015       0.562          --     3.417  14.6%
+``u_projection``                    7,451   0.707  1.543       0.553          --     2.803  12.0%
+``u_slice_input``                   325     0.242  0.562       0.005          --     0.809   3.5%
+``u_resyn_basis_a``                 152     0.109  0.074       0.011          0.196  0.391   1.7%
+``u_proj_basis_a``                  180     0.115  0.069       0.007          0.195  0.386   1.6%
+``u_resyn_basis_b``                 46      0.108  0.075       0.006          0.196  0.385   1.6%
+``u_proj_basis_b``                  45      0.118  0.067       0.003          0.194  0.381   1.6%
+``u_ring_node``                     1,869   0.114  0.120       0.022          --     0.256   1.1%
+``u_kick_output``                   606     0.056  0.106       0.029          --     0.191   0.8%
+``u_history_b``                     180     0.054  0.056       0.027          0.022  0.159   0.7%
+``u_history_a``                     28      0.030  0.005       0.001          0.033  0.069   0.3%
+reset_sync, clock_mux               9       0.011  0.012       0.003          --     0.026   0.1%
+clock tree                          137     2.121  --          --             --     2.121   9.1%
+timing-repair buffers               4,432   --     --          1.076          --     1.076   4.6%
+hold buffers                        81      --     --          0.004          --     0.004   0.0%
+tie, spare, fill and antenna cells  80,095  --     --          --             --     0.000   0.0%
+==================================  ======  =====  ==========  =============  =====  =====  =====
 
 Of the repair buffers, 1,485 (0.680 mW) serve the mode filter. The clock tree
 row is the upper core tree (1.03 mW in the buffers that drive the leaves,
@@ -161,9 +160,9 @@ more flops of the group. Synthesis buffers are left out, because the scan
 stage removes them before starting utilization is taken. Every flop of every
 group has a recirculation.
 
-================  =====  ===================================================  ========  ========
+================  =====  ===================================================  ========  ==========
 Group             Flops  Cells                                                um2       um2 a flop
-================  =====  ===================================================  ========  ========
+================  =====  ===================================================  ========  ==========
 ``bank0``         359    nand2_1 359, o21ai_1 359                             5,862.3   16.33
 ``bank1``         359    nand2_1 359, o21ai_1 359                             5,862.3   16.33
 table staging     58     mux2_1 43, a21oi_1 9, nor2_1 9, others 13            1,030.6   17.77
@@ -176,7 +175,7 @@ table staging     58     mux2_1 43, a21oi_1 9, nor2_1 9, others 13            1,
 ``filtered``      96     o21ai_1 93, nand2_1 93, others 6                     1,567.6   16.33
 ``operand_q``     96     nand2_1 93, o21ai_1 93, others 6                     1,567.6   16.33
 ``sum_re/_im``    186    nor2_1 117, a21oi_1 117, nand3_1 63, others 96       3,273.2   17.60
-================  =====  ===================================================  ========  ========
+================  =====  ===================================================  ========  ==========
 
 Each bank has one enable, and its buffer tree is 112 ``sg13g2_buf_1``
 (813 um2). ``filtered`` and the partial sums have one enable per mode (32 and
@@ -193,15 +192,15 @@ plan.
 Groups ungated in turn        Flops  Removed (um2)   Utilization
 ============================  =====  ==============  ===========
 release 1.4                   0      0               52.220%
-+ ``bank0``, ``bank1``        718    11,724.7        51.644%
-+ table staging               776    12,755.2        51.594%
-+ ``tag1`` copies, ``tag2``   809    13,250.6        51.570%
-+ ``amplitude``               905    14,736.6        51.497%
-+ ``filter_*``                939    15,170.9        51.475%
-+ ``gain_*``                  983    16,023.6        51.434%
-+ ``filtered``                1,079  17,591.3        51.357%
-+ ``operand_q``               1,175  19,158.9        51.280%
-+ partial sums                1,361  22,432.1        51.119%
+\+ ``bank0``, ``bank1``       718    11,724.7        51.644%
+\+ table staging              776    12,755.2        51.594%
+\+ ``tag1`` copies, ``tag2``  809    13,250.6        51.570%
+\+ ``amplitude``              905    14,736.6        51.497%
+\+ ``filter_*``               939    15,170.9        51.475%
+\+ ``gain_*``                 983    16,023.6        51.434%
+\+ ``filtered``               1,079  17,591.3        51.357%
+\+ ``operand_q``              1,175  19,158.9        51.280%
+\+ partial sums               1,361  22,432.1        51.119%
 ============================  =====  ==============  ===========
 
 Only the two banks fit above the floor. The table staging takes it to

@@ -16,19 +16,18 @@ ended with exit status 0 after 5,754 s (95.9 minutes). For its first seven
 minutes a CI run shared the machine on four other cores. The times below are
 read from the build folder's file dates.
 
-=============================================  ==========  ====================================================
-Step                                           Time        Result
-=============================================  ==========  ====================================================
-release 1.0, synthesis to GDS (``make gds``)   28.0 min    final DEF byte-identical to route-04's
-ECO, patched copy and resynthesis               0.4 min    39,225 cells in the resynthesized netlist
-ECO, cones and patch stage                      9.1 min    493 cells added, 5 removed, 611 nets routed
-ECO, timing passes ``func``, ``func`` 2,       11.5 min    4.7, 3.6, 0.9 and 2.3 min
-``shift``, ``capture``
-ECO, final reports and GDS                      0.8 min    final DEF byte-identical to eco-01's
-project checks on release 1.0                  13.8 min    all pass, ``make views`` included
-project checks on the ECO                      12.7 min    all pass, ``make views`` from the ECO database
-``signoff run``, both configurations           19.6 min    SIGNOFF PASS on both (DRC 1,166 s and 1,175 s of it)
-=============================================  ==========  ====================================================
+===============================================================  ==========  ====================================================
+Step                                                             Time        Result
+===============================================================  ==========  ====================================================
+release 1.0, synthesis to GDS (``make gds``)                     28.0 min    final DEF byte-identical to route-04's
+ECO, patched copy and resynthesis                                 0.4 min    39,225 cells in the resynthesized netlist
+ECO, cones and patch stage                                        9.1 min    493 cells added, 5 removed, 611 nets routed
+ECO, timing passes ``func``, ``func`` 2, ``shift``, ``capture``  11.5 min    4.7, 3.6, 0.9 and 2.3 min
+ECO, final reports and GDS                                        0.8 min    final DEF byte-identical to eco-01's
+project checks on release 1.0                                    13.8 min    all pass, ``make views`` included
+project checks on the ECO                                        12.7 min    all pass, ``make views`` from the ECO database
+``signoff run``, both configurations                             19.6 min    SIGNOFF PASS on both (DRC 1,166 s and 1,175 s of it)
+===============================================================  ==========  ====================================================
 
 The project checks and their results, release 1.0 first::
 

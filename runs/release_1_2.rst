@@ -14,18 +14,17 @@ first six minutes a CI run (``.ci/run`` in another clean clone of the same
 commit, CPUS=8-14) shared the machine. The times below are read from the
 build folder's file dates.
 
-=============================================  ==========  ====================================================
-Step                                           Time        Result
-=============================================  ==========  ====================================================
-synthesis to placement                          3.6 min    7 of 7 kept registers, 37,020 placed cells
-stitching and clock tree                        3.9 min    one late buffer on each of three leaves
-global and detailed routing, extraction        16.3 min
-timing ECO passes ``func``, ``shift``,         13.3 min
-``capture``
-final reports and GDS                           0.7 min    final DEF byte-identical to route-07's
-project checks                                 12.8 min    all pass, ``make views`` included
-``signoff run``                                23.1 min    SIGNOFF PASS, 30 checks
-=============================================  ==========  ====================================================
+==================================================  ==========  ====================================================
+Step                                                Time        Result
+==================================================  ==========  ====================================================
+synthesis to placement                               3.6 min    7 of 7 kept registers, 37,020 placed cells
+stitching and clock tree                             3.9 min    one late buffer on each of three leaves
+global and detailed routing, extraction             16.3 min
+timing ECO passes ``func``, ``shift``, ``capture``  13.3 min
+final reports and GDS                                0.7 min    final DEF byte-identical to route-07's
+project checks                                      12.8 min    all pass, ``make views`` included
+``signoff run``                                     23.1 min    SIGNOFF PASS, 30 checks
+==================================================  ==========  ====================================================
 
 The project checks and their results::
 

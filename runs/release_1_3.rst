@@ -15,22 +15,21 @@ ended with exit status 0 after 6,092 s (101.5 minutes). From 02:07 to 02:13 a
 CI run (``.ci/run`` in another clean clone, CPUS=8-14) shared the machine. The
 times below are read from the build folder's file dates.
 
-=============================================  ==========  ====================================================
-Step                                           Time        Result
-=============================================  ==========  ====================================================
-release 1.2, synthesis to placement             3.7 min
-stitching and clock tree                        4.0 min
-global and detailed routing, extraction        17.6 min
-timing ECO passes ``func``, ``shift``,         14.5 min
-``capture``
-final reports and GDS                           0.6 min    final DEF byte-identical to route-07's
-ECO, patched copy and resynthesis               0.4 min    netlist byte-identical to eco-02's
-ECO, nodes and edit stage                       2.7 min    the same four nets, nine spares and 27 nets
-ECO, final reports and GDS                      0.8 min    final DEF byte-identical to eco-02's
-project checks on release 1.2                  15.2 min    all pass, ``make views`` included
-project checks on the ECO                      17.9 min    all pass, ``make views`` from the ECO database
-``signoff run``, both configurations           24.2 min    SIGNOFF PASS on both (DRC 1,379 s of it)
-=============================================  ==========  ====================================================
+==================================================  ==========  ====================================================
+Step                                                Time        Result
+==================================================  ==========  ====================================================
+release 1.2, synthesis to placement                  3.7 min
+stitching and clock tree                             4.0 min
+global and detailed routing, extraction             17.6 min
+timing ECO passes ``func``, ``shift``, ``capture``  14.5 min
+final reports and GDS                                0.6 min    final DEF byte-identical to route-07's
+ECO, patched copy and resynthesis                    0.4 min    netlist byte-identical to eco-02's
+ECO, nodes and edit stage                            2.7 min    the same four nets, nine spares and 27 nets
+ECO, final reports and GDS                           0.8 min    final DEF byte-identical to eco-02's
+project checks on release 1.2                       15.2 min    all pass, ``make views`` included
+project checks on the ECO                           17.9 min    all pass, ``make views`` from the ECO database
+``signoff run``, both configurations                24.2 min    SIGNOFF PASS on both (DRC 1,379 s of it)
+==================================================  ==========  ====================================================
 
 The ECO's own checks and their results::
 

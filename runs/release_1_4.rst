@@ -14,18 +14,17 @@ From 06:19 to 06:24 a CI run (``.ci/run`` in another clean clone of dd1d9c1
 with an empty ``HOME``, CPUS=8-14) shared the machine and passed in 4.0
 minutes. The times below are read from the build folder's file dates.
 
-=============================================  ==========  ====================================================
-Step                                           Time        Result
-=============================================  ==========  ====================================================
-synthesis to placement                          2.6 min    netlist byte-identical to route-08's
-stitching and clock tree                        2.3 min
-global and detailed routing, extraction        10.6 min
-timing ECO passes ``func``, ``shift``,         12.5 min
-``capture``
-final reports and GDS                           0.7 min    final DEF byte-identical to route-08's
-project checks                                 12.9 min    all pass, ``make views`` included
-``signoff run``                                18.5 min    SIGNOFF PASS, ``lock`` and ``record`` included
-=============================================  ==========  ====================================================
+==================================================  ==========  ====================================================
+Step                                                Time        Result
+==================================================  ==========  ====================================================
+synthesis to placement                               2.6 min    netlist byte-identical to route-08's
+stitching and clock tree                             2.3 min
+global and detailed routing, extraction             10.6 min
+timing ECO passes ``func``, ``shift``, ``capture``  12.5 min
+final reports and GDS                                0.7 min    final DEF byte-identical to route-08's
+project checks                                      12.9 min    all pass, ``make views`` included
+``signoff run``                                     18.5 min    SIGNOFF PASS, ``lock`` and ``record`` included
+==================================================  ==========  ====================================================
 
 The project checks and their results::
 

@@ -15,20 +15,19 @@ status 0 after 4,377 s (73.0 minutes). For its first 7 minutes a CI run
 ``HOME`` and CPUS=8-14) shared the machine and passed in 7.4 minutes. The
 times below are read from the build folder's file dates.
 
-=============================================  ==========  ====================================================
-Step                                           Time        Result
-=============================================  ==========  ====================================================
-synthesis to placement                          2.5 min    netlist byte-identical to route-10's
-stitching and clock tree                        3.7 min    clock-tree database byte-identical to route-10's
-global and detailed routing, extraction        12.7 min
-timing ECO passes ``func``, ``shift``,         13.3 min
-``capture``
-final reports and GDS                           0.9 min    final DEF byte-identical to route-10's
-project checks                                 17.3 min    all pass, ``make views`` and ``make assertions``
-                                                           included
-``signoff run``                                22.2 min    SIGNOFF PASS, ``lock`` and ``record`` included
-``make power-breakdown``                        0.3 min    counted figure 20.000 mW, at most 22.93 mW
-=============================================  ==========  ====================================================
+==================================================  ==========  ====================================================
+Step                                                Time        Result
+==================================================  ==========  ====================================================
+synthesis to placement                               2.5 min    netlist byte-identical to route-10's
+stitching and clock tree                             3.7 min    clock-tree database byte-identical to route-10's
+global and detailed routing, extraction             12.7 min
+timing ECO passes ``func``, ``shift``, ``capture``  13.3 min
+final reports and GDS                                0.9 min    final DEF byte-identical to route-10's
+project checks                                      17.3 min    all pass, ``make views`` and ``make assertions``
+                                                                included
+``signoff run``                                     22.2 min    SIGNOFF PASS, ``lock`` and ``record`` included
+``make power-breakdown``                             0.3 min    counted figure 20.000 mW, at most 22.93 mW
+==================================================  ==========  ====================================================
 
 The project checks and their results::
 

@@ -23,7 +23,7 @@ ECO passes
 =======  ========================================  ===================================
 Pass     Before (flow extraction, slow / fast)     Repair
 =======  ========================================  ===================================
-func     setup +0.122, hold +0.048 (fast),          5 SRAM output nets buffered, 1 hold
+func     setup +0.122, hold +0.048 (fast),         5 SRAM output nets buffered, 1 hold
          2 capacitance violations                  buffer, 18 nets rerouted
 shift    hold -0.036 / -0.046                      33 hold buffers, 62 nets rerouted
 capture  hold +0.064 / +0.012                      nothing to repair

@@ -12,14 +12,14 @@ against the +0.050 ns that the shift pass reached before routing its own
 cells, and the capture hold was +0.012 ns, where the capture pass had not
 repaired at all. The passes now repair whatever is below 80 ps.
 
-=======  ======================================  ====================================
+=======  ======================================  ======================================
 Pass     Before (flow extraction, slow / fast)   Repair
-=======  ======================================  ====================================
+=======  ======================================  ======================================
 func     hold +0.249 / +0.048, 2 capacitance     5 SRAM output nets buffered, 14 cells,
          violations                              27 nets rerouted
 shift    hold -0.036 / -0.046                    51 cells, 90 nets rerouted
 capture  hold +0.064 / +0.012                    15 cells, 29 nets rerouted
-=======  ======================================  ====================================
+=======  ======================================  ======================================
 
 ==================  ===========  ===========  ===========
 Sign-off (ns)       route-02     route-03     route-03

@@ -13,18 +13,16 @@ build/signoff/full-07`` then wrote ``runs/signoff.csv`` and gave SIGNOFF PASS.
 Stages
 ------
 
-=================  ==================  ==================  =================================
-Stage (slow, ns)   route-03            route-04            Note
-=================  ==================  ==================  =================================
-placement WNS      +0.141              +0.414              0.6 ns transition limit, setup
-                                                           repair to 0.3 ns
-stitch WNS         +0.076              +0.339
-tree, before       -0.053              +0.191
-repair
-global route       -0.530              -0.531              estimate, repaired to 0 as before
-extracted, before  +0.122              +0.342
-ECO
-=================  ==================  ==================  =================================
+=====================  ==================  ==================  =================================
+Stage (slow, ns)       route-03            route-04            Note
+=====================  ==================  ==================  =================================
+placement WNS          +0.141              +0.414              0.6 ns transition limit, setup
+                                                               repair to 0.3 ns
+stitch WNS             +0.076              +0.339
+tree, before repair    -0.053              +0.191
+global route           -0.530              -0.531              estimate, repaired to 0 as before
+extracted, before ECO  +0.122              +0.342
+=====================  ==================  ==================  =================================
 
 The ECO passes added 34 cells in ``func`` (17 SRAM output nets buffered), 42
 in ``shift`` and 26 in ``capture``, and rerouted 68, 70 and 51 nets. Global

@@ -23,9 +23,9 @@ over the limit of 410. The copies were made per mode (commit 1402aa7)::
    kept registers: 7 of 7 declared
    scan flops: 2458 core, 534 ring
 
-=====  ======  =====  ======================================================
+=====  ======  =====  =================================================================================================
 Chain  Domain  Flops  First .. last
-=====  ======  =====  ======================================================
+=====  ======  =====  =================================================================================================
 0      core    409    ``u_projection/g_lane[5].u_lane/accumulator[26]_reg`` .. ``u_slice_input/aligned_reg``
 1      core    410    ``u_projection/amplitude[94]_reg`` .. ``u_slice_input/tag0[5]_reg``
 2      core    410    ``u_config_sync/bank0[88]_reg`` .. ``u_slice_input/tag1_fields[3]_reg``
@@ -34,7 +34,7 @@ Chain  Domain  Flops  First .. last
 5      core    410    ``u_resynthesis/g_lane[4].u_lane/coefficient_q[10]_reg`` .. ``u_mode_filter/gain_valid_reg``
 6      ring    267    ``u_ring_node/table_write_value[2]_reg`` .. ``u_ring_node/armed_reg``
 7      ring    267    ``u_ring_node/g_mode[1].g_tap[1].real_part[6]_reg`` .. ``u_ring_node/core_in_reset_previous_reg``
-=====  ======  =====  ======================================================
+=====  ======  =====  =================================================================================================
 
 Stages
 ------
@@ -121,15 +121,15 @@ DRC, LVS                       0, clean                  0, clean
 Trials on this run's databases
 ------------------------------
 
-=================================================  ==========================  ==================
-Trial                                              Judged at                   Worst slack (ns)
-=================================================  ==========================  ==================
-as route-05                                        timing ECO, before routing  +0.086
-timing ECO with a 0.35 ns setup margin             same                        +0.086 (no change)
-placement repair with the derate loss (0.245 ns)   clock tree                  +0.048, worst class
-added to the port budgets                                                      moves to ``tag0``
-basis address and write registers 0.2 ns late      clock tree                  +0.246
-=================================================  ==========================  ==================
+==========================================================================  ==========================  ===================
+Trial                                                                       Judged at                   Worst slack (ns)
+==========================================================================  ==========================  ===================
+as route-05                                                                 timing ECO, before routing  +0.086
+timing ECO with a 0.35 ns setup margin                                      same                        +0.086 (no change)
+placement repair with the derate loss (0.245 ns) added to the port budgets  clock tree                  +0.048, worst class
+                                                                                                        moves to ``tag0``
+basis address and write registers 0.2 ns late                               clock tree                  +0.246
+==========================================================================  ==========================  ===================
 
 The repair's setup pass stopped on the class (``RSZ-0075 makeBufferedNet
 failed`` on its drivers) at any margin. The 18 registers feed only the SRAM

@@ -19,6 +19,9 @@ BEAM_MODES = model.MAX_MODES
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPOSITORY, "tests", "cases")
+
+# The four-mode derivative launeddas_wbd_m4 reads its own cases, made from the same inputs, below the base's
+LEVELS = ((DEFAULT_MODES, CASES), (4, os.path.join(CASES, "m4")))
 MAX_CYCLES = 12400
 TAIL_SLOTS = 4
 
@@ -396,12 +399,21 @@ def generate(output, modes=DEFAULT_MODES):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--output", default=CASES)
-    parser.add_argument("--modes", type=int, default=DEFAULT_MODES,
-                        choices=range(model.MIN_MODES, model.MAX_MODES + 1))
+    parser.add_argument("--output")
+    parser.add_argument("--modes", type=int, choices=range(model.MIN_MODES, model.MAX_MODES + 1))
     arguments = parser.parse_args()
-    for line in generate(arguments.output, arguments.modes):
-        print(line)
+
+    # Without options both levels are written, else one set
+    levels = LEVELS
+    if arguments.output is not None or arguments.modes is not None:
+        modes = DEFAULT_MODES if arguments.modes is None else arguments.modes
+        output = arguments.output or dict(LEVELS).get(modes)
+        if output is None:
+            parser.error(f"no level has MODES {modes}, so --output is needed")
+        levels = ((modes, output),)
+    for modes, output in levels:
+        for line in generate(output, modes):
+            print(line)
 
 
 if __name__ == "__main__":

@@ -8,6 +8,7 @@ import make_cases
 
 ALL_MODES = range(model.MIN_MODES, model.MAX_MODES + 1)
 MODES = make_cases.DEFAULT_MODES
+LEVEL_IDS = [f"modes{modes}" for modes, _ in make_cases.LEVELS]
 
 
 def table_word(parts):
@@ -358,16 +359,33 @@ def test_table_landed_sticky():
 
 # CASE FILES
 
-def test_cases_regenerate_identically(tmp_path):
-    make_cases.generate(str(tmp_path))
+@pytest.mark.parametrize("modes, folder", make_cases.LEVELS, ids=LEVEL_IDS)
+def test_cases_regenerate_identically(tmp_path, modes, folder):
+    make_cases.generate(str(tmp_path), modes)
     for case in make_cases.CASE_BUILDERS:
-        committed = os.path.join(make_cases.CASES, case)
+        committed = os.path.join(folder, case)
         fresh = os.path.join(str(tmp_path), case)
         assert sorted(os.listdir(committed)) == sorted(os.listdir(fresh))
         match, mismatch, errors = filecmp.cmpfiles(committed, fresh, os.listdir(fresh), shallow=False)
         assert mismatch == [] and errors == []
-        assert model.read_hex(os.path.join(committed, "info.hex"))[3] == make_cases.DEFAULT_MODES
+        assert model.read_hex(os.path.join(committed, "info.hex"))[3] == modes
         assert model.check_case(committed) == []
+
+
+# Every mode of the level has a gain, four taps and three offsets, and carries a kick in every bucket
+@pytest.mark.parametrize("modes, folder", make_cases.LEVELS, ids=LEVEL_IDS)
+def test_workload_uses_every_mode(modes, folder):
+    tables, configs, stream, loaded_modes = model.load_case(os.path.join(folder, "workload"))
+    assert loaded_modes == modes
+    for _, config in configs:
+        for mode in range(modes):
+            assert config.gains[mode] != 0
+            assert all(value != (0, 0) for value in config.taps[mode])
+            assert all(config.offsets[mode])
+    result = model.run(tables, configs, stream, modes)
+    kicked = [bucket for bucket in result.buckets if bucket.kicked]
+    assert len(kicked) == 8 * model.SLOTS
+    assert all(bucket.gained[mode] != (0, 0) for bucket in kicked for mode in range(modes))
 
 
 @pytest.mark.parametrize("modes", ALL_MODES)

@@ -1,8 +1,16 @@
 // Head-tail mode feedback processor of the wideband transverse damper.
+`ifdef LAUNEDDAS_WBD_M4
+module launeddas_wbd_m4
+`else
 module launeddas_wbd
+`endif
   import launeddas_wbd_pkg::*;
 #(
+`ifdef LAUNEDDAS_WBD_M4
+  parameter int MODES = 4
+`else
   parameter int MODES = 3
+`endif
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

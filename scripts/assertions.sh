@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-out_dir=${1:?usage: scripts/assertions.sh BUILD_DIR}
+out_dir=${1:?usage: scripts/assertions.sh BUILD_DIR [DESIGN_FILE]}
+design_file=${2:-design.json}
 cpus=${CPUS:-8-11}
 rtl_dir=${ASSERTIONS_RTL:-rtl}
 time_limit=${ASSERTIONS_TIMEOUT:-300}
@@ -16,18 +17,21 @@ fail() {
 }
 
 # SOURCES
-# The RTL list of design.json is read from ASSERTIONS_RTL when it is set, the bench and its cases
-# always from this checkout.
+# The RTL list of the level's design file is read from ASSERTIONS_RTL when it is set, the bench and
+# its cases always from this checkout.
+test -s "$design_file" || fail "no design file $design_file"
 rtl_files=()
 while read -r file; do
     rtl_files+=("$rtl_dir/${file#rtl/}")
-done < <(jq -r '.files[]' design.json)
-mapfile -t bench_files < <(jq -r '.bench.files[]' design.json)
-mapfile -t bench_includes < <(jq -r '.bench.inc[] | "-I" + .' design.json)
-mapfile -t bench_runs < <(jq -r '.bench.plusargs[]' design.json)
-bench_top=$(jq -r '.bench.top' design.json)
+done < <(jq -r '.files[]' "$design_file")
+mapfile -t bench_files < <(jq -r '.bench.files[]' "$design_file")
+mapfile -t bench_includes < <(jq -r '.bench.inc[] | "-I" + .' "$design_file")
+mapfile -t bench_runs < <(jq -r '.bench.plusargs[]' "$design_file")
+mapfile -t defines < <(jq -r '(.defines // []) + (.bench.defines // []) | unique | .[] | "-D" + .' "$design_file")
+top=$(jq -r '.top' "$design_file")
+bench_top=$(jq -r '.bench.top' "$design_file")
 if [[ ${#rtl_files[@]} -eq 0 || ${#bench_runs[@]} -eq 0 ]]; then
-    fail "no RTL files or no bench runs in design.json"
+    fail "no RTL files or no bench runs in $design_file"
 fi
 
 # MODELS
@@ -50,9 +54,40 @@ if [[ ${#labels[@]} -eq 0 ]]; then
     fail "no labelled assertion in the RTL"
 fi
 
+# LABELS THAT MODES SWITCHES OFF
+# The paired-slice checks sit in an if (MODES == 3) block of the top, because only three modes pair
+# the _b reads, so they are left out at any other MODES. MODES is the top's default as the level's
+# defines leave it.
+paired_labels=(projection_odd_slice_after_even_read resynthesis_odd_slice_after_even_read)
+modes=$(verilator -E -P "${defines[@]}" "${rtl_files[@]}" 2>/dev/null \
+    | awk -v top="$top" '$1 == "module" && $2 == top { found = 1 }
+        found && value == "" && /parameter int MODES *=/ { sub(/.*MODES *= */, ""); value = $1 + 0 }
+        END { print value }')
+[[ $modes =~ ^[0-9]+$ ]] || fail "no MODES default found for $top"
+declare -A in_rtl=()
+for label in "${labels[@]}"; do
+    in_rtl[$label]=1
+done
+declare -A switched_off=()
+for label in "${paired_labels[@]}"; do
+    [[ -n ${in_rtl[$label]:-} ]] || fail "assertion $label, which MODES switches off, is not in the RTL"
+    if [[ $modes -ne 3 ]]; then
+        switched_off[$label]=1
+    fi
+done
+expected=()
+absent=()
+for label in "${labels[@]}"; do
+    if [[ -n ${switched_off[$label]:-} ]]; then
+        absent+=("$label")
+    else
+        expected+=("$label")
+    fi
+done
+
 # BUILD
 taskset -c "$cpus" verilator --binary --assert --timing -j 4 --timescale 1ns/1ps \
-    -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL \
+    -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL "${defines[@]}" \
     --Mdir "$out_dir/obj" --top-module "$bench_top" -o bench \
     "${bench_includes[@]}" -I"$rtl_dir" \
     "${models[@]}" "${rtl_files[@]}" "${bench_files[@]}" > "$out_dir/build.log" 2>&1 || {
@@ -61,15 +96,25 @@ taskset -c "$cpus" verilator --binary --assert --timing -j 4 --timescale 1ns/1ps
 }
 
 # ASSERTIONS IN THE MODEL
-# Every labelled assertion of the RTL must have its failure message in the generated model. This
-# fails a build with assertions left out (--no-assert), and one that has lost an assertion.
+# Every labelled assertion of the RTL that the level's MODES keeps must have its failure message in the
+# generated model, and none that it switches off. This fails a build with assertions left out
+# (--no-assert), and one that has lost an assertion.
 cat "$out_dir"/obj/*.cpp > "$out_dir/model.cpp"
-for label in "${labels[@]}"; do
+for label in "${expected[@]}"; do
     grep -q "\.$label: 'assert' failed" "$out_dir/model.cpp" || fail "assertion $label is not in the model"
+done
+for label in "${absent[@]}"; do
+    if grep -q "\.$label: 'assert' failed" "$out_dir/model.cpp"; then
+        fail "assertion $label is in the model at MODES $modes"
+    fi
 done
 compiled=$(grep -o "Assertion failed in [^:]*: 'assert' failed" "$out_dir/model.cpp" | sort -u | wc -l)
 rm -f "$out_dir/model.cpp"
-echo "model: $compiled assertions from ${#labels[@]} labels"
+left_out=""
+if [[ ${#absent[@]} -ne 0 ]]; then
+    left_out=", ${absent[*]} left out"
+fi
+echo "model of $top at MODES $modes: $compiled assertions from ${#expected[@]} labels$left_out"
 
 # BENCH RUNS
 failed=0
@@ -89,6 +134,8 @@ for run in "${bench_runs[@]}"; do
         reason="exit status $status, $(grep -m1 -E '%Error|BENCH FAIL' "$log" || echo "no message")"
     elif ! grep -q '^BENCH PASS' "$log"; then
         reason=$(grep -m1 'BENCH FAIL' "$log" || echo "no verdict")
+    elif ! grep -q ", MODES $modes," "$log"; then
+        reason="IDENT did not report MODES $modes"
     else
         echo "PASS $run: $(awk '$1 == "FIGURE" && $2 == "cycles" { print $3 }' "$log") cycles"
         continue

@@ -1,17 +1,24 @@
-DESIGN    := launeddas_wbd
+# The base level launeddas_wbd builds in build/flow, and DESIGN=launeddas_wbd_m4 builds the four-mode
+# derivative in build/m4 with its settings in flow/launeddas_wbd_m4.tcl
+DESIGN    ?= launeddas_wbd
+ifeq ($(DESIGN),launeddas_wbd)
 RELEASE   := build/flow
+PIN_TABLE := doc/pin_table.rst
+else
+RELEASE   := build/$(patsubst launeddas_wbd_%,%,$(DESIGN))
+PIN_TABLE := doc/pin_table_$(patsubst launeddas_wbd_%,%,$(DESIGN)).rst
+endif
 BUILD     ?= $(RELEASE)
 SIGNOFF   := signoff/$(DESIGN).toml
 NUM_CORES ?= 8
 CPUS      ?= 0-$(shell expr $(NUM_CORES) - 1)
-MODES     ?= 3
 SDC       ?= constraints/func.sdc
 RTL       ?= $(sort $(wildcard rtl/*.sv))
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 export TMPDIR    := /tmp
-export BUILD NUM_CORES MODES SDC RTL
+export DESIGN BUILD NUM_CORES SDC RTL
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -34,14 +41,14 @@ $(STAMPS)/%.md5: FORCE
 .PHONY: FORCE
 FORCE:
 
-FLOW     = $(call src,flow/settings.tcl flow/setup.tcl flow/clock_check.tcl)
+FLOW     = $(call src,flow/settings.tcl flow/setup.tcl flow/clock_check.tcl $(wildcard flow/$(DESIGN).tcl))
 ROUTE    = $(FLOW) $(call src,flow/route_settings.tcl)
 CONSTR   = $(call src,$(SDC))
 NETLIST  = $(BUILD)/synth/$(DESIGN).v
 SCAN_SHIFT = scripts/scan_shift.sh scripts/scan_shift.tcl scripts/scan_shift.sv \
              scripts/scan_shift.flop.v scripts/scan_shift.clock_gate.v
 
-.PHONY: edit eco-rerouted mask-changes assertions power-breakdown all synth scan floorplan pdn gplace spares pin-table-check place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final bank-bit-report area-report four-state capture-hold power-sources power-sources-check density fill-trial views views-check views-sdc-check views-liberty-check pin-table check-floorplan eco-source eco-except eco-except-check eco-picture signoff eco-checks ci picture clean
+.PHONY: edit eco-rerouted mask-changes assertions power-breakdown all synth scan floorplan pdn gplace spares pin-table-check place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final bank-bit-report area-report four-state capture-hold power-sources power-sources-check density fill-trial views views-check views-sdc-check views-liberty-check pin-table check-floorplan eco-source eco-except eco-except-check eco-picture signoff eco-checks ci ci-function level-signoff base-identity picture clean
 
 all: place
 
@@ -65,7 +72,7 @@ gds: $(BUILD)/final/$(DESIGN).gds
 # functional ECO in eco/NAME from the release's final database instead (see FUNCTIONAL ECO below).
 ifeq ($(ECO),)
 
-$(NETLIST): $(call src,$(RTL) flow/settings.tcl flow/synth.tcl)
+$(NETLIST): $(call src,$(RTL) flow/settings.tcl flow/synth.tcl $(wildcard flow/$(DESIGN).tcl))
 	@mkdir -p $(@D)
 	rm -f $@
 	taskset -c $(CPUS) yosys -q -l $(@D)/synth.log -c flow/synth.tcl
@@ -88,7 +95,7 @@ $(BUILD)/pdn/pin_table.rst: $(call STAGE_DB,pdn) $(FLOW) $(call src,scripts/pin_
 	VIEWS_DB=$(call STAGE_DB,pdn) PIN_TABLE=$@ $(OPENROAD) scripts/pin_table.tcl 2>&1 | tee $(@D)/pin_table.log
 
 pin-table-check: $(BUILD)/pdn/pin_table.rst
-	cmp $< doc/pin_table.rst
+	cmp $< $(PIN_TABLE)
 
 $(call STAGE_DB,gplace): $(call STAGE_DB,pdn) $(CONSTR) $(FLOW) $(call src,flow/global_place.tcl)
 	@mkdir -p $(@D)
@@ -130,9 +137,22 @@ $(call STAGE_DB,eco_func): $(call STAGE_DB,route) $(BUILD)/route/$(DESIGN).spef 
 	@mkdir -p $(@D)
 	ECO_MODE=func ECO_FROM=route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 
-$(call STAGE_DB,eco_shift): $(call STAGE_DB,eco_func) $(BUILD)/eco_func/$(DESIGN).spef $(ECO_DEPS)
+# The derivative takes a second functional pass from the extraction of the first, because the buffers
+# that the first pass adds on long wires are timed before they are routed (a 1x wire buffer on 37 fF
+# was left on its worst path in route-m4-01)
+ifeq ($(DESIGN),launeddas_wbd)
+SHIFT_FROM = eco_func
+else
+SHIFT_FROM = eco_func_2
+
+$(call STAGE_DB,eco_func_2): $(call STAGE_DB,eco_func) $(BUILD)/eco_func/$(DESIGN).spef $(ECO_DEPS)
 	@mkdir -p $(@D)
-	ECO_MODE=shift ECO_FROM=eco_func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+	ECO_MODE=func ECO_STAGE=eco_func_2 ECO_FROM=eco_func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+endif
+
+$(call STAGE_DB,eco_shift): $(call STAGE_DB,$(SHIFT_FROM)) $(BUILD)/$(SHIFT_FROM)/$(DESIGN).spef $(ECO_DEPS)
+	@mkdir -p $(@D)
+	ECO_MODE=shift ECO_FROM=$(SHIFT_FROM) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 
 $(call STAGE_DB,eco_capture): $(call STAGE_DB,eco_shift) $(BUILD)/eco_shift/$(DESIGN).spef $(ECO_DEPS)
 	@mkdir -p $(@D)
@@ -150,7 +170,7 @@ else
 # from that netlist. The ECO's own sign-off configuration is signoff/launeddas_wbd_NAME.toml.
 ECO_SOURCE  = $(BUILD)/source
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_INPUTS  = $(sort $(wildcard rtl/*.sv tb/* model/*.py tests/cases/*.rst tests/cases/*/* doc/*.rst)) design.json
+ECO_INPUTS  = $(sort $(wildcard rtl/*.sv tb/* model/*.py tests/cases/*.rst tests/cases/*/*.hex tests/cases/m4/*/*.hex doc/*.rst)) design.json
 ECO_SIGNOFF = signoff/$(DESIGN)_$(ECO).toml
 RTL        := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 export ECO
@@ -378,26 +398,35 @@ capture-hold: $(call STAGE_DB,final) $(call src,$(CAPTURE_HOLD) flow/settings.tc
 
 # The sign-off drop analysis feeds the grid where the assumed chip TopMetal2 crosses its TopMetal1 straps
 power-sources: $(RELEASE)/pdn/$(DESIGN).odb $(call src,scripts/power_sources.py)
-	python3 scripts/power_sources.py $(RELEASE)/pdn/topmetal1_straps.rpt signoff/$(DESIGN).common.toml
+	python3 scripts/power_sources.py $(RELEASE)/pdn/topmetal1_straps.rpt $(SIGNOFF)
 
 power-sources-check: $(RELEASE)/pdn/$(DESIGN).odb $(call src,scripts/power_sources.py)
-	python3 scripts/power_sources.py --check $(RELEASE)/pdn/topmetal1_straps.rpt signoff/$(DESIGN).common.toml
+	python3 scripts/power_sources.py --check $(RELEASE)/pdn/topmetal1_straps.rpt $(SIGNOFF)
 
 # RTL ASSERTIONS
-# The held bench, built with the assertions on, runs its twelve runs, and every labelled assertion of
-# the RTL must be in the built model, so that a lost assertion is seen. A failure names its assertion.
-assertions: $(call src,scripts/assertions.sh scripts/assertions.cells.v scripts/scan_shift.clock_gate.v design.json $(RTL))
+# The bench, built with the assertions on and the level's defines, runs its twelve runs, and every
+# labelled assertion of the RTL that the level's MODES keeps must be in the built model, so that a lost
+# assertion is seen. A failure names its assertion.
+ASSERTIONS_DESIGN = $(if $(filter launeddas_wbd,$(DESIGN)),design.json,designs/$(DESIGN).json)
+
+assertions: $(call src,scripts/assertions.sh scripts/assertions.cells.v scripts/scan_shift.clock_gate.v $(ASSERTIONS_DESIGN) $(RTL))
 	@mkdir -p $(BUILD)
-	CPUS=$(CPUS) scripts/assertions.sh $(BUILD)/assertions 2>&1 | tee $(BUILD)/assertions.log
+	CPUS=$(CPUS) scripts/assertions.sh $(BUILD)/assertions $(ASSERTIONS_DESIGN) 2>&1 | tee $(BUILD)/assertions.log
 
 # POWER BREAKDOWN
 # Power by group, macro, unit and register group from a sign-off run's power check, with the macros
 # also from their counted accesses. The counted figure must stay 15% under release 1.4's 26.972 mW.
-POWER_RUN ?= build/signoff/full
+# The derivative has no power target, so its breakdown is only recorded
+ifeq ($(DESIGN),launeddas_wbd)
+FULL_RUN ?= build/signoff/full
 PROJECT_POWER_MAX ?= 22.93
+else
+FULL_RUN ?= build/signoff/$(patsubst launeddas_wbd_%,%,$(DESIGN))-full
+endif
+POWER_RUN ?= $(FULL_RUN)
 power-breakdown: $(call STAGE_DB,final) $(call src,scripts/power_breakdown.tcl)
 	@mkdir -p $(BUILD)/power
-	PROJECT_POWER_MAX=$(PROJECT_POWER_MAX) \
+	$(if $(PROJECT_POWER_MAX),PROJECT_POWER_MAX=$(PROJECT_POWER_MAX)) \
 	SIGNOFF_DIR=$(POWER_RUN) FINAL_DB=$(call STAGE_DB,final) SYNTH_NETLIST=$(NETLIST) \
 	    REPORT=$(BUILD)/power/breakdown.rst $(OPENROAD) -threads 2 scripts/power_breakdown.tcl 2>&1 | \
 	    tee $(BUILD)/power/breakdown.log
@@ -429,7 +458,7 @@ views: views-check views-sdc-check views-liberty-check
 
 views-check: $(VIEWS_OUT)/$(DESIGN).lef $(VIEWS_LIBS) $(VIEWS_OUT)/pin_table.rst $(call src,scripts/check_views.tcl scripts/model_arcs.tcl)
 	$(OPENROAD) scripts/check_views.tcl 2>&1 | tee $(VIEWS_OUT)/check_views.log
-	cmp $(VIEWS_OUT)/pin_table.rst doc/pin_table.rst
+	cmp $(VIEWS_OUT)/pin_table.rst $(PIN_TABLE)
 
 views-sdc-check: $(VIEWS_SDC) $(call src,scripts/check_handoff_sdc.tcl flow/clock_check.tcl constraints/func.sdc constraints/shift.sdc)
 	$(OPENROAD) scripts/check_handoff_sdc.tcl 2>&1 | tee $(VIEWS_OUT)/check_handoff_sdc.log
@@ -447,7 +476,7 @@ $(VIEWS_OUT)/pin_table.rst: $(VIEWS_DB) $(FLOW) $(call src,scripts/pin_table.tcl
 
 # The committed pin table is the generated one of the release database
 pin-table: $(VIEWS_OUT)/pin_table.rst
-	cp $< doc/pin_table.rst
+	cp $< $(PIN_TABLE)
 
 $(VIEWS_SDC): $(VIEWS_OUT)/$(DESIGN)_%.sdc: $(VIEWS_DEPS) $(call src,scripts/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc)
 	@mkdir -p $(@D)
@@ -471,30 +500,52 @@ ifneq ($(wildcard eco/$(ECO)/edit.tcl),)
 ECO_CHECKS += eco-rerouted mask-changes
 endif
 
+# Both levels are built and signed off, and the base's netlist and final DEF must equal release 1.5's
+# (runs/route_10.md5). A level's failure does not stop the other.
 signoff:
+	$(MAKE) level-signoff DESIGN=launeddas_wbd; \
+	    base=$$?; \
+	    $(MAKE) level-signoff DESIGN=launeddas_wbd_m4; \
+	    derivative=$$?; \
+	    $(MAKE) base-identity; \
+	    identity=$$?; \
+	    echo "launeddas_wbd: $$base; launeddas_wbd_m4: $$derivative; base identity: $$identity"; \
+	    test $$base -eq 0 -a $$derivative -eq 0 -a $$identity -eq 0
+
+level-signoff:
 	$(MAKE) gds
 	$(MAKE) -k $(OWN_CHECKS); \
 	    own_checks=$$?; \
-	    signoff run $(SIGNOFF) --out build/signoff/full > build/signoff-full.log 2>&1; \
+	    signoff run $(SIGNOFF) --out $(FULL_RUN) > $(FULL_RUN).log 2>&1; \
 	    verdict=$$?; \
-	    tail -n 3 build/signoff-full.log; \
+	    tail -n 3 $(FULL_RUN).log; \
 	    $(MAKE) power-breakdown; \
 	    breakdown=$$?; \
-	    echo "own checks: $$own_checks; sign-off: $$verdict; power breakdown: $$breakdown"; \
+	    echo "$(DESIGN) own checks: $$own_checks; sign-off: $$verdict; power breakdown: $$breakdown"; \
 	    test $$own_checks -eq 0 -a $$verdict -eq 0 -a $$breakdown -eq 0
+
+# Checksums of route-10's synthesized netlist and final DEF, the base as released in 1.5
+base-identity:
+	md5sum -c runs/route_10.md5
 
 eco-checks:
 	$(MAKE) -k $(ECO_CHECKS)
 
+# Function of both levels, the base through placement and the derivative through the power grid
 ci:
 	signoff lock
 	python3 -m pytest -q model
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) ci-function DESIGN=launeddas_wbd
+	$(MAKE) ci-function DESIGN=launeddas_wbd_m4
+	$(MAKE) pin-table-check place DESIGN=launeddas_wbd
+	signoff run signoff/launeddas_wbd.toml --early build/flow/place/launeddas_wbd.odb --out build/signoff/ci-early
+	$(MAKE) check-floorplan DESIGN=launeddas_wbd
+	$(MAKE) pin-table-check DESIGN=launeddas_wbd_m4
+	signoff run signoff/launeddas_wbd_m4.toml --early build/m4/synth/launeddas_wbd_m4.v --out build/signoff/ci-m4-early
+
+ci-function:
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-$(DESIGN)
 	$(MAKE) assertions
-	$(MAKE) pin-table-check
-	$(MAKE) place
-	signoff run $(SIGNOFF) --early $(call STAGE_DB,place) --out build/signoff/ci-early
-	$(MAKE) check-floorplan
 
 picture: $(call STAGE_DB,final)
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final/$(DESIGN).def runs/layout_final.png

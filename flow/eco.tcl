@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/route_settings.tcl
 set mode $::env(ECO_MODE)
 set from_stage $::env(ECO_FROM)
-set eco_stage eco_$mode
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco_$mode"}]
 load_stage $from_stage
 set ::clock_tree_built 1
 

@@ -22,6 +22,134 @@ foreach inst [$block getInsts] {
     }
 }
 
+# DERIVED OUTLINE
+# A level's outline, rows, macro origins and pin slots are held in its settings. With derive_outline
+# set, they are derived here from the scan netlist's area instead, as release 1.0 did, and printed in
+# the form of the settings.
+proc grid_floor {value grid} {
+    return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc grid_ceil {value grid} {
+    return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+proc find_macro {name} {
+    set cells [get_cells -quiet $name]
+    if {[llength $cells] != 1} {
+        error "macro $name not found"
+    }
+    return [sta::sta_to_db_inst $cells]
+}
+
+proc master_size {name} {
+    set master [[find_macro $name] getMaster]
+    return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+if {[info exists derive_outline] && $derive_outline} {
+    set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+    set column_names [dict keys $macro_columns]
+    set column_widths {}
+    foreach column $column_names {
+        set width 0.0
+        foreach name [dict get $macro_columns $column] {
+            set width [expr {max($width, [lindex [master_size $name] 0])}]
+        }
+        lappend column_widths $width
+    }
+    set macro_row_width [expr {[tcl::mathop::+ {*}$column_widths] + ([llength $column_names] - 1) * $min_macro_gap}]
+
+    # The die is exactly twice as wide as high. With equal margins all round the core would be too
+    # narrow for the macro row, so the core keeps the row's width and the spare height goes to the
+    # north and south margins.
+    set margin_x [grid_ceil $core_margin $site_width]
+    set b [expr {2.0 * $margin_x + 2.0 * $aspect_ratio * $core_margin}]
+    set c [expr {4.0 * $margin_x * $core_margin - $core_area}]
+    set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect_ratio * $c)) / (2.0 * $aspect_ratio)}]
+    set core_width [grid_floor [expr {$aspect_ratio * $die_height - 2.0 * $margin_x}] $site_width]
+    set core_width [expr {max($core_width, [grid_ceil $macro_row_width $site_width])}]
+    set core_rows [expr {round($core_area / $core_width / $row_height)}]
+    set die_width [expr {$core_width + 2.0 * $margin_x}]
+    set die_height [expr {$die_width / $aspect_ratio}]
+    set margin_y [grid_floor [expr {($die_height - $core_rows * $row_height) / 2.0}] $row_height]
+    if {$margin_y < $core_margin / 2.0} {
+        error [format "north and south margins of %.2f um are too small" $margin_y]
+    }
+    set core_lx $margin_x
+    set core_ly $margin_y
+    set core_ux [expr {$core_lx + $core_width}]
+    set core_uy [expr {$core_ly + $core_rows * $row_height}]
+    set die_box [list 0 0 $die_width $die_height]
+    set core_box [list $core_lx $core_ly $core_ux $core_uy]
+
+    # Equal gaps between the columns. North pins face south and south pins north, so each pin edge
+    # is put on a row boundary.
+    set gap [expr {($core_width - [tcl::mathop::+ {*}$column_widths]) / ([llength $column_names] - 1)}]
+    if {$gap < $min_macro_gap} {
+        error [format "core is %.1f um wide, which leaves %.1f um between macro columns (at least %.1f needed)" \
+            $core_width $gap $min_macro_gap]
+    }
+    set macro_origins {}
+    set x $core_lx
+    foreach column $column_names width $column_widths {
+        set macro_x [expr {$core_lx + [grid_floor [expr {$x - $core_lx}] $site_width]}]
+        lassign [dict get $macro_columns $column] north south
+        set height [lindex [master_size $north] 1]
+        dict set macro_origins $north [list $macro_x [expr {$core_ly + [grid_floor [expr {$core_uy - $core_ly - $height}] $row_height]}]]
+        set height [lindex [master_size $south] 1]
+        dict set macro_origins $south [list $macro_x [expr {$core_ly + [grid_ceil $height $row_height] - $height}]]
+        set x [expr {$x + $width + $gap}]
+    }
+
+    # West and east groups are centred on the core's middle row, north and south groups in the gap
+    # between the west and centre columns, every pin on a routing track and two tracks apart.
+    set port_names [lmap bterm [$block getBTerms] { $bterm getName }]
+    set pin_slots {}
+    set middle_column [lindex $column_names [expr {[llength $column_names] / 2}]]
+    set west_column [lindex $column_names [expr {[llength $column_names] / 2 - 1}]]
+    dict for {edge patterns} $pin_groups {
+        set count 0
+        foreach pattern $patterns {
+            incr count [llength [lsearch -all -glob $port_names $pattern]]
+        }
+        if {$edge in {west east}} {
+            set step [expr {2.0 * $track_pitch_y}]
+            set first [expr {($core_ly + $core_uy) / 2.0 - ($count - 1) * $step / 2.0}]
+            set first [expr {round($first / $track_pitch_y) * $track_pitch_y}]
+            set x [expr {$edge eq "west" ? $pin_length / 2.0 : $die_width - $pin_length / 2.0}]
+            dict set pin_slots $edge [list $x $first 0.0 $step]
+        } else {
+            set side [expr {$edge eq "north" ? 0 : 1}]
+            set west_name [lindex [dict get $macro_columns $west_column] $side]
+            set middle_name [lindex [dict get $macro_columns $middle_column] $side]
+            set gap_x1 [expr {[lindex [dict get $macro_origins $west_name] 0] + [lindex [master_size $west_name] 0] + $macro_halo}]
+            set gap_x2 [expr {[lindex [dict get $macro_origins $middle_name] 0] - $macro_halo}]
+            set step [expr {2.0 * $track_pitch_x}]
+            set first [expr {($gap_x1 + $gap_x2) / 2.0 - ($count - 1) * $step / 2.0}]
+            set first [expr {round($first / $track_pitch_x) * $track_pitch_x}]
+            set y [expr {$edge eq "north" ? $die_height - $pin_length / 2.0 : $pin_length / 2.0}]
+            dict set pin_slots $edge [list $first $y $step 0.0]
+        }
+    }
+
+    puts "derived outline, for the level's settings:"
+    puts [format "set die_box {%s}" [lmap value $die_box { format %.2f $value }]]
+    puts [format "set core_box {%s}" [lmap value $core_box { format %.2f $value }]]
+    puts "set core_rows $core_rows"
+    puts "set macro_origins {"
+    dict for {name origin} $macro_origins {
+        puts [format "    %-23s {%.2f %.2f}" $name {*}$origin]
+    }
+    puts "}"
+    puts "set pin_slots {"
+    dict for {edge slot} $pin_slots {
+        puts [format "    %-5s {%.2f %.2f %.2f %.2f}" $edge {*}$slot]
+    }
+    puts "}"
+}
+
 # OUTLINE
 lassign $die_box die_lx die_ly die_ux die_uy
 lassign $core_box core_lx core_ly core_ux core_uy
@@ -36,14 +164,6 @@ foreach layer $signal_layers {
 }
 
 # MACROS
-proc find_macro {name} {
-    set cells [get_cells -quiet $name]
-    if {[llength $cells] != 1} {
-        error "macro $name not found"
-    }
-    return [sta::sta_to_db_inst $cells]
-}
-
 set column_names [dict keys $macro_columns]
 foreach column $column_names {
     lassign [dict get $macro_columns $column] north south
@@ -121,6 +241,32 @@ foreach inst $macros {
 # Rows are cut under the macros and their halos. Row segments narrower than a macro gap are cut too:
 # their rails would lie between two TopMetal1 straps of the same net and get no supply.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_macro_gap
+
+# A gap wide enough to keep its row segments beside the shallower macro has the same fault, and those
+# rows also lie outside every spare band, so a segment that lies wholly between two columns is removed
+set column_spans {}
+dict for {column names} $macro_columns {
+    set x1 {}
+    set x2 {}
+    foreach name $names {
+        set box [[find_macro $name] getBBox]
+        lappend x1 [$box xMin]
+        lappend x2 [$box xMax]
+    }
+    lappend column_spans [list [tcl::mathfunc::min {*}$x1] [tcl::mathfunc::max {*}$x2]]
+}
+set removed_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach west [lrange $column_spans 0 end-1] east [lrange $column_spans 1 end] {
+        if {[$box xMin] >= [lindex $west 1] && [$box xMax] <= [lindex $east 0]} {
+            odb::dbRow_destroy $row
+            incr removed_rows
+            break
+        }
+    }
+}
+puts "row segments removed between macro columns: $removed_rows"
 
 # Every macro gets a halo, and a deeper channel along its pin edge for pin access
 set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]

@@ -1,6 +1,9 @@
 # DESIGN
-set design launeddas_wbd
-set modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : 3}]
+# The four-mode derivative launeddas_wbd_m4 runs the same stages, with the numbers that differ held in
+# flow/launeddas_wbd_m4.tcl, which is read at the end of this file.
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "launeddas_wbd"}]
+set modes 3
+set rtl_defines {}
 set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
 set rtl_files [expr {[info exists ::env(RTL)] ? $::env(RTL) : [lsort [glob -nocomplain rtl/*.sv]]}]
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
@@ -73,6 +76,7 @@ set max_chain_length 414
 set utilization 0.52
 set utilization_tolerance 0.005
 set aspect_ratio 2.0
+set core_margin 10.0
 set die_box {0 0 2077.92 1038.96}
 set core_box {10.08 22.68 2067.84 1013.04}
 set core_rows 262
@@ -178,3 +182,7 @@ set max_transition 0.6
 set place_setup_margin 0.3
 set output_buffer_distance 100.0
 
+# LEVEL
+if {$design ne "launeddas_wbd"} {
+    source flow/$design.tcl
+}

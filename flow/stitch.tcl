@@ -140,7 +140,9 @@ proc order_units {units start} {
 # CHAIN ASSIGNMENT
 # Each domain's units are taken from west to east into chains of equal length. A gated group that does
 # not fit in the chain being filled is carried over to open the next one, and the chain is topped up
-# with single flops, so that lengths stay exact and gated groups whole.
+# with single flops, so that lengths stay exact and gated groups whole. A group that would overfill
+# the next chain with those already carried waits for a later chain instead, since the two four-mode
+# bank groups are each nearly a chain long.
 proc assign_chains {units count} {
     set remaining [lsort -integer -index 0 $units]
     set total 0
@@ -157,6 +159,8 @@ proc assign_chains {units count} {
         foreach unit $taken {
             incr size_taken [llength [lindex $unit 2]]
         }
+        set next_target [expr {($total * ($chain + 2)) / $count - ($total * ($chain + 1)) / $count}]
+        set size_carried 0
         set left {}
         foreach unit $remaining {
             set size [llength [lindex $unit 2]]
@@ -165,10 +169,11 @@ proc assign_chains {units count} {
             } elseif {$size_taken + $size <= $target} {
                 lappend taken $unit
                 incr size_taken $size
-            } elseif {$size == 1} {
+            } elseif {$size == 1 || $size_carried + $size > $next_target} {
                 lappend left $unit
             } else {
                 lappend carried $unit
+                incr size_carried $size
             }
         }
         if {$chain == $count - 1} {

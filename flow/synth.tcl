@@ -13,7 +13,11 @@ foreach master $macro_masters {
 if {[llength $rtl_files] == 0} {
     error "no RTL found"
 }
-read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design -G MODES=$modes {*}$rtl_files
+set define_args {}
+foreach define $rtl_defines {
+    lappend define_args -D $define
+}
+read_slang -D SYNTHESIS {*}$define_args --keep-hierarchy --ignore-assertions --top $design -G MODES=$modes {*}$rtl_files
 hierarchy -check -top $design
 
 # ELABORATE AND FLATTEN

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-design=launeddas_wbd
+design=${DESIGN:-launeddas_wbd}
 netlist=${FOUR_STATE_NETLIST:-build/flow/synth/$design.v}
 out_dir=${FOUR_STATE_OUT:-build/four_state}
 cpus=${CPUS:-12-13}
@@ -57,7 +57,12 @@ TMPDIR=/tmp taskset -c "$cpus" yosys -q -p "read_liberty -ignore_miss_func $cell
     write_verilog -noattr $out_dir/cells.v" > "$out_dir/yosys.log" 2>&1 || fail "yosys could not read $cell_lib"
 
 # SIMULATION
-taskset -c "$cpus" iverilog -g2012 -o "$out_dir/four_state.vvp" -s four_state \
+# The derivative's module is selected by its define, as in its design file
+defines=()
+if [[ $design == launeddas_wbd_m4 ]]; then
+    defines=(-DLAUNEDDAS_WBD_M4)
+fi
+taskset -c "$cpus" iverilog -g2012 "${defines[@]}" -o "$out_dir/four_state.vvp" -s four_state \
     "$script_dir/four_state.sv" "$script_dir/four_state.cells.v" "$script_dir/four_state.sram.v" \
     "$out_dir/cells.v" "$netlist" > "$out_dir/compile.log" 2>&1 || {
     tail -20 "$out_dir/compile.log" | tee -a "$log"

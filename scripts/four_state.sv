@@ -34,7 +34,7 @@ module four_state;
   wire         ring_out_frame;
   wire  [7:0]  scan_out;
 
-  launeddas_wbd dut (
+  `ifdef LAUNEDDAS_WBD_M4 launeddas_wbd_m4 `else launeddas_wbd `endif dut (
     .clk_core          (clk_core),
     .rst_core_n        (rst_core_n),
     .slice_data        (slice_data),

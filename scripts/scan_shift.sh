@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-design=launeddas_wbd
+design=${DESIGN:-launeddas_wbd}
 build=${BUILD:-build/flow}
 stitch_dir=${SCAN_SHIFT_STITCH:-$build/stitch}
 out_dir=${SCAN_SHIFT_OUT:-build/scan_shift}
@@ -65,8 +65,13 @@ if [[ $scan_flops -ne $chained ]]; then
 fi
 
 # SIMULATION
+# The derivative's module is selected by its define, as in its design file
+defines=()
+if [[ $design == launeddas_wbd_m4 ]]; then
+    defines=(-DLAUNEDDAS_WBD_M4)
+fi
 log=$out_dir/scan_shift.log
-iverilog -g2012 -o "$out_dir/scan_shift.vvp" -s scan_shift \
+iverilog -g2012 "${defines[@]}" -o "$out_dir/scan_shift.vvp" -s scan_shift \
     "$script_dir/scan_shift.sv" "$script_dir/scan_shift.flop.v" "$script_dir/scan_shift.clock_gate.v" \
     "$out_dir/cells.v" "$out_dir/sram_stub.v" "$netlist" > "$out_dir/compile.log" 2>&1 || {
     tail -20 "$out_dir/compile.log"

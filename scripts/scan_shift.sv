@@ -22,7 +22,7 @@ module scan_shift;
   logic [7:0]  ring_out_data;
   logic        ring_out_frame;
 
-  launeddas_wbd dut (
+  `ifdef LAUNEDDAS_WBD_M4 launeddas_wbd_m4 `else launeddas_wbd `endif dut (
     .clk_core          (clk_core),
     .rst_core_n        (rst_core_n),
     .slice_data        (12'd0),

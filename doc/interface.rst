@@ -7,6 +7,12 @@ east edge, and the chip's register ring on the north edge. A scan interface on
 the south edge is used in test only. Everything a host or a neighbour can see
 is defined here; the arithmetic behind the kicks is in the specification.
 
+The same RTL is built at two levels, ``launeddas_wbd`` with three modes and
+``launeddas_wbd_m4`` with four. Both have the ports, timing, ring frame,
+register map and outcomes given here. Where ``MODES`` changes what a host sees
+(IDENT, the registers of mode 3 and the upper half of a ``_b`` table word),
+both cases are given.
+
 Ports
 -----
 
@@ -144,10 +150,10 @@ All registers are 16 bits. Unused bits read as zero. Registers marked *bank*
 form the ring configuration bank, which takes effect in the core only through a
 commit. Reset values hold after ``rst_ring_n``.
 
-===============  ===========  =======  ====================================================  ======
+===============  ===========  =======  ====================================================  ==============
 Address          Name         Access   Bits                                                  Reset
-===============  ===========  =======  ====================================================  ======
-0x00             IDENT        R        [15:8] 0x4C, [7:4] REVISION, [3:0] ``MODES``          0x4C23
+===============  ===========  =======  ====================================================  ==============
+0x00             IDENT        R        [15:8] 0x4C, [7:4] REVISION, [3:0] ``MODES``          0x4C23, 0x4C24
 0x01             CONTROL      W        [0] COMMIT                                            0
 0x02             STATUS       R/W1C    see below                                             0x0100
 0x04             TABLE_DATA0  RW       [15:0] table word bits 15:0                           0
@@ -160,21 +166,31 @@ Address          Name         Access   Bits                                     
 0x21 + 16m + 2t  TAP_IM       RW bank  [11:0] imaginary part of tap *t* of mode *m*, signed  0
 0x28 + 16m       GAIN         RW bank  [11:0] gain of mode *m*, signed                       0
 0x29 + 16m       OFFSET       RW bank  [2:0] d1, [6:4] d2, [10:8] d3 of mode *m*             0
-===============  ===========  =======  ====================================================  ======
+===============  ===========  =======  ====================================================  ==============
 
 Here *m* is 0 to 3 and *t* is 0 to 3. Registers of modes at or above
-``MODES`` read as zero and ignore writes. CONTROL reads as zero.
+``MODES`` read as zero and ignore writes. In ``launeddas_wbd`` these are the
+registers of mode 3 (0x50 to 0x59), and in ``launeddas_wbd_m4`` every mode
+register exists. CONTROL reads as zero.
 
-REVISION is 2 from release 1.4 on, so IDENT reads 0x4C23 with ``MODES`` 3.
-It was 1 in release 1.3 (0x4C13) and 0 in releases 1.0 to 1.2 (0x4C03). A host
+IDENT is a constant of the level:
+
+====================  =========  ========  ======
+Level                 ``MODES``  REVISION  IDENT
+====================  =========  ========  ======
+``launeddas_wbd``     3          2         0x4C23
+``launeddas_wbd_m4``  4          2         0x4C24
+====================  =========  ========  ======
+
+A host tells the two blocks apart by bits 3:0. REVISION is 2 from release 1.4
+on at both levels. It was 1 in release 1.3 (0x4C13) and 0 in releases 1.0 to
+1.2 (0x4C03), and releases before 1.6 have only the three-mode block. A host
 reads REVISION to learn whether STATUS has TABLE_LANDED (REVISION 1 or more)
 and which kick latency applies (34 cycles from REVISION 2, 33 before).
 
 The table word's macro field selects 0 ``u_proj_basis_a``, 1
-``u_proj_basis_b``, 2 ``u_resyn_basis_a``, 3 ``u_resyn_basis_b``. The word
-layout is given in the specification under Memories, and it does not depend
-on how a macro stores the word. With three modes a ``_b`` word carries mode 2
-in bits 23:0, and bits 47:24 are ignored.
+``u_proj_basis_b``, 2 ``u_resyn_basis_a``, 3 ``u_resyn_basis_b``. Its layout
+is given under `Table words`_.
 
 STATUS
 ~~~~~~
@@ -379,39 +395,86 @@ so the node sets TABLE_ABORTED for a word that was written. A ring reset
 clears STATUS at once, while the core withdraws a waiting word only when it
 sees the ring's in-reset flag, so the word can still land in between.
 
+Table words
+~~~~~~~~~~~
+
+A table word holds the basis of one slice of one set for two modes, 12 bits
+signed each, Re then Im of the lower mode from bit 0 upwards and then the
+upper mode. TABLE_WRITE gives the set in bits 7:4 and the slice (for the
+resynthesis pair, the kick slice) in bits 3:0.
+
+=====  ==========================  ==========================
+Bits   Macros 0 and 2 (``_a``)     Macros 1 and 3 (``_b``)
+=====  ==========================  ==========================
+11:0   Re, mode 0                  Re, mode 2
+23:12  Im, mode 0                  Im, mode 2
+35:24  Re, mode 1                  Re, mode 3
+47:36  Im, mode 1                  Im, mode 3
+=====  ==========================  ==========================
+
+The layout and the addresses are the same at both levels, so the same words
+can be loaded into either block:
+
+* In ``launeddas_wbd_m4`` every bit of a word is stored, at its own macro
+  address {set, slice}, and the ``_b`` macros are read at every slice like the
+  ``_a`` macros.
+* In ``launeddas_wbd`` bits 47:24 of a ``_b`` word (mode 3) are ignored. The
+  block keeps mode 2 of slices 2\ *j* and 2\ *j* + 1 in one macro word
+  (specification, Paired slices), which a host does not see. Each table word
+  still lands, is discarded or is aborted on its own.
+
+A table write to a ``_b`` macro meets the reads as one to an ``_a`` macro
+does. The pair's read request is high on every cycle of a filled slot at both
+levels, so the windows and outcomes of this section hold in both blocks.
+
+No ring request reaches the history macros. A history word at address {turn
+slot, bucket} holds the amplitudes of two modes, 16 bits each in the same
+order, modes 0 and 1 in ``u_history_a`` and modes 2 and 3 in
+``u_history_b``. Every bucket of an aligned turn writes both macros at one
+edge with the same address, with zero amplitudes for an empty slot. In
+``launeddas_wbd`` bits 63:32 of ``u_history_b`` are written as zero. The
+history reads of a bucket go to ``u_history_a`` for modes 0 and 1 and to
+``u_history_b`` for modes 2 and 3, so at four modes each macro takes up to six
+reads per slot. The write and the reads come from different slot positions
+(specification, MAC schedule), so they never meet at either level.
+
 Outcomes where requests meet
 ----------------------------
 
-==========================================================  ===============================================================
-Case                                                        Outcome
-==========================================================  ===============================================================
-Bank register write while COMMIT_BUSY                       refused, WRITE_REFUSED set, ring bank unchanged
-COMMIT while COMMIT_BUSY                                    refused, WRITE_REFUSED set
-TABLE_DATA or TABLE_WRITE write while TABLE_BUSY            refused, WRITE_REFUSED set
-Table write to the set in use                               discarded, TABLE_DISCARDED set, TABLE_BUSY falls
-Table write to another set while the pair reads             waits for an edge without a read, then lands
-Table write to the set that a turn marker switches to       lands by edge 1 (projection) or 2 (resynthesis), else discarded
-Commit while the core's free bank is in use                 waits; COMMIT_BUSY stays high
-Two commits land in one turn                                the next turn takes the second
-Commit and table write together                             independent; either may land first
-COMMIT while the core is in reset                           taken; the bank is sent once the core leaves reset
-Table write while the core is in reset                      aborted at once, TABLE_ABORTED set
-``rst_core_n`` during a commit                              the commit is dropped and sent again after the reset
-``rst_core_n`` during a table write                         aborted, TABLE_ABORTED set, the word may have landed
-``rst_ring_n`` during a commit                              dropped unless the core has already landed it
-``rst_ring_n`` during a table write                         no outcome bit, the word may or may not have landed
-``rst_ring_n`` in a commit's hold after another has landed  both are lost; the next turn keeps the bank in use
-``rst_core_n`` while a core event is pending                lost, or in STATUS by the bound (see STATUS)
-``rst_ring_n`` while a core event is pending                lost, or in STATUS once after the release (see STATUS)
-STATUS clear and an event in the same ``clk_ring`` edge     the bit stays set
-Core leaves reset with BANK_CLEAN set                       the ring bank is sent again; kicks resume after it lands
-Core leaves reset with BANK_CLEAN clear                     nothing is sent; no kicks until the host commits
-Ring leaves reset                                           the core keeps its banks and kicks on; BANK_LOST set
-Frame shorter or longer than four bytes                     forwarded, no effect, RING_FRAME_ERROR set
-Frame arrives within two edges of the ring's reset release  not parsed or forwarded (see `Resets`_)
-Slot with broken framing                                    treated as empty, SLOT_FRAMING_ERROR set
-Turn marker at the wrong count                              ignored, TURN_MARKER_ERROR set, phase kept
-==========================================================  ===============================================================
+==============================================================  =================================================================================================
+Case                                                            Outcome
+==============================================================  =================================================================================================
+Bank register write while COMMIT_BUSY                           refused, WRITE_REFUSED set, ring bank unchanged
+COMMIT while COMMIT_BUSY                                        refused, WRITE_REFUSED set
+TABLE_DATA or TABLE_WRITE write while TABLE_BUSY                refused, WRITE_REFUSED set
+Table write to the set in use                                   discarded, TABLE_DISCARDED set, TABLE_BUSY falls
+Table write to another set while the pair reads                 waits for an edge without a read, then lands
+Table write to the set that a turn marker switches to           lands by edge 1 (projection) or 2 (resynthesis), else discarded
+Commit while the core's free bank is in use                     waits; COMMIT_BUSY stays high
+Two commits land in one turn                                    the next turn takes the second
+Commit and table write together                                 independent; either may land first
+Table words for slices 2\ *j* and 2\ *j* + 1 of one ``_b`` set  neither changes the other, in either order
+``_b`` table word with bits 47:24 set                           mode 3 stored in ``launeddas_wbd_m4``, ignored in ``launeddas_wbd``
+Write to a mode 3 register                                      taken like any bank write in ``launeddas_wbd_m4``, ignored and never refused in ``launeddas_wbd``
+History write and history read                                  never in one cycle, at either level
+COMMIT while the core is in reset                               taken; the bank is sent once the core leaves reset
+Table write while the core is in reset                          aborted at once, TABLE_ABORTED set
+``rst_core_n`` during a commit                                  the commit is dropped and sent again after the reset
+``rst_core_n`` during a table write                             aborted, TABLE_ABORTED set, the word may have landed
+``rst_ring_n`` during a commit                                  dropped unless the core has already landed it
+``rst_ring_n`` during a table write                             no outcome bit, the word may or may not have landed
+``rst_ring_n`` in a commit's hold after another has landed      both are lost; the next turn keeps the bank in use
+``rst_core_n`` while a core event is pending                    lost, or in STATUS by the bound (see STATUS)
+``rst_ring_n`` while a core event is pending                    lost, or in STATUS once after the release (see STATUS)
+STATUS clear and an event in the same ``clk_ring`` edge         the bit stays set
+Core leaves reset with BANK_CLEAN set                           the ring bank is sent again; kicks resume after it lands
+Core leaves reset with BANK_CLEAN clear                         nothing is sent; no kicks until the host commits
+Ring leaves reset                                               the core keeps its banks and kicks on; BANK_LOST set
+Frame shorter or longer than four bytes                         forwarded, no effect, RING_FRAME_ERROR set
+Frame arrives within two edges of the ring's reset release      not parsed or forwarded (see `Resets`_)
+Slot with broken framing                                        treated as empty, SLOT_FRAMING_ERROR set
+Turn marker at the wrong count                                  ignored, TURN_MARKER_ERROR set, phase kept
+==============================================================  =================================================================================================
 
 Resets
 ------
@@ -475,8 +538,9 @@ Chain Input          Output          Domain Clock in functional use
 Each domain's flops are split over its own chains within 10% of each other,
 with the flops behind one clock gate on one chain, so chains of one domain can
 differ by a few flops. The flop counts and the longest chain are given in the
-specification (Scan chains), and the stitch report of each build gives the
-lengths that its scan shift test uses.
+specification (Scan chains, and Four-mode derivative for ``launeddas_wbd_m4``),
+and the stitch report of each build gives the lengths that its scan shift test
+uses.
 
 In functional mode each ``scan_out`` is driven by the last flop of its chain.
 That flop is known after reset, so ``scan_out`` is never unknown once the

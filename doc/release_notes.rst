@@ -5,6 +5,97 @@ launeddas_wbd is the head-tail mode feedback processor of a wideband
 transverse damper, hardened as one flat block in IHP SG13G2 at 120 MHz with
 six SRAM macros and full scan.
 
+Release 1.6
+-----------
+
+Release 1.6 adds a second flat level, ``launeddas_wbd_m4``, the same RTL at
+``MODES`` = 4, hardened beside ``launeddas_wbd``, which stays as released in
+1.5. Four modes are the requirements' planned count and use the ``_b`` basis
+and history macros in full. IDENT reads 0x4C24 at four modes. Both levels keep
+the ports, pin order and sides, clocks, modes, the specification's limits, the
+latency of 34 cycles, the macros and their three columns, the power grid
+rules, clock gating, the spare rule and the chain rule of release 1.5, and
+``make signoff`` builds and signs off both. The figures below are those of the
+derivative's runs so far, synth-m4-01, floorplan-m4-01 and cts-m4-01.
+
+Inside, it changes these:
+
+* Level. ``flow/launeddas_wbd_m4.tcl`` holds the derivative's own settings
+  (``MODES``, define, scan counts, outline, spare grid), which
+  ``flow/settings.tcl`` reads at its end when ``DESIGN`` names the derivative.
+  ``designs/launeddas_wbd_m4.json`` is its design file, and
+  ``tests/cases/m4`` holds its cases, made by the model at four modes.
+* Define. The top file takes its module name and the default of ``MODES`` from
+  ``LAUNEDDAS_WBD_M4``, set by the derivative's design file (RTL and bench
+  defines) and by ``rtl_defines`` in its settings. With the define unset the
+  file reads as before, and the base's synthesized netlist is byte-identical
+  to route-10's. A top file with one instance was not used, since flattening
+  would rename everything that the flow and the crossing table look up.
+* Floorplan derivation. Release 1.0's derivation (core from utilization, the
+  2:1 die, rows, equal macro gaps, pin slots) is a path of the floorplan stage
+  again, chosen by ``derive_outline`` (``DERIVE_OUTLINE=1``). It ran once for
+  the derivative and printed its numbers in the form of the settings, where
+  they are held (specification, Four-mode derivative). The base leaves the
+  setting unset and keeps release 1.0's numbers.
+* Rows in wide gaps. The floorplan stage removes every row segment that lies
+  wholly between two macro columns. The derivative's gaps of 66.56 um kept
+  136 such segments, whose rails the power grid could not reach and which lay
+  outside every spare band. The base's gaps keep none.
+* Stitch carry rule. A gated group that does not fit the chain being filled is
+  still carried over to open the next chain, but one that would overfill that
+  chain together with the groups already carried there waits for a later one.
+  At four modes each bank's mode field is 468 flops behind one gate, against
+  chains of 518.
+* Spare grid. The derivative has 4 x 4 groups in every band and the 3 x 3
+  dense share, 57 groups of 912 cells and 11,790 um2. The base keeps its
+  45 groups.
+* Scan counts. The derivative has 3,106 core and 652 ring scan flops, so six
+  core chains of at most 518 flops and two ring chains of 326, 20.72 us a
+  load. The base keeps 2,479 and 535 with chains of at most 414.
+* Makefile levels. ``DESIGN`` selects the level, its build folder
+  (``build/flow`` or ``build/m4``), pin table, design file and sign-off
+  configuration. ``make signoff`` runs ``level-signoff`` for each level and
+  then ``base-identity``, which compares the base's synthesized netlist and
+  final DEF with route-10's checksums in ``runs/route_10.md5``. The derivative
+  has no power target, so its power breakdown is only recorded.
+* CI. ``make ci`` runs lock, design, bench, coverage, mutants and ``make
+  assertions`` for each level, the base's flow through placement with its
+  pin-table and floorplan checks and ``signoff run --early`` on its placed
+  database, and the derivative's flow through the power grid with its
+  pin-table check and ``--early`` on its synthesized netlist. ``make
+  assertions`` takes the level's design file and leaves out the two
+  paired-slice labels at four modes.
+* Pin table. ``doc/pin_table_m4.rst`` gives the derivative's pins in the
+  base's order, sides and layers, with positions from its own edges, and
+  ``make DESIGN=launeddas_wbd_m4 pin-table-check`` compares it with the table
+  generated after the power grid stage.
+* Sign-off configuration split. ``signoff/launeddas_wbd.common.toml`` holds
+  what both levels share, and each level's own configuration
+  (``signoff/launeddas_wbd.toml``, ``signoff/launeddas_wbd_m4.toml``) its
+  design file, outline goals and power sources, beside its own limits file.
+  The derivative's limits set a ceiling of 93,000 cells.
+
+=============================  ===============================  ======================================
+Figure                         ``launeddas_wbd`` (release 1.5)  ``launeddas_wbd_m4``
+=============================  ===============================  ======================================
+Scan netlist cells, area       28,837, 468,436 um2              33,744, 564,160 um2 (synth-m4-01)
+Scan flops, core / ring        2,479 / 535                      3,106 / 652 (synth-m4-01)
+Kept bank-bit registers        7 of 7                           9 of 9 (synth-m4-01)
+Die                            2077.92 x 1038.96 um             2130.72 x 1065.36 um (floorplan-m4-01)
+Core, rows                     2057.76 x 990.36 um, 262         2110.56 x 1047.06 um, 277
+Gap between macro columns      40.16 um                         66.56 um
+Starting utilization           51.62%                           51.94% (floorplan-m4-01)
+Spare groups, worst row point  45, 201.5 um                     57, 186.0 um (floorplan-m4-01)
+Needed register mean, slow     2.578 ns                         2.553 ns (cts-m4-01)
+Insertion, slow, max           2.630 ns                         2.688 ns (cts-m4-01, placed)
+=============================  ===============================  ======================================
+
+The base's figures are those of route-10, but for its worst spare distance,
+which floorplan-m4-01 measured on the base's floorplan. The derivative's clock
+figures rest on placement parasitics. The needed mean leaves 0.147 ns under
+the 2.7 ns limit, more than the 0.1 ns below which the offsets would have been
+planned again, so the derivative keeps the base's skew schedule.
+
 Release 1.4
 -----------
 

@@ -6,12 +6,14 @@ damper. The damper's processor chip holds two copies, one per transverse plane.
 Each copy takes the bunch slices from the ADC capture block on its west edge,
 measures ``MODES`` head-tail mode amplitudes per bunch, filters them turn by
 turn, and streams kick slices to the kicker DAC block on its east edge. It is
-one flat block in IHP SG13G2, clocked at 120 MHz, with six SRAM macros.
+a flat block in IHP SG13G2, clocked at 120 MHz, with six SRAM macros. Two
+levels are hardened from the same RTL: ``launeddas_wbd`` with three modes and
+``launeddas_wbd_m4`` with four (see `Four-mode derivative`_).
 
 Ports, registers, the ring frame and the outcome of every meeting of requests
 are in the interface notes. This document gives the function, arithmetic,
-pipeline, memories, clocks, clock gating, floorplan, power grid, spare cells and
-the ECO procedure.
+pipeline, memories, clocks, clock gating, floorplan, power grid, spare cells,
+the four-mode derivative and the ECO procedure.
 
 Function
 --------
@@ -30,9 +32,12 @@ turn *n* and every mode *m* the block computes:
 ``MODES`` is a parameter of 2 to 4. The register map and the macros are the
 same for every value. Trial synthesis on the slow library, before scan and
 buffering, gave 23,879 cells with two modes, 30,681 with three and 37,209 with
-four. Three modes come nearest the planned 31,000 placed cells, so ``MODES`` is
-set to 3. With fewer than four modes the upper mode fields of the ``_b`` basis
-and history words are unused.
+four. Three modes come nearest the planned 31,000 placed cells, so the base
+level ``launeddas_wbd`` sets ``MODES`` to 3. The derivative
+``launeddas_wbd_m4`` sets it to 4, and its first synthesis gave a scan netlist
+of 33,744 cells and 564,160 um2, against 28,837 cells and 468,436 um2 at three
+modes (run synth-m4-01). With fewer than four modes the upper mode fields of
+the ``_b`` basis and history words are unused.
 
 Arithmetic
 ----------
@@ -1053,6 +1058,253 @@ ring domain, with a 50 ns period. The flow's own timing of the final database
 (its own extraction, not sign-off's) gave +0.139 ns of setup at the slow
 corner and +0.085 ns of hold at the fast corner, against +0.139 ns and
 +0.086 ns on release 1.2's final database.
+
+Four-mode derivative
+--------------------
+
+``launeddas_wbd_m4`` is the same design at ``MODES`` = 4, the requirements'
+planned mode count, hardened as a second flat level beside ``launeddas_wbd``,
+which stays as released in 1.5. It uses the ``_b`` basis and history macros in
+full. Every rule of the sections above holds for both levels: the function and
+arithmetic, the pipeline and its latency of 34 cycles, the memories, clocks,
+crossings, resets and modes, the timing budgets, the skew schedule, clock
+gating, the floorplan method, the power grid (its assumed feed points are
+given below), the spare rule (205 um) and the chain rule. This section gives what four modes change and the figures derived
+for them.
+
+At four modes the MAC unit takes a product at every one of its 16 issues per
+slot (four current-turn and twelve history MACs), so the schedule and the
+latency stay as planned. The ``_b`` basis macros are read at every slice and
+written with whole words (see `Paired slices`_), and the history pair takes up
+to 12 reads per slot, six in each macro. Each configuration bank uses all 476
+bits, so ``g_bank[b].modes`` holds bits 475:8, 468 flops behind its gate, and
+each bank has 117 more bits in the core and in the ring than at three modes.
+The bank bit is held in nine registers, ``tag1_bank`` and four copies each of
+``tag1_bank_rounding`` and ``tag1_bank_gain``.
+
+Selecting the level
+~~~~~~~~~~~~~~~~~~~
+
+``rtl/launeddas_wbd.sv`` takes its module name and the default of ``MODES``
+from the define ``LAUNEDDAS_WBD_M4``. With the define set the top module is
+``launeddas_wbd_m4`` and ``MODES`` is 4. Without it the file reads as before,
+and the base's synthesized netlist is byte-identical to route-10's
+(``runs/route_10.md5``, run synth-m4-01). The define is set in the
+derivative's design file ``designs/launeddas_wbd_m4.json``, among its RTL and
+its bench defines, and by ``rtl_defines`` in its flow settings. The testbench
+never overrides a parameter, so it selects the module and its case folder
+(``tests/cases/m4``) by the same define.
+
+``make DESIGN=launeddas_wbd_m4`` builds the derivative in ``build/m4``.
+``flow/settings.tcl`` then reads ``flow/launeddas_wbd_m4.tcl`` at its end,
+which holds the derivative's ``MODES``, define, scan counts, outline and spare
+grid. A top file with one instance of ``launeddas_wbd`` at four modes was not
+used. Flattening would put the instance's name in front of every name that
+synthesis keeps and that the flow and the crossing table look up (the kept
+bank-bit registers, the macro instances, the clock muxes and the dense spare
+modules).
+
+Size
+~~~~
+
+The first synthesis at four modes (run synth-m4-01) replaces the estimate
+scaled from trial synthesis, about 46,600 placed cells and 567,000 um2 of
+scan-netlist cells:
+
+============================  =================  ====================  ======
+Figure                        ``launeddas_wbd``  ``launeddas_wbd_m4``  Ratio
+============================  =================  ====================  ======
+Synthesized cells             36,279             42,120                x 1.16
+Scan netlist cells            28,837             33,744                x 1.17
+Scan netlist cell area (um2)  468,436            564,160               x 1.20
+Scan flops, core              2,479              3,106                 +627
+Scan flops, ring              535                652                   +117
+Cells after placement         34,927             40,944                x 1.17
+Kept bank-bit registers       7 of 7             9 of 9
+============================  =================  ====================  ======
+
+The cell area is 0.5% under the estimate. The core gains 627 flops: 234 in the
+two banks, and the rest in the fourth lane pair of the projection and
+resynthesis arrays, the fourth mode's filter state and the wider mode
+multiplexers. The ring gains the 117 bits of its bank. At the base's growth
+from placement to the routed block (38,475 / 34,927), we expect about 45,100
+placed cells in the derivative. The derivative's limits set a ceiling of 93,000
+cells, twice the earlier estimate.
+
+Outline
+~~~~~~~
+
+The floorplan stage derives a level's outline as release 1.0 did when
+``derive_outline`` is set (``DERIVE_OUTLINE=1``), and prints the numbers in the
+form of the settings. It ran once on the four-mode scan netlist (run
+floorplan-m4-01), and the numbers are held in the derivative's settings. The
+base leaves the setting unset.
+
+At 52% the cells and macros ask for a core of (564,160 + 583,604) / 0.52 =
+2,207,238 um2. The macro row needs 596.48 + 784.48 + 596.48 = 1,977.44 um plus
+two gaps of 40 um, 2,057.44 um. A 2:1 die around that core area, with margins
+of 10.08 um west and east and 10 um north and south, gives a core 2,110.56 um
+wide on the site grid. That is wider than the macro row needs, so at four
+modes the area sets the width, where in the base the macro row did. The core
+then needs 2,207,238 / (2,110.56 x 3.78) = 276.7 rows, rounded to 277
+(1,047.06 um). The die is 2130.72 x 1065.36 um (2:1, 2,269,984 um2), and the
+9.15 um left north and south of the rows is rounded down to a multiple of the
+row height, 7.56 um. Starting utilization is (564,160 + 583,604) /
+(2,110.56 x 1,047.06) = 51.94%.
+
+The gaps between the columns are equal, (2,110.56 - 1,977.44) / 2 = 66.56 um,
+and each column starts on the site grid. The pin edges of the north and south
+macros lie on row boundaries. West and east pins are centred on the core's
+middle row, and north and south pins in the gap between the west and centre
+columns, every pin on a routing track and two tracks apart:
+
+============================  ==============================================
+Item                          Value (um)
+============================  ==============================================
+Die                           (0, 0) to (2130.72, 1065.36)
+Core                          (10.08, 7.56) to (2120.64, 1054.62), 277 rows
+``u_proj_basis_a``, ``_b``    (10.08, 933.66), (10.08, 9.74)
+``u_history_a``, ``_b``       (672.96, 861.84), (672.96, 9.00)
+``u_resyn_basis_a``, ``_b``   (1524.00, 933.66), (1524.00, 9.74)
+First pin, step               west (0.36, 522.90) step 0.84 in y,
+                              east (2130.36, 524.16) step 0.84 in y,
+                              north (628.80, 1065.00) step 0.96 in x,
+                              south (631.20, 0.36) step 0.96 in x
+============================  ==============================================
+
+The pin order, sides and layers are those of the base. The pin table
+generated after the power grid stage must equal ``doc/pin_table_m4.rst``
+(``make DESIGN=launeddas_wbd_m4 pin-table-check``). The die outline is a goal
+of the derivative's own sign-off configuration, 2,258,600 to 2,281,400 um2.
+
+Channel rows
+~~~~~~~~~~~~
+
+The row cut removes row segments under 40 um between macro halos. In the
+66.56 um gaps it kept the segments that have a macro on both sides, beside the
+shallower basis macros. Their Metal1 rails lie between two TopMetal1 straps of
+one net, and the power grid stage stopped on them in floorplan-m4-01::
+
+   [ERROR PDN-0179] Unable to repair all channels.
+
+Those rows also lie outside every spare band. The floorplan stage therefore
+removes every row segment that lies wholly between two macro columns, 136 in
+the derivative. The base's 40.16 um gaps keep no such segment.
+
+Spare grid
+~~~~~~~~~~
+
+The base's grid (3 x 4 per basis band, 4 x 3 in the centre) would leave row
+points about 214 um from a group in the derivative's wider and taller bands
+(design review, D1). Each band of the derivative takes a grid of 4 x 4
+groups, which puts every band point within half a pitch of a group in each
+direction, 179.2 um (Manhattan) at worst on paper:
+
+======== ================= =============== ====== ================ ===========
+Band     x (um)            y (um)          Groups Pitch (um)       Worst point
+======== ================= =============== ====== ================ ===========
+west     10.08 - 667.96    143.52 - 918.66 4 x 4  164.5 x 193.8    179.1 um
+centre   667.96 - 1462.44  215.34 - 846.84 4 x 4  198.6 x 157.9    178.2 um
+east     1462.44 - 2120.64 143.52 - 918.66 4 x 4  164.6 x 193.8    179.2 um
+======== ================= =============== ====== ================ ===========
+
+The dense share keeps its 3 x 3 grid over the middle 80% of the cells of
+``u_ring_node`` and ``u_config_sync``, 592.2 - 1121.3 x 389.2 - 760.1 um in
+floorplan-m4-01. That makes 57 groups, 912 cells and 11,790 um2, about 2.1% of
+the scan netlist's cell area. Measured at the spare stage of floorplan-m4-01
+(row points along every row, outside the hard blockages):
+
+=======================  ======  ==========  ================================
+Grid (west/centre/east)  Groups  Worst (um)  At (um)
+=======================  ======  ==========  ================================
+4 x 4 / 4 x 3 / 4 x 4    53      203.3       (1065.1, 217.3), above
+                                             ``u_history_b``
+4 x 4 / 4 x 4 / 4 x 4    57      186.0       (1462.6, 924.2), beside
+                                             ``u_resyn_basis_a``
+=======================  ======  ==========  ================================
+
+With the centre at 4 x 3 the taller centre band left only 1.7 um to the rule,
+so the centre takes 4 x 4 as well (``spare_grid`` in the derivative's
+settings).
+
+Chains
+~~~~~~
+
+The four-mode netlist has 3,106 scan flops on ``clk_core`` and 652 on
+``clk_ring``, 3,758 in all (``domain_scan_flops`` in the derivative's
+settings). The split of the eight chains is derived from the count as for the
+base:
+
+=========== =========== ============= ============ ==================
+Core chains Ring chains Longest core  Longest ring One load at 25 MHz
+=========== =========== ============= ============ ==================
+7           1           444           652          26.08 us
+6           2           518           326          20.72 us
+5           3           622           218          24.88 us
+=========== =========== ============= ============ ==================
+
+Six core chains and two ring chains still give the shortest load,
+518 x 40 ns = 20.72 us, and no chain may be longer than 518 flops
+(``max_chain_length``). The mode field of each bank, 468 flops behind one
+gate, nearly fills a chain. Stitching carries a gated group that does not fit
+the chain being filled over to open the next one, and a group that would
+overfill that next chain together with the groups already carried there waits
+for a later chain. The rule is the same at both levels.
+
+Clock tree and offsets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The larger die and the 627 more core sinks were the derivative's main risk
+against the 2.7 ns insertion limit. Its first clock tree (run cts-m4-01) was
+built by the clock tree stage of release 1.5, unchanged, on the derivative's
+stitched database. The latest macro branch is again the far south-west one,
+``u_proj_basis_b``, and the mean it asks of the register tree is lower than in
+route-10:
+
+==========================  ==================  ==================
+Figure (slow corner)        route-10 (final)    cts-m4-01 (placed)
+==========================  ==================  ==================
+Needed register mean        2.578 ns            2.553 ns
+Register mean, max          2.531, 2.630 ns     2.555, 2.688 ns
+Room above the needed mean  0.122 ns            0.147 ns
+Register tree branch point  (1133.9, 546.3) um  (1099.1, 540.4) um
+Latest basis branch         1.861 ns            1.840 ns
+==========================  ==================  ==================
+
+The room, the limit less the needed mean, is 0.147 ns. That is more than the
+0.1 ns below which the offsets would have been planned again from the read paths'
+slack and the macros' input hold, so the derivative keeps the base's schedule
+(basis -0.80 ns slow and -0.35 ns fast, history -1.20 ns and -0.52 ns). In
+cts-m4-01 the basis group arrives 0.777 ns and the history group 1.154 ns
+before the register mean at the slow corner, within 23 and 46 ps of plan, and
+the ``clk_core`` registers are reached between 2.382 and 2.688 ns (skew
+0.305 ns). These figures rest on placement parasitics, on which the maximum
+is 12 ps under the limit.
+
+Power grid and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid follows the rules of `Power grid`_ over the wider die, with 28 VDD
+and 28 VSS TopMetal1 straps (27 and 28 in the base). The assumed chip
+TopMetal2 straps keep the base's heights from the block's origin, VDD at
+y = 32 + 150k um and VSS at y = 107 + 150k um (k = 0 to 6), which gives
+28 x 7 + 28 x 7 = 392 feed points. On the taller die these 14 straps are not
+centred. They leave 32 um below the first and 58.36 um above the last, and
+the north end of a VDD strap is 133.36 um from its nearest feed (106.96 um in
+the base). ``scripts/power_sources.py`` writes the points into
+``signoff/launeddas_wbd_m4.toml``.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/launeddas_wbd.common.toml`` holds what both levels share: the modes,
+the macro views, the scan ports that exist only in the layout, the crossings
+with their reasons and the functional budget of ``scan_out``. Each level has
+its own configuration, ``signoff/launeddas_wbd.toml`` or
+``signoff/launeddas_wbd_m4.toml``, with its design file, its outline goals and
+its power sources, and its own limits file. The base's configuration also
+carries the power goal of release 1.5, and the derivative has no power
+target.
 
 Functional ECO
 --------------

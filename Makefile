@@ -4,11 +4,16 @@ DESIGN    ?= launeddas_wbd
 ifeq ($(DESIGN),launeddas_wbd)
 RELEASE   := build/flow
 PIN_TABLE := doc/pin_table.rst
+PICTURE   := runs/layout_final.png
 else
 RELEASE   := build/$(patsubst launeddas_wbd_%,%,$(DESIGN))
 PIN_TABLE := doc/pin_table_$(patsubst launeddas_wbd_%,%,$(DESIGN)).rst
+PICTURE   := runs/layout_$(patsubst launeddas_wbd_%,%,$(DESIGN)).png
 endif
 BUILD     ?= $(RELEASE)
+
+# A recursive call for another level names that level's build folder, since BUILD is exported
+level = DESIGN=$(1) BUILD=$(if $(filter launeddas_wbd,$(1)),build/flow,build/$(patsubst launeddas_wbd_%,%,$(1)))
 SIGNOFF   := signoff/$(DESIGN).toml
 NUM_CORES ?= 8
 CPUS      ?= 0-$(shell expr $(NUM_CORES) - 1)
@@ -503,9 +508,9 @@ endif
 # Both levels are built and signed off, and the base's netlist and final DEF must equal release 1.5's
 # (runs/route_10.md5). A level's failure does not stop the other.
 signoff:
-	$(MAKE) level-signoff DESIGN=launeddas_wbd; \
+	$(MAKE) level-signoff $(call level,launeddas_wbd); \
 	    base=$$?; \
-	    $(MAKE) level-signoff DESIGN=launeddas_wbd_m4; \
+	    $(MAKE) level-signoff $(call level,launeddas_wbd_m4); \
 	    derivative=$$?; \
 	    $(MAKE) base-identity; \
 	    identity=$$?; \
@@ -535,12 +540,12 @@ eco-checks:
 ci:
 	signoff lock
 	python3 -m pytest -q model
-	$(MAKE) ci-function DESIGN=launeddas_wbd
-	$(MAKE) ci-function DESIGN=launeddas_wbd_m4
-	$(MAKE) pin-table-check place DESIGN=launeddas_wbd
+	$(MAKE) ci-function $(call level,launeddas_wbd)
+	$(MAKE) ci-function $(call level,launeddas_wbd_m4)
+	$(MAKE) pin-table-check place $(call level,launeddas_wbd)
 	signoff run signoff/launeddas_wbd.toml --early build/flow/place/launeddas_wbd.odb --out build/signoff/ci-early
-	$(MAKE) check-floorplan DESIGN=launeddas_wbd
-	$(MAKE) pin-table-check DESIGN=launeddas_wbd_m4
+	$(MAKE) check-floorplan $(call level,launeddas_wbd)
+	$(MAKE) pin-table-check $(call level,launeddas_wbd_m4)
 	signoff run signoff/launeddas_wbd_m4.toml --early build/m4/synth/launeddas_wbd_m4.v --out build/signoff/ci-m4-early
 
 ci-function:
@@ -548,7 +553,7 @@ ci-function:
 	$(MAKE) assertions
 
 picture: $(call STAGE_DB,final)
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final/$(DESIGN).def runs/layout_final.png
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final/$(DESIGN).def $(PICTURE)
 
 clean:
 	rm -rf $(BUILD)

@@ -519,6 +519,7 @@ signoff:
 
 level-signoff:
 	$(MAKE) gds
+	@mkdir -p $(dir $(FULL_RUN))
 	$(MAKE) -k $(OWN_CHECKS); \
 	    own_checks=$$?; \
 	    signoff run $(SIGNOFF) --out $(FULL_RUN) > $(FULL_RUN).log 2>&1; \

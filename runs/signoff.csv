@@ -35,3 +35,21 @@ launeddas_wbd_eco2,setup_slack_ns,0.163
 launeddas_wbd_eco2,synth_cells,38864
 launeddas_wbd_eco2,timed_endpoints,15698
 launeddas_wbd_eco2,wire_length_um,1.54759e+06
+launeddas_wbd_m4,bench_cycles,41496
+launeddas_wbd_m4,bench_kick_slices_per_cycle,1
+launeddas_wbd_m4,bench_latency_cycles,34
+launeddas_wbd_m4,bench_workload_end_ns,345399
+launeddas_wbd_m4,bench_workload_start_ns,276602
+launeddas_wbd_m4,cell_area_um2,677820
+launeddas_wbd_m4,core_area_um2,2.20988e+06
+launeddas_wbd_m4,die_area_um2,2.26998e+06
+launeddas_wbd_m4,excepted_endpoints,5783
+launeddas_wbd_m4,exceptions,12
+launeddas_wbd_m4,hold_slack_ns,0.074313
+launeddas_wbd_m4,max_delays_ns,8
+launeddas_wbd_m4,period_ns,8.333
+launeddas_wbd_m4,power_mw,20.6012
+launeddas_wbd_m4,setup_slack_ns,0.359048
+launeddas_wbd_m4,synth_cells,42114
+launeddas_wbd_m4,timed_endpoints,19626
+launeddas_wbd_m4,wire_length_um,1.87478e+06

@@ -309,7 +309,9 @@ A reading of the release 1.6 plan (the four-mode derivative
 the requirements, the project as built at release 1.5 (flow settings,
 floorplan, spare and clock tree stages, synthesis, the sign-off configuration,
 the assertion check and CI) and the sign-off command's rules gave D1 to D5.
-The derivative's bench runs are those of ``designs/launeddas_wbd_m4.json``.
+Running sign-off's mutants at both levels on the first form of the top file's
+header gave T1. The derivative's bench runs are those of
+``designs/launeddas_wbd_m4.json``.
 
 .. list-table::
    :header-rows: 1
@@ -324,24 +326,29 @@ The derivative's bench runs are those of ``designs/launeddas_wbd_m4.json``.
      - The base's spare grid (3 x 4 per basis band, 4 x 3 in the centre) in the derivative's wider and taller bands gives 207.3 um on paper and about 214 um after row overhang and snapping, against 205 um. Wider gaps between the macro columns keep the row segments beside the basis macros, which lie outside every band, and a row point there, (648, 25), is about 307 um from the nearest group.
      - high
      - The derivative's grid is derived from its band sizes and held in its settings: 4 x 4 in every band and the 3 x 3 dense share, 57 groups. A centre of 4 x 3 (53 groups) measured 203.3 um, too close to the rule. The floorplan stage removes every row segment that lies wholly between two macro columns, 136 in the derivative and none in the base. The specification gives the band table and the worst point (Four-mode derivative).
-     - floorplan-m4-01: worst row point 186.0 um at (1462.6, 924.2) at the spare stage, and the power grid stage, which stopped on the gap rows (PDN-0179) before they were removed, completes. ``make DESIGN=launeddas_wbd_m4 area-report`` on the derivative's layout holds every row point to 205 um.
+     - floorplan-m4-01: worst row point 186.0 um at (1462.6, 924.2) at the spare stage, and the power grid stage, which stopped on the gap rows (PDN-0179) before they were removed, completes. ``make DESIGN=launeddas_wbd_m4 area-report`` on route-m4-02: 57 groups of 912 cells, worst row point 186.0 um at (1462.6, 924.2) against 205 um.
    * - D2
      - Since release 1.2 the floorplan stage reads the held die, core, rows, macro origins and pin slots, and checks utilization only at its end. About 567,000 um2 of four-mode cells on the base's core give 56.5%, outside 52% +- 0.5%, and the stage stops. Only release 1.0's stage derived an outline, so the derivative's numbers would be typed by hand.
      - high
      - Release 1.0's derivation is a path of the floorplan stage again, chosen by ``derive_outline`` (``DERIVE_OUTLINE=1``), which the base leaves unset. It ran once on the four-mode scan netlist, and the numbers that it printed are held in ``flow/launeddas_wbd_m4.tcl``.
-     - floorplan-m4-01 log: the derived die, core, rows, macro origins and pin slots, and 51.94% starting utilization. ``make DESIGN=launeddas_wbd_m4 check-floorplan``.
+     - floorplan-m4-01 log: the derived die, core, rows, macro origins and pin slots, and 51.94% starting utilization. ``make DESIGN=launeddas_wbd_m4 check-floorplan`` on route-m4-02: 77 passed, 0 failed.
    * - D3
      - A top ``launeddas_wbd_m4`` holding one instance of ``launeddas_wbd`` at four modes puts the instance's name in front of every flattened name. Synthesis finds 0 of 0 kept bank-bit registers, the floorplan stage no ``u_proj_basis_a/u_macro``, the clock tree stage no ring clock mux, the spare stage no dense modules, and the crossing table matches no register. Renaming the netlist's top instead leaves sign-off's RTL top without a module of that name.
      - high
      - The top file takes its module name and the default of ``MODES`` from the define ``LAUNEDDAS_WBD_M4``, which the derivative's design file and flow settings set, and reads as before with it unset. The testbench selects the module by the same define.
-     - ``make base-identity``, which compares the base's synthesized netlist and final DEF with route-10's checksums (``runs/route_10.md5``). synth-m4-01: 9 of 9 kept registers at four modes, and the base's netlist byte-identical with the define unset. Sign-off ``crossings`` on the derivative.
+     - ``make base-identity``, which compares the base's synthesized netlist and final DEF with route-10's checksums (``runs/route_10.md5``): both OK on a rebuild of the base with the release 1.6 scripts. synth-m4-01: the base's netlist byte-identical with the define unset. route-m4-02: 9 of 9 kept registers at four modes, and sign-off ``crossings`` 10 of 10 items.
    * - D4
      - ``scripts/assertions.sh`` takes every labelled assertion of the RTL and fails when one is missing from the built model. The two paired-slice checks sit in ``if (MODES == 3)``, so at four modes the check stops on ``projection_odd_slice_after_even_read``. It also read ``design.json`` by name.
      - low
      - The check takes the level's design file with its defines and names the labels that ``MODES`` switches off. At four modes it requires the other ten of the twelve labels in the model, and fails if a switched-off label is there.
-     - ``make assertions`` and ``make DESIGN=launeddas_wbd_m4 assertions``.
+     - ``make assertions``: 18 assertions from 12 labels, 12 of 12 runs. ``make DESIGN=launeddas_wbd_m4 assertions``: 16 assertions from 10 labels, 12 of 12 runs. At four modes a copy with the table word gate one edge late failed 12 of 12 runs on ``u_config_sync.table_word_loads_only_when_taken``, and a copy without the label ``projection_odd_slice_after_even_read`` failed before the build.
    * - D5
      - Release 1.5's CI runs coverage and mutants, which the plan's CI list dropped. The derivative's pin-table check needs its flow through the power grid, which the list did not run. The plan also allowed a base netlist change with a new sign-off in one paragraph and required byte-identity in another.
      - low
      - ``make ci`` runs lock, design, bench, coverage, mutants and ``make assertions`` for each level, the base's flow through placement with its pin-table and floorplan checks and ``--early`` on its placed database, and the derivative's flow through the power grid with its pin-table check and ``--early`` on its synthesized netlist. The base stays byte-identical unless a failing test shows a fault in the base itself, and is then signed off again in this release.
-     - ``.ci/run`` in a clean clone with an empty HOME, timed against the 20-minute aim.
+     - ``.ci/run`` in a clean clone with an empty HOME at commit b36d7ae, on 4 CPUs: passed in 14 min 26 s, against the 20-minute aim.
+   * - T1
+     - The first form of the define header in ``rtl/launeddas_wbd.sv`` was inline, on line 2. Sign-off's mutant build then found no top module name and simulated the design without the mutation, so it caught 0 of 30 and 0 of 20 mutants at both levels.
+     - medium
+     - The header selects the module line and the default of ``MODES`` with whole-line ``ifdef`` blocks. Both synthesized netlists are unchanged by the form.
+     - Sign-off ``mutants`` at both levels: 29 of 30 and 20 of 20, survivor 13 as since release 1.2 (the base with the release 1.6 bench, and m4-route01 on route-m4-02). The base's netlist checksum is still route-10's.

@@ -15,8 +15,16 @@ and history macros in full. IDENT reads 0x4C24 at four modes. Both levels keep
 the ports, pin order and sides, clocks, modes, the specification's limits, the
 latency of 34 cycles, the macros and their three columns, the power grid
 rules, clock gating, the spare rule and the chain rule of release 1.5, and
-``make signoff`` builds and signs off both. The figures below are those of the
-derivative's runs so far, synth-m4-01, floorplan-m4-01 and cts-m4-01.
+``make signoff`` builds and signs off both.
+
+The derivative's layout is run route-m4-02 (commit 401cb29). ``signoff run
+signoff/launeddas_wbd_m4.toml --record`` on it gave SIGNOFF PASS with 29
+checks, and every project check passed on it. The base was rebuilt with the
+release 1.6 scripts to its final database, and its synthesized netlist and
+final DEF are byte-identical to route-10's (``make base-identity``). Its
+project checks passed on that rebuild, and with the new bench sign-off's
+bench, power and record checks gave the figures of release 1.5 (record 7 of
+7, 41,196 workload cycles, 17.065 mW).
 
 Inside, it changes these:
 
@@ -31,6 +39,9 @@ Inside, it changes these:
   file reads as before, and the base's synthesized netlist is byte-identical
   to route-10's. A top file with one instance was not used, since flattening
   would rename everything that the flow and the crossing table look up.
+  The header is made of whole-line ``ifdef`` blocks, because in its first,
+  inline form sign-off's mutant build found no top module and caught no
+  mutant (verification notes, Release 1.6).
 * Floorplan derivation. Release 1.0's derivation (core from utilization, the
   2:1 die, rows, equal macro gaps, pin slots) is a path of the floorplan stage
   again, chosen by ``derive_outline`` (``DERIVE_OUTLINE=1``). It ran once for
@@ -52,6 +63,20 @@ Inside, it changes these:
 * Scan counts. The derivative has 3,106 core and 652 ring scan flops, so six
   core chains of at most 518 flops and two ring chains of 326, 20.72 us a
   load. The base keeps 2,479 and 535 with chains of at most 414.
+* Second functional ECO pass. The derivative repairs setup a second time from
+  the extraction of the first pass, because the first pass times the buffers
+  that it adds on long wires before they are routed. In route-m4-01 the first
+  pass left +0.259 ns with such a 1x buffer on the worst path, and in
+  route-m4-02 the second pass sized it up (specification, Four-mode
+  derivative). The base keeps its single pass.
+* Bench. ``test=resets_core`` ends with a KICK_ENABLED join sweep, which a
+  copy of the RTL with KICK_ENABLED one ``clk_core`` edge late fails at both
+  levels, where it passed every run before. The model writes the cases of
+  both levels, those of the derivative in ``tests/cases/m4`` with every mode
+  active in the workload, and pytest (44 tests) compares both sets with a
+  fresh run. A whole four-mode bank takes 42 frames (10.5 us), more than a
+  turn, so the bench writes a case's second configuration before the stream
+  starts.
 * Makefile levels. ``DESIGN`` selects the level, its build folder
   (``build/flow`` or ``build/m4``), pin table, design file and sign-off
   configuration. ``make signoff`` runs ``level-signoff`` for each level and
@@ -75,26 +100,193 @@ Inside, it changes these:
   design file, outline goals and power sources, beside its own limits file.
   The derivative's limits set a ceiling of 93,000 cells.
 
+Structure of the two levels:
+
 =============================  ===============================  ======================================
 Figure                         ``launeddas_wbd`` (release 1.5)  ``launeddas_wbd_m4``
 =============================  ===============================  ======================================
 Scan netlist cells, area       28,837, 468,436 um2              33,744, 564,160 um2 (synth-m4-01)
 Scan flops, core / ring        2,479 / 535                      3,106 / 652 (synth-m4-01)
-Kept bank-bit registers        7 of 7                           9 of 9 (synth-m4-01)
+Kept bank-bit registers        7 of 7                           9 of 9 (route-m4-02)
 Die                            2077.92 x 1038.96 um             2130.72 x 1065.36 um (floorplan-m4-01)
 Core, rows                     2057.76 x 990.36 um, 262         2110.56 x 1047.06 um, 277
 Gap between macro columns      40.16 um                         66.56 um
-Starting utilization           51.62%                           51.94% (floorplan-m4-01)
-Spare groups, worst row point  45, 201.5 um                     57, 186.0 um (floorplan-m4-01)
-Needed register mean, slow     2.578 ns                         2.553 ns (cts-m4-01)
-Insertion, slow, max           2.630 ns                         2.688 ns (cts-m4-01, placed)
+Chains, longest core / ring    414 / 268                        at most 518 / 326
+Needed register mean, slow     2.578 ns                         2.553 ns (cts-m4-01, placed)
 =============================  ===============================  ======================================
 
-The base's figures are those of route-10, but for its worst spare distance,
-which floorplan-m4-01 measured on the base's floorplan. The derivative's clock
-figures rest on placement parasitics. The needed mean leaves 0.147 ns under
-the 2.7 ns limit, more than the 0.1 ns below which the offsets would have been
-planned again, so the derivative keeps the base's skew schedule.
+The needed mean of cts-m4-01 left 0.147 ns under the 2.7 ns limit, more than
+the 0.1 ns below which the offsets would have been planned again, so the
+derivative keeps the base's skew schedule.
+
+Results against the specification's limits. The base's figures are those of
+route-10, but for its worst spare distance, which floorplan-m4-01 measured on
+the base's floorplan. The derivative's are those of route-m4-02 and its
+sign-off run. Timing is sign-off's, with its own extraction, 5% derates and
+the specification's uncertainty. Insertion and skew are those of the
+``clk_core`` registers, gated ones included.
+
+==============================  ============================  ============================  ============================
+Figure                          Limit                         ``launeddas_wbd``             ``launeddas_wbd_m4``
+==============================  ============================  ============================  ============================
+Latency, kick slices per cycle  at most 40 cycles, 1          34, 1.0                       34, 1.0
+Placed cells                    at most 62,000 / 93,000       38,475                        45,803
+Utilization, start / final      52% +- 0.5% at start          51.62% / 55.54%               51.94% / 56.55%
+Setup, func, slow/typ/fast      +0.343 ns at slow (aim)       +0.424 / +3.421 / +4.012 ns   +0.359 / +3.346 / +4.043 ns
+Hold, func, slow/typ/fast       no negative slack             +0.236 / +0.145 / +0.081 ns   +0.267 / +0.151 / +0.085 ns
+Hold, shift, slow/typ/fast      no negative slack             +0.236 / +0.145 / +0.081 ns   +0.239 / +0.136 / +0.074 ns
+Capture hold, slow / fast       no negative slack             +0.162 / +0.060 ns            +0.142 / +0.021 ns
+Insertion, slow, max / mean     at most 2.7 ns                2.630 / 2.531 ns              2.579 / 2.505 ns
+Skew, slow / fast               at most 0.6 ns                0.297 / 0.118 ns              0.253 / 0.112 ns
+Planned offsets                 within 150 ps of plan         within 38 ps                  within 44 ps
+Hold buffers                    under 8% of cell area         0.81% (619 cells)             1.60% (1,465 cells)
+Spares, worst row point         205 um                        201.5 um, 45 groups           186.0 um, 57 groups
+Static IR drop, VDD / VSS       3% per rail                   0.08% / 0.07%                 0.063% / 0.052%
+Power, timer / counted          19.90 / 22.93 mW (base)       17.065 / 20.000 mW            20.601 / 24.236 mW
+DRC, LVS                        clean, no waiver              0, clean                      0, clean
+Coverage, lines / branches      sign-off's rules              98.34% / 98.04%               98.34% / 97.71%
+Mutants, all / control          sign-off's rules              29 of 30, 20 of 20            29 of 30, 20 of 20
+==============================  ============================  ============================  ============================
+
+The derivative's setup in ``shift`` is +20.709, +21.636 and +22.156 ns at the
+slow, typical and fast corners, its IR drop 0.757 mV on VDD and 0.62 mV on
+VSS, and ``make density`` finds no rule broken. Its power, on its own workload
+at the typical corner, is 6.453 mW of clock, 9.408 mW sequential, 3.895 mW
+combinational and 0.846 mW of macros by the timer. With the macros taken from
+the accesses counted in the workload (4.481 mW) it is 24.236 mW. The
+derivative has no power target.
+
+The skew schedule, planned against achieved arrival at the macro clock pins
+(mean over the group, less the mean ``clk_core`` register arrival, extracted
+parasitics, ``make clock-report-final``), in ns:
+
+============  ========  ========  ========  ========  ========  ========
+Group         Plan      Base      m4        Plan      Base      m4
+              slow      slow      slow      fast      fast      fast
+============  ========  ========  ========  ========  ========  ========
+basis_ram     -0.800    -0.815    -0.805    -0.350    -0.331    -0.323
+history_ram   -1.200    -1.180    -1.180    -0.520    -0.482    -0.476
+============  ========  ========  ========  ========  ========  ========
+
+Closed in release 1.6:
+
+* The four-mode block of the requirements' plan signs off in both modes at
+  all three corners, with setup at the slow corner above the bar of
+  +0.343 ns that the base has held since release 1.0.
+* A copy of the RTL with KICK_ENABLED one ``clk_core`` edge late now fails
+  the bench at both levels (verification notes, Known weaknesses).
+
+Open, none of which fails a check:
+
+* The KICK_ENABLED join sweep times only the rise of the bit, and no copy
+  with the bit one edge early was tried.
+* The derivative's hold in scan capture is +0.021 ns at the fast corner, on a
+  ring to core path.
+* At four modes one branch of ``mode_filter.sv`` cannot be reached and is
+  counted as uncovered.
+* The Liberty models carry no OCV derate or clock uncertainty, and the fill
+  is the chip's to draw and to extract (integration notes).
+* A core or ring reset can lose a status event on its way to STATUS
+  (interface notes, STATUS).
+* The cone copy ECO stage has not been run since release 1.1, and the
+  metal-only stage not since release 1.3.
+* The weaknesses listed in ``doc/verification.rst``.
+* ``signoff/pending`` is empty.
+
+Release 1.5
+-----------
+
+Release 1.5 is a base-layer build for power at
+unchanged function. Ports, pins, outline, floorplan, macro placement, power
+grid, clocks, modes, skew schedule, limits, latency, register map (IDENT
+0x4C23), chains and spare groups are those of release 1.4, and the testbench
+and its cases are held at release 1.4. Two changes are made inside:
+
+* Clock gates on the rarely loaded core registers (the two configuration banks
+  with one gate per destination unit and the table word staging), which lose their
+  recirculating multiplexers.
+* Half-rate reads of ``u_proj_basis_b`` and ``u_resyn_basis_b`` at
+  ``MODES`` = 3. Mode 2's coefficients of slices 2j and 2j + 1 share one word,
+  written half by half through the bit mask, and the odd slice takes the upper
+  half of the even slice's read while A_DOUT holds.
+
+The figures below are those of run route-10 (``runs/route_10.rst``, commit
+4c5c9f9), which gave SIGNOFF PASS, as did ``make signoff`` in a clean
+clone of the release commit 334896f (run release-1.5,
+``runs/release_1_5.rst``). Release 1.4 rebuilds from its own commit, dd1d9c1.
+Releases 1.0 to 1.4 are described below.
+
+Timing is sign-off's, with its own extraction, 5% derates and the
+specification's uncertainty. Insertion and skew include the gated sinks. The
+setup and power goals are release 1.5's, the power 15% under release 1.4 in
+each figure. The timer's goal is set on ``power_mw`` in
+``signoff/launeddas_wbd.toml``.
+
+=============================================  ====================================  ==================================================
+Target                                         Limit                                 Measured
+=============================================  ====================================  ==================================================
+Throughput (``FIGURE kick_slices_per_cycle``)  1 kick slice per cycle                1.0 (bench workload)
+Latency (``FIGURE latency_cycles``)            at most 40 cycles, fixed              34, the same for every bunch
+Placed cells                                   about 31,000 (``MODES`` 2 to 4)       38,475 at ``MODES`` = 3 after routing
+Outline                                        2:1, die 2,148,000 to 2,170,000 um2,  die 2077.92 x 1038.96 um (2,158,876 um2),
+                                               52% starting utilization              51.62% at start, 55.54% final (spares apart)
+Setup, func, slow / typ / fast                 no negative slack, +0.343 ns at slow  +0.424 ns / +3.421 / +4.012 ns
+Hold, func, slow / typ / fast                  no negative slack                     +0.236 / +0.145 / +0.081 ns
+Setup, shift, slow / typ / fast                no negative slack                     +20.565 / +21.545 / +22.094 ns
+Hold, shift, slow / typ / fast                 no negative slack                     +0.236 / +0.145 / +0.081 ns
+Hold in scan capture, slow / fast              no negative slack                     +0.162 / +0.060 ns (project script)
+Insertion delay, unskewed sinks                at most 2.7 ns                        2.630 ns max, 2.531 mean (``clk_core``, slow)
+Skew among unskewed sinks                      at most 0.6 ns                        0.297 ns slow, 0.118 ns fast
+Planned offsets                                within 150 ps of plan                 all four within 38 ps
+Hold buffers                                   under 8% of cell area                 0.81% (619 cells, 4,514 um2)
+Static IR drop                                 3% per rail                           0.08% VDD, 0.07% VSS (0.93 mV)
+Power, workload, typical, timer                at most 19.90 mW (23.41 mW before)    17.07 mW
+Power, workload, typical, counted accesses     at most 0.85 x 26.97 mW (22.93 mW)    20.00 mW
+DRC and LVS                                    clean, no waiver                      0 markers, LVS clean
+Metal density                                  no window above the kit's maximum     highest window 34.33% (Activ, limit 65%)
+=============================================  ====================================  ==================================================
+
+The timer weights a macro read by the product of the duties of A_MEN and
+A_REN, which are one waveform during reads, so a macro that reads on a
+fraction f of the cycles is counted at about f squared of its read energy. The
+second power figure therefore takes the macros from the accesses counted in
+the workload (``make power-breakdown``, ``runs/route_10.rst``).
+
+The skew schedule, planned against achieved arrival at the macro clock pins
+(mean over the group, less the mean ``clk_core`` register arrival, extracted
+parasitics, ``make clock-report-final``):
+
+============  =========  ================  =========  ================
+Group         Plan slow  Achieved slow     Plan fast  Achieved fast
+============  =========  ================  =========  ================
+basis_ram     -0.800     -0.815            -0.350     -0.331
+history_ram   -1.200     -1.180            -0.520     -0.482
+============  =========  ================  =========  ================
+
+Closed in release 1.5:
+
+* Power on the workload at the typical corner, at least 15% under release 1.4
+  in both figures: 17.07 mW by the timer (27.1% under 23.41 mW) and 20.00 mW
+  with counted macro accesses (25.9% under 26.97 mW), with the breakdown by
+  group, macro and unit that release 1.4 lacked (``runs/power_01.rst``,
+  ``runs/route_10.rst``).
+* Setup at the slow corner at +0.424 ns, at least release 1.0's
+  +0.343 ns. What each measure cost in slack is in ``runs/route_10.rst``.
+
+Open, none of which fails a check:
+
+* The odd slice of a ``_b`` basis macro depends on A_DOUT holding after the
+  even slice's read. The held bench sees a stray write there only through one
+  outcome, so the RTL assertion that ties each odd use to its even read is the
+  main guard (``make assertions``).
+* The Liberty models carry no OCV derate or clock uncertainty, and the fill
+  is the chip's to draw and to extract (integration notes).
+* A core or ring reset can lose a status event on its way to STATUS
+  (interface notes, STATUS).
+* The cone copy ECO stage has not been run since release 1.1, and the
+  metal-only stage not since release 1.3.
+* The weaknesses listed in ``doc/verification.rst``.
+* ``signoff/pending`` was empty at release 1.5.
 
 Release 1.4
 -----------
@@ -495,3 +687,29 @@ analysis, stronger fanout buffering on the worst path class
 (``runs/place_03_buffering.rst``), the decision to leave fill to the chip
 (``runs/fill_01.rst``) and hand-off views that stand alone. It left open the
 six repeaters on the tag's bank bit, which release 1.2 removes at the cause.
+
+Figures by release
+------------------
+
+The sign-off figures of each release, from runs route-04, eco-01, route-07,
+eco-02, route-08 and route-10, which the clean-clone runs release-1.0 to
+release-1.5 signed off. Release 1.4's power with counted accesses is taken
+from route-08's sign-off power run. Release 1.6's are in its entry above.
+
+==================  ========================  ========================  ========================  ========================  ========================  ========================
+Figure (sign-off)   Release 1.0               Release 1.1               Release 1.2               Release 1.3               Release 1.4               Release 1.5
+==================  ========================  ========================  ========================  ========================  ========================  ========================
+Commit              d4c125b                   3fe337b                   2cb8558                   c0df3b4                   dd1d9c1                   334896f
+Content             route-04, first layout    route-04 with the         base-layer re-spin with   route-07 with the         route-08, base-layer      route-10, base-layer
+                    signed off                functional ECO eco-01     KICK_CLIPPED in the RTL,  metal-only ECO eco-02     build with a registered   build for power, clock
+                                              (KICK_CLIPPED)            spare cells and eight     (TABLE_LANDED, IDENT      west stream (latency 34)  gates and half-rate
+                                                                        balanced chains           revision 1)               and TABLE_LANDED in RTL   upper basis reads
+Setup, func, slow   +0.343 ns                 +0.168 ns                 +0.163 ns                 +0.163 ns                 +0.522 ns                 +0.424 ns
+Hold, func, fast    +0.081 ns                 +0.083 ns                 +0.086 ns                 +0.085 ns                 +0.081 ns                 +0.081 ns
+Latency             33 cycles                 33 cycles                 33 cycles                 33 cycles                 34 cycles                 34 cycles
+Cells               39,019                    39,527                    39,723                    39,723, none changed      39,779                    38,475
+DRC, LVS            0, clean                  0, clean                  0, clean                  0, clean                  0, clean                  0 markers, LVS clean
+Power, timer        23.8 mW                   23.9 mW                   23.5 mW                   23.0 mW, longer workload  23.4 mW                   17.07 mW
+Power, counted      --                        --                        --                        --                        26.97 mW                  20.00 mW
+Run record          ``runs/release_1_0.rst``  ``runs/release_1_1.rst``  ``runs/release_1_2.rst``  ``runs/release_1_3.rst``  ``runs/release_1_4.rst``  ``runs/release_1_5.rst``
+==================  ========================  ========================  ========================  ========================  ========================  ========================

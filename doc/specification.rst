@@ -1069,8 +1069,9 @@ full. Every rule of the sections above holds for both levels: the function and
 arithmetic, the pipeline and its latency of 34 cycles, the memories, clocks,
 crossings, resets and modes, the timing budgets, the skew schedule, clock
 gating, the floorplan method, the power grid (its assumed feed points are
-given below), the spare rule (205 um) and the chain rule. This section gives what four modes change and the figures derived
-for them.
+given below), the spare rule (205 um) and the chain rule. This section gives
+what four modes change, the figures derived for them and those of the routed
+block, run route-m4-02.
 
 At four modes the MAC unit takes a product at every one of its 16 issues per
 slot (four current-turn and twelve history MACs), so the schedule and the
@@ -1120,16 +1121,19 @@ Scan netlist cell area (um2)  468,436            564,160               x 1.20
 Scan flops, core              2,479              3,106                 +627
 Scan flops, ring              535                652                   +117
 Cells after placement         34,927             40,944                x 1.17
+Placed cells, routed          38,475             45,803                x 1.19
 Kept bank-bit registers       7 of 7             9 of 9
 ============================  =================  ====================  ======
 
 The cell area is 0.5% under the estimate. The core gains 627 flops: 234 in the
 two banks, and the rest in the fourth lane pair of the projection and
 resynthesis arrays, the fourth mode's filter state and the wider mode
-multiplexers. The ring gains the 117 bits of its bank. At the base's growth
-from placement to the routed block (38,475 / 34,927), we expect about 45,100
-placed cells in the derivative. The derivative's limits set a ceiling of 93,000
-cells, twice the earlier estimate.
+multiplexers. The ring gains the 117 bits of its bank. The base's growth from
+placement to the routed block (38,475 / 34,927) gave an expectation of about
+45,100 placed cells. The routed derivative has 45,803 (route-m4-02, sign-off's
+placed cells), and its hold repair alone took 1,465 cells, against 619 in
+route-10. The derivative's limits set a ceiling of 93,000 cells, twice the
+earlier estimate.
 
 Outline
 ~~~~~~~
@@ -1281,6 +1285,37 @@ the ``clk_core`` registers are reached between 2.382 and 2.688 ns (skew
 0.305 ns). These figures rest on placement parasitics, on which the maximum
 is 12 ps under the limit.
 
+On the routed block (route-m4-02, ``make clock-report-final`` with extracted
+parasitics) the registers of each tree, gated ones included, are reached as
+follows, in ns:
+
+============  ======  =====  =====  =====  =====
+Clock         Corner  Min    Mean   Max    Skew
+============  ======  =====  =====  =====  =====
+``clk_core``  slow    2.326  2.505  2.579  0.253
+``clk_core``  fast    0.959  1.040  1.070  0.112
+``clk_ring``  slow    2.091  2.157  2.262  0.172
+``clk_ring``  fast    0.832  0.861  0.899  0.067
+============  ======  =====  =====  =====  =====
+
+The latest register is 121 ps under the 2.7 ns limit, and the skew is under
+half of the 0.6 ns limit at both corners. Sign-off's clock check gives
+0.059 ns of skew at the ``clk_core`` port registers at the slow corner and
+0.010 ns at the ``clk_ring`` ones. Planned against achieved arrival at the
+macro clock pins (mean over the group, less the mean ``clk_core`` register
+arrival), in ns:
+
+===============  ==========  ========  ======  ==========  ========  ======
+Group            Plan slow   Achieved  Error   Plan fast   Achieved  Error
+===============  ==========  ========  ======  ==========  ========  ======
+``basis_ram``    -0.800      -0.805    -0.005  -0.350      -0.323    +0.027
+``history_ram``  -1.200      -1.180    +0.020  -0.520      -0.476    +0.044
+===============  ==========  ========  ======  ==========  ========  ======
+
+Every offset is within 44 ps of plan, against 150 ps allowed. The four basis
+clock pins lie between -0.875 and -0.742 ns at the slow corner and between
+-0.351 and -0.297 ns at the fast one.
+
 Power grid and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1305,6 +1340,82 @@ its own configuration, ``signoff/launeddas_wbd.toml`` or
 its power sources, and its own limits file. The base's configuration also
 carries the power goal of release 1.5, and the derivative has no power
 target.
+
+Routed block
+~~~~~~~~~~~~
+
+Run route-m4-02 (commit 401cb29, ``runs/route_m4_02.rst``) is the
+derivative's layout. The cell counts and area are sign-off's, and the shares
+those of ``make area-report``, which counts the spare cells apart:
+
+==========================  ==================================================================
+Figure                      route-m4-02
+==========================  ==================================================================
+Placed cells                45,803, of which 912 spare cells
+Cell area                   677,820 um2, of which 11,790 um2 spare cells
+Utilization, start / final  51.94% / 56.55% (cells and macros, spares apart)
+Hold buffers                1,465 cells, 10,654 um2, 1.60% of the cell area without spares
+Spare groups                57, 1.77% of the cell area without spares
+Worst row point             (1462.6, 924.2), 186.0 um from the nearest group, against 205 um
+==========================  ==================================================================
+
+Sign-off counts the spares in and gives 57.08% final utilization, and the
+clock report gives the hold share over that area, 1.57%. Both are far inside
+the 8% limit, and in route-10 hold repair took 0.81% (619 cells).
+
+Sign-off gives setup in ``func`` of +0.359 ns at the slow corner, +3.346 ns
+at the typical and +4.043 ns at the fast one, 16 ps above the base's bar of
++0.343 ns. The worst classes on the final database (the flow's own
+extraction, slow corner) against route-10, in ns:
+
+===============================================================  =================================  =================================
+Class                                                            route-10                           route-m4-02
+===============================================================  =================================  =================================
+``g_bank[*].projection_shift`` to the mode filter operands       +0.638                             +0.359
+``tag1_bank_rounding[0]`` to ``operand_im``                      +0.424                             +0.399
+``tag1_bank_rounding`` copies 1 / 2 / 3                          +0.802 / +0.795 / --               +0.725 / +0.459 / +0.822
+``tag1_bank_gain`` copies 0 / 1 / 2 / 3                          +0.893 / +0.710 / +0.976 / --      +0.668 / +0.848 / +0.814 / +1.046
+history read through the mode multiplexer to the MAC operands    +1.184                             +0.528 from ``u_history_a``,
+                                                                                                    +0.792 from ``u_history_b``
+projection lanes 0 to 5 / fourth pair (6, 7)                     +0.821 / --                        +0.645 / +0.839
+resynthesis lanes 0 to 5 / fourth pair (6, 7)                    +0.945 / --                        +0.833 / +0.828
+resynthesis tree (sum over modes)                                +2.411                             +1.271
+basis reads ``proj_b`` / ``resyn_b`` / ``proj_a`` / ``resyn_a``  +2.204 / +2.124 / +2.794 / +2.841  +2.511 / +2.855 / +2.634 / +2.617
+``filter_mode`` to the gain                                      +0.672                             +0.621
+===============================================================  =================================  =================================
+
+The classes that four modes bring are the history read through the four-way
+mode multiplexer, the fourth lane pair (6, 7), the four-mode sum of the
+resynthesis tree and copy 3 of each bank-bit register. None of them sets the
+worst slack. The history read loses most against the base, 0.656 ns from
+``u_history_a``. The worst class is the bank's projection shift into the mode
+filter operands, launched from flops behind the projection gate, and it is
+the class for which the derivative takes a second ECO pass.
+
+Second functional ECO pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first routed run, route-m4-01 (``runs/route_m4_01.rst``), had the base's
+single functional ECO pass. Routed, the flow's extraction gave -0.198 ns at
+the slow corner, and the pass reached +0.259 ns with 33 cells resized and 67
+added, under the bar. The worst class was
+``u_config_sync/g_bank[0].projection_shift[1]`` to
+``u_mode_filter/operand_im``. Its launch leaf, behind the projection gate, is
+reached at 2.659 ns and its capture leaf at 2.290 ns. In the path the pass
+had added a 1x wire buffer (``wire17762``, ``sg13g2_buf_1``) driving 37 fF,
+at 0.346 ns. The pass times a buffer that it adds on a long wire before that
+wire is routed.
+
+The derivative therefore takes a second functional pass from the extraction
+of the first, with every added wire routed (``eco_func_2`` in the Makefile).
+In route-m4-02 it sized the buffer to ``sg13g2_buf_2`` (0.281 ns), which gave
++0.375 ns by the flow's extraction after the pass and +0.359 ns on the final
+database. The base keeps its single pass, so that its final DEF stays
+route-10's.
+
+Run route-m4-01 has no final database. It stopped in its capture pass because
+``flow/eco.tcl`` was edited while the run was in progress, and Tcl read the
+changed file.
 
 Functional ECO
 --------------

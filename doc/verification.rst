@@ -269,6 +269,197 @@ did route-07 (``spare_flops 45``, ``spare_clocks_on_tie 45``). The
 constraints check of each stage lets only the spare flops' tied clock pins go
 without a clock, and fails on any other flop whose clock pin is open.
 
+Release 1.6 (four-mode derivative)
+----------------------------------
+
+The same bench runs both levels, each with its own design file. The base takes
+``design.json``, and the derivative ``designs/launeddas_wbd_m4.json``, which
+sets ``LAUNEDDAS_WBD_M4`` among its RTL and bench defines. With the define the
+bench instantiates ``launeddas_wbd_m4`` and reads its cases from
+``tests/cases/m4``, and without it ``launeddas_wbd`` and ``tests/cases``. The
+bench never overrides a parameter, so each level runs at the ``MODES`` default
+of its top. Both levels have the twelve runs of `Runs`_, and at four modes
+IDENT reads 0x4C24.
+
+KICK_ENABLED join check
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In this release we closed the weakness that a copy of the RTL with
+KICK_ENABLED one ``clk_core`` edge late passed every run (`Release 1.4
+(registered west stream)`_). ``test=resets_core`` now ends with
+``kick_enabled_join_sweep``, 18 trials on the locked ring clock. In each trial
+the core leaves a reset without a landed bank, a bank is committed in the
+aligned turn, and the next turn starts without its marker after a broken slot
+63. TURN_MARKER_ERROR, SLOT_FRAMING_ERROR and the rise of KICK_ENABLED then
+take the same edge into one status word, so KICK_ENABLED must show no later
+than the two sticky bits. The core leaves every reset at the same phase of the
+ring clock, and the aligning marker moves one count later in each trial, so the
+trials meet all 18 phases of the status words. The read falls on the ring edge
+at which the earliest word sets the sticky bits, since a late join edge shows
+only there. The sweep fails if no trial meets that word.
+
+The late copy registers KICK_ENABLED once more in ``slice_input.sv``:
+
+=======================================  ==================  ===========================================
+Copy                                     Before the sweep    With the sweep
+=======================================  ==================  ===========================================
+RTL                                      12 of 12 runs pass  12 of 12 runs pass
+KICK_ENABLED one ``clk_core`` edge late  12 of 12 runs pass  1 of 12 fails (``test=resets_core``), at
+                                                             both levels
+=======================================  ==================  ===========================================
+
+It fails with::
+
+   BENCH FAIL: KICK_ENABLED join, marker 52 core cycles after the release: STATUS e004 at ring edge 5 after the turn start, KICK_ENABLED still clear behind the sticky bits of its edge
+
+Over seeds 1 to 9 of ``test=resets_core`` the late copy failed in exactly one
+trial per seed (markers 51 to 55), and the RTL passed every trial. The RTL sets
+the sticky bits at the read edge in 3 of the 18 trials. At the base
+``test=resets_core`` grows from 290,209 to 335,437 ``clk_core`` cycles, and the
+twelve runs take 1,364,951 cycles, about 9.4 s.
+
+Four-mode cases
+~~~~~~~~~~~~~~~
+
+``python3 model/make_cases.py`` writes the cases of both levels. The base's
+cases are bit-identical to those of release 1.5. ``tests/cases/m4`` holds
+``workload``, ``boundary``, ``credit`` and ``framing`` from the model at four
+modes, with mode 3 active in the workload and all 512 buckets kicked. pytest
+(44 tests) compares both sets with a fresh run of the model and checks that
+every mode is active in each workload. It was seen to fail with one file of
+``tests/cases/m4`` edited.
+
+The derivative's boundary case first failed in the bench with
+``configuration for turn 2 written too late to commit in turn 1``. A bank in
+which every field changes takes 42 frames at four modes (10.5 us), longer than
+a turn (8.53 us), so the second configuration could not be written in the turn
+before its commit. The bench now writes it before the stream starts. This adds
+about 900 to 1,200 cycles to the base's case runs, which pass as before.
+
+Mutants and the top file's header
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first form of the define header was inline, on line 2 of
+``rtl/launeddas_wbd.sv``. With it, sign-off's mutant build no longer found the
+top module's name and simulated the design without the mutation, so it caught
+0 of 30 and 0 of 20 mutants at both levels (``build/h16_bench/base_mut`` and
+``build/h16_bench/m4_mut``). The header is now made of whole-line ``ifdef``
+blocks. Mutants then catch 29 of 30 and 20 of 20 at both levels, and both
+synthesized netlists are unchanged by the form (the base's md5 is still
+``5d76c0f43b928b6895e43ccd1fcd992d``). The survivor is mutant 13 at both
+levels, ``kick_clipped_event`` never reset, as since release 1.2 (see `Known
+weaknesses`_).
+
+Coverage and gate simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At four modes coverage is 98.34% of lines (711 of 723) and 97.71% of branches
+(298 of 305), against 98.34% and 98.04% at the base. The one more uncovered
+branch is the implicit else of ``if (32'(read_index) < 3 * MODES)`` in
+``mode_filter.sv`` (line 144). ``read_index`` is at most 11, so at four modes
+the condition always holds. The branch is not excluded. Sign-off's gate
+simulation runs the twelve runs on the synthesized and the final netlist, 24
+of 24 at both levels (the base on route-10's netlists).
+
+Assertions at both levels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make assertions`` takes the level's design file with its defines and reads
+``MODES`` from the top's default. The two paired-slice labels sit in ``if
+(MODES == 3)`` and are listed by name in ``scripts/assertions.sh``. At four
+modes the check requires the other ten labels in the built model and fails if
+either paired label is there.
+
+=====================  =============================  ====================
+Level                  Built model                    Runs
+=====================  =============================  ====================
+``launeddas_wbd``      18 assertions from 12 labels   12 of 12 pass
+``launeddas_wbd_m4``   16 assertions from 10 labels   12 of 12 pass
+=====================  =============================  ====================
+
+At four modes the check was seen to fail on these copies:
+
+===========================================================  ==================================================
+Copy                                                         Result
+===========================================================  ==================================================
+table word gate one edge late                                12 of 12 runs fail, on
+                                                             ``u_config_sync.table_word_loads_only_when_taken``
+label ``projection_odd_slice_after_even_read`` removed       fails before the build (below)
+===========================================================  ==================================================
+
+::
+
+   assertion projection_odd_slice_after_even_read, which MODES switches off, is not in the RTL
+
+Sign-off and own checks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/launeddas_wbd_m4.toml --record --out
+build/signoff/m4-route01`` on route-m4-02 gave SIGNOFF PASS with 29 checks
+passed, and ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record``
+not applicable. ``make -k DESIGN=launeddas_wbd_m4`` with every own check
+(``pin-table-check``, ``check-floorplan``, ``power-sources-check``,
+``density``, ``views``, ``scan-shift``, ``scan-shift-final``,
+``clock-report-final``, ``area-report``, ``four-state``, ``capture-hold``,
+``bank-bit-report`` and ``assertions``) passed on the same build. The scan
+shift and four-state simulations select the level's module by its define.
+
+===============================================  ==================================================================
+Check                                            Result
+===============================================  ==================================================================
+bench, 12 runs on the RTL                        12 runs pass, latency 34, 1.0 kick slice per cycle, IDENT 0x4C24
+gate simulation, synthesized and final netlists  24 of 24 runs
+``make assertions``, 12 runs                     12 of 12 runs, 16 assertions from 10 labels
+crossings                                        10 of 10 items
+coverage, lines                                  98.34% (711 of 723)
+coverage, branches                               97.71% (298 of 305)
+mutants, all                                     29 of 30 (survivor 13)
+mutants, control                                 20 of 20
+``make scan-shift``, ``make scan-shift-final``   pass through all 8 chains, stitched and final: 3,758 scan flops
+                                                 (3,106 core, 652 ring), six core chains of at most 518, two ring
+                                                 chains of 326
+``make four-state``                              pass
+``make capture-hold``                            +0.142 ns slow, +0.021 ns fast
+``make clock-report-final``                      every offset within 44 ps of plan, insertion 2.579 ns at most,
+                                                 skew 0.253 ns slow, 0.112 ns fast
+``make area-report``                             51.94% at start, 56.55% final (spares apart), hold buffers 1.60%,
+                                                 57 spare groups, worst row point 186.0 um
+``make density``                                 0 rules broken
+===============================================  ==================================================================
+
+In scan capture the worst class at the fast corner is ring to core, at
++0.021 ns, with core to ring at +0.173 ns and paths within the core at
++0.085 ns.
+
+The base was rebuilt with the release 1.6 scripts in a scratch build to its
+final database. Its synthesized netlist and final DEF are byte-identical to
+route-10's (``make base-identity``, both OK), and its own checks, the list
+above without ``assertions``, passed on that rebuild. With the new bench it
+gave 17 of 17 bench items, 24 of 24 gate simulation runs on route-10's
+netlists, the coverage and mutant figures above, 12 of 12 runs in ``make
+assertions``, and in sign-off's record check 7 of 7, with ``bench_cycles``
+41,196 and the power of 17.065 mW unchanged.
+
+Review findings
+~~~~~~~~~~~~~~~
+
+Each finding of the review of the release 1.6 plan has its check:
+
+=======  ===============================================================  ===============================================
+Finding  Check                                                            Result
+=======  ===============================================================  ===============================================
+D1       ``make area-report`` on route-m4-02, every row point within      57 groups, 912 cells, worst 186.0 um at
+         205 um of a group                                                (1462.6, 924.2)
+D2       floorplan-m4-01 log, and ``make check-floorplan`` on             51.94% at start, 77 passed
+         route-m4-02
+D3       ``make base-identity`` on the base's rebuild, kept               both OK, 9 of 9, 10 of 10 items
+         registers and sign-off ``crossings`` of route-m4-02
+D4       ``make assertions`` at both levels, and bad copies at four       12 of 12 runs at each level, both copies fail
+         modes
+D5       ``.ci/run`` in a clean clone with an empty ``HOME``, commit      passed in 14 min 26 s
+         b36d7ae, 4 CPUs
+=======  ===============================================================  ===============================================
+
 Release 1.5 (clock gates and half-rate reads)
 ---------------------------------------------
 
@@ -773,10 +964,15 @@ Known weaknesses
   Verilator 5.046 that makes no difference to the model, but a later
   Verilator that honours the option would leave the RTL assertions to
   ``make assertions`` alone.
-* The bench is held at release 1.4 for release 1.5 and cannot take new tests.
-  A mutant that survives in the new logic (the gate enables, the half select,
-  the paired write or the even-slice read enable) therefore stays open in this
-  release.
+* The bench was held at release 1.4 for release 1.5 and could take no new
+  test, so a mutant that survived in the new logic (the gate enables, the half
+  select, the paired write or the even-slice read enable) would have stayed
+  open there. The bench is open again from release 1.6, in which the only
+  survivor at both levels is mutant 13 (above). No test was added for that
+  logic.
+* At four modes the implicit else of the history offset select in
+  ``mode_filter.sv`` (line 144) cannot be reached, and coverage counts it as
+  an uncovered branch rather than excluding it.
 * The cone copy stage scripts were last run in release 1.1 (runs eco-01 and
   release-1.1) and have changed since, with the clock multiplexers now taken
   from the flow settings. They have not been run on the release 1.2
@@ -786,11 +982,16 @@ Known weaknesses
   D cone. From release 1.4 TABLE_LANDED is ``table_landed_flag`` in the RTL, a
   ring-domain scan flop on chain 6 in route-08 (``make scan-shift`` shifts
   through it), and the gap is closed.
-* KICK_ENABLED is checked only at its eight-edge bound, which cannot tell its
-  join edge from one ``clk_core`` edge later: a copy of the RTL with
-  KICK_ENABLED one edge later passes the bench. Only a core reset changes the
-  bit, and a reset restarts the status handshake, so the edge found for
-  KICK_CLIPPED does not apply to it.
+* Until release 1.5 KICK_ENABLED was checked only at its eight-edge bound,
+  which cannot tell its join edge from one ``clk_core`` edge later, and a copy
+  of the RTL with KICK_ENABLED one edge later passed the bench. Only a core
+  reset changes the bit, and a reset restarts the status handshake, so the
+  edge found for KICK_CLIPPED does not apply to it. Release 1.6 closed this
+  with the join sweep of ``test=resets_core``, which reads the bit in the
+  status word of its edge and fails on that copy at both levels (see
+  `KICK_ENABLED join check`_).
+* The join sweep times only the rise of KICK_ENABLED, not its fall, and no
+  copy with the bit one edge early was tried.
 * Only the projection pair's set-in-use window edges are checked at a turn
   marker. Stream patterns alone cannot place a resynthesis decision on edge 2
   rather than 3.

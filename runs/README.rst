@@ -37,6 +37,12 @@ gates-a      a89c070  floorplan   n/a       n/a       n/a        n/a       n/a  
 route-09     a89c070  GDS         -0.064    -0.321    +0.068     0         0    558,296          `route_09.rst`_
 route-10     4c5c9f9  GDS         +0.424    0.000     +0.081     0         0    557,596          `route_10.rst`_
 release-1.5  334896f  GDS         +0.424    0.000     +0.081     0         0    557,596          `release_1_5.rst`_
+synth-m4-01  e045c0f  synthesis   n/a       n/a       n/a        n/a       n/a  564,160          `synth_m4_01.rst`_
+fp-m4-01     e045c0f  floorplan   n/a       n/a       n/a        n/a       n/a  564,160          `floorplan_m4_01.rst`_
+place-m4-01  e045c0f  placement   +0.281    0.000     +0.335     n/a       n/a  626,768          `floorplan_m4_01.rst`_
+cts-m4-01    e045c0f  clock tree  +0.019    0.000     +0.240     n/a       n/a  655,291          `cts_m4_01.rst`_
+route-m4-01  e045c0f  ECO func    +0.259    0.000     +0.085     0         n/a  n/a              `route_m4_01.rst`_
+route-m4-02  401cb29  GDS         +0.359    0.000     +0.074     0         0    677,820          `route_m4_02.rst`_
 ===========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
 
 All runs had MODES = 3 and 8 threads. Up to release-1.1 the floorplan was
@@ -59,6 +65,14 @@ signs off both, and its row gives the ECO's figures. power-01 is the power
 breakdown of route-08 and makes no layout, and gates-a is the floorplan trial
 of the release 1.5 netlist with the amplitude register gated (51.49%). From
 route-09 on, starting utilization is 51.64% (route-09) and 51.62% (route-10).
+
+The runs whose names end in -m4 are of the four-mode derivative
+``launeddas_wbd_m4`` (``MODES`` = 4, 8 threads), on its own floorplan, die
+2130.72 x 1065.36 um at 51.94% starting utilization. Their cell areas are of
+the scan netlist for synth-m4-01 and fp-m4-01 and of the placed cells after
+that. route-m4-01 stopped in its capture ECO pass, so its row gives the
+figures after the functional pass. ``layout_m4.png`` is route-m4-02
+(``make DESIGN=launeddas_wbd_m4 picture``).
 
 .. _place_01_west_to_east.rst: place_01_west_to_east.rst
 .. _place_02_met.rst: place_02_met.rst
@@ -84,6 +98,11 @@ route-09 on, starting utilization is 51.64% (route-09) and 51.62% (route-10).
 .. _route_10.rst: route_10.rst
 .. _power_01.rst: power_01.rst
 .. _release_1_5.rst: release_1_5.rst
+.. _synth_m4_01.rst: synth_m4_01.rst
+.. _floorplan_m4_01.rst: floorplan_m4_01.rst
+.. _cts_m4_01.rst: cts_m4_01.rst
+.. _route_m4_01.rst: route_m4_01.rst
+.. _route_m4_02.rst: route_m4_02.rst
 .. _release_1_4.rst: release_1_4.rst
 
 ``signoff.csv`` holds the figures of the run ``signoff run

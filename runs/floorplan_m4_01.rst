@@ -72,3 +72,18 @@ base, 3x4 / 4x3 / 3x4    45      201.5       (641.3, 153.1), base floorplan
 =======================  ======  ==========  ===========================================
 
 The 57 groups hold 912 cells and 11,790 um2.
+
+Placement
+---------
+
+Placed timing at the slow corner, with ideal clocks and the planned macro
+latencies, came out as in the base (place stage summary, place-m4-01)::
+
+   cells 40944
+   cell_area_um2 626768.2
+   setup_wns_ns 0.281
+   hold_wns_ns 0.335
+
+The base's placement of the same flow gives +0.273 ns. The worst paths are of
+the base's worst class, the bank-bit rounding copy ``tag1_bank_rounding[0]``
+to the mode filter's current-turn operands.

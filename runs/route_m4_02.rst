@@ -69,6 +69,7 @@ pair times like the other three, and the fourth bank-bit copies have the most
 slack of their kind. The worst class is the one that route-m4-01 found, now at
 +0.359 ns, 16 ps above the bar.
 
+
 The skew schedule met its plan at both corners (``make
 clock-report-final``)::
 
@@ -76,6 +77,67 @@ clock-report-final``)::
    basis_ram    fast      4   -0.350   -0.323    0.027   -0.351   -0.297  PASS
    history_ram  slow      2   -1.200   -1.180    0.020   -1.183   -1.178  PASS
    history_ram  fast      2   -0.520   -0.476    0.044   -0.476   -0.476  PASS
+
+Power
+-----
+
+``make DESIGN=launeddas_wbd_m4 POWER_RUN=build/signoff/m4-route01
+power-breakdown`` on the sign-off power run (typical corner, the derivative's
+workload of 41,496 cycles with every slot filled). There is no power target
+for the derivative. The ``_b`` basis macros are read at every slice at four
+modes, 8,192 reads each, where the base reads them at even slices only:
+
+=============  ======  =====
+group          mW      %
+=============  ======  =====
+clock          6.453   31.3
+sequential     9.408   45.7
+combinational  3.895   18.9
+macro          0.846   4.1
+total          20.601  100.0
+=============  ======  =====
+
+=======================  =====  ======  ========  ===========  ==========  ==========  =====
+macro                    reads  writes  timer mW  accesses mW  leakage uW  project mW  ratio
+=======================  =====  ======  ========  ===========  ==========  ==========  =====
+u_history_a/u_macro      1472   518     0.033     0.413        0.40        0.414       12.72
+u_history_b/u_macro      1728   518     0.038     0.464        0.40        0.465       12.21
+u_proj_basis_a/u_macro   8192   32      0.193     0.900        0.15        0.901       4.67
+u_proj_basis_b/u_macro   8192   32      0.193     0.900        0.15        0.901       4.67
+u_resyn_basis_a/u_macro  8192   32      0.194     0.900        0.15        0.901       4.65
+u_resyn_basis_b/u_macro  8192   32      0.196     0.900        0.15        0.901       4.60
+=======================  =====  ======  ========  ===========  ==========  ==========  =====
+
+Macros: timer 0.846 mW, counted accesses 4.481 mW, so the counted total is
+24.236 mW against the timer's 20.601 mW. By unit:
+
+=====================  =====  =====  ==========  =============  =====  ========  ====
+unit                   cells  clock  sequential  combinational  macro  total mW  %
+=====================  =====  =====  ==========  =============  =====  ========  ====
+u_mode_filter          10737  1.568  3.376       0.881          0.000  5.824     28.3
+u_resynthesis          8625   1.135  2.631       0.734          0.000  4.500     21.8
+u_projection           9787   0.799  2.036       0.739          0.000  3.574     17.3
+u_slice_input          338    0.253  0.576       0.004          0.000  0.834     4.0
+u_config_sync          1797   0.251  0.191       0.001          0.000  0.443     2.2
+u_proj_basis_b         55     0.144  0.075       0.005          0.193  0.416     2.0
+u_resyn_basis_a        159    0.119  0.076       0.008          0.194  0.397     1.9
+u_proj_basis_a         173    0.121  0.069       0.013          0.193  0.396     1.9
+u_resyn_basis_b        40     0.113  0.071       0.013          0.196  0.393     1.9
+u_ring_node            2508   0.128  0.127       0.026          0.000  0.281     1.4
+u_history_a            230    0.072  0.053       0.047          0.033  0.204     1.0
+u_kick_output          591    0.053  0.104       0.026          0.000  0.183     0.9
+u_history_b            13     0.058  0.011       0.000          0.038  0.107     0.5
+u_core_reset_sync      4      0.010  0.010       0.000          0.000  0.020     0.1
+u_core_clock_mux       1      0.000  0.000       0.003          0.000  0.003     0.0
+u_ring_reset_sync      4      0.001  0.002       0.000          0.000  0.003     0.0
+clock tree             92     1.628  0.000       0.000          0.000  1.628     7.9
+timing-repair buffers  5316   0.000  0.000       1.391          0.000  1.391     6.8
+hold buffers           1465   0.000  0.000       0.004          0.000  0.004     0.0
+tie cells              1169   0.000  0.000       0.000          0.000  0.000     0.0
+spare cells            912    0.000  0.000       0.000          0.000  0.000     0.0
+fill and decap cells   82139  0.000  0.000       0.000          0.000  0.000     0.0
+antenna cells          1794   0.000  0.000       0.000          0.000  0.000     0.0
+=====================  =====  =====  ==========  =============  =====  ========  ====
 
 Not checked here: the derivative's views were built and checked by ``make
 views`` on this database, but no chip-level integration was tried.

@@ -876,7 +876,7 @@ set steps {
 }
 set removed 0.0
 set flops 0
-set cumulative_rows [list [list "release 1.4" 0 0.0 [format %.3f [expr {100.0 * ($start_cells + $start_macros) / $core}]] ""]]
+set cumulative_rows [list [list "as built" 0 0.0 [format %.3f [expr {100.0 * ($start_cells + $start_macros) / $core}]] ""]]
 foreach step $steps {
     foreach label $step {
         set removed [expr {$removed + $mux_area($label)}]

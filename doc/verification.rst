@@ -990,8 +990,14 @@ Known weaknesses
   with the join sweep of ``test=resets_core``, which reads the bit in the
   status word of its edge and fails on that copy at both levels (see
   `KICK_ENABLED join check`_).
-* The join sweep times only the rise of KICK_ENABLED, not its fall, and no
-  copy with the bit one edge early was tried.
+* The join sweep times only the rise of KICK_ENABLED, not its fall. A copy of
+  the RTL with KICK_ENABLED one ``clk_core`` edge early (``kick_enabled`` taken
+  from the next state of ``turn_valid`` at the turn start in
+  ``slice_input.sv``) passes the bench at the base, 17 of 17 items. The bit
+  then changes only its status word, and the sweep's reads cannot tell the
+  earlier word from the one the bit must join. A read two ring edges before
+  the earliest word's sticky edge was tried in a scratch bench and did not
+  catch that copy either, so it was not kept.
 * Only the projection pair's set-in-use window edges are checked at a turn
   marker. Stream patterns alone cannot place a resynthesis decision on edge 2
   rather than 3.

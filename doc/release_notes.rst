@@ -175,11 +175,16 @@ Closed in release 1.6:
   +0.343 ns that the base has held since release 1.0.
 * A copy of the RTL with KICK_ENABLED one ``clk_core`` edge late now fails
   the bench at both levels (verification notes, Known weaknesses).
+* ``make signoff`` in a clean clone of the release commit 401cb29 built both
+  levels, gave SIGNOFF PASS at each with ``lock`` and ``record``, passed every
+  project check and found the base byte-identical to route-10, in 162.0
+  minutes (run release-1.6, ``runs/release_1_6.rst``).
 
 Open, none of which fails a check:
 
-* The KICK_ENABLED join sweep times only the rise of the bit, and no copy
-  with the bit one edge early was tried.
+* The KICK_ENABLED join sweep times only the rise of the bit, and a copy with
+  the bit one edge early passes the bench (verification notes, Known
+  weaknesses).
 * The derivative's hold in scan capture is +0.021 ns at the fast corner, on a
   ring to core path.
 * At four modes one branch of ``mode_filter.sv`` cannot be reached and is

@@ -443,6 +443,11 @@ assertions``, and in sign-off's record check 7 of 7, with ``bench_cycles``
 Review findings
 ~~~~~~~~~~~~~~~
 
+``make signoff`` in a clean clone of the release commit 401cb29 (run
+release-1.6, ``runs/release_1_6.rst``) ran every one of these checks again at
+both levels. All passed, both sign-off runs gave SIGNOFF PASS with ``lock``
+and ``record``, and the derivative's final DEF equals route-m4-02's.
+
 Each finding of the review of the release 1.6 plan has its check:
 
 =======  ===============================================================  ===============================================

@@ -43,6 +43,7 @@ place-m4-01  e045c0f  placement   +0.281    0.000     +0.335     n/a       n/a  
 cts-m4-01    e045c0f  clock tree  +0.019    0.000     +0.240     n/a       n/a  655,291          `cts_m4_01.rst`_
 route-m4-01  e045c0f  ECO func    +0.259    0.000     +0.085     0         n/a  n/a              `route_m4_01.rst`_
 route-m4-02  401cb29  GDS         +0.359    0.000     +0.074     0         0    677,820          `route_m4_02.rst`_
+release-1.6  401cb29  GDS         +0.359    0.000     +0.074     0         0    677,820          `release_1_6.rst`_
 ===========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
 
 All runs had MODES = 3 and 8 threads. Up to release-1.1 the floorplan was
@@ -72,7 +73,9 @@ The runs whose names end in -m4 are of the four-mode derivative
 the scan netlist for synth-m4-01 and fp-m4-01 and of the placed cells after
 that. route-m4-01 stopped in its capture ECO pass, so its row gives the
 figures after the functional pass. ``layout_m4.png`` is route-m4-02
-(``make DESIGN=launeddas_wbd_m4 picture``).
+(``make DESIGN=launeddas_wbd_m4 picture``). release-1.6 is ``make signoff``
+of both levels from a clean clone of the release commit, and its row gives the
+derivative's figures (the base's equal route-10's).
 
 .. _place_01_west_to_east.rst: place_01_west_to_east.rst
 .. _place_02_met.rst: place_02_met.rst
@@ -103,6 +106,7 @@ figures after the functional pass. ``layout_m4.png`` is route-m4-02
 .. _cts_m4_01.rst: cts_m4_01.rst
 .. _route_m4_01.rst: route_m4_01.rst
 .. _route_m4_02.rst: route_m4_02.rst
+.. _release_1_6.rst: release_1_6.rst
 .. _release_1_4.rst: release_1_4.rst
 
 ``signoff.csv`` holds the figures of the run ``signoff run

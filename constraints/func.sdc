@@ -1,6 +1,20 @@
+# GRADE
+
+# The clk_core period is that of the grade: 8.333 ns for 120 MHz, 7.5 ns for 133 MHz. Each sign-off
+# configuration sets CORE_PERIOD_NS in its mode variables and the flow sets it from its settings, so
+# one file serves both grades and a session that sets neither stops here.
+if {![info exists ::env(CORE_PERIOD_NS)]} {
+    error "constraints/func.sdc: CORE_PERIOD_NS, the clk_core period of the grade, is not set"
+}
+set core_period $::env(CORE_PERIOD_NS)
+
+# The crossings and the reset inputs are bounded below one clk_core period: the period less its
+# 0.25 ns setup uncertainty, rounded down to 0.1 ns, so 8.0 ns at 120 MHz and 7.2 ns at 133 MHz.
+set core_bound [expr {floor(($core_period - 0.25) * 10.0 + 1.0e-6) / 10.0}]
+
 # CLOCKS
 
-create_clock -name clk_core -period 8.333 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
@@ -98,20 +112,21 @@ set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 # RESETS
 
 # Both resets are asserted without a clock and released through their reset synchronizers, so the pins
-# have no clocked budget. The route from each pin is bounded by one clk_core period, and hold is cut
-# because an asynchronous assertion has no capturing edge to hold against.
+# have no clocked budget. The route from each pin is bounded below one clk_core period (core_bound,
+# above), and hold is cut because an asynchronous assertion has no capturing edge to hold against.
 set reset_inputs [get_ports {rst_core_n rst_ring_n}]
-set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # CROSSINGS BETWEEN clk_core AND clk_ring
 
 # The two clocks are asynchronous. Every path between them is a handshake request or acknowledge into
 # a two-stage synchronizer, an in-reset flag into one, or a payload that is held stable while its
-# handshake runs. Each is bounded by 8.0 ns of data path, under one clk_core period, so the payload
-# has settled before the receiving side takes it. Hold between unrelated edges is meaningless and is cut.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# handshake runs. Each is bounded by core_bound of data path (above), under one clk_core period, so
+# the payload has settled before the receiving side takes it. Hold between unrelated edges is
+# meaningless and is cut.
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 

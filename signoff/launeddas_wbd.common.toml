@@ -1,12 +1,6 @@
 # MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Each configuration names its modes, since the functional constraints take the clk_core period of
+# its grade from CORE_PERIOD_NS.
 
 # MACROS
 

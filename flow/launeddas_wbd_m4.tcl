@@ -3,10 +3,15 @@ set modes 4
 set rtl_defines {LAUNEDDAS_WBD_M4}
 set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/m4"}]
 
+# CLOCK GRADE
+# The derivative is built and signed off at 120 MHz only
+set core_period_ns 8.333
+set grades {120 8.333}
+
 # SCAN
-# Counted on the four-mode netlist (check-floorplan); six core chains of at most 518 flops
-set domain_scan_flops {core 3106 ring 652}
-set max_chain_length 518
+# Counted on the four-mode netlist (check-floorplan); six core chains of at most 522 flops
+set domain_scan_flops {core 3131 ring 652}
+set max_chain_length 522
 
 # FLOORPLAN
 # Derived once by the floorplan stage with DERIVE_OUTLINE=1 from the four-mode scan netlist (run

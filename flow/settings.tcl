@@ -29,16 +29,26 @@ set macro_corner(fast) fast_1p32V_m55C
 set report_corner slow
 set derate 0.05
 
+# CLOCK GRADE
+# The base is built for the 133 MHz grade, clk_core at 7.5 ns, and the same database is signed off at
+# 120 MHz as well. The derivative is built at 120 MHz (flow/launeddas_wbd_m4.tcl). The period reaches
+# the constraints through CORE_PERIOD_NS (end of this file), and synthesis maps for it.
+set core_period_ns 7.5
+
+# Grades signed off on the database, by name in MHz with the clk_core period in ns, each with its own
+# hand-off constraints
+set grades {120 8.333 133 7.5}
+
 # SYNTHESIS
-set clock_period_ps 8333
 set abc_driver sg13g2_buf_4
 set abc_load_ff 6.0
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # Register copies that share D, clock and reset with another register, by flattened name. opt_merge
-# would fold each back into one, so they are kept, and synthesis stops unless every bit of them survives.
-set keep_registers {u_slice_input/tag1_bank*}
+# would fold each back into one, so they are kept, and synthesis stops unless every bit of them survives:
+# the bank bit of tag1, and the rounding shift of each mode's lanes
+set keep_registers {u_slice_input/tag1_bank* u_projection/rounding_shift*}
 
 # ABC's default script gives slow logic on this kit, so map for delay with sizing and buffering
 set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
@@ -66,8 +76,8 @@ set chain_balance 0.10
 
 # Scan flops per domain as the specification counts them. Synthesis merges registers that share D,
 # clock and reset, and such a merge shows as a short count.
-set domain_scan_flops {core 2479 ring 535}
-set max_chain_length 414
+set domain_scan_flops {core 2502 ring 535}
+set max_chain_length 417
 
 # FLOORPLAN
 # The outline, rows, macro origins and pin slots of release 1.0 are held as numbers, so that logic added
@@ -185,4 +195,11 @@ set output_buffer_distance 100.0
 # LEVEL
 if {$design ne "launeddas_wbd"} {
     source flow/$design.tcl
+}
+
+# The grade's period for synthesis and for every session that reads the constraints. A caller may set
+# CORE_PERIOD_NS itself to time a database at the other grade.
+set clock_period_ps [expr {round($core_period_ns * 1000.0)}]
+if {![info exists ::env(CORE_PERIOD_NS)]} {
+    set ::env(CORE_PERIOD_NS) $core_period_ns
 }

@@ -97,13 +97,12 @@ module launeddas_wbd
   // DATAPATH
   logic [11:0]                 slice_sample;
   logic [3:0]                  slot_position;
+  logic [3:0]                  slot_position_next;
   logic                        tag_load;
   bucket_tag_t                 tag_next;
   bucket_tag_t                 tag0;
   bucket_tag_t                 tag1;
   bucket_tag_t                 tag2;
-  logic [MODES-1:0]            tag1_bank_rounding;
-  logic [MODES-1:0]            tag1_bank_gain;
   logic [MODES-1:0][1:0][15:0] amplitude;
   logic [1:0][15:0]            amplitude_first;
   logic [MODES-1:0][1:0][15:0] filtered;
@@ -288,13 +287,12 @@ module launeddas_wbd
     .framing_error      (framing_error),
     .slice_sample       (slice_sample),
     .slot_position      (slot_position),
+    .slot_position_next (slot_position_next),
     .tag_load           (tag_load),
     .tag_next           (tag_next),
     .tag0               (tag0),
     .tag1               (tag1),
-    .tag2               (tag2),
-    .tag1_bank_rounding (tag1_bank_rounding),
-    .tag1_bank_gain     (tag1_bank_gain)
+    .tag2               (tag2)
   );
 
   projection #(
@@ -304,11 +302,11 @@ module launeddas_wbd
     .rst_n              (core_reset_n),
     .test_enable        (scan_en),
     .slot_position      (slot_position),
+    .slot_position_next (slot_position_next),
     .tag_load           (tag_load),
     .tag_next           (tag_next),
     .tag0               (tag0),
     .tag1               (tag1),
-    .tag1_bank_rounding (tag1_bank_rounding),
     .slice_sample       (slice_sample),
     .proj_shift         (proj_shift),
     .basis_read_en_a    (proj_read_en_a),
@@ -330,7 +328,6 @@ module launeddas_wbd
     .slot_position        (slot_position),
     .tag0                 (tag0),
     .tag1                 (tag1),
-    .tag1_bank_gain       (tag1_bank_gain),
     .mode_config          (mode_config),
     .amplitude            (amplitude),
     .amplitude_first      (amplitude_first),
@@ -352,6 +349,7 @@ module launeddas_wbd
     .clk                (core_clock),
     .rst_n              (core_reset_n),
     .slot_position      (slot_position),
+    .tag_load           (tag_load),
     .tag0               (tag0),
     .tag1               (tag1),
     .tag2               (tag2),

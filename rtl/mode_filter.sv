@@ -10,7 +10,6 @@ module mode_filter
   input  logic [3:0]                        slot_position,
   input  bucket_tag_t                       tag0,
   input  bucket_tag_t                       tag1,
-  input  logic [MODES-1:0]                  tag1_bank_gain,   // copies of tag1.bank, one per mode
   input  logic [1:0][MODES*MODE_STRIDE-1:0] mode_config,
 
   input  logic [MODES-1:0][1:0][15:0]  amplitude,
@@ -111,7 +110,9 @@ module mode_filter
   logic [1:0]                 filter_mode;
   logic                       filter_valid;
 
-  logic signed [11:0]         gain;
+  logic signed [11:0]         gain_next;
+  logic signed [11:0]         gain_selected;
+  logic signed [11:0]         filter_gain;
   logic signed [27:0]         gain_re;
   logic signed [27:0]         gain_im;
   logic [1:0]                 gain_mode;
@@ -313,10 +314,24 @@ module mode_filter
   end
 
   // FILTERED AMPLITUDE
+  // The gain of the mode is taken out of the bucket's bank into filter_gain at the edge at which the
+  // filtered amplitude loads (edge 24 + m), so that the gain product starts at registers and not at a
+  // mode field and a bank multiplexer. tag1 holds the bucket from edge 17 to edge 33, and its bank is
+  // in use all that time.
+  always_comb begin
+    gain_next = '0;
+    for (int m = 0; m < MODES; m++) begin
+      if (sum_mode == m[1:0]) begin
+        gain_next = tag1.bank ? gains[1][m] : gains[0][m];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       filter_re <= '0;
       filter_im <= '0;
+      filter_gain <= '0;
       filter_mode <= '0;
       filter_valid <= 1'b0;
     end else begin
@@ -324,6 +339,7 @@ module mode_filter
       if (sum_complete) begin
         filter_re <= saturate16(round_shift(sum_re[sum_mode], 4'd11));
         filter_im <= saturate16(round_shift(sum_im[sum_mode], 4'd11));
+        filter_gain <= gain_next;
         filter_mode <= sum_mode;
       end
     end
@@ -331,11 +347,13 @@ module mode_filter
 
   // GAIN
   // The gain product of mode m is formed at edge 25 + m, when tag1 still holds the bucket.
+  // gain_selected is the gain of the filtered mode from the bank of the bucket now in tag1, for the
+  // check below only.
   always_comb begin
-    gain = '0;
+    gain_selected = '0;
     for (int m = 0; m < MODES; m++) begin
       if (filter_mode == m[1:0]) begin
-        gain = tag1_bank_gain[m] ? gains[1][m] : gains[0][m];
+        gain_selected = tag1.bank ? gains[1][m] : gains[0][m];
       end
     end
   end
@@ -349,8 +367,8 @@ module mode_filter
     end else begin
       gain_valid <= filter_valid;
       if (filter_valid) begin
-        gain_re <= gain * filter_re;
-        gain_im <= gain * filter_im;
+        gain_re <= filter_re * filter_gain;
+        gain_im <= filter_im * filter_gain;
         gain_mode <= filter_mode;
       end
     end
@@ -375,5 +393,7 @@ module mode_filter
     !((history_read_en_a | history_read_en_b) & (history_write_en_a | history_write_en_b)));
   one_operand_source: assert property (@(posedge clk) disable iff (!rst_n)
     !(select_current & (select_history != '0)));
+  filter_gain_follows_bank: assert property (@(posedge clk) disable iff (!rst_n)
+    filter_valid |-> (filter_gain == gain_selected));
 
 endmodule

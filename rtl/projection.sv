@@ -9,11 +9,11 @@ module projection
   input  logic                         test_enable,
 
   input  logic [3:0]                   slot_position,
+  input  logic [3:0]                   slot_position_next,
   input  logic                         tag_load,
   input  bucket_tag_t                  tag_next,
   input  bucket_tag_t                  tag0,
   input  bucket_tag_t                  tag1,
-  input  logic [MODES-1:0]             tag1_bank_rounding,   // copies of tag1.bank, one per mode
   input  logic [11:0]                  slice_sample,
   input  logic [1:0][3:0]              proj_shift,
 
@@ -35,6 +35,7 @@ module projection
   logic [11:0]                slice_delay;
   logic                       lane_enable;
   logic                       accumulate_clear;
+  logic [MODES-1:0][3:0]      rounding_shift;
   logic [LANES-1:0]           lane_clock;
   logic [LANES-1:0][27:0]     accumulator;
   logic [LANES-1:0][15:0]     rounded;
@@ -72,7 +73,17 @@ module projection
   // from slot position 1 of its own slot to position 2 of the next one.
   assign lane_enable = (tag0.active & (slot_position != 4'd0))
                      | (tag1.active & (slot_position <= 4'd2));
-  assign accumulate_clear = (slot_position == 4'd3);
+
+  // The clear of every accumulator is registered, one edge ahead from the next slot position, so
+  // that the whole cycle is left for its fanout to the lanes' adders and no compare stands in front
+  // of it. It equals (slot_position == 3) at every edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulate_clear <= 1'b0;
+    end else begin
+      accumulate_clear <= (slot_position_next == 4'd3);
+    end
+  end
 
   // PAIRED SLICES
   // With three modes, slices 2j and 2j + 1 share one word of _b and only the even slice reads it. The
@@ -108,13 +119,25 @@ module projection
     );
   end
 
+  // ROUNDING SHIFT
+  // tag1 holds the bucket whose last product was accumulated at edge 20. Its projection shift is taken
+  // out of the bank at tag_load, as tag0 moves to tag1, into one register per mode for that mode's
+  // two lanes, so that rounding starts at a register and not at the bank bit and its multiplexer. The
+  // bank is in use from then until the bucket leaves tag2, so the field does not change under it.
+  // Synthesis would merge the copies into one register, so they are kept by name and counted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rounding_shift <= '0;
+    end else if (tag_load) begin
+      rounding_shift <= {MODES{proj_shift[tag0.bank]}};
+    end
+  end
+
   // AMPLITUDE ROUNDING
-  // tag1 holds the bucket whose last product was accumulated at edge 20. The two lanes of a mode
-  // select their shift with that mode's copy of the bank bit.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_round
     logic [3:0] shift;
 
-    assign shift = proj_shift[tag1_bank_rounding[lane / 2]];
+    assign shift = rounding_shift[lane / 2];
     assign rounded[lane] = tag1.active
                          ? saturate16(round_shift(31'(signed'(accumulator[lane])), shift))
                          : 16'd0;
@@ -130,5 +153,11 @@ module projection
       amplitude <= rounded;
     end
   end
+
+  // FIELD CHECKS
+  clear_at_position_3: assert property (@(posedge clk) disable iff (!rst_n)
+    accumulate_clear == (slot_position == 4'd3));
+  rounding_shift_follows_bank: assert property (@(posedge clk) disable iff (!rst_n)
+    tag1.active |-> (rounding_shift == {MODES{proj_shift[tag1.bank]}}));
 
 endmodule

@@ -8,6 +8,7 @@ module resynthesis
   input  logic                         rst_n,
 
   input  logic [3:0]                   slot_position,
+  input  logic                         tag_load,
   input  bucket_tag_t                  tag0,
   input  bucket_tag_t                  tag1,
   input  bucket_tag_t                  tag2,
@@ -38,6 +39,7 @@ module resynthesis
   logic signed [30:0]      tree;
   logic signed [31:0]      tree_wide;
   logic [3:0]              clip_shift;
+  logic [3:0]              kick_shift;
   logic signed [31:0]      clip_high;
   logic signed [31:0]      clip_low;
   logic [23:0]             pair_half;
@@ -115,14 +117,26 @@ module resynthesis
     end
   end
 
+  // KICK SHIFT
+  // The resynthesis shift of the bucket is taken out of its bank at tag_load, as tag1 moves to tag2,
+  // so that kick rounding and the clip compare start at a register and not at the bank bit and its
+  // multiplexer. The bank is in use until the bucket leaves tag2.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kick_shift <= '0;
+    end else if (tag_load) begin
+      kick_shift <= resyn_shift[tag1.bank];
+    end
+  end
+
   // KICK ROUNDING
-  assign kick_value = saturate14(round_shift(tree, resyn_shift[tag2.bank]));
+  assign kick_value = saturate14(round_shift(tree, kick_shift));
 
   // CLIP FLAG
   // round(K, r) leaves [-2^13, 2^13 - 1] exactly when K >= 2^(r+13) - 2^(r-1) or
   // K < -2^(r+13) - 2^(r-1) (no half term for r = 0), so the flag compares the adder
   // tree register with a threshold pair per shift and needs neither shifter nor adder.
-  assign clip_shift = resyn_shift[tag2.bank];
+  assign clip_shift = kick_shift;
   assign tree_wide = tree;
 
   always_comb begin
@@ -137,5 +151,9 @@ module resynthesis
   end
 
   assign kick_clipped = (tree_wide >= clip_high) | (tree_wide < clip_low);
+
+  // FIELD CHECK
+  kick_shift_follows_bank: assert property (@(posedge clk) disable iff (!rst_n)
+    tag2.active |-> (kick_shift == resyn_shift[tag2.bank]));
 
 endmodule

@@ -23,13 +23,12 @@ module slice_input
 
   output logic [11:0]        slice_sample,
   output logic [3:0]         slot_position,
+  output logic [3:0]         slot_position_next,   // slot_position at the next edge
   output logic               tag_load,
   output bucket_tag_t        tag_next,
   output bucket_tag_t        tag0,
   output bucket_tag_t        tag1,
-  output bucket_tag_t        tag2,
-  output logic [MODES-1:0]   tag1_bank_rounding,   // copies of tag1.bank for the lanes of each mode
-  output logic [MODES-1:0]   tag1_bank_gain        // and for the gain of each mode
+  output bucket_tag_t        tag2
 );
 
   logic [11:0] data_port;       // port registers: every slice_* input, with no logic in front
@@ -118,6 +117,7 @@ module slice_input
   end
 
   assign slot_position = position[3:0];
+  assign slot_position_next = position_next[3:0];
 
   // TURN STATE
   assign bank_select = bank_landed[bank_newest] ? bank_newest : bank_active;
@@ -185,38 +185,16 @@ module slice_input
     end
   end
 
-  // BANK BIT REGISTERS
-  // tag1.bank selects the rounding shift of every projection lane and the gain of every mode, some
-  // 60 gates from the west column to the mode filter, and each shift bit then fans out to a whole
-  // barrel shifter. It is held in tag1_bank for the tag pipeline and the history requests, and in
-  // two copies per mode, one for the mode's two lanes and one for its gain, all loaded exactly like
-  // tag1. A copy per lane would add a flop to the longest core scan chain.
-  // Synthesis would merge the copies back into one register, so they are kept by name and counted.
+  // BANK BIT REGISTER
+  // tag1.bank is held in a register of its own for the tag pipeline and the history requests. The
+  // fields that the bank selects for the arithmetic (the rounding shift of each mode's lanes, the gain
+  // of each mode, the kick shift) are taken out of the bank into registers of their own at tag_load
+  // or when the filtered amplitude loads, so no bank bit drives a bank multiplexer into arithmetic.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag1_bank <= 1'b0;
     end else if (tag_load) begin
       tag1_bank <= tag0_checked.bank;
-    end
-  end
-
-  for (genvar mode = 0; mode < MODES; mode++) begin : g_rounding_bank
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        tag1_bank_rounding[mode] <= 1'b0;
-      end else if (tag_load) begin
-        tag1_bank_rounding[mode] <= tag0_checked.bank;
-      end
-    end
-  end
-
-  for (genvar mode = 0; mode < MODES; mode++) begin : g_gain_bank
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        tag1_bank_gain[mode] <= 1'b0;
-      end else if (tag_load) begin
-        tag1_bank_gain[mode] <= tag0_checked.bank;
-      end
     end
   end
 
@@ -245,8 +223,6 @@ module slice_input
   // TAG CHECKS
   active_only_when_aligned: assert property (@(posedge clk) disable iff (!rst_n)
     !(tag0.active & ~tag0.aligned) && !(tag1.active & ~tag1.aligned) && !(tag2.active & ~tag2.aligned));
-  bank_copies_follow_tag1: assert property (@(posedge clk) disable iff (!rst_n)
-    (tag1_bank_rounding == {MODES{tag1.bank}}) && (tag1_bank_gain == {MODES{tag1.bank}}));
   slot_start_in_phase: assert property (@(posedge clk) disable iff (!rst_n)
     !(tag_load & aligned & (slot_position != 4'd15)));
 

@@ -6,7 +6,6 @@ design_file=${2:-design.json}
 cpus=${CPUS:-8-11}
 rtl_dir=${ASSERTIONS_RTL:-rtl}
 time_limit=${ASSERTIONS_TIMEOUT:-300}
-period_ns=8.333
 script_dir=$(dirname "$0")
 mkdir -p "$out_dir"
 rm -f "$out_dir"/*.log
@@ -29,6 +28,10 @@ mapfile -t bench_includes < <(jq -r '.bench.inc[] | "-I" + .' "$design_file")
 mapfile -t bench_runs < <(jq -r '.bench.plusargs[]' "$design_file")
 mapfile -t defines < <(jq -r '(.defines // []) + (.bench.defines // []) | unique | .[] | "-D" + .' "$design_file")
 top=$(jq -r '.top' "$design_file")
+# The bench runs at the clk_core period of the design file's grade
+period_ns=$(jq -r '.clocks[] | select(.port == "clk_core") | .period_ns' "$design_file")
+[[ $period_ns =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "no clk_core period in $design_file"
+
 bench_top=$(jq -r '.bench.top' "$design_file")
 if [[ ${#rtl_files[@]} -eq 0 || ${#bench_runs[@]} -eq 0 ]]; then
     fail "no RTL files or no bench runs in $design_file"

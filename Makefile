@@ -53,7 +53,7 @@ NETLIST  = $(BUILD)/synth/$(DESIGN).v
 SCAN_SHIFT = scripts/scan_shift.sh scripts/scan_shift.tcl scripts/scan_shift.sv \
              scripts/scan_shift.flop.v scripts/scan_shift.clock_gate.v
 
-.PHONY: edit eco-rerouted mask-changes assertions power-breakdown all synth scan floorplan pdn gplace spares pin-table-check place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final bank-bit-report area-report four-state capture-hold power-sources power-sources-check density fill-trial views views-check views-sdc-check views-liberty-check pin-table check-floorplan eco-source eco-except eco-except-check eco-picture signoff eco-checks ci ci-function level-signoff base-identity picture clean
+.PHONY: edit eco-rerouted mask-changes assertions power-breakdown all synth scan floorplan pdn gplace spares pin-table-check place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final bank-bit-report area-report four-state capture-hold power-sources power-sources-check density fill-trial views views-check views-sdc-check views-liberty-check pin-table check-floorplan eco-source eco-except eco-except-check eco-picture signoff eco-checks ci ci-function level-signoff identity picture clean
 
 all: place
 
@@ -412,29 +412,37 @@ power-sources-check: $(RELEASE)/pdn/$(DESIGN).odb $(call src,scripts/power_sourc
 # The bench, built with the assertions on and the level's defines, runs its twelve runs, and every
 # labelled assertion of the RTL that the level's MODES keeps must be in the built model, so that a lost
 # assertion is seen. A failure names its assertion.
-ASSERTIONS_DESIGN = $(if $(filter launeddas_wbd,$(DESIGN)),design.json,designs/$(DESIGN).json)
+# The base runs them at both grades, from design.json and from the 133 MHz grade's design file.
+ASSERTIONS_DESIGNS ?= $(if $(filter launeddas_wbd,$(DESIGN)),design.json designs/launeddas_wbd_133.json,designs/$(DESIGN).json)
 
-assertions: $(call src,scripts/assertions.sh scripts/assertions.cells.v scripts/scan_shift.clock_gate.v $(ASSERTIONS_DESIGN) $(RTL))
+assertions: $(call src,scripts/assertions.sh scripts/assertions.cells.v scripts/scan_shift.clock_gate.v $(ASSERTIONS_DESIGNS) $(RTL))
 	@mkdir -p $(BUILD)
-	CPUS=$(CPUS) scripts/assertions.sh $(BUILD)/assertions $(ASSERTIONS_DESIGN) 2>&1 | tee $(BUILD)/assertions.log
+	status=0; for design in $(ASSERTIONS_DESIGNS); do \
+	    name=$$(basename $$design .json); \
+	    CPUS=$(CPUS) scripts/assertions.sh $(BUILD)/assertions/$$name $$design 2>&1 | tee $(BUILD)/assertions_$$name.log || status=1; \
+	done; exit $$status
 
 # POWER BREAKDOWN
 # Power by group, macro, unit and register group from a sign-off run's power check, with the macros
 # also from their counted accesses. The counted figure must stay 15% under release 1.4's 26.972 mW.
 # The derivative has no power target, so its breakdown is only recorded
+# The base's database is signed off at 120 MHz and at its 133 MHz grade, which has no power target.
 ifeq ($(DESIGN),launeddas_wbd)
 FULL_RUN ?= build/signoff/full
 PROJECT_POWER_MAX ?= 22.93
+GRADE_SIGNOFF := signoff/launeddas_wbd_133.toml
+GRADE_RUN     := build/signoff/133-full
 else
 FULL_RUN ?= build/signoff/$(patsubst launeddas_wbd_%,%,$(DESIGN))-full
 endif
 POWER_RUN ?= $(FULL_RUN)
+POWER_REPORT ?= $(BUILD)/power/breakdown
 power-breakdown: $(call STAGE_DB,final) $(call src,scripts/power_breakdown.tcl)
 	@mkdir -p $(BUILD)/power
 	$(if $(PROJECT_POWER_MAX),PROJECT_POWER_MAX=$(PROJECT_POWER_MAX)) \
 	SIGNOFF_DIR=$(POWER_RUN) FINAL_DB=$(call STAGE_DB,final) SYNTH_NETLIST=$(NETLIST) \
-	    REPORT=$(BUILD)/power/breakdown.rst $(OPENROAD) -threads 2 scripts/power_breakdown.tcl 2>&1 | \
-	    tee $(BUILD)/power/breakdown.log
+	    REPORT=$(POWER_REPORT).rst $(OPENROAD) -threads 2 scripts/power_breakdown.tcl 2>&1 | \
+	    tee $(POWER_REPORT).log
 
 ifeq ($(ECO),)
 check-floorplan: $(call STAGE_DB,place)
@@ -442,22 +450,26 @@ check-floorplan: $(call STAGE_DB,place)
 endif
 
 # HAND-OFF VIEWS
-# The abstract LEF, the pin table, and constraints and a Liberty model for each mode and corner, each in a
-# session of its own
+# The abstract LEF, the pin table, constraints for each grade, mode and corner, and a Liberty model for
+# each mode and corner, each in a session of its own. The models do not depend on the grade, so one set
+# serves every grade (flow/views.tcl).
 VIEWS_OUT   = $(BUILD)/views
 VIEWS_DB    = $(call STAGE_DB,final)
-VIEWS_NAMES  = $(foreach mode,func shift,$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(DESIGN)_$(mode)_$(corner)))
-VIEWS_SDC    = $(VIEWS_NAMES:%=$(VIEWS_OUT)/%.sdc)
-VIEWS_LIBS   = $(VIEWS_NAMES:%=$(VIEWS_OUT)/%.lib)
+VIEWS_GRADES := $(shell echo 'source flow/settings.tcl; puts [dict keys $$grades]' | tclsh)
+VIEWS_STEMS  = $(foreach mode,func shift,$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(mode)_$(corner)))
+VIEWS_SDC    = $(foreach grade,$(VIEWS_GRADES),$(VIEWS_STEMS:%=$(VIEWS_OUT)/$(DESIGN)_$(grade)_%.sdc))
+VIEWS_LIBS   = $(VIEWS_STEMS:%=$(VIEWS_OUT)/$(DESIGN)_%.lib)
 VIEWS_SPEF   = $(foreach corner,slow typ fast,$(basename $(VIEWS_DB)).$(corner).spef)
 VIEWS_DEPS   = $(VIEWS_DB) $(VIEWS_SPEF) $(FLOW)
 export VIEWS_OUT VIEWS_DB
 
 $(foreach corner,slow typ fast,$(BUILD)/final/$(DESIGN).$(corner).spef): $(call STAGE_DB,final) ;
 
-# The stem is MODE_CORNER (func_slow_1p08V_125C), so the corner is its second word
-VIEW_MODE   = $(word 1,$(subst _, ,$*))
-VIEW_CORNER = $(word 2,$(subst _, ,$*))
+# A stem is GRADE_MODE_CORNER for constraints (133_func_slow_1p08V_125C) and MODE_CORNER for a model
+VIEW_WORDS  = $(subst _, ,$*)
+VIEW_GRADE  = $(filter $(VIEWS_GRADES),$(VIEW_WORDS))
+VIEW_MODE   = $(filter func shift,$(VIEW_WORDS))
+VIEW_CORNER = $(filter slow typ fast,$(VIEW_WORDS))
 
 views: views-check views-sdc-check views-liberty-check
 
@@ -485,9 +497,11 @@ pin-table: $(VIEWS_OUT)/pin_table.rst
 
 $(VIEWS_SDC): $(VIEWS_OUT)/$(DESIGN)_%.sdc: $(VIEWS_DEPS) $(call src,scripts/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc)
 	@mkdir -p $(@D)
-	VIEWS_MODE=$(VIEW_MODE) VIEWS_CORNER=$(VIEW_CORNER) $(OPENROAD) scripts/handoff_sdc.tcl 2>&1 | tee $(@D)/$*.sdc.log
+	VIEWS_GRADE=$(VIEW_GRADE) VIEWS_MODE=$(VIEW_MODE) VIEWS_CORNER=$(VIEW_CORNER) $(OPENROAD) scripts/handoff_sdc.tcl 2>&1 | \
+	    tee $(@D)/$*.sdc.log
 
-$(VIEWS_LIBS): $(VIEWS_OUT)/$(DESIGN)_%.lib: $(VIEWS_OUT)/$(DESIGN)_%.sdc $(VIEWS_DEPS) $(call src,flow/views.tcl)
+$(VIEWS_LIBS): $(VIEWS_OUT)/$(DESIGN)_%.lib: $(foreach grade,$(VIEWS_GRADES),$(VIEWS_OUT)/$(DESIGN)_$(grade)_%.sdc) $(VIEWS_DEPS) \
+    $(call src,flow/views.tcl)
 	@mkdir -p $(@D)
 	VIEWS_MODE=$(VIEW_MODE) VIEWS_CORNER=$(VIEW_CORNER) $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/$*.lib.log
 
@@ -505,53 +519,82 @@ ifneq ($(wildcard eco/$(ECO)/edit.tcl),)
 ECO_CHECKS += eco-rerouted mask-changes
 endif
 
-# Both levels are built and signed off, and the base's netlist and final DEF must equal release 1.5's
-# (runs/route_10.md5). A level's failure does not stop the other.
+# Both levels are built and signed off side by side, the base on CPUS and the derivative on
+# DERIVATIVE_CPUS, each at NUM_CORES threads so that it repeats its run of record, and the base at both
+# grades. Each level's netlist and final DEF must then equal those of its run of record
+# (runs/release_1_7.md5). A level's failure does not stop the other.
+DERIVATIVE_CPUS ?= $(shell n=$$(nproc); if [ $$n -ge 12 ]; then echo 8-$$((n - 1)); else echo 0-$$((n - 1)); fi)
+
 signoff:
-	$(MAKE) level-signoff $(call level,launeddas_wbd); \
-	    base=$$?; \
-	    $(MAKE) level-signoff $(call level,launeddas_wbd_m4); \
-	    derivative=$$?; \
-	    $(MAKE) base-identity; \
+	@mkdir -p build/signoff
+	$(MAKE) level-signoff $(call level,launeddas_wbd) > build/signoff/level_launeddas_wbd.log 2>&1 & \
+	    base_pid=$$!; \
+	    $(MAKE) level-signoff $(call level,launeddas_wbd_m4) CPUS=$(DERIVATIVE_CPUS) \
+	        > build/signoff/level_launeddas_wbd_m4.log 2>&1 & \
+	    derivative_pid=$$!; \
+	    wait $$base_pid; base=$$?; \
+	    wait $$derivative_pid; derivative=$$?; \
+	    tail -n 20 build/signoff/level_launeddas_wbd.log build/signoff/level_launeddas_wbd_m4.log; \
+	    $(MAKE) identity; \
 	    identity=$$?; \
-	    echo "launeddas_wbd: $$base; launeddas_wbd_m4: $$derivative; base identity: $$identity"; \
+	    echo "launeddas_wbd: $$base; launeddas_wbd_m4: $$derivative; identity: $$identity"; \
 	    test $$base -eq 0 -a $$derivative -eq 0 -a $$identity -eq 0
 
+# The own checks and each configuration's sign-off run side by side on the finished layout
 level-signoff:
 	$(MAKE) gds
 	@mkdir -p $(dir $(FULL_RUN))
-	$(MAKE) -k $(OWN_CHECKS); \
-	    own_checks=$$?; \
-	    signoff run $(SIGNOFF) --out $(FULL_RUN) > $(FULL_RUN).log 2>&1; \
-	    verdict=$$?; \
+	$(MAKE) -k $(OWN_CHECKS) > $(BUILD)/own_checks.log 2>&1 & \
+	    own_pid=$$!; \
+	    signoff run $(SIGNOFF) --out $(FULL_RUN) > $(FULL_RUN).log 2>&1 & \
+	    signoff_pid=$$!; \
+	    grade_pid=; \
+	    if [ -n "$(GRADE_SIGNOFF)" ]; then \
+	        signoff run $(GRADE_SIGNOFF) --out $(GRADE_RUN) > $(GRADE_RUN).log 2>&1 & \
+	        grade_pid=$$!; \
+	    fi; \
+	    wait $$own_pid; own_checks=$$?; \
+	    wait $$signoff_pid; verdict=$$?; \
+	    grade=0; \
+	    if [ -n "$$grade_pid" ]; then wait $$grade_pid; grade=$$?; fi; \
+	    tail -n 40 $(BUILD)/own_checks.log; \
 	    tail -n 3 $(FULL_RUN).log; \
 	    $(MAKE) power-breakdown; \
 	    breakdown=$$?; \
-	    echo "$(DESIGN) own checks: $$own_checks; sign-off: $$verdict; power breakdown: $$breakdown"; \
-	    test $$own_checks -eq 0 -a $$verdict -eq 0 -a $$breakdown -eq 0
+	    if [ -n "$$grade_pid" ]; then \
+	        tail -n 3 $(GRADE_RUN).log; \
+	        $(MAKE) power-breakdown POWER_RUN=$(GRADE_RUN) POWER_REPORT=$(BUILD)/power/breakdown_133 \
+	            PROJECT_POWER_MAX= || grade=1; \
+	    fi; \
+	    echo "$(DESIGN) own checks: $$own_checks; sign-off: $$verdict; grade sign-off: $$grade; power breakdown: $$breakdown"; \
+	    test $$own_checks -eq 0 -a $$verdict -eq 0 -a $$grade -eq 0 -a $$breakdown -eq 0
 
-# Checksums of route-10's synthesized netlist and final DEF, the base as released in 1.5
-base-identity:
-	md5sum -c runs/route_10.md5
+# Checksums of each level's synthesized netlist and final DEF in its run of record
+identity:
+	md5sum -c runs/release_1_7.md5
 
 eco-checks:
 	$(MAKE) -k $(ECO_CHECKS)
 
-# Function of both levels, the base through placement and the derivative through the power grid
+# Function of both levels and of the base's 133 MHz grade, the base through placement at both grades and
+# the derivative through the power grid
 ci:
 	signoff lock
 	python3 -m pytest -q model
 	$(MAKE) ci-function $(call level,launeddas_wbd)
+	signoff run signoff/launeddas_wbd_133.toml --only lock,design,bench --out build/signoff/ci-function-133
 	$(MAKE) ci-function $(call level,launeddas_wbd_m4)
 	$(MAKE) pin-table-check place $(call level,launeddas_wbd)
 	signoff run signoff/launeddas_wbd.toml --early build/flow/place/launeddas_wbd.odb --out build/signoff/ci-early
+	signoff run signoff/launeddas_wbd_133.toml --early build/flow/place/launeddas_wbd.odb --out build/signoff/ci-early-133
 	$(MAKE) check-floorplan $(call level,launeddas_wbd)
 	$(MAKE) pin-table-check $(call level,launeddas_wbd_m4)
 	signoff run signoff/launeddas_wbd_m4.toml --early build/m4/synth/launeddas_wbd_m4.v --out build/signoff/ci-m4-early
 
+# CI runs the assertions from the level's own design file, and the grade's bench through sign-off
 ci-function:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-$(DESIGN)
-	$(MAKE) assertions
+	$(MAKE) assertions ASSERTIONS_DESIGNS=$(firstword $(ASSERTIONS_DESIGNS))
 
 picture: $(call STAGE_DB,final)
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final/$(DESIGN).def $(PICTURE)

@@ -25,26 +25,33 @@ read_db $views_db
 read_spef -corner $corner [file rootname $views_db].$corner.spef
 
 # CONSTRAINTS
-# The model is written from the hand-off constraints of its mode and corner, so that the two agree.
-# The model counts the driving cell of the clock port into every arc, so the copy leaves out
+# One model of each mode and corner serves every grade. The grades' constraints differ only in the
+# clk_core period and in the max-delay bound of the crossings and reset inputs, and a model holds
+# margins, clock-to-output delays and clock tree latencies counted from its clock pins, which depend
+# on neither. The model is written from the first grade's hand-off constraints, and
+# scripts/check_liberty.tcl holds it against the block timed under the last grade's.
+# The model counts the driving cell of the clock port into every arc, so the copies leave out
 # set_driving_cell. OpenSTA can't remove a driving cell once it is set, and set_drive leaves the
 # cell in place.
 set view_name ${design}_${mode}_$cell_corner($corner)
-set handoff_sdc $views_dir/$view_name.sdc
-if {![file exists $handoff_sdc]} {
-    error "hand-off constraints $handoff_sdc not found"
+foreach grade [dict keys $grades] {
+    set handoff_sdc $views_dir/${design}_${grade}_${mode}_$cell_corner($corner).sdc
+    if {![file exists $handoff_sdc]} {
+        error "hand-off constraints $handoff_sdc not found"
+    }
+    set channel [open $handoff_sdc]
+    set lines [split [read $channel] \n]
+    close $channel
+    set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+    if {[llength $lines] - [llength $kept] != 1} {
+        error "$handoff_sdc holds [expr {[llength $lines] - [llength $kept]}] set_driving_cell lines, not one"
+    }
+    set channel [open $views_dir/model_${grade}_${mode}_$corner.sdc w]
+    puts -nonewline $channel [join $kept \n]
+    close $channel
 }
-set channel [open $handoff_sdc]
-set lines [split [read $channel] \n]
-close $channel
-set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
-if {[llength $lines] - [llength $kept] != 1} {
-    error "$handoff_sdc holds [expr {[llength $lines] - [llength $kept]}] set_driving_cell lines, not one"
-}
-set model_sdc $views_dir/model_${mode}_$corner.sdc
-set channel [open $model_sdc w]
-puts -nonewline $channel [join $kept \n]
-close $channel
+set model_grade [lindex [dict keys $grades] 0]
+set model_sdc $views_dir/model_${model_grade}_${mode}_$corner.sdc
 
 set ::clock_tree_built 1
 utl::teeStringBegin

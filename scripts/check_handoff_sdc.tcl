@@ -14,8 +14,8 @@ set mode_clocks {func {clk_core clk_ring} shift {clk_scan}}
 # Both sessions give the figures in ns with four decimals, so 1 ps covers rounding and nothing else.
 set tolerance 0.001
 
-proc sdc_file {mode corner} {
-    return $::sdc_dir/${::design}_${mode}_$::cell_corner($corner).sdc
+proc sdc_file {grade mode corner} {
+    return $::sdc_dir/${::design}_${grade}_${mode}_$::cell_corner($corner).sdc
 }
 
 proc pin_name {pin} {
@@ -34,7 +34,7 @@ proc write_endpoints {channel} {
 if {$step eq "handoff"} {
     set mode $::env(VIEWS_MODE)
     set corner $::env(VIEWS_CORNER)
-    set sdc [sdc_file $mode $corner]
+    set sdc [sdc_file $::env(VIEWS_GRADE) $mode $corner]
     set dump [open $::env(CHECK_DUMP) w]
 
     read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib
@@ -91,7 +91,8 @@ if {$step eq "handoff"} {
 }
 
 # INSTALLATION SESSION
-# The project's constraints with the sign-off installation's port reference, on the routed block
+# The project's constraints with the sign-off installation's port reference, on the routed block, at the
+# grade that CORE_PERIOD_NS gives
 if {$step eq "installation"} {
     source flow/setup.tcl
     set_thread_count 1
@@ -128,10 +129,11 @@ if {$step eq "installation"} {
 }
 
 # COMPARISON
-# Each mode and corner is read twice at once, as handed off and as signed off, and the two must give
-# the same reference and the same slack at every endpoint.
+# Each grade, mode and corner is read twice at once, as handed off and as signed off at that grade, and
+# the two must give the same reference and the same slack at every endpoint.
 set work_dir $sdc_dir/check_handoff_sdc
 file mkdir $work_dir
+set check_grades [expr {[info exists ::env(VIEWS_GRADE)] ? $::env(VIEWS_GRADE) : [dict keys $grades]}]
 set modes [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : {func shift}}]
 set check_corners [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : {slow typ fast}}]
 set failures {}
@@ -172,112 +174,122 @@ proc slack_difference {handed signed} {
     return [expr {abs($handed - $signed)}]
 }
 
-puts [format "%-6s %-5s %-9s %9s %9s %9s %9s %10s %12s %12s" mode corner clock early_ns early_so late_ns late_so endpoints setup_dev_ns hold_dev_ns]
-foreach mode $modes {
-    foreach corner $check_corners {
-        set label "$mode $cell_corner($corner)"
-        if {![file exists [sdc_file $mode $corner]]} {
-            fail "$label: [sdc_file $mode $corner] not found"
-            continue
-        }
-
-        # Both sessions run at once, one thread each
-        set sessions {handoff {sta -no_splash -exit} installation {openroad -no_splash -exit}}
-        set ::env(NUM_CORES) 1
-        set pipes {}
-        dict for {session tool} $sessions {
-            set ::env(CHECK_STEP) $session
-            set ::env(VIEWS_MODE) $mode
-            set ::env(VIEWS_CORNER) $corner
-            set ::env(CHECK_DUMP) $work_dir/${mode}_${corner}_$session.dump
-            file delete $::env(CHECK_DUMP)
-            dict set pipes $session [open "|$tool $script 2>@1" r]
-        }
-        set dumps {}
-        dict for {session pipe} $pipes {
-            set log [open $work_dir/${mode}_${corner}_$session.log w]
-            puts -nonewline $log [read $pipe]
-            close $log
-            if {[catch {close $pipe} message]} {
-                fail "$label: $session session failed ($message), see $work_dir/${mode}_${corner}_$session.log"
+puts [format "%-5s %-6s %-5s %-9s %9s %9s %9s %9s %10s %12s %12s" grade mode corner clock early_ns early_so late_ns late_so endpoints setup_dev_ns hold_dev_ns]
+foreach grade $check_grades {
+    foreach mode $modes {
+        foreach corner $check_corners {
+            set label "$grade MHz $mode $cell_corner($corner)"
+            if {![dict exists $grades $grade]} {
+                fail "$label: $design has no grade $grade"
                 continue
             }
-            if {[catch {dict set dumps $session [read_dump $work_dir/${mode}_${corner}_$session.dump]} message]} {
-                fail "$label: $message"
-            }
-        }
-        if {[dict size $dumps] != 2} continue
-        set handed [dict get $dumps handoff]
-        set signed [dict get $dumps installation]
-
-        foreach line [dict get $handed foreign] {
-            fail "$label: the hand-off constraints refer to the sign-off installation: $line"
-        }
-        foreach line [dict get $handed warning] {
-            fail "$label: reading the hand-off constraints: $line"
-        }
-        foreach line [dict get $signed warning] {
-            fail "$label: reading the project constraints: $line"
-        }
-        foreach line [dict get $handed unconstrained] {
-            fail "$label: check_setup: $line"
-        }
-
-        # Reference figures
-        foreach clock [dict get $mode_clocks $mode] {
-            if {![dict exists $handed reference $clock]} {
-                fail "$label: no reference row for $clock in [sdc_file $mode $corner]"
+            set sdc [sdc_file $grade $mode $corner]
+            if {![file exists $sdc]} {
+                fail "$label: $sdc not found"
                 continue
             }
-            if {![dict exists $signed reference $clock]} {
-                fail "$label: sign-off gives no reference register for $clock"
-                continue
-            }
-            lassign [dict get $handed reference $clock] handed_register handed_early handed_late
-            lassign [dict get $signed reference $clock] signed_register signed_early signed_late
-            puts [format "%-6s %-5s %-9s %9.4f %9.4f %9.4f %9.4f" $mode $corner $clock \
-                $handed_early $signed_early $handed_late $signed_late]
-            if {$handed_register ne $signed_register} {
-                fail "$label: $clock reference is $handed_register, sign-off takes $signed_register"
-            }
-            if {abs($handed_early - $signed_early) > $tolerance || abs($handed_late - $signed_late) > $tolerance} {
-                fail [format "%s: %s reference %.4f/%.4f ns early/late, sign-off gives %.4f/%.4f ns" $label $clock \
-                    $handed_early $handed_late $signed_early $signed_late]
-            }
-        }
 
-        # Endpoint slacks
-        set handed_endpoints [dict get $handed endpoint]
-        set signed_endpoints [dict get $signed endpoint]
-        set worst {0.0 0.0}
-        set mismatches 0
-        dict for {name slacks} $signed_endpoints {
-            if {![dict exists $handed_endpoints $name]} {
-                fail "$label: endpoint $name is not timed with the hand-off constraints"
-                continue
+            # Both sessions run at once, one thread each
+            set sessions {handoff {sta -no_splash -exit} installation {openroad -no_splash -exit}}
+            set ::env(NUM_CORES) 1
+            set ::env(CORE_PERIOD_NS) [dict get $grades $grade]
+            set stem ${grade}_${mode}_$corner
+            set pipes {}
+            dict for {session tool} $sessions {
+                set ::env(CHECK_STEP) $session
+                set ::env(VIEWS_GRADE) $grade
+                set ::env(VIEWS_MODE) $mode
+                set ::env(VIEWS_CORNER) $corner
+                set ::env(CHECK_DUMP) $work_dir/${stem}_$session.dump
+                file delete $::env(CHECK_DUMP)
+                dict set pipes $session [open "|$tool $script 2>@1" r]
             }
-            foreach index {0 1} {
-                set difference [slack_difference [lindex [dict get $handed_endpoints $name] $index] [lindex $slacks $index]]
-                if {$difference > [lindex $worst $index]} {
-                    lset worst $index $difference
+            set dumps {}
+            dict for {session pipe} $pipes {
+                set log [open $work_dir/${stem}_$session.log w]
+                puts -nonewline $log [read $pipe]
+                close $log
+                if {[catch {close $pipe} message]} {
+                    fail "$label: $session session failed ($message), see $work_dir/${stem}_$session.log"
+                    continue
                 }
-                if {$difference > $tolerance} {
-                    incr mismatches
-                    if {$mismatches <= 10} {
-                        fail "$label: $name [lindex {setup hold} $index] slack [lindex [dict get $handed_endpoints $name] $index] ns, sign-off [lindex $slacks $index] ns"
+                if {[catch {dict set dumps $session [read_dump $work_dir/${stem}_$session.dump]} message]} {
+                    fail "$label: $message"
+                }
+            }
+            if {[dict size $dumps] != 2} continue
+            set handed [dict get $dumps handoff]
+            set signed [dict get $dumps installation]
+
+            foreach line [dict get $handed foreign] {
+                fail "$label: the hand-off constraints refer to the sign-off installation: $line"
+            }
+            foreach line [dict get $handed warning] {
+                fail "$label: reading the hand-off constraints: $line"
+            }
+            foreach line [dict get $signed warning] {
+                fail "$label: reading the project constraints: $line"
+            }
+            foreach line [dict get $handed unconstrained] {
+                fail "$label: check_setup: $line"
+            }
+
+            # Reference figures
+            foreach clock [dict get $mode_clocks $mode] {
+                if {![dict exists $handed reference $clock]} {
+                    fail "$label: no reference row for $clock in $sdc"
+                    continue
+                }
+                if {![dict exists $signed reference $clock]} {
+                    fail "$label: sign-off gives no reference register for $clock"
+                    continue
+                }
+                lassign [dict get $handed reference $clock] handed_register handed_early handed_late
+                lassign [dict get $signed reference $clock] signed_register signed_early signed_late
+                puts [format "%-5s %-6s %-5s %-9s %9.4f %9.4f %9.4f %9.4f" $grade $mode $corner $clock \
+                    $handed_early $signed_early $handed_late $signed_late]
+                if {$handed_register ne $signed_register} {
+                    fail "$label: $clock reference is $handed_register, sign-off takes $signed_register"
+                }
+                if {abs($handed_early - $signed_early) > $tolerance || abs($handed_late - $signed_late) > $tolerance} {
+                    fail [format "%s: %s reference %.4f/%.4f ns early/late, sign-off gives %.4f/%.4f ns" $label $clock \
+                        $handed_early $handed_late $signed_early $signed_late]
+                }
+            }
+
+            # Endpoint slacks
+            set handed_endpoints [dict get $handed endpoint]
+            set signed_endpoints [dict get $signed endpoint]
+            set worst {0.0 0.0}
+            set mismatches 0
+            dict for {name slacks} $signed_endpoints {
+                if {![dict exists $handed_endpoints $name]} {
+                    fail "$label: endpoint $name is not timed with the hand-off constraints"
+                    continue
+                }
+                foreach index {0 1} {
+                    set difference [slack_difference [lindex [dict get $handed_endpoints $name] $index] [lindex $slacks $index]]
+                    if {$difference > [lindex $worst $index]} {
+                        lset worst $index $difference
+                    }
+                    if {$difference > $tolerance} {
+                        incr mismatches
+                        if {$mismatches <= 10} {
+                            fail "$label: $name [lindex {setup hold} $index] slack [lindex [dict get $handed_endpoints $name] $index] ns, sign-off [lindex $slacks $index] ns"
+                        }
                     }
                 }
             }
-        }
-        foreach name [dict keys $handed_endpoints] {
-            if {![dict exists $signed_endpoints $name]} {
-                fail "$label: endpoint $name is timed only with the hand-off constraints"
+            foreach name [dict keys $handed_endpoints] {
+                if {![dict exists $signed_endpoints $name]} {
+                    fail "$label: endpoint $name is timed only with the hand-off constraints"
+                }
             }
+            if {$mismatches > 10} {
+                fail "$label: [expr {$mismatches - 10}] more slack mismatches"
+            }
+            puts [format "%-5s %-6s %-5s %-9s %39s %10d %12.5f %12.5f" $grade $mode $corner all "" [dict size $handed_endpoints] {*}$worst]
         }
-        if {$mismatches > 10} {
-            fail "$label: [expr {$mismatches - 10}] more slack mismatches"
-        }
-        puts [format "%-6s %-5s %-9s %39s %10d %12.5f %12.5f" $mode $corner all "" [dict size $handed_endpoints] {*}$worst]
     }
 }
 

@@ -131,7 +131,7 @@ proc ns {time} {
 }
 
 # FLAT SESSION
-# The routed netlist with the SPEF and the same constraints as the model, with the model's own
+# The routed netlist with the SPEF and the hand-off constraints of the check grade, with the model's own
 # conditions: no derate, no port delay, no external load on the inputs, every input arriving at 0 on
 # the default arrival clock, and each output loaded with the load of the table point.
 if {$step eq "model"} {
@@ -139,7 +139,7 @@ if {$step eq "model"} {
     set corner $::env(VIEWS_CORNER)
     set model_name ${design}_${mode}_$cell_corner($corner)
     set model_file $model_dir/$model_name.lib
-    set model_sdc $views_dir/model_${mode}_$corner.sdc
+    set model_sdc $views_dir/model_$::env(CHECK_GRADE)_${mode}_$corner.sdc
     set dump [open $::env(CHECK_DUMP) w]
     set clocks [dict get $mode_clocks $mode]
 
@@ -319,8 +319,13 @@ if {$step eq "model"} {
 }
 
 # COMPARISON
+# flow/views.tcl writes every model from the hand-off constraints of the level's first grade, and the
+# block is timed here under those of its last grade. A model figure that moved with the clk_core period
+# or the crossing and reset bound would then fail, so one set is shown to serve every grade.
 set work_dir $model_dir/check_liberty
 file mkdir $work_dir
+set model_grade [lindex [dict keys $grades] 0]
+set check_grade [lindex [dict keys $grades] end]
 set modes [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : {func shift}}]
 set check_corners [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : {slow typ fast}}]
 set failures {}
@@ -385,6 +390,7 @@ while {[llength $jobs] > 0} {
     foreach job $batch {
         lassign $job mode corner
         set ::env(CHECK_STEP) model
+        set ::env(CHECK_GRADE) $check_grade
         set ::env(VIEWS_MODE) $mode
         set ::env(VIEWS_CORNER) $corner
         set ::env(CHECK_DUMP) $work_dir/${mode}_$corner.dump
@@ -559,6 +565,7 @@ dict for {job crash} $results {
         [format %.2f [lindex $closest 0]] [lindex $closest 1]]
 }
 
+puts "Models written at the $model_grade MHz grade, flat timing at the $check_grade MHz grade."
 puts "Deviations in ns. Tolerance, the larger of a time and a share of the flat figure:"
 dict for {kind entry} $tolerance {
     puts [format "  %-11s %.3f ns or %.0f%%" $kind [lindex $entry 0] [expr {100 * [lindex $entry 1]}]]

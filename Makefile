@@ -142,18 +142,11 @@ $(call STAGE_DB,eco_func): $(call STAGE_DB,route) $(BUILD)/route/$(DESIGN).spef 
 	@mkdir -p $(@D)
 	ECO_MODE=func ECO_FROM=route $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 
-# The derivative takes a second functional pass from the extraction of the first, because the buffers
-# that the first pass adds on long wires are timed before they are routed (a 1x wire buffer on 37 fF
-# was left on its worst path in route-m4-01)
-ifeq ($(DESIGN),launeddas_wbd)
+# Both levels take one functional pass. Release 1.6 gave the derivative a second one from the first
+# one's extraction (route-m4-02). On the release 1.7 netlist the first pass leaves +0.446 ns extracted
+# at the slow corner, and the second one stopped in setup repair (RSZ-0074, a net that the first pass
+# had changed with a global route to one of its two pins) in run route-m4-03.
 SHIFT_FROM = eco_func
-else
-SHIFT_FROM = eco_func_2
-
-$(call STAGE_DB,eco_func_2): $(call STAGE_DB,eco_func) $(BUILD)/eco_func/$(DESIGN).spef $(ECO_DEPS)
-	@mkdir -p $(@D)
-	ECO_MODE=func ECO_STAGE=eco_func_2 ECO_FROM=eco_func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
-endif
 
 $(call STAGE_DB,eco_shift): $(call STAGE_DB,$(SHIFT_FROM)) $(BUILD)/$(SHIFT_FROM)/$(DESIGN).spef $(ECO_DEPS)
 	@mkdir -p $(@D)

@@ -156,8 +156,20 @@ $(call STAGE_DB,eco_capture): $(call STAGE_DB,eco_shift) $(BUILD)/eco_shift/$(DE
 	@mkdir -p $(@D)
 	ECO_MODE=capture ECO_FROM=eco_shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 
-CHAINS = $(BUILD)/stitch
+# The derivative's clock tree ended 4 ps over the 2.7 ns insertion limit at one leaf in run route-m4-03,
+# so it takes a clock pass that strengthens the fanout buffers above its latest leaves
+ifeq ($(DESIGN),launeddas_wbd)
 FINAL_FROM = eco_capture
+else
+FINAL_FROM = eco_clock
+
+$(call STAGE_DB,eco_clock): $(call STAGE_DB,eco_capture) $(BUILD)/eco_capture/$(DESIGN).spef $(CONSTR) $(ROUTE) \
+        $(call src,flow/eco_clock.tcl)
+	@mkdir -p $(@D)
+	ECO_FROM=eco_capture $(OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(@D)/eco.log
+endif
+
+CHAINS = $(BUILD)/stitch
 
 else
 

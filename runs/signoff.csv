@@ -58,16 +58,16 @@ launeddas_wbd_m4,bench_kick_slices_per_cycle,1
 launeddas_wbd_m4,bench_latency_cycles,34
 launeddas_wbd_m4,bench_workload_end_ns,345399
 launeddas_wbd_m4,bench_workload_start_ns,276602
-launeddas_wbd_m4,cell_area_um2,677820
+launeddas_wbd_m4,cell_area_um2,682331
 launeddas_wbd_m4,core_area_um2,2.20988e+06
 launeddas_wbd_m4,die_area_um2,2.26998e+06
-launeddas_wbd_m4,excepted_endpoints,5783
+launeddas_wbd_m4,excepted_endpoints,5804
 launeddas_wbd_m4,exceptions,12
-launeddas_wbd_m4,hold_slack_ns,0.074313
+launeddas_wbd_m4,hold_slack_ns,0.077527
 launeddas_wbd_m4,max_delays_ns,8
 launeddas_wbd_m4,period_ns,8.333
-launeddas_wbd_m4,power_mw,20.6012
-launeddas_wbd_m4,setup_slack_ns,0.359048
-launeddas_wbd_m4,synth_cells,42114
-launeddas_wbd_m4,timed_endpoints,19626
-launeddas_wbd_m4,wire_length_um,1.87478e+06
+launeddas_wbd_m4,power_mw,20.9881
+launeddas_wbd_m4,setup_slack_ns,0.447286
+launeddas_wbd_m4,synth_cells,42715
+launeddas_wbd_m4,timed_endpoints,19749
+launeddas_wbd_m4,wire_length_um,1.91863e+06

@@ -8,50 +8,55 @@ clocks and placement parasitics after it, and from sign-off's own extraction
 for the routed runs. Hold is the worst over both modes and all three corners
 for the routed runs.
 
-===========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
-Run          Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cell area (um2)  Record
-===========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
-place-01     6f08c88  placement   -1.195    -31.180   +0.423     n/a       n/a  521,573          `place_01_west_to_east.rst`_
-place-02     e7a4777  placement   +0.141    0.000     +0.432     n/a       n/a  518,260          `place_02_met.rst`_
-stitch-01    ca2e269  stitch      +0.076    0.000     +0.433     n/a       n/a  518,811          `stitch_01.rst`_
-cts-01       6aa9b0e  clock tree  +0.045    0.000     +0.275     n/a       n/a  536,660          `cts_01.rst`_
-route-01     08bea7d  GDS         +0.072    0.000     -0.166     0         0    546,984          `route_01.rst`_
-route-02     09cd724  GDS         +0.119    0.000     +0.027     0         0    547,528          `route_02.rst`_
-route-03     7deeeaa  GDS         +0.119    0.000     +0.080     0         0    547,809          `route_03.rst`_
-place-03     903d410  placement   +0.414    0.000     +0.411     n/a       n/a  523,937          `place_03_buffering.rst`_
-route-04     1f92770  GDS         +0.343    0.000     +0.043     0         0    554,120          `route_04.rst`_
-release-1.0  d4c125b  GDS         +0.343    0.000     +0.043     0         0    554,120          `release_1_0.rst`_
-eco-01       39ba4e1  GDS (ECO)   +0.168    0.000     +0.043     n/a       0    558,801          `eco_01.rst`_
-release-1.1  3fe337b  GDS (ECO)   +0.168    0.000     +0.043     n/a       0    558,801          `release_1_1.rst`_
-place-04     f7c0a27  placement   -0.151    -0.151    +0.403     n/a       n/a  527,949          `place_04.rst`_
-route-05     1402aa7  GDS         +0.100    0.000     +0.065     0         0    562,408          `route_05.rst`_
-route-06     c8a4b44  GDS         +0.207    0.000     +0.062     0         0    562,616          `route_06.rst`_
-route-07     b097f21  GDS         +0.163    0.000     +0.065     0         0    562,566          `route_07.rst`_
-release-1.2  2cb8558  GDS         +0.163    0.000     +0.065     0         0    562,566          `release_1_2.rst`_
-eco-02       ee81c3f  GDS (ECO)   +0.163    0.000     +0.065     0         0    562,566          `eco_02.rst`_
-release-1.3  c0df3b4  GDS (ECO)   +0.163    0.000     +0.065     0         0    562,566          `release_1_3.rst`_
-route-08     02a7480  GDS         +0.522    0.000     +0.055     0         0    564,643          `route_08.rst`_
-release-1.4  dd1d9c1  GDS         +0.522    0.000     +0.055     0         0    564,643          `release_1_4.rst`_
-power-01     9863cb4  report      +0.522    0.000     +0.055     0         0    564,643          `power_01.rst`_
-gates-a      a89c070  floorplan   n/a       n/a       n/a        n/a       n/a  465,742          `route_09.rst`_
-route-09     a89c070  GDS         -0.064    -0.321    +0.068     0         0    558,296          `route_09.rst`_
-route-10     4c5c9f9  GDS         +0.424    0.000     +0.081     0         0    557,596          `route_10.rst`_
-release-1.5  334896f  GDS         +0.424    0.000     +0.081     0         0    557,596          `release_1_5.rst`_
-synth-m4-01  e045c0f  synthesis   n/a       n/a       n/a        n/a       n/a  564,160          `synth_m4_01.rst`_
-fp-m4-01     e045c0f  floorplan   n/a       n/a       n/a        n/a       n/a  564,160          `floorplan_m4_01.rst`_
-place-m4-01  e045c0f  placement   +0.281    0.000     +0.335     n/a       n/a  626,768          `floorplan_m4_01.rst`_
-cts-m4-01    e045c0f  clock tree  +0.019    0.000     +0.240     n/a       n/a  655,291          `cts_m4_01.rst`_
-route-m4-01  e045c0f  ECO func    +0.259    0.000     +0.085     0         n/a  n/a              `route_m4_01.rst`_
-route-m4-02  401cb29  GDS         +0.359    0.000     +0.074     0         0    677,820          `route_m4_02.rst`_
-release-1.6  401cb29  GDS         +0.359    0.000     +0.074     0         0    677,820          `release_1_6.rst`_
-===========  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
+============  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
+Run           Commit   Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cell area (um2)  Record
+============  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
+place-01      6f08c88  placement   -1.195    -31.180   +0.423     n/a       n/a  521,573          `place_01_west_to_east.rst`_
+place-02      e7a4777  placement   +0.141    0.000     +0.432     n/a       n/a  518,260          `place_02_met.rst`_
+stitch-01     ca2e269  stitch      +0.076    0.000     +0.433     n/a       n/a  518,811          `stitch_01.rst`_
+cts-01        6aa9b0e  clock tree  +0.045    0.000     +0.275     n/a       n/a  536,660          `cts_01.rst`_
+route-01      08bea7d  GDS         +0.072    0.000     -0.166     0         0    546,984          `route_01.rst`_
+route-02      09cd724  GDS         +0.119    0.000     +0.027     0         0    547,528          `route_02.rst`_
+route-03      7deeeaa  GDS         +0.119    0.000     +0.080     0         0    547,809          `route_03.rst`_
+place-03      903d410  placement   +0.414    0.000     +0.411     n/a       n/a  523,937          `place_03_buffering.rst`_
+route-04      1f92770  GDS         +0.343    0.000     +0.043     0         0    554,120          `route_04.rst`_
+release-1.0   d4c125b  GDS         +0.343    0.000     +0.043     0         0    554,120          `release_1_0.rst`_
+eco-01        39ba4e1  GDS (ECO)   +0.168    0.000     +0.043     n/a       0    558,801          `eco_01.rst`_
+release-1.1   3fe337b  GDS (ECO)   +0.168    0.000     +0.043     n/a       0    558,801          `release_1_1.rst`_
+place-04      f7c0a27  placement   -0.151    -0.151    +0.403     n/a       n/a  527,949          `place_04.rst`_
+route-05      1402aa7  GDS         +0.100    0.000     +0.065     0         0    562,408          `route_05.rst`_
+route-06      c8a4b44  GDS         +0.207    0.000     +0.062     0         0    562,616          `route_06.rst`_
+route-07      b097f21  GDS         +0.163    0.000     +0.065     0         0    562,566          `route_07.rst`_
+release-1.2   2cb8558  GDS         +0.163    0.000     +0.065     0         0    562,566          `release_1_2.rst`_
+eco-02        ee81c3f  GDS (ECO)   +0.163    0.000     +0.065     0         0    562,566          `eco_02.rst`_
+release-1.3   c0df3b4  GDS (ECO)   +0.163    0.000     +0.065     0         0    562,566          `release_1_3.rst`_
+route-08      02a7480  GDS         +0.522    0.000     +0.055     0         0    564,643          `route_08.rst`_
+release-1.4   dd1d9c1  GDS         +0.522    0.000     +0.055     0         0    564,643          `release_1_4.rst`_
+power-01      9863cb4  report      +0.522    0.000     +0.055     0         0    564,643          `power_01.rst`_
+gates-a       a89c070  floorplan   n/a       n/a       n/a        n/a       n/a  465,742          `route_09.rst`_
+route-09      a89c070  GDS         -0.064    -0.321    +0.068     0         0    558,296          `route_09.rst`_
+route-10      4c5c9f9  GDS         +0.424    0.000     +0.081     0         0    557,596          `route_10.rst`_
+release-1.5   334896f  GDS         +0.424    0.000     +0.081     0         0    557,596          `release_1_5.rst`_
+synth-m4-01   e045c0f  synthesis   n/a       n/a       n/a        n/a       n/a  564,160          `synth_m4_01.rst`_
+fp-m4-01      e045c0f  floorplan   n/a       n/a       n/a        n/a       n/a  564,160          `floorplan_m4_01.rst`_
+place-m4-01   e045c0f  placement   +0.281    0.000     +0.335     n/a       n/a  626,768          `floorplan_m4_01.rst`_
+cts-m4-01     e045c0f  clock tree  +0.019    0.000     +0.240     n/a       n/a  655,291          `cts_m4_01.rst`_
+route-m4-01   e045c0f  ECO func    +0.259    0.000     +0.085     0         n/a  n/a              `route_m4_01.rst`_
+route-m4-02   401cb29  GDS         +0.359    0.000     +0.074     0         0    677,820          `route_m4_02.rst`_
+release-1.6   401cb29  GDS         +0.359    0.000     +0.074     0         0    677,820          `release_1_6.rst`_
+grade-133-01  61eb8bd  report      -0.409    -7.343    +0.081     0         0    557,596          `grade_133_01.rst`_
+fp-11a        45c8840  floorplan   n/a       n/a       n/a        n/a       n/a  487,264          `route_11.rst`_
+place-11      45c8840  placement   +0.281    0.000     +0.268     n/a       n/a  531,786          `route_11.rst`_
+route-11      9778e35  GDS         +0.403    0.000     +0.077     0         0    570,449          `route_11.rst`_
+route-m4-03   242be3f  GDS         +0.447    0.000     +0.078     0         0    682,331          `route_m4_03.rst`_
+============  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
 
 All runs had MODES = 3 and 8 threads. Up to release-1.1 the floorplan was
 die 2077.92 x 1038.96 um at 52.09% starting utilization; from place-04 the
 same floorplan is held as numbers in the settings and the release 1.2 netlist
 starts at 52.21% (place-04) or 52.12% (route-05 on). The layout picture of the current release is
-``layout_final.png``, made by ``make picture`` (route-10, with the spare
-groups in blue; route-04's is in its release commit), ``layout_route_08.png``
+``layout_final.png``, made by ``make picture`` (route-11, with the spare
+groups in blue; route-10's and route-04's are in their release commits), ``layout_route_08.png``
 is route-08, ``layout_route_07.png`` is route-07, ``layout_route_05.png``
 and ``layout_route_06.png`` are route-05 and route-06, and ``layout_place.png`` is place-02. ``fill_01.rst`` records the trial fill that decided where fill is
 done. eco-02 is the metal-only ECO of release 1.3 on route-07's database;
@@ -76,6 +81,15 @@ figures after the functional pass. ``layout_m4.png`` is route-m4-02
 (``make DESIGN=launeddas_wbd_m4 picture``). release-1.6 is ``make signoff``
 of both levels from a clean clone of the release commit, and its row gives the
 derivative's figures (the base's equal route-10's).
+
+From grade-133-01 on, the base's rows are timed at the 133 MHz grade's
+``clk_core`` period of 7.5 ns. grade-133-01 is route-10's final database timed
+at 7.5 ns with no build (the flow's extraction), and fp-11a the first
+floorplan of the release 1.7 netlist, stopped at 52.55% starting utilization.
+place-11 and route-11 are the base of release 1.7, built for 7.5 ns at 52.18%.
+Route-11 at 120 MHz gives +1.236 ns. route-m4-03 is the derivative with the
+release 1.7 RTL on its held outline, at 52.12% and 8.333 ns, with its clock
+pass.
 
 .. _place_01_west_to_east.rst: place_01_west_to_east.rst
 .. _place_02_met.rst: place_02_met.rst
@@ -108,13 +122,17 @@ derivative's figures (the base's equal route-10's).
 .. _route_m4_02.rst: route_m4_02.rst
 .. _release_1_6.rst: release_1_6.rst
 .. _release_1_4.rst: release_1_4.rst
+.. _grade_133_01.rst: grade_133_01.rst
+.. _route_11.rst: route_11.rst
+.. _route_m4_03.rst: route_m4_03.rst
 
-``signoff.csv`` holds the figures of the run ``signoff run
-signoff/launeddas_wbd.toml --record --out build/signoff/route08`` on route-08
-(SIGNOFF PASS, 29 checks passed, ``record`` not applicable while recording), written by that command. Sign-off's ``record`` check
-holds later runs to within 2% of them. The rows under ``launeddas_wbd_eco2``
-are those of ``signoff run signoff/launeddas_wbd_eco2.toml --record --out
-build/signoff/eco2-rec`` on eco-02 (SIGNOFF PASS, 30 checks passed), kept for
-release 1.3. Route-07's figures (release 1.2) are in the file at commit
-c0df3b4, and release 1.0's (route-04) and the ECO's of release 1.1 (eco-01,
-under ``launeddas_wbd_eco1``) at commit 3fe337b.
+``signoff.csv`` holds the figures of each configuration's ``--record`` run,
+written by that command, and sign-off's ``record`` check holds later runs to
+within 2% of them. The rows under ``launeddas_wbd`` and ``launeddas_wbd_133``
+are route-11's (``signoff run signoff/launeddas_wbd.toml --record --out
+build/signoff/route11`` and the same with ``launeddas_wbd_133.toml`` to
+``build/signoff/route11-133``, both SIGNOFF PASS with 29 checks passed), and
+those under ``launeddas_wbd_m4`` route-m4-03's (``--out
+build/signoff/route-m4-03``). The rows under ``launeddas_wbd_eco2`` are those
+of eco-02, kept for release 1.3. Each earlier release's figures are in the
+file at its release commit.

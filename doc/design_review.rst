@@ -352,3 +352,48 @@ header gave T1. The derivative's bench runs are those of
      - medium
      - The header selects the module line and the default of ``MODES`` with whole-line ``ifdef`` blocks. Both synthesized netlists are unchanged by the form.
      - Sign-off ``mutants`` at both levels: 29 of 30 and 20 of 20, survivor 13 as since release 1.2 (the base with the release 1.6 bench, and m4-route01 on route-m4-02). The base's netlist checksum is still route-10's.
+
+Release 1.7
+-----------
+
+A reading of the release 1.7 plan (a 133 MHz grade of ``launeddas_wbd``, one
+database built with ``clk_core`` at 7.5 ns and signed off at both grades)
+against the requirements, the project as built at release 1.6 (RTL, held
+testbench, constraints, flow settings, Makefile and CI, run records), the
+kit's SRAM Liberty and the sign-off command's rules gave G1 to G3. The same
+reading recomputed the plan's slack estimates, its utilization headroom
+(17,934 um2 at the base and 12,375 um2 at the derivative), the 70 ps of
+insertion headroom, the SRAM clock-to-output and the bench's bank reloads at
+7.5 ns, and found them sound. Reading the release 1.6 sign-off configurations
+against the locked limits of this release gave one more finding, which has no
+ID. The grade's bench runs are those of ``designs/launeddas_wbd_133.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan offered a larger basis offset as a remedy for the projection-lane class (+0.821 ns at 8.333 ns, about -0.01 ns at 7.5 ns). The lane takes ``coefficient_q`` from the basis read and then forms ``product_q`` from ``slice_q`` and ``coefficient_q``, both on the same gated lane clock, so the offset moves neither end of the class. It would still raise the register tree's needed mean against 70 ps of insertion headroom and widen the basis macros' A_DIN hold shortfall. A lane stage would make the latency 35, which the held bench fails.
+     - medium
+     - The offset is struck as a remedy, and the lane class closes inside its cycle. Route-10 timed by class at 7.5 ns then showed that the +0.821 ns class is the accumulate, from the slot position compare that clears the eight accumulators, and that the multiply keeps +0.775 ns. The clear is now the register ``accumulate_clear``, loaded one edge ahead from the next slot position (specification, Bucket tag). No macro read fails at 7.5 ns, so the offsets stay as planned.
+     - Run grade-133-01: lane multiply +1.608 ns at 8.333 ns and +0.775 ns at 7.5 ns, accumulate +0.821 and -0.012 ns, basis reads +1.291 ns or more at 7.5 ns. Assertion ``clear_at_position_3`` in ``make assertions``. Route-11's class table at both grades (``runs/route_11.rst``): lane multiply +1.615 ns at 8.333 ns and +0.782 ns at 7.5 ns, accumulate +1.792 and +0.959 ns, basis reads +1.306 ns or more at 7.5 ns.
+   * - G2
+     - ``make ci`` ran lock, design, bench, coverage and mutants for the configurations of the two levels only. With ``lock`` and ``--early`` alone for the grade, a wrong clock in ``designs/launeddas_wbd_133.json``, or an RTL change that breaks a handshake only at a ring-to-core ratio of 6.67, would land green and first fail in ``make signoff``, which took 162 minutes in release 1.6.
+     - low
+     - ``make ci`` runs ``signoff run signoff/launeddas_wbd_133.toml --only lock,design,bench``, the twelve runs at 7.5 ns, and ``--early`` for the grade on the base's placed database, which is now placed at 7.5 ns.
+     - ``.ci/run`` in a clean clone of commit 9778e35 with an empty HOME passed on 4 CPUs in 15.4 minutes (926 s), inside the 20-minute aim. It ran the grade's lock, design and bench, 17 of 17 bench items at 7.5 ns, and the early check of the base placed at 7.5 ns at both grades.
+   * - G3
+     - ``lock_ring_clock`` in the held bench sets the ring period to six core periods. ``test=resets_core`` calls it before ``clip_event_sweep``, ``input_event_edges``, ``clip_core_reset_sweep`` and ``kick_enabled_join_sweep``, and ``test=ring`` before ``table_landed_tests``. At 7.5 ns these parts run the ring at 45 ns (22.2 MHz, above its 20 MHz) and at ratio 6, with the ring edges a quarter or three quarters of a core period off the core edges, so they never meet the drifting phase of the 6.67 ratio.
+     - low
+     - None in the bench, which is held for the release. The verification notes list those parts as not run at the grade's ratio, and the bench takes a ratio-6.67 form of them when it reopens. The rest of the two runs and the other ten runs keep the ring clock free at 50 ns.
+     - Verification notes, Release 1.7 (133 MHz grade). ``signoff run signoff/launeddas_wbd_133.toml`` on route-11: bench 17 of 17 items, the twelve runs at 7.5 ns. Its ``clk_ring`` item reads "period_ns is 50.0; the runs applied 47.4, 48.85, 50.0 ns" (at 120 MHz "applied 50.0 ns"), and the logs of ``test=resets_core`` and ``test=ring`` note "ring clock locked to 45.000 ns".
+   * -
+     - In release 1.6 the derivative's goal on ``die_area_um2`` (2,258,600 to 2,281,400 um2) stood in its own configuration, ``signoff/launeddas_wbd_m4.toml``, outside the lock, although the outline was to join the locked limits at RTL freeze. The locked limits now hold the same goal, and the copy kept in the configuration would judge one figure from two files.
+     - low
+     - The copy is dropped, and the die-area goal comes from the locked limits alone. The configuration keeps the goals on the die's width and height.
+     - ``signoff lock`` passed in every sign-off run. The derivative's sign-off run on route-m4-03 gave SIGNOFF PASS with ``die_area_um2`` at 2.27e+06 um2, inside the locked goal of 2,258,600 to 2,281,400 um2.

@@ -13,6 +13,13 @@ register map and outcomes given here. Where ``MODES`` changes what a host sees
 (IDENT, the registers of mode 3 and the upper half of a ``_b`` table word),
 both cases are given.
 
+From release 1.7 ``launeddas_wbd`` has two grades, with ``clk_core`` at
+120 MHz or at 133 MHz (specification, Grades). The grade changes only the
+``clk_core`` period and the times that follow from it, which are given here
+for both grades. The ports, pins, register map, IDENT (0x4C23), the latency of
+34 cycles, the ring frame and the outcomes are the same at both.
+``launeddas_wbd_m4`` has the 120 MHz grade only.
+
 Ports
 -----
 
@@ -22,7 +29,7 @@ active low.
 =====================  =====  ====  =========  ===================================================
 Port                   Width  Dir   Clock      Meaning
 =====================  =====  ====  =========  ===================================================
-``clk_core``           1      in               core clock, 120 MHz (8.333 ns)
+``clk_core``           1      in               core clock, 120 MHz (8.333 ns) or 133 MHz (7.5 ns)
 ``rst_core_n``         1      in    async      core reset
 ``slice_data``         12     in    clk_core   signed slice sample, two's complement
 ``slice_valid``        1      in    clk_core   high on all 16 cycles of a filled bucket
@@ -84,10 +91,10 @@ Kick stream
 -----------
 
 The kick stream follows the slice stream at a fixed latency of 34 ``clk_core``
-edges, counted from the edge that samples an input to the edge that drives the
-matching output. If slice 0 of bucket *b* is sampled at a rising edge *n*, kick
-slice 0 of the same bucket is driven from rising edge *n* + 34, and kick slice
-*s* from edge *n* + 34 + *s*. The latency is the same for every bucket. It was
+edges (283 ns at 120 MHz, 255 ns at 133 MHz), counted from the edge that
+samples an input to the edge that drives the matching output. If slice 0 of
+bucket *b* is sampled at a rising edge *n*, kick slice 0 of the same bucket is
+driven from rising edge *n* + 34, and kick slice *s* from edge *n* + 34 + *s*. The latency is the same for every bucket. It was
 33 edges in releases 1.0 to 1.3.
 
 ``kick_valid`` is high on the 16 cycles of a bucket when all of these hold:
@@ -247,7 +254,8 @@ A kick slice is clipped when its rounded sum round(*K*, RESYN_SHIFT)
 8191 or -8192 is not clipped. Only slices with ``kick_valid`` high can set the
 bit, so empty and broken slots never do, whatever their ``slice_data``. Every
 clipped slice is an event, and the slices of one bucket are less than three
-``clk_ring`` cycles apart, so they can be reported together.
+``clk_ring`` cycles apart (at most 125 ns at 120 MHz and 112.5 ns at
+133 MHz), so they can be reported together.
 
 From eight ``clk_ring`` cycles after both resets have been released, an event
 is in STATUS by the eighth rising ``clk_ring`` edge after its ``clk_core``
@@ -256,13 +264,25 @@ bit is set once for each event, so a bit that is cleared by a write taking
 effect after that edge stays clear until a new event. Events of one kind less
 than three ``clk_ring`` cycles apart can be reported together.
 
-The bound holds for the clocks of the specification (8.333 ns and 50 ns). The
-core sends a new word as soon as the ring domain has acknowledged the last
-one. The acknowledge crosses two ``clk_core`` stages, so the next word is sent
-more than two ``clk_core`` cycles and at most 33 ns after the ``clk_ring`` edge
-that took the last one, counting the 8 ns crossing bound. With that bound
-again it arrives 9 ns before the next ``clk_ring`` edge, and words are taken
-exactly three ``clk_ring`` cycles apart.
+The bound holds at both grades, with ``clk_core`` at 8.333 ns or 7.5 ns and
+``clk_ring`` at 50 ns. The core sends a new word as soon as the ring domain
+has acknowledged the last one. The acknowledge crosses two ``clk_core``
+stages, so the next word is sent more than two ``clk_core`` cycles after the
+``clk_ring`` edge that took the last one, and at most three cycles and one
+crossing bound after it. With the bound once more it reaches the ring domain
+ahead of the next ``clk_ring`` edge. Counted from the edge that took the last
+word:
+
+=======  ==============  ===============  ====================  ==================
+Grade    Crossing bound  Next word sent   Reaches the ring, at  Before the next
+                                          most                  ``clk_ring`` edge
+=======  ==============  ===============  ====================  ==================
+120 MHz  8.0 ns          16.7 to 33.0 ns  41.0 ns               9.0 ns
+133 MHz  7.2 ns          15.0 to 29.7 ns  36.9 ns               13.1 ns
+=======  ==============  ===============  ====================  ==================
+
+Words are therefore taken exactly three ``clk_ring`` cycles apart at both
+grades.
 
 Each event passes one ``clk_core`` register after its own edge, behind the
 west port registers for KICK_ENABLED, TURN_MARKER_ERROR and
@@ -337,8 +357,10 @@ The core captures the payload and commits it only if the ring domain has not
 been reset while it was captured: it holds the captured bank back for four
 ``clk_core`` edges and drops it if the synchronized ring in-reset flag rises in
 that time. Three edges cover a two-stage synchronizer whose first stage goes
-metastable; the fourth covers the 8 ns bound on the flag's own path. A table
-word is held back in the same way before it is offered to the macro.
+metastable, and the fourth covers the bound on the flag's own path, 8.0 ns at
+120 MHz and 7.2 ns at 133 MHz, which is under one ``clk_core`` period at
+either grade. A table word is held back in the same way before it is offered
+to the macro.
 
 The captured payload is written into the free bank at once, so a commit that
 is dropped during its hold has already overwritten that bank. The bank is then
@@ -489,6 +511,9 @@ Reset           Minimum low time                Reason
 ``rst_core_n``  4 ``clk_ring`` cycles (200 ns)  the ring node must see the core's in-reset flag
 ``rst_ring_n``  4 ``clk_ring`` cycles (200 ns)  the ring output registers clear at a ``clk_ring`` edge, and the core must see the ring's in-reset flag
 ==============  ==============================  ======================================================================================================
+
+Both minimums are counted in ``clk_ring`` cycles, so they are the same at both
+grades (24 ``clk_core`` cycles at 120 MHz, 26.7 at 133 MHz).
 
 Core reset alone
   The kick outputs go low. The core's banks, history credit, alignment and

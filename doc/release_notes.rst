@@ -3,7 +3,170 @@ Release notes
 
 launeddas_wbd is the head-tail mode feedback processor of a wideband
 transverse damper, hardened as one flat block in IHP SG13G2 at 120 MHz with
-six SRAM macros and full scan.
+six SRAM macros and full scan, and from release 1.7 also in a 133 MHz grade.
+
+Release 1.7
+-----------
+
+Release 1.7 adds a 133 MHz grade of ``launeddas_wbd``, with ``clk_core`` at
+7.5 ns, so the block takes 8.33 M bunches/s. One database is built for 7.5 ns
+and signed off twice, against the specification's 120 MHz limits
+(``signoff/launeddas_wbd.toml``) and against the grade's
+(``signoff/launeddas_wbd_133.toml``, with the locked
+``signoff/launeddas_wbd_133.limits.toml`` and
+``designs/launeddas_wbd_133.json``). The function, register map, IDENT
+(0x4C23), latency (34 cycles), ports, pins, die, macro origins, power grid,
+spare grid and chain rules are those of release 1.6. The testbench and its
+cases are held at release 1.6. ``launeddas_wbd_m4`` takes the new RTL at four
+modes, is built again on its held outline and is signed off again at 120 MHz.
+
+The layouts are run route-11 for the base and run route-m4-03 for the
+derivative, and the release commit is 5fc0cfb, which adds the checksums of
+both runs. ``signoff run signoff/launeddas_wbd.toml --record`` on route-11
+gave SIGNOFF PASS with 29 checks, and ``signoff run
+signoff/launeddas_wbd_133.toml --record`` on the same database gave SIGNOFF
+PASS with 29 checks (in both, frozen, rebuilt, levels, faults and record do
+not apply). Every project check passed on route-11, with ``make assertions``
+at both grades. ``signoff run signoff/launeddas_wbd_m4.toml --record`` on
+route-m4-03, after its clock pass, gave SIGNOFF PASS with 29 checks and met
+the die-area goal of its locked limits, and every project check passed on it,
+with ``make assertions`` at four modes. The release run (release-1.7),
+``make signoff`` in a clean clone of 5fc0cfb, is recorded in
+``runs/release_1_7.rst``.
+
+Inside, it changes these:
+
+* Period from the grade. ``constraints/func.sdc`` takes the ``clk_core``
+  period from ``CORE_PERIOD_NS`` and stops without it. Each sign-off
+  configuration sets it in its own ``func`` mode (8.333 ns at 120 MHz and for
+  the derivative, 7.5 ns at 133 MHz), and the flow sets it from
+  ``core_period_ns`` in its settings, 7.5 ns for the base and 8.333 ns for the
+  derivative. The modes have moved from the common configuration into each
+  configuration.
+* Crossing and reset bound. Every crossing and the route from each reset pin
+  are bounded by ``core_bound``, the period less its 0.25 ns setup
+  uncertainty and rounded down to 0.1 ns (8.0 ns at 120 MHz, 7.2 ns at
+  133 MHz). A fixed 8.0 ns would have been more than one period at 7.5 ns.
+* Field registers. The fields that a bucket's bank selects for the arithmetic
+  are taken out of the bank into registers ahead of their use, at no cost in
+  latency: ``rounding_shift`` per mode and ``kick_shift`` at ``tag_load``, and
+  ``filter_gain`` when the filtered amplitude loads. The bank-bit copies
+  ``tag1_bank_rounding`` and ``tag1_bank_gain`` are gone. The accumulator
+  clear is the register ``accumulate_clear``, loaded one edge ahead from the
+  next slot position. Run grade-133-01 (route-10 timed at 7.5 ns, -0.409 ns
+  and 63 endpoints) showed that every failing class started at a bank bit, a
+  mode field or that clear (specification, Bucket tag).
+* Assertions. ``rounding_shift_follows_bank``, ``kick_shift_follows_bank``,
+  ``filter_gain_follows_bank`` and ``clear_at_position_3`` replace
+  ``bank_copies_follow_tag1``. ``make assertions`` runs the base from
+  ``design.json`` and from the grade's design file, each at its own period.
+* Scan counts. The base has 2,502 core and 535 ring scan flops, with core
+  chains of at most 417 flops, and the derivative 3,131 and 652, at most 522.
+  Starting utilization is 52.18% at the base and 52.12% at the derivative.
+* Hand-off views. The standalone constraints are written per grade, mode and
+  corner (``launeddas_wbd_120_MODE_CORNER.sdc``,
+  ``launeddas_wbd_133_MODE_CORNER.sdc``, and
+  ``launeddas_wbd_m4_120_MODE_CORNER.sdc``). The Liberty models do not depend
+  on the grade, so one set per mode and corner serves both, and
+  ``scripts/check_liberty.tcl`` holds the models written at 120 MHz to flat
+  timing at 133 MHz.
+* Makefile. ``make signoff`` builds and signs off both levels side by side and
+  the base at both grades, then ``make identity`` compares each level's
+  netlist and final DEF with ``runs/release_1_7.md5``, which replaces ``make
+  base-identity`` and ``runs/route_10.md5``.
+* CI. ``make ci`` adds ``signoff run signoff/launeddas_wbd_133.toml --only
+  lock,design,bench``, and ``--early`` of the same configuration on the base's
+  placed database, which is now placed at 7.5 ns.
+* Derivative's outline goal. The goal on ``die_area_um2`` is now in the
+  derivative's locked limits, and its configuration's own copy is dropped.
+* One functional ECO pass. The derivative takes one functional pass like the
+  base. On the release 1.7 netlist the first pass leaves +0.446 ns by the
+  flow's extraction, and the second pass of release 1.6 stopped in setup
+  repair with RSZ-0074 (specification, Four-mode derivative).
+* Clock pass. The derivative takes a clock pass after its capture pass
+  (stage ``eco_clock``, ``flow/eco_clock.tcl``), and its final stage starts
+  from it. The pass takes the fanout buffer above each leaf of a sink within
+  10 ps of the 2.7 ns insertion limit from 8x to 16x drive and routes the
+  touched nets again. Route-m4-03 had passed sign-off before it, but ``make
+  clock-report-final`` failed on 2.704 ns at one leaf. The pass resized three
+  buffers, and the final database gives 2.688 ns. The base's tree is within
+  2.621 ns and takes no such pass.
+
+Results against the limits. Both grades of the base are route-11, timed and
+checked at each grade's period, and the derivative is route-m4-03 after its
+clock pass. Timing is sign-off's, with its own extraction, 5% derates and the
+specification's uncertainty.
+
+==============================  =======================  ===========================  ===========================  ===========================
+Figure                          Limit                    ``launeddas_wbd`` 120 MHz    ``launeddas_wbd`` 133 MHz    ``launeddas_wbd_m4``
+==============================  =======================  ===========================  ===========================  ===========================
+Latency, kick slices per cycle  at most 40 cycles, 1     34, 1.0                      34, 1.0                      34, 1.0
+Placed cells                    at most 62,000 / 93,000  30,870                       the same database            34,197
+Utilization, start / final      52% +- 0.5% at start     52.18% / 56.17%              the same database            52.12% / 56.75%
+Setup, func, slow/typ/fast      no negative slack        +1.236 / +3.949 / +4.256 ns  +0.403 / +3.116 / +3.423 ns  +0.447 / +3.367 / +4.274 ns
+Hold, func, slow/typ/fast       no negative slack        +0.280 / +0.156 / +0.085 ns  +0.280 / +0.156 / +0.085 ns  +0.240 / +0.137 / +0.079 ns
+Hold, shift, slow/typ/fast      no negative slack        +0.275 / +0.155 / +0.077 ns  +0.275 / +0.155 / +0.077 ns  +0.240 / +0.137 / +0.078 ns
+Capture hold, slow / fast       no negative slack        +0.142 / +0.024 ns           the same database            +0.097 / +0.041 ns
+Insertion, slow, max / mean     at most 2.7 ns           2.621 / 2.529 ns             the same database            2.688 / 2.599 ns
+Skew, slow / fast               at most 0.6 ns           0.277 / 0.111 ns             the same database            0.283 / 0.116 ns
+Planned offsets                 within 150 ps of plan    within 37 ps                 the same database            within 28 ps
+Hold buffers                    under 8% of cell area    0.98% (768 cells)            the same database            1.69% (1,582 cells)
+Spares, worst row point         205 um                   201.5 um, 45 groups          the same database            186.0 um, 57 groups
+Static IR drop, VDD / VSS       3% per rail              0.063% / 0.057%              0.070% / 0.063%              0.058% / 0.054%
+Power, timer / counted          19.90 / 22.93 mW (base)  17.362 / 20.297 mW           18.838 / 21.872 mW, no       20.988 / 24.624 mW, no
+                                                                                      target                       target
+DRC, LVS                        clean, no waiver         0, clean                     the same database            0, clean
+Coverage, lines / branches      sign-off's rules         98.36% / 98.08%              98.36% / 98.08%              98.36% / 97.75%
+Mutants, all / control          sign-off's rules         29 of 30, 20 of 20           29 of 30, 20 of 20           29 of 30, 20 of 20
+==============================  =======================  ===========================  ===========================  ===========================
+
+The placed cells are those of sign-off's size check, buffers and ties set
+aside, which the limit judges. The final databases hold 40,646 and 46,420
+cells in all, the counts that release 1.6 gave for route-10 (38,475) and
+route-m4-02 (45,803). The final utilization is that of ``make area-report``,
+spares apart. The derivative also needs setup of at least +0.343 ns at the
+slow corner, its bar since release 1.6.
+
+Every class that grade-133-01 found failing at 7.5 ns passes on route-11. The
+worst, the mode filter operands, went from -0.409 ns to +0.403 ns and is now
+set by the read of ``u_history_a``, and the lane multiply keeps +0.782 ns
+(specification, Bucket tag, and ``runs/route_11.rst``).
+
+Closed in release 1.7:
+
+* The block signs off at 133 MHz on the same database as at 120 MHz
+  (route-11, SIGNOFF PASS with both configurations).
+* The crossing and reset bounds follow the period, so they stay under one
+  ``clk_core`` period at either grade.
+* ``launeddas_wbd_m4`` signs off again at 120 MHz on its held outline with
+  the release 1.7 RTL, with +0.447 ns of setup at the slow corner and its
+  latest register at 2.688 ns after the clock pass (route-m4-03).
+* ``.ci/run`` in a clean clone of commit 9778e35 with an empty HOME passed on
+  4 CPUs in 15.4 minutes, inside the 20-minute aim.
+* The review findings G1 to G3 of the release 1.7 plan are fixed or listed
+  (design review, Release 1.7).
+
+Open, none of which fails a check:
+
+* The held bench locks the ring clock to six core periods for the sweeps of
+  ``test=resets_core`` from the KICK_CLIPPED sweep on and for the
+  table-landed checks of ``test=ring``, so at 7.5 ns those parts run at ratio
+  6 and a 45 ns ring, not at the grade's 6.67. The status event sweep meets
+  only 4 of the 20 phases of the status words at 7.5 ns (verification notes,
+  Runs on the locked ring clock).
+* The KICK_ENABLED join sweep times only the rise of the bit, and a copy with
+  the bit one edge early passes the bench (verification notes, Known
+  weaknesses).
+* At 133 MHz a bank in which every field changes takes longer to write than a
+  turn (integration notes, Release 1.7).
+* The Liberty models carry no OCV derate or clock uncertainty, and the fill
+  is the chip's to draw and to extract (integration notes).
+* A core or ring reset can lose a status event on its way to STATUS
+  (interface notes, STATUS).
+* The cone copy ECO stage has not been run since release 1.1, and the
+  metal-only stage not since release 1.3.
+* The weaknesses listed in ``doc/verification.rst``.
+* ``signoff/pending`` holds no row.
 
 Release 1.6
 -----------

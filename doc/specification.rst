@@ -6,14 +6,16 @@ damper. The damper's processor chip holds two copies, one per transverse plane.
 Each copy takes the bunch slices from the ADC capture block on its west edge,
 measures ``MODES`` head-tail mode amplitudes per bunch, filters them turn by
 turn, and streams kick slices to the kicker DAC block on its east edge. It is
-a flat block in IHP SG13G2, clocked at 120 MHz, with six SRAM macros. Two
+a flat block in IHP SG13G2 with six SRAM macros, clocked at 120 MHz. Two
 levels are hardened from the same RTL: ``launeddas_wbd`` with three modes and
-``launeddas_wbd_m4`` with four (see `Four-mode derivative`_).
+``launeddas_wbd_m4`` with four (see `Four-mode derivative`_). From release 1.7
+``launeddas_wbd`` also has a 133 MHz grade, signed off on the same database
+(see `Grades`_).
 
 Ports, registers, the ring frame and the outcome of every meeting of requests
 are in the interface notes. This document gives the function, arithmetic,
-pipeline, memories, clocks, clock gating, floorplan, power grid, spare cells,
-the four-mode derivative and the ECO procedure.
+pipeline, memories, clocks and grades, clock gating, floorplan, power grid,
+spare cells, the four-mode derivative and the ECO procedure.
 
 Function
 --------
@@ -104,7 +106,8 @@ A slice of a kicked bucket whose rounded sum lies outside
 clipped kick. It sets KICK_CLIPPED (STATUS bit 15) through the status word, as
 the marker and framing errors do. An empty bucket gives no kick and never sets
 it. The flag does not round. It compares the adder tree register with a
-threshold pair chosen by RESYN_SHIFT (*r*):
+threshold pair chosen by the bucket's RESYN_SHIFT (*r*, held in ``kick_shift``,
+see `Bucket tag`_):
 
    *K* >= 2\ :sup:`r+13` - 2\ :sup:`r-1` or *K* < -2\ :sup:`r+13` - 2\ :sup:`r-1`
 
@@ -113,9 +116,9 @@ for every shift, and it needs neither shifter nor adder. The compare is
 registered with the kick slice, beside the kick registers, and the event is
 registered once more before it crosses to the status logic by the ring node
 (see `Pipeline and latency`_). The STATUS bound of the interface notes has
-room for two such stages, and one is used. KICK_CLIPPED came in release 1.1 as
-an ECO on the routed release 1.0 database (see `Functional ECO`_), and is part
-of the RTL from release 1.2.
+room for two such stages at either grade, and one is used. KICK_CLIPPED came
+in release 1.1 as an ECO on the routed release 1.0 database (see `Functional
+ECO`_), and is part of the RTL from release 1.2.
 
 History credit
 ~~~~~~~~~~~~~~
@@ -152,44 +155,48 @@ than release 1.3 had: the port registers of ``slice_turn_start`` and
 data (12). None of them shares its D, clock and reset with another register,
 since synthesis would merge the two.
 
-=================================================  ============================================
-Step                                               Edge
-=================================================  ============================================
-slice 0 captured in the port registers             0
-bucket tag formed (``tag0``)                       1
-slice *k* and its framing in the second stage      *k* + 1
-basis address for slice *k* registered             *k* + 1
-basis macro read of slice *k*                      *k* + 2 (``_b`` with three modes: even *k*)
-coefficient and slice registered at the lane       *k* + 3
-lane product registered                            *k* + 4
-product accumulated (slice 15 last)                *k* + 5 (20)
-amplitudes rounded into the amplitude register     21
-current-turn MAC operands, modes 0 to 3            21 to 24
-history write of bucket *b* (macro edge)           22
-history MAC operands (12)                          9 to 20
-MAC sum of mode *m* complete                       23 + *m*
-filtered amplitude *f*\ :sub:`m` registered        24 + *m*
-gain product registered                            25 + *m*
-gained amplitude *y*\ :sub:`m` registered          26 + *m* (29 for mode 3)
-resynthesis address for kick slice *s* registered  29 + *s*
-resynthesis macro read                             30 + *s* (``_b`` with three modes: even *s*)
-resynthesis operands loaded (whole bucket)         31
-coefficient registered                             31 + *s*
-resynthesis products registered                    32 + *s*
-adder tree registered                              33 + *s*
-kick slice *s* in the east port register           34 + *s*
-clip flag of slice *s* registered                  34 + *s*
-clip event registered for the status word          35 + *s*
-=================================================  ============================================
+==========================================================  ============================================
+Step                                                        Edge
+==========================================================  ============================================
+slice 0 captured in the port registers                      0
+bucket tag formed (``tag0``)                                1
+slice *k* and its framing in the second stage               *k* + 1
+basis address for slice *k* registered                      *k* + 1
+basis macro read of slice *k*                               *k* + 2 (``_b`` with three modes: even *k*)
+coefficient and slice registered at the lane                *k* + 3
+lane product registered                                     *k* + 4
+product accumulated (slice 15 last)                         *k* + 5 (20)
+bucket in ``tag1``, projection shift in ``rounding_shift``  17
+amplitudes rounded into the amplitude register              21
+current-turn MAC operands, modes 0 to 3                     21 to 24
+history write of bucket *b* (macro edge)                    22
+history MAC operands (12)                                   9 to 20
+MAC sum of mode *m* complete                                23 + *m*
+filtered amplitude *f*\ :sub:`m` and its gain registered    24 + *m*
+gain product registered                                     25 + *m*
+gained amplitude *y*\ :sub:`m` registered                   26 + *m* (29 for mode 3)
+resynthesis address for kick slice *s* registered           29 + *s*
+resynthesis macro read                                      30 + *s* (``_b`` with three modes: even *s*)
+resynthesis operands loaded (whole bucket)                  31
+coefficient registered                                      31 + *s*
+resynthesis products registered                             32 + *s*
+bucket in ``tag2``, resynthesis shift in ``kick_shift``     33
+adder tree registered                                       33 + *s*
+kick slice *s* in the east port register                    34 + *s*
+clip flag of slice *s* registered                           34 + *s*
+clip event registered for the status word                   35 + *s*
+==========================================================  ============================================
 
 With three modes an odd slice takes the upper half of the ``_b`` word read for
 the slice before it (see `Paired slices`_).
 
-The latency from slice 0 in to kick slice 0 out is 34 cycles, for every
-bucket, against the limit of 40. It was 33 in releases 1.0 to 1.3, before the
-port registers. The east framing outputs are the input framing delayed by the
-same 34 cycles. The six spare cycles are kept as a reserve for a stage that
-placed timing may demand.
+The latency from slice 0 in to kick slice 0 out is 34 cycles for every
+bucket, against the limit of 40. That is 283 ns at 120 MHz and 255 ns at
+133 MHz. It was 33 cycles in releases 1.0 to 1.3, before the port registers.
+The east framing outputs are the input framing delayed by the same 34 cycles.
+The six spare cycles are kept as a reserve for a stage that placed timing may
+demand. The 133 MHz grade keeps 34 cycles. Its timing fixes are the field
+registers of `Bucket tag`_, which load ahead of their use and add no stage.
 
 Every schedule of the block (basis reads, table-write decisions, history reads
 and writes, MAC issues, bank commits, the sets in use and the buckets in
@@ -230,29 +237,73 @@ the turn slot (turn number modulo 8), the basis set, the configuration bank,
 the history credit, and the filled, valid-turn and turn-marker bits. It moves
 from ``tag0`` to ``tag1`` at edge 17 and to ``tag2`` at edge 33. The tag
 travels with the bucket's data, and every stage takes its history slot, set,
-taps, gains and shifts from the tag, never from a live counter or register.
+taps, gains and shifts from the tag, directly or through the field registers
+below, never from a live counter or register.
 Bucket 63 starts at turn cycle 1008, so its history reads, MACs and kicks run
 into the next turn, which may already use another set and bank.
 
-The bank bit of ``tag1`` selects the rounding shift of the projection lanes
-and the gain of every mode, some 60 gates from the west column to the mode
-filter, and each selected shift bit then drives a whole barrel shifter. As one
-register in release 1.0 it reached them through six repeaters, the worst setup
-class of that layout (+0.343 ns at the slow corner). The bit is therefore held
-in registers of its own, all loaded exactly like ``tag1``:
+The bank bit of ``tag1`` is held in ``tag1_bank``, a register of its own,
+for the tag pipeline and the history requests. The bank of a bucket is known
+from its tag long before the arithmetic uses it, so every field that the bank
+selects for the arithmetic is taken out of the bank into a register ahead of
+its use. No bank bit then drives a bank multiplexer into a shifter or a
+multiplier:
 
-* ``tag1_bank`` for the tag pipeline and the history requests
-* one ``tag1_bank_rounding`` per mode, which selects the shift of the two
-  projection lanes of that mode (real and imaginary part)
-* one ``tag1_bank_gain`` per mode
+=====================  =================  ====  ======================  ===================================  ===============================
+Register               Unit               Bits  Loaded at               Value                                Assertion
+=====================  =================  ====  ======================  ===================================  ===============================
+``rounding_shift[m]``  ``u_projection``   4     edge 17 (``tag_load``)  PROJ_SHIFT of the bank of ``tag0``   ``rounding_shift_follows_bank``
+``filter_gain``        ``u_mode_filter``  12    edge 24 + *m*           GAIN of mode *m*, bank of ``tag1``   ``filter_gain_follows_bank``
+``kick_shift``         ``u_resynthesis``  4     edge 33 (``tag_load``)  RESYN_SHIFT of the bank of ``tag1``  ``kick_shift_follows_bank``
+=====================  =================  ====  ======================  ===================================  ===============================
 
-With three modes that makes 7 registers. A copy per lane would make 10. The
-copies were made per mode in release 1.4, when the three more core flops
-(2,480) would have needed a core chain of 414, one longer than that split
-allowed (see `Scan chains`_). Synthesis would merge
-registers with the same D, clock and reset, so it keeps these by name
-(``keep_registers`` in the flow settings), counts them in ``copies.rpt`` and
-stops unless every one of them survives.
+``rounding_shift`` has one copy per mode for that mode's two projection lanes
+(real and imaginary part), so that each copy can be placed by its own lanes.
+The amplitude register rounds with it at edge 21. ``filter_gain`` loads with
+the filtered amplitude of its mode, and the gain product takes it one edge
+later, at 25 + *m*. The kick rounding and the clip compare take ``kick_shift``
+for all 16 kick slices of the bucket. A field cannot change while it is used,
+because a bank is in use from the ``tag_load`` that forms its bucket's tag
+until the bucket leaves ``tag2``, and no commit is written into a bank in use
+(see `Configuration banks`_). Each assertion holds its register to the bank
+field that it replaces whenever the register is in use.
+
+The copies of ``rounding_shift`` share D, clock and reset, so synthesis would
+merge them. It keeps them and ``tag1_bank`` by name (``keep_registers`` in
+the flow settings), counts them in ``copies.rpt`` and stops unless every one
+of them survives. Releases 1.4 to 1.6 held copies of the bank bit itself
+instead, ``tag1_bank_rounding`` and ``tag1_bank_gain`` (one of each per mode),
+and selected the shift and the gain from them inside the units. Taken
+0.833 ns shorter, route-10's worst setup classes start at those copies, at
+the bank's projection shift or at ``filter_mode`` and pass a bank multiplexer
+into arithmetic, and at 7.5 ns they fall below zero. Release 1.7 therefore
+replaces the copies with the registers above.
+
+The clear of the projection accumulators is a register too,
+``accumulate_clear`` in ``u_projection``. It loads from the next slot position
+and so equals ``slot_position`` = 3 at every edge (assertion
+``clear_at_position_3``), and it reaches the 28-bit accumulators of every lane
+with no compare in front of it.
+
+At the slow corner with the flow's extraction (``scripts/grade_timing.tcl``),
+the classes that start at these fields or at the clear have this setup slack,
+on route-10 with the copies (run grade-133-01) and on route-11 with the
+registers, in ns:
+
+==========================  ================  ================  ==================
+Class                       route-10, 7.5 ns  route-11, 7.5 ns  route-11, 8.333 ns
+==========================  ================  ================  ==================
+mode filter operands        -0.409            +0.403            +1.236
+amplitude register          -0.115            +0.566            +1.399
+gain registers              -0.161            +0.730            +1.563
+projection lane accumulate  -0.012            +0.959            +1.792
+kick data                   +0.078            +0.753            +1.586
+==========================  ================  ================  ==================
+
+On route-11 the operands are set by the history read into them, +0.403 ns
+from ``u_history_a`` at 7.5 ns (see `Clock-skew schedule`_), and the paths
+from the field registers start at +0.566 ns (``rounding_shift``) and
++0.730 ns (``filter_gain``).
 
 The framing check compares each slice in the second stage with ``tag0``, one
 edge behind the tag, so the filled bit formed from slice 0 is final only when
@@ -384,22 +435,59 @@ inputs to the east macros.
 Clocks
 ------
 
-========== ======== ========================= ==================================================
-Clock      Period   Source                    Domain
-========== ======== ========================= ==================================================
-clk_core   8.333 ns chip clock block          datapath, table writer, core side of the crossings
-clk_ring   50 ns    configuration controller  ring node, ring bank, table staging
-clk_scan   40 ns    tester                    both domains in test
-========== ======== ========================= ==================================================
+========== ======== ======== ========================= ==================================================
+Clock      120 MHz  133 MHz  Source                    Domain
+========== ======== ======== ========================= ==================================================
+clk_core   8.333 ns 7.5 ns   chip clock block          datapath, table writer, core side of the crossings
+clk_ring   50 ns    50 ns    configuration controller  ring node, ring bank, table staging
+clk_scan   40 ns    40 ns    tester                    both domains in test
+========== ======== ======== ========================= ==================================================
 
-``clk_core`` is 16 times the 7.5 MHz bunch frequency and synchronous with both
-neighbours. ``clk_ring`` is asynchronous to it. A ``clock_mux`` in each domain
-selects ``clk_scan`` while ``scan_mode`` is high. Clock gates are
+``clk_core`` is 16 times the bunch frequency, 7.5 MHz at 120 MHz and 8.33 MHz
+at 133 MHz, and synchronous with both neighbours. ``clk_ring`` is
+asynchronous to it, and a ``clk_ring`` cycle is 6 ``clk_core`` cycles at
+120 MHz and 6.67 at 133 MHz. A ``clock_mux`` in each domain selects
+``clk_scan`` while ``scan_mode`` is high. Clock gates are
 ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable on
 ``scan_en``, so that every gate is transparent in shift. There is one per
 projection lane, off in empty slots, one per ring register group, on for a
 write to the group, and the nine gates of the rarely loaded core registers
 (see `Clock gating`_).
+
+Grades
+~~~~~~
+
+``launeddas_wbd`` is built once, with ``clk_core`` at 7.5 ns
+(``core_period_ns`` in the flow settings), and that one database is signed off
+at two grades:
+
+=======  ========  ==================================  =========================================  ====================================
+Grade    clk_core  Sign-off configuration              Limits                                     Design file
+=======  ========  ==================================  =========================================  ====================================
+120 MHz  8.333 ns  ``signoff/launeddas_wbd.toml``      ``signoff/launeddas_wbd.limits.toml``      ``design.json``
+133 MHz  7.5 ns    ``signoff/launeddas_wbd_133.toml``  ``signoff/launeddas_wbd_133.limits.toml``  ``designs/launeddas_wbd_133.json``
+=======  ========  ==================================  =========================================  ====================================
+
+Each configuration gives ``constraints/func.sdc`` the period of its grade
+through ``CORE_PERIOD_NS`` in its ``func`` mode, and the flow sets it from
+its settings. Shift and scan capture run on ``clk_scan`` at both grades. The
+testbench runs at the ``clk_core`` period of each design file.
+
+The grade changes no function. Both grades have the same:
+
+* function, register map and IDENT (0x4C23), so a host cannot tell the grades
+  apart over the ring
+* latency of 34 cycles
+* ports, pin order and pin positions, die (2077.92 x 1038.96 um), macro
+  origins and power grid
+* ``clk_ring`` (50 ns) and ``clk_scan`` (40 ns)
+* setup and hold uncertainties and port budgets in ns (see `Timing budgets`_)
+* insertion, skew, offset, hold-buffer and IR-drop limits
+
+The port budgets are not scaled with the period, because the neighbours'
+clock-to-output and wire delays do not shrink with the clock. The figures that
+follow from the ``clk_core`` period are given for both grades where they are
+derived. The derivative ``launeddas_wbd_m4`` has the 120 MHz grade only.
 
 Crossings
 ~~~~~~~~~
@@ -412,7 +500,47 @@ enable. In the core that enable opens the clock gates of the bank registers or
 of the table word, so the payload is taken at the same edge as it would be by
 a multiplexer, and the crossing scheme is the same. Each domain also sees the
 other's in-reset flag through ``sync_2ff``. Every crossing path is bounded by
-``set_max_delay`` 8.0 ns, below one ``clk_core`` period, with hold cut.
+``set_max_delay`` with hold cut. The bound is the ``clk_core`` period less its
+0.25 ns setup uncertainty, rounded down to 0.1 ns (``core_bound`` in the
+functional constraints), which gives 8.0 ns at 120 MHz and 7.2 ns at 133 MHz.
+It must stay under one ``clk_core`` period. The core holds a captured bank or
+table word for four edges before it lands or offers it, and the fourth edge
+covers the path of the ring's in-reset flag only while that path is shorter
+than a period (interface notes, Configuration banks). The database is built
+with 7.2 ns, so it meets the bound of either grade.
+
+Counted from the ``clk_ring`` edge that starts a handshake (for the status
+word, the edge that took the previous word), with every crossing path at its
+bound, each handshake takes these steps:
+
+===========  ======================================  ===============  ===============  =============================================
+Handshake    ``clk_core`` edges                      Last core edge,  Last core edge,  Ring side
+                                                     120 MHz          133 MHz
+===========  ======================================  ===============  ===============  =============================================
+bank         8: two synchronizer stages, arm,        58.3 to 74.7 ns  52.5 to 67.2 ns  COMMIT_BUSY falls at the fifth ``clk_ring``
+             capture, four of hold, the last with                                      edge
+             the acknowledge (more while the free
+             bank is in use)
+table word   8: two synchronizer stages, word        58.3 to 74.7 ns  52.5 to 67.2 ns  TABLE_BUSY falls with the outcome at the
+             taken, four of hold, then decision                                        sixth ``clk_ring`` edge
+             and acknowledge (more while the pair
+             reads)
+status word  3: two synchronizer stages for the      16.7 to 33.0 ns  15.0 to 29.7 ns  next word taken at the third ``clk_ring``
+             acknowledge, then the next word                                           edge
+===========  ======================================  ===============  ===============  =============================================
+
+The last core edge comes more than seven ``clk_core`` cycles and at most one
+bound and eight cycles after the starting edge (status word: more than two,
+at most one bound and three). The acknowledge of a bank or table word
+therefore reaches the ring between 58.3 and 82.7 ns after the starting edge
+at 120 MHz, and between 52.5 and 74.4 ns at 133 MHz. At both grades it falls
+between the first and second ``clk_ring`` edges, whatever the phase of the
+two clocks, and the first synchronizer stage takes it at the second. A status
+word reaches the ring at most 41.0 ns (120 MHz) or 36.9 ns (133 MHz) after
+the edge that took the previous word, 9.0 ns or 13.1 ns before the next edge,
+so words are taken exactly three ``clk_ring`` cycles apart. The ring side
+therefore counts the same edges at a ratio of 6.67 as at 6, and the STATUS
+bound of the interface notes holds at both grades.
 
 Resets
 ~~~~~~
@@ -433,10 +561,18 @@ marker.
 
 The ring node sees the core's in-reset flag through two ``clk_ring`` stages, so
 ``rst_core_n`` must stay low for at least three ``clk_ring`` edges. We set its
-minimum at four ``clk_ring`` cycles (200 ns, 24 ``clk_core`` cycles), which
-also covers the core's own two-stage release. ``rst_ring_n`` needs two
-``clk_ring`` edges to clear the output registers and three ``clk_core`` edges
-for the core to see it; its minimum is also four ``clk_ring`` cycles (200 ns).
+minimum at four ``clk_ring`` cycles (200 ns), which is 24 ``clk_core`` cycles
+at 120 MHz and 26.7 at 133 MHz and so also covers the core's own two-stage
+release at either grade. ``rst_ring_n`` needs two ``clk_ring`` edges to clear
+the output registers and three ``clk_core`` edges (25 ns at 120 MHz, 22.5 ns
+at 133 MHz) for the core to see it. Its minimum is also four ``clk_ring``
+cycles (200 ns). Both minimums are set by the ring clock, so the grade leaves
+them as they are.
+
+The route from each reset pin has no clocked budget. It is bounded by
+``core_bound`` like the crossings (8.0 ns at 120 MHz, 7.2 ns at 133 MHz),
+under one ``clk_core`` period, with hold cut, since an asynchronous assertion
+has no capturing edge to hold against.
 
 Modes
 ~~~~~
@@ -461,29 +597,30 @@ after reset, since it drives ``scan_out`` in functional use as well.
 
 One shift load takes as many ``clk_scan`` cycles as the longest chain, so we
 pick the split of the eight chains that makes it shortest. The synthesized
-netlist has 2,479 scan flops on ``clk_core`` and 535 on ``clk_ring``, 3,014 in
-all (``domain_scan_flops`` in the flow settings). The core count was 2,477 in
-release 1.4, when the ``read_q`` registers of the ``_b`` basis wrappers had
-the same D as those of the ``_a`` wrappers and synthesis merged each pair. With
-three modes the ``_b`` read enable also needs an even slice, so the two
-registers now stand on their own. The counts give the splits in the table. Six
-core chains (ports 0 to 5) and two ring chains (ports 6 and 7) still give the
-shortest load, 414 x 40 ns = 16.56 us, and no chain may be longer than that
-split's longest, 414 flops (``max_chain_length`` in the flow settings).
+netlist of release 1.7 has 2,502 scan flops on ``clk_core`` and 535 on
+``clk_ring``, 3,037 in all (``domain_scan_flops`` in the flow settings). The
+core count was 2,479 in releases 1.5 and 1.6. The field registers of `Bucket
+tag`_ add 29 flops (12 of ``rounding_shift``, 12 of ``filter_gain``, 4 of
+``kick_shift`` and ``accumulate_clear``) and the six bank-bit copies are
+gone. The counts give the splits in the table. Six core chains (ports 0 to 5)
+and two ring chains (ports 6 and 7) still give the shortest load,
+417 x 40 ns = 16.68 us, and no chain may be longer than that split's longest,
+417 flops (``max_chain_length`` in the flow settings). The load time is set
+by ``clk_scan`` and does not depend on the grade.
 
 =========== =========== ============= ============ ==================
 Core chains Ring chains Longest core  Longest ring One load at 25 MHz
 =========== =========== ============= ============ ==================
-7           1           355           535          21.4 us
-6           2           414           268          16.56 us
-5           3           496           179          19.8 us
+7           1           358           535          21.4 us
+6           2           417           268          16.68 us
+5           3           501           179          20.04 us
 =========== =========== ============= ============ ==================
 
 Chains must be balanced within 10% inside each domain. The domains differ by
 design, so a ring chain is shorter than a core chain. The flops behind one
 clock gate are not split between chains, so the chains of one domain can
-differ by a few flops. The stitch report of run route-10 gives five core
-chains of 413 flops and one of 414, and ring chains of 267 and 268.
+differ by a few flops. The stitch report of run route-11 gives six core
+chains of 417 flops and ring chains of 265 and 270.
 
 Spare flops (see `Spare cells`_) have the scan flop's master but belong to no
 chain. TABLE_LANDED (``table_landed_flag`` in ``ring_node``) is an ordinary
@@ -506,12 +643,21 @@ every port in shift  16.0 ns    0          mean clk_scan arrival
 
 Setup uncertainty is 0.25 ns on clk_core and 1.0 ns on clk_ring and clk_scan;
 hold uncertainty is 0.05 ns. Every port is driven by ``sg13g2_buf_2`` and
-loaded with 20 fF. A slice input therefore has 8.333 - 3.3 - 0.25 = 4.78 ns
-to the port register, and a kick output 8.333 - 3.8 - 0.25 = 4.28 ns from it,
-less clock-to-output. No logic stands between a ``slice_*`` pin and its port
-register, so that budget holds a wire and the flop's setup, and about 4.54 ns
-remain once the 5% derate at both ends of the clock tree (about 0.24 ns) is
-taken off.
+loaded with 20 fF. The budgets are the same at both grades, so the windows
+that they leave at the port registers shrink with the period:
+
+==================================  ============================  ==========================
+Window                              120 MHz                       133 MHz
+==================================  ============================  ==========================
+slice input to its port register    8.333 - 3.3 - 0.25 = 4.78 ns  7.5 - 3.3 - 0.25 = 3.95 ns
+the same, less 0.24 ns of derate    4.54 ns                       3.71 ns
+kick output from its port register  8.333 - 3.8 - 0.25 = 4.28 ns  7.5 - 3.8 - 0.25 = 3.45 ns
+==================================  ============================  ==========================
+
+No logic stands between a ``slice_*`` pin and its port register, so the slice
+window holds a wire and the flop's setup, less the 5% derate at both ends of
+the clock tree (about 0.24 ns). The kick window holds the port register's
+clock-to-output and a wire.
 
 Clock-skew schedule
 -------------------
@@ -534,14 +680,29 @@ sinks included), and registers that are directly connected or neighbours on a
 scan chain stay within 0.3 ns of each other.
 
 At the slow corner the history macro clock is 1.20 ns early, so its data is
-out 6.48 ns later, 5.28 ns after the mean register edge. That leaves 8.333 - 0.25 - 5.28 = 2.8 ns
-for the multiplexer, 400 um of route and setup. The basis read leaves
-8.333 - 0.25 - (5.32 - 0.80) = 3.56 ns. The early macro clock also relieves the
-macros' input hold (0.91 ns on A_ADDR, up to 1.06 ns on A_DIN at a 0.15 ns
-slew): an address register launching at the mean arrival plus 0.4 ns
-clock-to-output meets the A_ADDR hold of the basis macros by about 0.3 ns.
-A_DIN of the basis macros can still miss hold by up to 0.2 ns, so the table
-data registers are placed away from the macros.
+out 6.48 ns later, 5.28 ns after the mean register edge. That leaves
+8.333 - 0.25 - 5.28 = 2.8 ns at 120 MHz and 7.5 - 0.25 - 5.28 = 1.97 ns at
+133 MHz for the multiplexer, 400 um of route and setup. The basis read
+leaves 8.333 - 0.25 - (5.32 - 0.80) = 3.56 ns at 120 MHz and
+7.5 - 0.25 - (5.32 - 0.80) = 2.73 ns at 133 MHz for the route to the lane
+coefficient register. Route-11 at 7.5 ns (flow's extraction, slow corner)
+gives these reads +0.403 ns from ``u_history_a`` and +0.481 ns from
+``u_history_b``, and the basis reads +1.306 ns or more, so the 133 MHz grade
+keeps the offsets.
+
+A larger basis offset would help neither class of the projection lanes, since
+neither starts at the macro. The multiply from ``coefficient_q`` and
+``slice_q`` to ``product_q`` runs on one lane clock and kept +0.775 ns on
+route-10 at 7.5 ns. The class that failed there was the accumulate, whose
+clear came from a slot position compare (-0.012 ns, run grade-133-01). The
+clear is now the register ``accumulate_clear`` (see `Bucket tag`_), and on
+route-11 at 7.5 ns the multiply has +0.782 ns and the accumulate +0.959 ns.
+
+The early macro clock also relieves the macros' input hold (0.91 ns on A_ADDR,
+up to 1.06 ns on A_DIN at a 0.15 ns slew): an address register launching at
+the mean arrival plus 0.4 ns clock-to-output meets the A_ADDR hold of the
+basis macros by about 0.3 ns. A_DIN of the basis macros can still miss hold by
+up to 0.2 ns, so the table data registers are placed away from the macros.
 
 Before the tree is built the schedule is given to timing as clock latency on
 the macro clock pins, so that placed timing includes it.
@@ -557,7 +718,8 @@ and the ring-to-core payload paths would then race the late core clock. The
 ring tree is therefore delayed at its root to a mean insertion of 2.2 ns at
 the slow corner, within the same range. The two trees are then about 0.2 ns apart at the slow corner
 and 0.15 ns at the fast one, and the capture hold check is left with a few
-paths for hold repair.
+paths for hold repair. The capture check runs on ``clk_scan`` (40 ns) at both
+grades, and hold does not depend on the period, so the grade moves neither.
 
 The tree builder balances each clock gate's subtree against the register tree
 from its own estimate of the subtree. With the core gates of `Clock gating`_
@@ -577,30 +739,30 @@ Two steps of the clock tree stage correct this:
   added about 0.26 ns each, a step too coarse for the mean to stop near the
   insertion that the macro branches need.
 
-With both steps the trial reached the ``clk_core`` registers between 2.308 and
-2.589 ns at the slow corner (skew 0.281 ns, local skew at most 0.241 ns), with
-every offset within 21 ps of plan. These figures are from the clock-tree stage
-with placement parasitics (``runs/route_10.rst``). In run route-10, routed and
-extracted, the registers are reached between 2.334 and
-2.630 ns, with 0.297 ns slow, 0.118 ns fast of skew and 0.276 ns of local skew.
+In release 1.5, with both steps, the trial reached the ``clk_core`` registers
+between 2.308 and 2.589 ns at the slow corner (skew 0.281 ns, local skew at
+most 0.241 ns), with every offset within 21 ps of plan. These figures were
+from the clock-tree stage with placement parasitics (``runs/route_10.rst``).
+In run route-11, routed and extracted, the ``clk_core`` registers are reached
+between 2.344 and 2.621 ns at the slow corner, with 0.277 ns slow and
+0.111 ns fast of skew and 0.201 ns of local skew.
 
-Measured with extracted parasitics (``make clock-report-final``) on route-08,
-the layout of release 1.4, and on route-10, the layout of release 1.5, as the
-mean arrival at each group's macro clock pins less the mean arrival at the
-``clk_core`` registers:
+Measured with extracted parasitics (``make clock-report-final``) on route-10,
+the layout of releases 1.5 and 1.6, and on route-11, the layout of release
+1.7, as the mean arrival at each group's macro clock pins less the mean
+arrival at the ``clk_core`` registers:
 
 =============== ========= ======== ======== ========= ======== ========
-Group           Plan slow route-08 route-10 Plan fast route-08 route-10
+Group           Plan slow route-10 route-11 Plan fast route-10 route-11
 =============== ========= ======== ======== ========= ======== ========
-``basis_ram``   -0.800    -0.765   -0.815   -0.350    -0.309   -0.331
-``history_ram`` -1.200    -1.270   -1.180   -0.520    -0.519   -0.482
+``basis_ram``   -0.800    -0.815   -0.791   -0.350    -0.331   -0.320
+``history_ram`` -1.200    -1.180   -1.181   -0.520    -0.482   -0.483
 =============== ========= ======== ======== ========= ======== ========
 
-In route-08 every offset is within 70 ps of plan, and in route-10 within
-38 ps. The hold repair that the schedule and the two trees leave
-took 81 buffers and delay cells in route-08, 617 um2 or 0.11% of the cell area
-(``make area-report``), and 0.81% (619 cells, 4,514 um2) in route-10, against the limit of
-8%.
+In route-10 every offset was within 38 ps of plan, and in route-11 it is
+within 37 ps. The hold repair that the schedule and the two trees leave took
+619 cells and 4,514 um2 in route-10, 0.81% of the cell area, and in route-11
+768 cells and 5,596 um2, 0.98%, against the limit of 8%.
 
 Clock gating
 ------------
@@ -638,19 +800,20 @@ although in a workload without broken slots ``tag0`` changes only at
 ``tag_load``. Gated at ``tag_load``, a slot whose ``slice_bunch_start`` comes
 on slice 7 alone would never clear ``tag0.active``, and the broken bucket would
 be kicked. Port registers, accumulators and counters stay on the core clock as
-well. The slot-rate registers (amplitude, filter, gain, filtered amplitude and
-resynthesis operands) meet the rule but stay ungated because of the
-utilization floor below.
+well. The slot-rate registers (amplitude, filter, gain, filtered amplitude
+with ``filter_gain``, and resynthesis operands) meet the rule but stay
+ungated because of the utilization floor below.
 
-``tag1`` with its bank-bit copies and ``tag2`` meet the rule too (they load at
-``tag_load``, once per 16-cycle slot) and were gated in the trial layout
-route-09, but they stay on the core clock. A gate puts its whole group on one
-clock net, and placement then pulls the group together beside the gate. The
-bank-bit copies exist to sit apart, each near its own lanes or gain, and
-``tag2.bank`` drives the kick rounding at the east edge. In route-09
-``tag2.bank`` to ``kick_data`` fell to -0.064 ns at sign-off and
+``tag1`` and ``tag2`` meet the rule too (they load at ``tag_load``, once per
+16-cycle slot). They were gated with the bank-bit copies of that release in
+the trial layout route-09, but they stay on the core clock. A gate puts its
+whole group on one clock net, and placement then pulls the group together
+beside the gate. In route-09 ``tag2.bank``, which then drove the kick rounding
+at the east edge, fell to -0.064 ns at sign-off to ``kick_data``, and
 ``tag1_bank_rounding`` to the mode filter operands to +0.424 ns, for 0.22 mW
-of saving (power-01).
+of saving (power-01). The ``rounding_shift`` copies also load at ``tag_load``
+and stay on the core clock for the same reason, since each copy must sit by
+its own lanes. ``kick_shift`` has four flops, under the rule's eight.
 
 A bank feeds the projection lanes in the west, the mode filter in the middle
 and the resynthesis lanes in the east. A single gate per bank would drive
@@ -659,12 +822,16 @@ the slow corner (2.482 ns of 2.7 ns). Each bank therefore has one gate per
 destination unit, placed with that unit's flops.
 
 A gate's latch is clocked earlier than its flops by the gate's share of the
-insertion, so its enable has less than a full period. Every enable here is a
-few gates from registers, so the latch's setup at the slow corner is not at
-risk. The bank registers take the ring bank, which the commit handshake holds
-for the capture edge whether the bank is gated or not, so gating moves no
-capture edge and the crossing stays as the sign-off configuration gives it
-(targets ``u_config_sync.g_bank[*]``).
+insertion, so its enable has less than a full period (under 8.333 ns at
+120 MHz and under 7.5 ns at 133 MHz). Every enable here is a few gates from
+registers. In route-10 the worst enable (``g_bank[0].u_mode_gate``) had
++4.820 ns at 8.333 ns. Route-11 was not timed by gate enable at 7.5 ns, and
+its enables are among the endpoints of sign-off's setup check, which passes
+at 133 MHz. The bank registers
+take the ring bank, which the commit handshake holds for the capture edge
+whether the bank is gated or not, so gating moves no capture edge and the
+crossing stays as the sign-off configuration gives it (targets
+``u_config_sync.g_bank[*]``).
 
 Utilization floor
 ~~~~~~~~~~~~~~~~~
@@ -733,8 +900,22 @@ The gating figures are upper bounds. They count the whole power of the flops
 and their leaf share as saved, and leave out the gates themselves, the leaves
 built under them and the tree above. The timer's target is the goal on
 ``power_mw`` in the sign-off configuration. The counted figure is checked
-against its target by ``make power-breakdown`` on the release 1.5 sign-off
-power run (``runs/route_10.rst``).
+against its target by ``make power-breakdown`` on the sign-off power run.
+
+Release 1.7 is held to the same two targets at 120 MHz, on its database built
+for 7.5 ns. At 133 MHz the power of the same workload is recorded in both
+figures with no target, and ``signoff/launeddas_wbd_133.toml`` has no goal on
+``power_mw``. The sign-off power runs of route-11 (``runs/route_11.rst``)
+give, at the typical corner:
+
+=======  ==========  ============  ============  ===============
+Grade    Timer (mW)  Counted (mW)  Target (mW)   Workload cycles
+=======  ==========  ============  ============  ===============
+120 MHz  17.362      20.297        19.90, 22.93  41,196
+133 MHz  18.838      21.872        none          44,851
+=======  ==========  ============  ============  ===============
+
+The workload is the same, and at 7.5 ns its ring steps take more core cycles.
 
 Floorplan
 ---------
@@ -756,19 +937,19 @@ centre   ``u_history_a``                  ``u_history_b``                   MAC,
 east     ``u_resyn_basis_a``              ``u_resyn_basis_b``               resynthesis lanes, adder tree, kick registers
 ======== ================================ ================================= =============================================
 
-The macro rows need 596 + 784 + 596 = 1,976 um plus two gaps of at least
-40 um, so the core must be at least 2,056 um wide. With three modes the
-scan-inserted netlist has 477,911 um2 of cells, so 52% asks for a core of
+The macro rows need 596 + 784 + 596 = 1,976 um plus two gaps of at least 40 um,
+so the core must be at least 2,056 um wide. In release 1.0 the three-mode
+scan-inserted netlist had 477,911 um2 of cells, so 52% asked for a core of
 2,037,900 um2. A 2:1 core of that area would be 2,019 um wide, too narrow for
 the macro row. The die is therefore kept exactly 2:1 (2077.92 x 1038.96 um),
 the core as wide as the macro row needs (2057.76 um, 10.08 um margins west and
 east), and the rest of the height goes into the north and south margins, which
-gives a core of 2057.76 x 990.36 um at 52.09%. Ring pins sit in the north
-gap west of ``u_history_a``, scan pins and ``clk_scan`` in the south gap west
-of ``u_history_b``, ``clk_core`` and ``rst_core_n`` at the middle of the west
-edge with the slice inputs, and the kick outputs on the east edge. The macros
-block Metal1 to Metal4, so only Metal5 crosses them, and a channel is kept free
-of cells along each pin edge for pin access.
+gives a core of 2057.76 x 990.36 um at 52.09%. Ring pins sit in the north gap
+west of ``u_history_a``, scan pins and ``clk_scan`` in the south gap west of
+``u_history_b``, ``clk_core`` and ``rst_core_n`` at the middle of the west edge
+with the slice inputs, and the kick outputs on the east edge. The macros block
+Metal1 to Metal4, so only Metal5 crosses them, and a channel is kept free of
+cells along each pin edge for pin access.
 
 This derivation fixed the floorplan of release 1.0, and from release 1.2 the
 flow takes it as numbers from the settings instead of deriving it from the
@@ -792,8 +973,9 @@ The macro origins are lower left corners. Derived again, 3,600 um2 more logic
 would give 263 rows and move the south macros, the Metal5 straps and the west
 and east pins. Starting utilization is now a result and must stay within
 52% +- 0.5%, which leaves room for about 8,400 um2 more cells than release
-1.0. Release 1.5 starts at 51.64% (see `Utilization floor`_). The pin table
-generated after the power grid stage must equal ``doc/pin_table.rst``.
+1.0. Route-11, the layout of release 1.7, starts at 52.18%, with 479,847 um2
+of scan-netlist cells (``runs/route_11.rst``). The pin table generated after
+the power grid stage must equal ``doc/pin_table.rst``.
 
 The ring pins sit in the north gap, some 390 um from the ring node, and global
 placement can leave an output port's buffer beside its register. The port then
@@ -1063,15 +1245,19 @@ Four-mode derivative
 --------------------
 
 ``launeddas_wbd_m4`` is the same design at ``MODES`` = 4, the requirements'
-planned mode count, hardened as a second flat level beside ``launeddas_wbd``,
-which stays as released in 1.5. It uses the ``_b`` basis and history macros in
-full. Every rule of the sections above holds for both levels: the function and
+planned mode count, hardened from release 1.6 as a second flat level beside
+``launeddas_wbd``. It uses the ``_b`` basis and history macros in full.
+Every rule of the sections above holds for both levels: the function and
 arithmetic, the pipeline and its latency of 34 cycles, the memories, clocks,
 crossings, resets and modes, the timing budgets, the skew schedule, clock
 gating, the floorplan method, the power grid (its assumed feed points are
 given below), the spare rule (205 um) and the chain rule. This section gives
-what four modes change, the figures derived for them and those of the routed
-block, run route-m4-02.
+what four modes change, the figures derived for them and those of its
+release 1.6 layout, run route-m4-02. Release 1.7 builds it again from the new
+RTL on the held outline, as run route-m4-03, and gives it a clock pass after
+its capture pass (see `ECO passes`_). The derivative has the 120 MHz grade
+only (``core_period_ns`` is 8.333 in its flow settings), so where the sections
+above give two grades, its figure is the 120 MHz one.
 
 At four modes the MAC unit takes a product at every one of its 16 issues per
 slot (four current-turn and twelve history MACs), so the schedule and the
@@ -1080,8 +1266,8 @@ written with whole words (see `Paired slices`_), and the history pair takes up
 to 12 reads per slot, six in each macro. Each configuration bank uses all 476
 bits, so ``g_bank[b].modes`` holds bits 475:8, 468 flops behind its gate, and
 each bank has 117 more bits in the core and in the ring than at three modes.
-The bank bit is held in nine registers, ``tag1_bank`` and four copies each of
-``tag1_bank_rounding`` and ``tag1_bank_gain``.
+``rounding_shift`` has four copies, one per mode, and ``filter_gain`` serves
+the four modes in turn (see `Bucket tag`_).
 
 Selecting the level
 ~~~~~~~~~~~~~~~~~~~
@@ -1089,8 +1275,8 @@ Selecting the level
 ``rtl/launeddas_wbd.sv`` takes its module name and the default of ``MODES``
 from the define ``LAUNEDDAS_WBD_M4``. With the define set the top module is
 ``launeddas_wbd_m4`` and ``MODES`` is 4. Without it the file reads as before,
-and the base's synthesized netlist is byte-identical to route-10's
-(``runs/route_10.md5``, run synth-m4-01). The define is set in the
+and in release 1.6 the base's synthesized netlist was byte-identical to
+route-10's (``runs/route_10.md5``, run synth-m4-01). The define is set in the
 derivative's design file ``designs/launeddas_wbd_m4.json``, among its RTL and
 its bench defines, and by ``rtl_defines`` in its flow settings. The testbench
 never overrides a parameter, so it selects the module and its case folder
@@ -1102,7 +1288,7 @@ which holds the derivative's ``MODES``, define, scan counts, outline and spare
 grid. A top file with one instance of ``launeddas_wbd`` at four modes was not
 used. Flattening would put the instance's name in front of every name that
 synthesis keeps and that the flow and the crossing table look up (the kept
-bank-bit registers, the macro instances, the clock muxes and the dense spare
+registers, the macro instances, the clock muxes and the dense spare
 modules).
 
 Size
@@ -1154,7 +1340,9 @@ then needs 2,207,238 / (2,110.56 x 3.78) = 276.7 rows, rounded to 277
 (1,047.06 um). The die is 2130.72 x 1065.36 um (2:1, 2,269,984 um2), and the
 9.15 um left north and south of the rows is rounded down to a multiple of the
 row height, 7.56 um. Starting utilization is (564,160 + 583,604) /
-(2,110.56 x 1,047.06) = 51.94%.
+(2,110.56 x 1,047.06) = 51.94%. The outline is held in release 1.7, and the
+new RTL at four modes, with 568,192 um2 of scan-netlist cells, starts at
+52.12% on it (route-m4-03).
 
 The gaps between the columns are equal, (2,110.56 - 1,977.44) / 2 = 66.56 um,
 and each column starts on the site grid. The pin edges of the north and south
@@ -1178,8 +1366,10 @@ First pin, step               west (0.36, 522.90) step 0.84 in y,
 
 The pin order, sides and layers are those of the base. The pin table
 generated after the power grid stage must equal ``doc/pin_table_m4.rst``
-(``make DESIGN=launeddas_wbd_m4 pin-table-check``). The die outline is a goal
-of the derivative's own sign-off configuration, 2,258,600 to 2,281,400 um2.
+(``make DESIGN=launeddas_wbd_m4 pin-table-check``). The die area is a goal of
+the derivative's locked limits, ``signoff/launeddas_wbd_m4.limits.toml``
+(2,258,600 to 2,281,400 um2), and its sign-off configuration keeps the goals
+on the die's width and height.
 
 Channel rows
 ~~~~~~~~~~~~
@@ -1234,21 +1424,21 @@ settings).
 Chains
 ~~~~~~
 
-The four-mode netlist has 3,106 scan flops on ``clk_core`` and 652 on
-``clk_ring``, 3,758 in all (``domain_scan_flops`` in the derivative's
-settings). The split of the eight chains is derived from the count as for the
-base:
+The four-mode netlist of release 1.7 has 3,131 scan flops on ``clk_core``
+and 652 on ``clk_ring``, 3,783 in all (``domain_scan_flops`` in the
+derivative's settings), against 3,106 and 652 in release 1.6. The split of
+the eight chains is derived from the count as for the base:
 
 =========== =========== ============= ============ ==================
 Core chains Ring chains Longest core  Longest ring One load at 25 MHz
 =========== =========== ============= ============ ==================
-7           1           444           652          26.08 us
-6           2           518           326          20.72 us
-5           3           622           218          24.88 us
+7           1           448           652          26.08 us
+6           2           522           326          20.88 us
+5           3           627           218          25.08 us
 =========== =========== ============= ============ ==================
 
 Six core chains and two ring chains still give the shortest load,
-518 x 40 ns = 20.72 us, and no chain may be longer than 518 flops
+522 x 40 ns = 20.88 us, and no chain may be longer than 522 flops
 (``max_chain_length``). The mode field of each bank, 468 flops behind one
 gate, nearly fills a chain. Stitching carries a gated group that does not fit
 the chain being filled over to open the next one, and a group that would
@@ -1285,9 +1475,9 @@ the ``clk_core`` registers are reached between 2.382 and 2.688 ns (skew
 0.305 ns). These figures rest on placement parasitics, on which the maximum
 is 12 ps under the limit.
 
-On the routed block (route-m4-02, ``make clock-report-final`` with extracted
-parasitics) the registers of each tree, gated ones included, are reached as
-follows, in ns:
+On the routed block of release 1.6 (route-m4-02, ``make clock-report-final``
+with extracted parasitics) the registers of each tree, gated ones included,
+were reached as follows, in ns:
 
 ============  ======  =====  =====  =====  =====
 Clock         Corner  Min    Mean   Max    Skew
@@ -1316,6 +1506,38 @@ Every offset is within 44 ps of plan, against 150 ps allowed. The four basis
 clock pins lie between -0.875 and -0.742 ns at the slow corner and between
 -0.351 and -0.297 ns at the fast one.
 
+Route-m4-03, on the release 1.7 netlist, needed a register mean of 2.564 ns,
+which leaves 0.136 ns of room, so the schedule is kept again. The tree was
+built to 2.607 ns at the slow corner with one delay buffer. Sign-off passed
+the database of the capture pass, but ``make clock-report-final`` failed it
+with 2.704 ns at one leaf. Every sink over 2.69 ns hung below one of three 8x fanout buffers,
+``clkbuf_5_11__f``, ``clkbuf_5_14__f`` and ``clkbuf_5_15__f``, each driving
+seven leaves over about 0.17 pF.
+
+The derivative therefore takes a clock pass after its capture pass (stage
+``eco_clock``, ``flow/eco_clock.tcl``). It takes the fanout buffer above each
+leaf of a sink within 10 ps of the limit from 8x to 16x drive, legalizes it
+with every other cell locked and routes the touched nets again. It stops if
+the latest sink stays over 2.7 ns. On route-m4-03 it resized the three
+buffers, which left 2.689 ns before routing, and rerouted 5 nets. Sign-off's
+figures moved by no more than 3 ps. The base takes no clock pass, since its
+latest register is at 2.621 ns (route-11).
+
+On the final database of route-m4-03 (``make clock-report-final``) the
+registers are reached as follows, in ns:
+
+============  ======  =====  =====  =====  =====
+Clock         Corner  Min    Mean   Max    Skew
+============  ======  =====  =====  =====  =====
+``clk_core``  slow    2.405  2.599  2.688  0.283
+``clk_core``  fast    1.002  1.081  1.118  0.116
+``clk_ring``  slow    2.126  2.200  2.260  0.134
+``clk_ring``  fast    0.863  0.887  0.906  0.043
+============  ======  =====  =====  =====  =====
+
+The basis group arrives at -0.796 ns slow and -0.322 ns fast, and the history
+group at -1.221 ns and -0.497 ns, every offset within 28 ps of plan.
+
 Power grid and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1332,36 +1554,45 @@ the base). ``scripts/power_sources.py`` writes the points into
 Sign-off configuration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff/launeddas_wbd.common.toml`` holds what both levels share: the modes,
+``signoff/launeddas_wbd.common.toml`` holds what every configuration shares:
 the macro views, the scan ports that exist only in the layout, the crossings
-with their reasons and the functional budget of ``scan_out``. Each level has
-its own configuration, ``signoff/launeddas_wbd.toml`` or
-``signoff/launeddas_wbd_m4.toml``, with its design file, its outline goals and
-its power sources, and its own limits file. The base's configuration also
-carries the power goal of release 1.5, and the derivative has no power
+with their reasons and the functional budget of ``scan_out``. Each
+configuration (``signoff/launeddas_wbd.toml``,
+``signoff/launeddas_wbd_133.toml`` and ``signoff/launeddas_wbd_m4.toml``) has
+its own limits file, design file, outline goals and power sources, and names
+its own modes, since its ``func`` mode sets ``CORE_PERIOD_NS`` for the
+constraints (8.333 ns for the base at 120 MHz and for the derivative, 7.5 ns
+for the 133 MHz grade). The base's 120 MHz configuration also carries the
+power goal of release 1.5, and the grade and the derivative have no power
 target.
 
 Routed block
 ~~~~~~~~~~~~
 
-Run route-m4-02 (commit 401cb29, ``runs/route_m4_02.rst``) is the
-derivative's layout. The cell counts and area are sign-off's, and the shares
-those of ``make area-report``, which counts the spare cells apart:
+Run route-m4-02 (commit 401cb29, ``runs/route_m4_02.rst``) was the
+derivative's layout in release 1.6, and run route-m4-03
+(``runs/route_m4_03.rst``) is its layout in release 1.7, the new RTL at four
+modes on the held outline. The cell area is sign-off's, and the utilization
+(cells and macros) and the shares of the cell area are those of ``make
+area-report``, which counts the spare cells apart. The cell counts are every
+cell of the final database. Sign-off's size check of release 1.7 sets buffers
+and ties aside and counts 34,197 cells in route-m4-03.
 
-==========================  ==================================================================
-Figure                      route-m4-02
-==========================  ==================================================================
-Placed cells                45,803, of which 912 spare cells
-Cell area                   677,820 um2, of which 11,790 um2 spare cells
-Utilization, start / final  51.94% / 56.55% (cells and macros, spares apart)
-Hold buffers                1,465 cells, 10,654 um2, 1.60% of the cell area without spares
-Spare groups                57, 1.77% of the cell area without spares
-Worst row point             (1462.6, 924.2), 186.0 um from the nearest group, against 205 um
-==========================  ==================================================================
+===========================  ===============================  ===============================
+Figure                       route-m4-02                      route-m4-03
+===========================  ===============================  ===============================
+Placed cells, spare cells    45,803, 912                      46,420, 912
+Cell area, spare cells       677,820 um2, 11,790 um2          682,331 um2, 11,790 um2
+Utilization, start / final   51.94% / 56.55%                  52.12% / 56.75%
+Hold buffers                 1,465 cells, 10,654 um2, 1.60%   1,582 cells, 11,503 um2, 1.72%
+Spare groups                 57, 1.77%                        57, 1.76%
+Worst row point (205 um)     186.0 um at (1462.6, 924.2)      186.0 um at (1462.6, 924.2)
+===========================  ===============================  ===============================
 
-Sign-off counts the spares in and gives 57.08% final utilization, and the
-clock report gives the hold share over that area, 1.57%. Both are far inside
-the 8% limit, and in route-10 hold repair took 0.81% (619 cells).
+In route-m4-02 sign-off counts the spares in and gives 57.08% final
+utilization, and the clock report gives the hold share over that area, 1.57%
+(1.69% in route-m4-03). Both are far inside the 8% limit, and in route-10
+hold repair took 0.81% (619 cells).
 
 Sign-off gives setup in ``func`` of +0.359 ns at the slow corner, +3.346 ns
 at the typical and +4.043 ns at the fast one, 16 ps above the base's bar of
@@ -1386,32 +1617,83 @@ basis reads ``proj_b`` / ``resyn_b`` / ``proj_a`` / ``resyn_a``  +2.204 / +2.124
 
 The classes that four modes bring are the history read through the four-way
 mode multiplexer, the fourth lane pair (6, 7), the four-mode sum of the
-resynthesis tree and copy 3 of each bank-bit register. None of them sets the
-worst slack. The history read loses most against the base, 0.656 ns from
-``u_history_a``. The worst class is the bank's projection shift into the mode
-filter operands, launched from flops behind the projection gate, and it is
-the class for which the derivative takes a second ECO pass.
+resynthesis tree and copy 3 of each bank-bit register. None of them set the
+worst slack in route-m4-02. The history read lost most against the base,
+0.656 ns from ``u_history_a``. The worst class was the bank's projection
+shift into the mode filter operands, launched from flops behind the
+projection gate, and it was the class for which release 1.6 gave the
+derivative a second ECO pass (below). The bank-bit copies of the table are
+gone in release 1.7 (see `Bucket tag`_).
 
-Second functional ECO pass
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+In route-m4-03 sign-off gives setup in ``func`` of +0.447 ns at the slow
+corner, +3.367 ns at the typical and +4.274 ns at the fast one, 0.104 ns above
+the bar. The worst path runs from ``rounding_shift[1]`` through
+``amplitude_first`` to ``u_mode_filter/operand_re``. The classes of
+route-m4-03 (``scripts/grade_timing.tcl`` on the final database, after the
+clock pass) against route-11's at the same period, in ns:
+
+=========================================================  ===============  ===============
+Class (slow corner, the flow's extraction, 8.333 ns)       route-11         route-m4-03
+=========================================================  ===============  ===============
+mode filter operands                                       +1.236           +0.447
+amplitude register                                         +1.399           +0.472
+kick data                                                  +1.586           +0.663
+gain registers                                             +1.563           +0.708
+projection lane accumulate                                 +1.792           +0.746
+resynthesis lanes                                          +1.550           +0.817
+history read, ``u_history_a`` / ``u_history_b``            +1.236 / +1.314  +0.906 / +0.875
+projection lane multiply (``coefficient_q``, ``slice_q``)  +1.615           +0.939
+resynthesis tree                                           +2.430           +1.424
+=========================================================  ===============  ===============
+
+Route-11 is built for 7.5 ns, and the derivative for 8.333 ns. In
+route-m4-03 the history read through the four-way mode multiplexer, the worst
+four-mode class of route-m4-02 (+0.528 ns), has +0.875 ns from
+``u_history_b``, and the worst basis read has +2.518 ns
+(``u_proj_basis_a``). The classes of the bank-bit copies are gone.
+
+ECO passes
+~~~~~~~~~~
+
+Each level repairs its routed database in passes, each from the extracted
+parasitics of the pass before:
+
+* ``eco_func`` repairs functional setup, hold and electrical limits, in one
+  pass at both levels.
+* ``eco_shift`` repairs hold in scan shift.
+* ``eco_capture`` repairs hold in scan capture. It is the base's last pass.
+* ``eco_clock`` is the derivative's clock pass (``flow/eco_clock.tcl``), which
+  strengthens the fanout buffers above its latest leaves (see `Clock tree and
+  offsets`_).
+
+The final stage starts from the last pass of the level (``FINAL_FROM`` in the
+Makefile).
 
 The first routed run, route-m4-01 (``runs/route_m4_01.rst``), had the base's
 single functional ECO pass. Routed, the flow's extraction gave -0.198 ns at
 the slow corner, and the pass reached +0.259 ns with 33 cells resized and 67
 added, under the bar. The worst class was
 ``u_config_sync/g_bank[0].projection_shift[1]`` to
-``u_mode_filter/operand_im``. Its launch leaf, behind the projection gate, is
+``u_mode_filter/operand_im``. Its launch leaf, behind the projection gate, was
 reached at 2.659 ns and its capture leaf at 2.290 ns. In the path the pass
 had added a 1x wire buffer (``wire17762``, ``sg13g2_buf_1``) driving 37 fF,
 at 0.346 ns. The pass times a buffer that it adds on a long wire before that
 wire is routed.
 
-The derivative therefore takes a second functional pass from the extraction
-of the first, with every added wire routed (``eco_func_2`` in the Makefile).
-In route-m4-02 it sized the buffer to ``sg13g2_buf_2`` (0.281 ns), which gave
-+0.375 ns by the flow's extraction after the pass and +0.359 ns on the final
-database. The base keeps its single pass, so that its final DEF stays
-route-10's.
+Release 1.6 therefore gave the derivative a second functional pass from the
+extraction of the first, with every added wire routed. In route-m4-02 it
+sized the buffer to ``sg13g2_buf_2`` (0.281 ns), which gave +0.375 ns by the
+flow's extraction after the pass and +0.359 ns on the final database.
+
+Release 1.7 takes one functional pass at both levels (ECO passes in the
+Makefile). On the release 1.7 netlist, route-m4-03 gave +0.200 ns after
+placement, and the flow's extraction gave +0.362 ns before the pass and
++0.446 ns after it with its wires routed (+0.458 ns at the end of repair,
+before routing), above the bar of +0.343 ns. A second pass from that
+extraction stopped in setup repair with RSZ-0074, on a net that the first
+pass had changed, at the global route to one of its two pins. The derivative
+therefore takes one pass like the base. Its final database, after the clock
+pass, gives +0.447 ns at sign-off (see `Routed block`_).
 
 Run route-m4-01 has no final database. It stopped in its capture pass because
 ``flow/eco.tcl`` was edited while the run was in progress, and Tcl read the
@@ -1420,7 +1702,7 @@ changed file.
 Functional ECO
 --------------
 
-The RTL is frozen as of commit 35a1a43 (release 1.5). A functional
+The RTL is frozen as of commit 45c8840 (release 1.7). A functional
 change to a signed-off release can be made as an ECO on its routed database.
 The release's RTL, constraints and flow scripts stay as they are, so that ``make
 gds`` still rebuilds the release. The ECO has a name

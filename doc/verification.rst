@@ -269,6 +269,203 @@ did route-07 (``spare_flops 45``, ``spare_clocks_on_tie 45``). The
 constraints check of each stage lets only the spare flops' tied clock pins go
 without a clock, and fails on any other flop whose clock pin is open.
 
+Release 1.7 (133 MHz grade)
+---------------------------
+
+Release 1.7 builds one database of ``launeddas_wbd`` with ``clk_core`` at
+7.5 ns and signs it off at 120 MHz and at 133 MHz (specification, Grades). The
+bench and its cases are held in the lock at release 1.6, so both grades run
+the twelve runs of `Runs`_ with the same checks, and the edges that the bench
+knows (port register 0, projection read 2, resynthesis read 30, kick 34) are
+those of release 1.6. The bench takes the ``clk_core`` period from
+``+period_ns`` (8.333 ns without it). ``clk_ring`` stays at 50 ns and
+``clk_scan`` at 40 ns at both grades.
+
+=============================  ==================================  ========  =======================================
+Level and grade                Design file                         clk_core  Bench runs
+=============================  ==================================  ========  =======================================
+``launeddas_wbd``, 120 MHz     ``design.json``                     8.333 ns  the twelve runs, no ``+period_ns``
+``launeddas_wbd``, 133 MHz     ``designs/launeddas_wbd_133.json``  7.5 ns    the twelve runs with ``+period_ns=7.5``
+``launeddas_wbd_m4``, 120 MHz  ``designs/launeddas_wbd_m4.json``   8.333 ns  the twelve runs, no ``+period_ns``
+=============================  ==================================  ========  =======================================
+
+Sign-off's bench check takes the clocks and runs of each configuration's
+design file. ``make assertions`` runs the base from both of its design files,
+each at its own ``clk_core`` period, and the derivative from its own. In CI
+the grade's bench runs in ``signoff run signoff/launeddas_wbd_133.toml --only
+lock,design,bench`` (G2), and ``make assertions`` runs from ``design.json``
+alone.
+
+At 7.5 ns a ``clk_ring`` cycle is 6.67 core cycles, so every run that leaves
+the ring clock free checks the handshakes at the grade's ratio. With the RTL
+of commit 45c8840 and its assertions (``scripts/assertions.sh``) all twelve
+runs passed at 120 MHz, at 7.5 ns and at four modes. At 7.5 ns they took
+these ``clk_core`` cycles, 1,430,589 in all. The ring steps keep their length
+in ns, so they take more core cycles than at 120 MHz, where
+``test=workload`` takes 41,196.
+
+==========================  ==============
+Run                         Cycles, 7.5 ns
+==========================  ==============
+``test=workload``           44,851
+``test=boundary``           150,618
+``test=credit``             48,931
+``test=framing``            44,111
+``test=resets_core``        336,608
+``test=resets_ring``        96,127
+``test=resets_both``        61,061
+``test=sweep_commit``       208,953
+``test=sweep_table``        215,970
+``test=dropped_commits``    76,865
+``test=tables``             112,311
+``test=ring``               34,183
+==========================  ==============
+
+Runs on the locked ring clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lock_ring_clock`` in ``tb/launeddas_wbd_tb_tests.svh`` sets the ring period
+to six core periods, with the ring edges a quarter or three quarters of a core
+period off the core edges, and the ring clock then stays locked to the end of
+the run. At 7.5 ns that is a 45 ns ring (22.2 MHz, above its 20 MHz) at ratio
+6, so these parts never meet the drifting phase of the 6.67 ratio. They are
+not run at the grade's ratio in this release (G3):
+
+* ``test=resets_core`` from the lock on: ``clip_event_sweep`` (KICK_CLIPPED
+  at the eighth edge and once, over the 18 phases, with a clear in the setting
+  edge), ``input_event_edges`` (TURN_MARKER_ERROR and SLOT_FRAMING_ERROR at
+  the KICK_CLIPPED edge, with the pass on a ring clock delayed by one core
+  period), ``clip_core_reset_sweep`` (core resets 0 to 90 core cycles after a
+  clip event) and ``kick_enabled_join_sweep``.
+* ``test=ring`` from the lock on: ``table_landed_tests`` (the edge at which
+  TABLE_BUSY falls, TABLE_LANDED and the clears around it, IDENT after STATUS)
+  and the commit that ends the run.
+
+The table-landed checks are in ``test=ring``, not in ``test=tables``, which
+never locks the ring clock. Every other part of these two runs, and the other
+ten runs, keep the ring clock free at 50 ns.
+
+The status event sweep of ``test=resets_core`` runs before the lock, so at the
+grade's ratio. Its misplaced marker moves one count later in each of its 36
+turns, so that at 120 MHz the markers meet all 18 ``clk_core`` phases of the
+status words (a turn and one count, 1,025 cycles, is 17 modulo 18). At 7.5 ns
+the words are 20 core cycles apart and 1,025 is 5 modulo 20, so the 18 markers
+read at the bound meet only 4 of the 20 phases, and the 18 cleared ones the
+same 4. We found this by reading the bench and did not measure it. The bound
+at 7.5 ns therefore rests on the derivation of the specification (Crossings)
+more than on the sweep.
+
+Field registers
+~~~~~~~~~~~~~~~
+
+The bank-bit copies ``tag1_bank_rounding`` and ``tag1_bank_gain`` are gone,
+and with them the assertion ``bank_copies_follow_tag1``. Four assertions hold
+the registers that replace them (specification, Bucket tag):
+
+===============================  ===================  ==========================================================
+Assertion                        File                 Holds at every edge
+===============================  ===================  ==========================================================
+``rounding_shift_follows_bank``  ``projection.sv``    with ``tag1`` active, every copy of ``rounding_shift`` is
+                                                      PROJ_SHIFT of ``tag1``'s bank
+``clear_at_position_3``          ``projection.sv``    ``accumulate_clear`` equals ``slot_position`` = 3
+``filter_gain_follows_bank``     ``mode_filter.sv``   with ``filter_valid``, ``filter_gain`` is the GAIN of
+                                                      ``filter_mode`` in ``tag1``'s bank
+``kick_shift_follows_bank``      ``resynthesis.sv``   with ``tag2`` active, ``kick_shift`` is RESYN_SHIFT of
+                                                      ``tag2``'s bank
+===============================  ===================  ==========================================================
+
+The RTL now has 15 labels, so ``make assertions`` requires 15 at the base and
+13 at four modes, where the two paired-slice labels are switched off.
+
+``make assertions`` on the release 1.7 RTL, from ``design.json`` and from
+``designs/launeddas_wbd_133.json``, built the same model at both grades:
+
+=============================  ============================  =======================
+Level and grade                Built model                   Runs
+=============================  ============================  =======================
+``launeddas_wbd``, 120 MHz     21 assertions from 15 labels  12 of 12 pass
+``launeddas_wbd``, 133 MHz     21 assertions from 15 labels  12 of 12 pass at 7.5 ns
+``launeddas_wbd_m4``, 120 MHz  19 assertions from 13 labels  12 of 12 pass
+=============================  ============================  =======================
+
+Each assertion must fail on a copy of the RTL that takes its register's value
+from the wrong bucket or loads it at the wrong edge. The copies were run with
+``scripts/assertions.sh`` and ``ASSERTIONS_RTL`` on the held bench at
+120 MHz, from a design file that lists three of the twelve runs
+(``test=workload``, ``test=sweep_commit`` with seed 4 and ``test=tables``
+with seed 6):
+
+==============================================================  ===============================  =============================
+Copy                                                            Must fail on                     Result
+==============================================================  ===============================  =============================
+``rounding_shift`` loaded at every edge from ``tag0``'s bank    ``rounding_shift_follows_bank``  ``test=tables`` fails on that
+                                                                                                 label, the other two pass
+``accumulate_clear`` from ``slot_position`` = 3, one edge late  ``clear_at_position_3``          all three fail on that label
+``filter_gain`` with ``tag0``'s bank instead of ``tag1``'s      ``filter_gain_follows_bank``     all three fail on that label
+``kick_shift`` from ``tag2``'s bank (the bucket leaving)        ``kick_shift_follows_bank``      all three fail on that label
+==============================================================  ===============================  =============================
+
+Of the three runs only ``test=tables`` catches the copy of
+``rounding_shift``. The other nine runs of the bench were not tried on the
+copies.
+
+Coverage, mutants and the held bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In CI coverage and mutants run at 120 MHz from ``design.json``, as in release
+1.6, and those of the derivative from its own design file. The grade's
+configuration takes only lock, design and bench there. In ``make signoff`` the
+grade's whole run takes every check of its configuration at 7.5 ns, gate
+simulation, coverage and mutants among them, beside the run at 120 MHz.
+
+The sign-off runs of route-11 with ``signoff/launeddas_wbd.toml`` and
+``signoff/launeddas_wbd_133.toml``, and of route-m4-03 with
+``signoff/launeddas_wbd_m4.toml``, gave:
+
+==============================================  ==========================  ==========================  ==========================
+Check                                           ``launeddas_wbd``, 120 MHz  ``launeddas_wbd``, 133 MHz  ``launeddas_wbd_m4``
+==============================================  ==========================  ==========================  ==========================
+bench, 12 runs on the RTL                       17 of 17 items              17 of 17 items              17 of 17 items
+gate simulation, synthesized and final netlist  24 of 24 runs               24 of 24 runs               24 of 24 runs
+coverage, lines / branches                      98.36% / 98.08%             98.36% / 98.08%             98.36% / 97.75%
+mutants, all / control                          29 of 30 (survivor 13),     29 of 30 (survivor 13),     29 of 30 (survivor 13),
+                                                20 of 20                    20 of 20                    20 of 20
+==============================================  ==========================  ==========================  ==========================
+
+Coverage is 721 of 733 lines at both levels, and 306 of 312 branches at both
+grades and 304 of 311 at four modes. Every project check
+passed on the final database of route-m4-03, after its clock pass (``make -k``
+of the own checks with ``DESIGN=launeddas_wbd_m4``).
+
+The bench is held, so no test was added for the field registers and every
+weakness under `Known weaknesses`_ stays listed, the copy with KICK_ENABLED
+one ``clk_core`` edge early among them. No run failed at 7.5 ns, so no
+assumption of the held bench needed a row in ``tb/pending``. When the bench
+reopens it takes a ratio-6.67 form of the locked sweeps, and the status event
+sweep needs a marker step that meets every phase of the status words at
+7.5 ns.
+
+Release 1.7 review findings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each finding of the review of the release 1.7 plan has its check:
+
+========  ===============================================================  ======================================================
+Finding   Check                                                            Result
+========  ===============================================================  ======================================================
+G1        run grade-133-01, route-10 timed by class at 8.333 and 7.5 ns,   route-10: lane multiply +1.608 / +0.775 ns, accumulate
+          and the class table of route-11 at both grades                   +0.821 / -0.012 ns. Route-11: lane multiply +1.615 /
+                                                                           +0.782 ns, accumulate +1.792 / +0.959 ns
+G2        ``.ci/run`` in a clean clone with an empty ``HOME``              passed at commit 9778e35 on 4 CPUs in 15.4 minutes
+                                                                           (926 s), with 17 of 17 bench items at 7.5 ns
+G3        the list above, and the bench items of the grade's sign-off run  17 of 17 items on route-11, the twelve runs at 7.5 ns.
+                                                                           ``test=resets_core`` and ``test=ring`` log "ring clock
+                                                                           locked to 45.000 ns"
+die area  ``signoff lock``, and the sign-off run of route-m4-03 with the   lock passed in every sign-off run. Route-m4-03:
+          goal on ``die_area_um2`` from the derivative's locked limits     SIGNOFF PASS, ``die_area_um2`` 2.27e+06 within
+                                                                           2,258,600 to 2,281,400 um2
+========  ===============================================================  ======================================================
+
 Release 1.6 (four-mode derivative)
 ----------------------------------
 
@@ -843,7 +1040,10 @@ with 2.776 ns of insertion on its late registers. On route-06's final
 database the report now fails (``CLOCK FAIL: clk_core slow insertion 2.776 ns
 over 2.7 ns``), and on route-05's it passes. On route-07's it passes with
 2.677 ns of insertion at most, 0.379 ns of skew and 0.289 ns of local skew,
-all at the slow corner. The area report's checks of the spare cells are given under `Spare cells`_.
+all at the slow corner. Route-m4-03 passed sign-off before the derivative's
+clock pass, and the report failed it (``CLOCK FAIL: clk_core slow insertion
+2.704 ns over 2.7 ns``). After the pass it gives 2.688 ns (specification,
+Four-mode derivative). The area report's checks of the spare cells are given under `Spare cells`_.
 
 For an ECO that uses spares, ``AREA_USED_SPARES`` names its list of used
 spares (one line each, the instance and the input pins that the edit
@@ -1003,6 +1203,10 @@ Known weaknesses
   earlier word from the one the bit must join. A read two ring edges before
   the earliest word's sticky edge was tried in a scratch bench and did not
   catch that copy either, so it was not kept.
+* At 7.5 ns the parts of ``test=resets_core`` and ``test=ring`` that follow
+  ``lock_ring_clock`` run the ring at 45 ns and at ratio 6, not at the grade's
+  6.67, and the status event sweep meets only 4 of the 20 phases of the status
+  words (`Release 1.7 (133 MHz grade)`_). The bench is held for release 1.7.
 * Only the projection pair's set-in-use window edges are checked at a turn
   marker. Stream patterns alone cannot place a resynthesis decision on edge 2
   rather than 3.

@@ -30,9 +30,12 @@ not apply). Every project check passed on route-11, with ``make assertions``
 at both grades. ``signoff run signoff/launeddas_wbd_m4.toml --record`` on
 route-m4-03, after its clock pass, gave SIGNOFF PASS with 29 checks and met
 the die-area goal of its locked limits, and every project check passed on it,
-with ``make assertions`` at four modes. The release run (release-1.7),
-``make signoff`` in a clean clone of 5fc0cfb, is recorded in
-``runs/release_1_7.rst``.
+with ``make assertions`` at four modes. The release run (release-1.7,
+``runs/release_1_7.rst``), ``make signoff`` in a clean clone of 5fc0cfb with
+an empty ``HOME``, exited 0 in 62 minutes. It gave SIGNOFF PASS with 30
+checks for each of the three configurations (lock and record included), every
+project check passed at both levels, and both levels' netlists and final DEFs
+were byte-identical to route-11 and route-m4-03.
 
 Inside, it changes these:
 

@@ -49,6 +49,7 @@ fp-11a        45c8840  floorplan   n/a       n/a       n/a        n/a       n/a 
 place-11      45c8840  placement   +0.281    0.000     +0.268     n/a       n/a  531,786          `route_11.rst`_
 route-11      9778e35  GDS         +0.403    0.000     +0.077     0         0    570,449          `route_11.rst`_
 route-m4-03   242be3f  GDS         +0.447    0.000     +0.078     0         0    682,331          `route_m4_03.rst`_
+release-1.7   5fc0cfb  GDS         +0.447    0.000     +0.078     0         0    682,331          `release_1_7.rst`_
 ============  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
 
 All runs had MODES = 3 and 8 threads. Up to release-1.1 the floorplan was
@@ -89,7 +90,9 @@ floorplan of the release 1.7 netlist, stopped at 52.55% starting utilization.
 place-11 and route-11 are the base of release 1.7, built for 7.5 ns at 52.18%.
 Route-11 at 120 MHz gives +1.236 ns. route-m4-03 is the derivative with the
 release 1.7 RTL on its held outline, at 52.12% and 8.333 ns, with its clock
-pass.
+pass. release-1.7 is ``make signoff`` of both levels and both grades from a
+clean clone of the release commit, and its row gives the derivative's figures
+(the base's equal route-11's).
 
 .. _place_01_west_to_east.rst: place_01_west_to_east.rst
 .. _place_02_met.rst: place_02_met.rst
@@ -125,6 +128,7 @@ pass.
 .. _grade_133_01.rst: grade_133_01.rst
 .. _route_11.rst: route_11.rst
 .. _route_m4_03.rst: route_m4_03.rst
+.. _release_1_7.rst: release_1_7.rst
 
 ``signoff.csv`` holds the figures of each configuration's ``--record`` run,
 written by that command, and sign-off's ``record`` check holds later runs to

@@ -406,12 +406,15 @@ capture-hold: $(call STAGE_DB,final) $(call src,$(CAPTURE_HOLD) flow/settings.tc
 	CPUS=$(CPUS) CAPTURE_HOLD_DB=$(call STAGE_DB,final) CAPTURE_HOLD_SPEF="slow=$(BUILD)/final/$(DESIGN).slow.spef fast=$(BUILD)/final/$(DESIGN).fast.spef" \
 	    CAPTURE_HOLD_OUT=$(BUILD)/capture_hold scripts/capture_hold.sh
 
-# The sign-off drop analysis feeds the grid where the assumed chip TopMetal2 crosses its TopMetal1 straps
+# The sign-off drop analysis feeds the grid where the assumed chip TopMetal2 crosses its TopMetal1 straps.
+# The base's grade configuration carries the same list.
 power-sources: $(RELEASE)/pdn/$(DESIGN).odb $(call src,scripts/power_sources.py)
 	python3 scripts/power_sources.py $(RELEASE)/pdn/topmetal1_straps.rpt $(SIGNOFF)
+	$(if $(GRADE_SIGNOFF),python3 scripts/power_sources.py $(RELEASE)/pdn/topmetal1_straps.rpt $(GRADE_SIGNOFF))
 
 power-sources-check: $(RELEASE)/pdn/$(DESIGN).odb $(call src,scripts/power_sources.py)
 	python3 scripts/power_sources.py --check $(RELEASE)/pdn/topmetal1_straps.rpt $(SIGNOFF)
+	$(if $(GRADE_SIGNOFF),python3 scripts/power_sources.py --check $(RELEASE)/pdn/topmetal1_straps.rpt $(GRADE_SIGNOFF))
 
 # RTL ASSERTIONS
 # The bench, built with the assertions on and the level's defines, runs its twelve runs, and every

@@ -90,8 +90,11 @@ Every project check passed at both levels::
 Not checked here
 ----------------
 
-``power-sources-check`` compares the power sources of each level's main
+``power-sources-check`` compared the power sources of each level's main
 configuration with its straps. ``signoff/launeddas_wbd_133.toml`` carries the
 same list as ``signoff/launeddas_wbd.toml`` (compared with diff when it was
-written), and no make target compares the two. The CI run (``.ci/run``) was
-not repeated on this commit, and passed at 9778e35 (15.4 min on 4 CPUs).
+written), and the release commit had no target that compared it. The check
+covers the grade's configuration from commit af3dd8d on, and was seen
+failing on a copy of it with one feed point moved by 0.1 um. The CI run
+(``.ci/run``) was not repeated on the release commit, and passed at 9778e35
+(15.4 min on 4 CPUs).

@@ -96,5 +96,7 @@ same list as ``signoff/launeddas_wbd.toml`` (compared with diff when it was
 written), and the release commit had no target that compared it. The check
 covers the grade's configuration from commit af3dd8d on, and was seen
 failing on a copy of it with one feed point moved by 0.1 um. The CI run
-(``.ci/run``) was not repeated on the release commit, and passed at 9778e35
-(15.4 min on 4 CPUs).
+(``.ci/run`` in a clean clone with an empty ``HOME``, on 4 CPUs) was not run
+on the release commit itself. It passed at 9778e35 in 15.4 min and at d997a0d,
+which has the release commit's build and checks and the documents, in
+12.3 min.

@@ -76,8 +76,8 @@ set chain_balance 0.10
 
 # Scan flops per domain as the specification counts them. Synthesis merges registers that share D,
 # clock and reset, and such a merge shows as a short count.
-set domain_scan_flops {core 2502 ring 535}
-set max_chain_length 417
+set domain_scan_flops {core 2495 ring 536}
+set max_chain_length 416
 
 # FLOORPLAN
 # The outline, rows, macro origins and pin slots of release 1.0 are held as numbers, so that logic added

@@ -33,6 +33,7 @@ module config_sync
   output logic                  bank_newest,
   input  logic                  bank_active,
   input  logic [1:0]            bank_in_use,
+  input  logic                  turn_open,
   input  logic                  kick_enabled,
   input  logic                  marker_error,
   input  logic                  framing_error,
@@ -86,6 +87,9 @@ module config_sync
   logic                  bank_pending;
   bank_state_t           bank_state;
   logic                  bank_target;
+  logic                  bank_waiting;
+  logic                  target_next;
+  logic                  target_free;
   logic                  target_was_landed;
   logic [1:0]            bank_hold_count;
   logic                  bank_capture;
@@ -294,7 +298,24 @@ module config_sync
   // is seen here.
   assign bank_pending = bank_request_core != bank_ack;
   assign bank_capture = (bank_state == BANK_ARM) & ~ring_in_reset & bank_pending &
-                        (bank_active != bank_target);
+                        ~bank_in_use[bank_target];
+
+  // TARGET BANK
+  // A landed bank that the next turn has not yet taken is waiting. The other bank is written when no
+  // bucket in flight names it. The waiting bank is written only while turn_open shows that the
+  // capture lands before the next turn chooses its bank, since the withdrawn bank would otherwise
+  // leave that turn with the bank that both commits replaced.
+  assign bank_waiting = bank_landed[bank_newest] & (bank_newest != bank_active);
+
+  always_comb begin
+    if (bank_waiting && !bank_in_use[bank_active]) begin
+      target_next = bank_active;
+      target_free = 1'b1;
+    end else begin
+      target_next = ~bank_active;
+      target_free = ~bank_in_use[~bank_active] & (~bank_waiting | turn_open);
+    end
+  end
 
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -310,10 +331,10 @@ module config_sync
         BANK_IDLE: begin
           if (ring_in_reset) begin
             bank_ack <= 1'b0;
-          end else if (bank_pending && !bank_in_use[~bank_active]) begin
-            bank_target <= ~bank_active;
-            target_was_landed <= bank_landed[~bank_active];
-            bank_landed[~bank_active] <= 1'b0;
+          end else if (bank_pending && target_free) begin
+            bank_target <= target_next;
+            target_was_landed <= bank_landed[target_next];
+            bank_landed[target_next] <= 1'b0;
             bank_state <= BANK_ARM;
           end
         end

@@ -52,6 +52,7 @@ module launeddas_wbd
   logic                              bank_newest;
   logic                              bank_active;
   logic [1:0]                        bank_in_use;
+  logic                              turn_open;
   logic                              kick_enabled;
   logic                              marker_error;
   logic                              framing_error;
@@ -228,6 +229,7 @@ module launeddas_wbd
     .bank_newest              (bank_newest),
     .bank_active              (bank_active),
     .bank_in_use              (bank_in_use),
+    .turn_open                (turn_open),
     .kick_enabled             (kick_enabled),
     .marker_error             (marker_error),
     .framing_error            (framing_error),
@@ -282,6 +284,7 @@ module launeddas_wbd
     .bank_newest        (bank_newest),
     .bank_active        (bank_active),
     .bank_in_use        (bank_in_use),
+    .turn_open          (turn_open),
     .kick_enabled       (kick_enabled),
     .marker_error       (marker_error),
     .framing_error      (framing_error),
@@ -325,6 +328,7 @@ module launeddas_wbd
   ) u_mode_filter (
     .clk                  (core_clock),
     .rst_n                (core_reset_n),
+    .test_enable          (scan_en),
     .slot_position        (slot_position),
     .tag0                 (tag0),
     .tag1                 (tag1),
@@ -348,6 +352,7 @@ module launeddas_wbd
   ) u_resynthesis (
     .clk                (core_clock),
     .rst_n              (core_reset_n),
+    .test_enable        (scan_en),
     .slot_position      (slot_position),
     .tag_load           (tag_load),
     .tag0               (tag0),
@@ -381,9 +386,8 @@ module launeddas_wbd
   );
 
   // BASIS MEMORIES
-  // A table write takes the address of its wrapper only in its own cycle. With three modes a word of
-  // _b holds mode 2 of slices 2j and 2j + 1, so a table word for _b is written into its half of the
-  // even slice's word through the bit mask.
+  // With three modes a word of _b holds mode 2 of slices 2j and 2j + 1, so a table word for _b is
+  // written into its half of the even slice's word through the bit mask.
   if (MODES == 3) begin : g_paired_write
     assign pair_write_address = {table_write_address[7:1], 1'b0};
     assign pair_write_data = {2{table_write_data[23:0]}};
@@ -399,7 +403,8 @@ module launeddas_wbd
     .rst_n      (core_reset_n),
     .read_en    (proj_read_en_a),
     .write_en   (proj_a_write_en),
-    .addr       (proj_a_write_en ? table_write_address : proj_read_address),
+    .read_addr  (proj_read_address),
+    .write_addr (table_write_address),
     .write_data (table_write_data),
     .write_mask ('1),
     .read_data  (proj_read_data_a)
@@ -410,7 +415,8 @@ module launeddas_wbd
     .rst_n      (core_reset_n),
     .read_en    (proj_read_en_b),
     .write_en   (proj_b_write_en),
-    .addr       (proj_b_write_en ? pair_write_address : proj_read_address),
+    .read_addr  (proj_read_address),
+    .write_addr (pair_write_address),
     .write_data (pair_write_data),
     .write_mask (pair_write_mask),
     .read_data  (proj_read_data_b)
@@ -421,7 +427,8 @@ module launeddas_wbd
     .rst_n      (core_reset_n),
     .read_en    (resyn_read_en_a),
     .write_en   (resyn_a_write_en),
-    .addr       (resyn_a_write_en ? table_write_address : resyn_read_address),
+    .read_addr  (resyn_read_address),
+    .write_addr (table_write_address),
     .write_data (table_write_data),
     .write_mask ('1),
     .read_data  (resyn_read_data_a)
@@ -432,7 +439,8 @@ module launeddas_wbd
     .rst_n      (core_reset_n),
     .read_en    (resyn_read_en_b),
     .write_en   (resyn_b_write_en),
-    .addr       (resyn_b_write_en ? pair_write_address : resyn_read_address),
+    .read_addr  (resyn_read_address),
+    .write_addr (pair_write_address),
     .write_data (pair_write_data),
     .write_mask (pair_write_mask),
     .read_data  (resyn_read_data_b)

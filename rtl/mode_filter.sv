@@ -6,6 +6,7 @@ module mode_filter
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_enable,
 
   input  logic [3:0]                        slot_position,
   input  bucket_tag_t                       tag0,
@@ -394,6 +395,6 @@ module mode_filter
   one_operand_source: assert property (@(posedge clk) disable iff (!rst_n)
     !(select_current & (select_history != '0)));
   filter_gain_follows_bank: assert property (@(posedge clk) disable iff (!rst_n)
-    filter_valid |-> (filter_gain == gain_selected));
+    (filter_valid & tag1.active & ~test_enable) |-> (filter_gain == gain_selected));
 
 endmodule

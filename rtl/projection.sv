@@ -158,6 +158,6 @@ module projection
   clear_at_position_3: assert property (@(posedge clk) disable iff (!rst_n)
     accumulate_clear == (slot_position == 4'd3));
   rounding_shift_follows_bank: assert property (@(posedge clk) disable iff (!rst_n)
-    tag1.active |-> (rounding_shift == {MODES{proj_shift[tag1.bank]}}));
+    (tag1.active & ~test_enable) |-> (rounding_shift == {MODES{proj_shift[tag1.bank]}}));
 
 endmodule

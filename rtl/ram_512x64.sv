@@ -13,18 +13,23 @@ module ram_512x64 (
   logic       write_q;
   logic [8:0] addr_q;
 
-  // Synchronous reset so that a reset never moves a macro input inside its
-  // setup or hold window.
+  // CONTROL REGISTERS
+  // The enables take the reset at a clock edge, so that a reset never moves a
+  // macro input inside its setup or hold window. The address register has no
+  // reset, so a reset that reaches the flops at different edges cannot give a
+  // write the reset address.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_q <= 1'b0;
       write_q <= 1'b0;
-      addr_q <= '0;
     end else begin
       read_q <= read_en;
       write_q <= write_en;
-      addr_q <= addr;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    addr_q <= addr;
   end
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (

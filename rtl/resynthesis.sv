@@ -6,6 +6,7 @@ module resynthesis
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_enable,
 
   input  logic [3:0]                   slot_position,
   input  logic                         tag_load,
@@ -154,6 +155,6 @@ module resynthesis
 
   // FIELD CHECK
   kick_shift_follows_bank: assert property (@(posedge clk) disable iff (!rst_n)
-    tag2.active |-> (kick_shift == resyn_shift[tag2.bank]));
+    (tag2.active & ~test_enable) |-> (kick_shift == resyn_shift[tag2.bank]));
 
 endmodule

@@ -54,6 +54,7 @@ module ring_node
   logic [7:0]  in_data;
   logic        in_frame;
   logic        armed;
+  logic        frame_low;     // ring_in_frame low at the previous edge, sampled in reset too
   logic [2:0]  position;
   logic [2:0]  position_next;
 
@@ -103,10 +104,16 @@ module ring_node
 
   // INPUT REGISTER
   // After reset nothing is parsed or forwarded until the frame input has been
-  // low, so the node never starts inside a frame.
+  // low, so the node never starts inside a frame. frame_low has no reset, so
+  // that the frame bit sampled at the second edge after the release, the last
+  // one in reset, still arms the node for a frame that starts at the third.
   assign position_next = !(armed && in_frame) ? 3'd0 :
                          (position == 3'd5)   ? 3'd5 :
                                                 position + 3'd1;
+
+  always_ff @(posedge clk) begin
+    frame_low <= ~ring_in_frame;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -117,7 +124,7 @@ module ring_node
     end else begin
       in_data <= ring_in_data;
       in_frame <= ring_in_frame;
-      armed <= armed | ~ring_in_frame;
+      armed <= armed | ~ring_in_frame | frame_low;
       position <= position_next;
     end
   end

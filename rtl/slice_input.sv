@@ -17,6 +17,7 @@ module slice_input
   input  logic               bank_newest,
   output logic               bank_active,
   output logic [1:0]         bank_in_use,
+  output logic               turn_open,        // aligned, and position at most 1017
   output logic               kick_enabled,
   output logic               marker_error,
   output logic               framing_error,
@@ -118,6 +119,17 @@ module slice_input
 
   assign slot_position = position[3:0];
   assign slot_position_next = position_next[3:0];
+
+  // TURN END WINDOW
+  // A commit that overwrites a landed bank which the next turn has not yet taken must land before
+  // that turn chooses its bank. The capture takes six edges, so it may start only up to position 1017.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_open <= 1'b0;
+    end else begin
+      turn_open <= (aligned | turn_start_port) & (position_next <= 10'd1017);
+    end
+  end
 
   // TURN STATE
   assign bank_select = bank_landed[bank_newest] ? bank_newest : bank_active;

@@ -53,7 +53,7 @@ NETLIST  = $(BUILD)/synth/$(DESIGN).v
 SCAN_SHIFT = scripts/scan_shift.sh scripts/scan_shift.tcl scripts/scan_shift.sv \
              scripts/scan_shift.flop.v scripts/scan_shift.clock_gate.v
 
-.PHONY: edit eco-rerouted mask-changes assertions power-breakdown all synth scan floorplan pdn gplace spares pin-table-check place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final bank-bit-report area-report four-state capture-hold power-sources power-sources-check density fill-trial views views-check views-sdc-check views-liberty-check pin-table check-floorplan eco-source eco-except eco-except-check eco-picture signoff eco-checks ci ci-function level-signoff identity picture clean
+.PHONY: edit eco-rerouted mask-changes assertions power-breakdown all synth scan floorplan pdn gplace spares pin-table-check place stitch scan-shift scan-shift-final cts groute route eco final gds clock-report clock-report-final bank-bit-report area-report four-state capture-hold power-sources power-sources-check density fill-trial views views-check views-sdc-check views-liberty-check pin-table check-floorplan macro-reset-check macro-reset-check-final eco-source eco-except eco-except-check eco-picture signoff eco-checks ci ci-function level-signoff identity picture clean
 
 all: place
 
@@ -457,6 +457,20 @@ check-floorplan: $(call STAGE_DB,place)
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
 endif
 
+# The macro wrappers' address registers take no reset, and each A_WEN comes from one flop. The check
+# reads the synthesized netlist, or the database that MACRO_RESET_INPUT names, and its log is named
+# by the stage folder of that input.
+MACRO_RESET_INPUT ?= $(NETLIST)
+MACRO_RESET_LOG = $(BUILD)/macro_reset_check_$(notdir $(patsubst %/,%,$(dir $(MACRO_RESET_INPUT)))).log
+
+macro-reset-check: $(MACRO_RESET_INPUT) $(call src,scripts/macro_reset_check.tcl flow/setup.tcl flow/settings.tcl)
+	@mkdir -p $(BUILD)
+	MACRO_RESET_INPUT=$(MACRO_RESET_INPUT) $(OPENROAD) scripts/macro_reset_check.tcl 2>&1 | tee $(MACRO_RESET_LOG)
+	grep -q '^MACRO-RESET PASS' $(MACRO_RESET_LOG)
+
+macro-reset-check-final: $(call STAGE_DB,final)
+	$(MAKE) macro-reset-check MACRO_RESET_INPUT=$(call STAGE_DB,final)
+
 # HAND-OFF VIEWS
 # The abstract LEF, the pin table, constraints for each grade, mode and corner, and a Liberty model for
 # each mode and corner, each in a session of its own. The models do not depend on the grade, so one set
@@ -518,7 +532,8 @@ $(VIEWS_LIBS): $(VIEWS_OUT)/$(DESIGN)_%.lib: $(foreach grade,$(VIEWS_GRADES),$(V
 # checks run with -k so that one failure does not hide the others; the target fails if any of them
 # failed.
 OWN_CHECKS = pin-table-check check-floorplan power-sources-check density views scan-shift scan-shift-final \
-             clock-report-final area-report four-state capture-hold bank-bit-report assertions
+             clock-report-final area-report four-state capture-hold bank-bit-report assertions \
+             macro-reset-check macro-reset-check-final
 
 # The own checks of a functional ECO, run with ECO=NAME BUILD=build/NAME once its GDS is built
 ECO_CHECKS = power-sources-check density views scan-shift-final clock-report-final area-report four-state \
@@ -595,8 +610,8 @@ ci:
 	$(MAKE) pin-table-check place $(call level,launeddas_wbd)
 	signoff run signoff/launeddas_wbd.toml --early build/flow/place/launeddas_wbd.odb --out build/signoff/ci-early
 	signoff run signoff/launeddas_wbd_133.toml --early build/flow/place/launeddas_wbd.odb --out build/signoff/ci-early-133
-	$(MAKE) check-floorplan $(call level,launeddas_wbd)
-	$(MAKE) pin-table-check $(call level,launeddas_wbd_m4)
+	$(MAKE) check-floorplan macro-reset-check $(call level,launeddas_wbd)
+	$(MAKE) pin-table-check macro-reset-check $(call level,launeddas_wbd_m4)
 	signoff run signoff/launeddas_wbd_m4.toml --early build/m4/synth/launeddas_wbd_m4.v --out build/signoff/ci-m4-early
 
 # CI runs the assertions from the level's own design file, and the grade's bench through sign-off

@@ -125,6 +125,24 @@ def config_for(configs, turn):
     return current
 
 
+# COMMIT TIMING
+# A commit's request reaches the core at the second stage of its synchronizer, and the bank lands
+# six clk_core edges later (one edge to arm, one to write the bank, four of hold). A landed bank that
+# the next turn has not yet taken is waiting. The capture withdraws its target bank, so a waiting
+# bank is overwritten only if the new commit lands before the next turn chooses its bank.
+# Otherwise the commit waits until that turn has taken the waiting bank and the buckets of the turn
+# before have left the pipeline. Edges are counted back from the edge that samples count 0 of the
+# next turn, with its marker.
+COMMIT_LAND_EDGES = 6
+
+
+def commit_turns(request_edges_before, waiting):
+    """Banks that the next turn and the turn after take, with every slot filled and the stream aligned"""
+    if request_edges_before >= COMMIT_LAND_EDGES:
+        return "new", "new"
+    return ("waiting" if waiting else "active"), "new"
+
+
 # BASIS TABLES
 
 class Tables:

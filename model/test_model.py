@@ -422,3 +422,20 @@ def test_case_with_unused_mode_set(tmp_path):
     model.write_hex(path, lines, model.CONFIG_DIGITS)
     with pytest.raises(ValueError):
         model.load_case(directory)
+
+
+# COMMIT TIMING
+
+@pytest.mark.parametrize("waiting", [False, True])
+def test_commit_lands_before_the_turn(waiting):
+    assert model.commit_turns(6, waiting) == ("new", "new")
+    assert model.commit_turns(600, waiting) == ("new", "new")
+
+
+def test_late_commit_keeps_the_waiting_bank():
+    assert model.commit_turns(5, True) == ("waiting", "new")
+    assert model.commit_turns(1, True) == ("waiting", "new")
+
+
+def test_late_commit_without_a_waiting_bank():
+    assert model.commit_turns(5, False) == ("active", "new")

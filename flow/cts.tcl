@@ -274,9 +274,10 @@ set offsets {
     history_ram {slow -1.20 fast -0.52}
 }
 # The longest branch may end up to 120 ps short of its offset, inside the 150 ps allowed, because every
-# 10 ps more on the register tree moves the latest register nearer the 2.7 ns insertion limit.
+# 10 ps more on the register tree moves the latest register nearer the 2.7 ns insertion limit. A level's
+# settings may allow more (cts_short_allowed).
 set target_insertion 2.2
-set short_allowed 0.12
+set short_allowed [expr {[info exists cts_short_allowed] ? $cts_short_allowed : 0.12}]
 set needed $target_insertion
 dict for {group pins} $macro_groups {
     foreach pin $pins {

@@ -9,9 +9,9 @@ set core_period_ns 8.333
 set grades {120 8.333}
 
 # SCAN
-# Counted on the four-mode netlist (check-floorplan); six core chains of at most 522 flops
-set domain_scan_flops {core 3131 ring 652}
-set max_chain_length 522
+# Counted on the four-mode netlist (check-floorplan); six core chains of at most 521 flops
+set domain_scan_flops {core 3124 ring 653}
+set max_chain_length 521
 
 # FLOORPLAN
 # Derived once by the floorplan stage with DERIVE_OUTLINE=1 from the four-mode scan netlist (run
@@ -41,3 +41,9 @@ set pin_slots {
 # The bands are wider and taller than the base's. A 4 x 4 grid in every band keeps each row point
 # within about 180 um of a group, where the base's centre grid of 4 x 3 measured 203.3 um.
 set spare_grid {west {4 4} centre {4 4} east {4 4}}
+
+# CLOCK TREE
+# The extracted macro branches of this outline come out about 0.1 ns earlier than the placement
+# estimate at the clock tree stage, so the register tree can stop one delay buffer sooner. At 0.12 ns
+# route-m4-04 took three buffers and ended 0.07 to 0.11 ns early on the plan with 2.804 ns insertion.
+set cts_short_allowed 0.16

@@ -68,7 +68,9 @@ derives the slot (0 to 63) and the slice (0 to 15) from that count.
 A slot is *filled* when ``slice_valid`` is high on all 16 of its cycles and
 ``slice_bunch_start`` is high on slice 0 and low on slices 1 to 15. A slot is
 *empty* when both are low on all 16 cycles. Any other pattern is a *broken*
-slot: it is treated as empty and sets ``SLOT_FRAMING_ERROR``.
+slot: it is treated as empty and sets ``SLOT_FRAMING_ERROR``. Framing is
+checked in every slot of an aligned turn, whether or not the turn has a landed
+bank.
 
 ``slice_set`` is read in the cycle in which a turn marker is accepted, and
 selects the basis set (projection and resynthesis) of every bucket of that
@@ -141,11 +143,11 @@ changes in a frame whose node field equals ``ring_node_id``:
   register address arrives;
 * for a write, bytes 2 and 3 leave unchanged.
 
-A write takes effect at the first ``clk_ring`` edge after the frame has
-been seen to end after exactly four bytes. Read data is the register's value
-after the edge that samples byte 1, and it replaces bytes 2 and 3 even when the
-frame then proves too short or too long, since those bytes leave before the
-length is known. A frame that ends early or runs past four bytes
+A write takes effect at the fifth ``clk_ring`` edge after the one that samples
+byte 0, the edge after the one that samples ``ring_in_frame`` low. Read data
+is the register's value after the edge that samples byte 1, and it replaces
+bytes 2 and 3 even when the frame then proves too short or too long, since
+those bytes leave before the length is known. A frame that ends early or runs past four bytes
 is forwarded as it came (byte 0 still gets its ack bit, and a read its data),
 has no effect, and sets ``RING_FRAME_ERROR`` whatever its node field. Reserved opcodes are forwarded with the ack bit and
 have no effect. Addresses not listed below read as zero and ignore writes.
@@ -227,13 +229,23 @@ zero.
 
 Sticky bits are cleared by writing one to them; an event in the same edge as
 the clearing write leaves the bit set. Live bits ignore writes. KICK_ENABLED
-reads zero while CORE_IN_RESET is set, and CORE_IN_RESET reads zero for the
-first two ``clk_ring`` cycles after a ring reset. BANK_CLEAN is cleared by every
+clears at the ``clk_ring`` edge after CORE_IN_RESET rises and reads zero while
+CORE_IN_RESET stays set. BANK_CLEAN is cleared by every
 accepted bank write, even of an unchanged value. Writes to IDENT, to unlisted
 addresses, to modes at or above ``MODES`` and to CONTROL with bit 0 low are
-ignored and never refused. A refused write changes nothing else. Bit 3
-reaches the ring domain through a synchronizer, a few ``clk_ring`` cycles
-after the core's reset changes.
+ignored and never refused. A refused write changes nothing else.
+
+COMMIT_BUSY keeps its value while CORE_IN_RESET is set, and a COMMIT taken then
+sets the bit. The resend sets it at the ``clk_ring`` edge after CORE_IN_RESET
+falls. A commit that waits for the next turn to take a waiting bank keeps the
+bit high until it lands (see `Configuration banks`_).
+
+Bit 3 follows the core's in-reset flag by the third ``clk_ring`` edge after
+each change of the flag. The flag rises when ``rst_core_n`` falls and falls at
+the third ``clk_core`` edge after ``rst_core_n`` rises. After a ring reset the
+bit's synchronizer starts again at the third edge after ``rst_ring_n`` rises.
+A core held in reset therefore shows in every read whose byte 1 is sampled at
+the fourth edge or later.
 
 Bits 4 and 13 to 15 come from the core in the status word. Each event belongs
 to one ``clk_core`` edge:
@@ -315,8 +327,8 @@ leaves bits 13 to 15 as they were, and a read in the first ``clk_ring`` cycle
 after ``rst_core_n`` rises still shows them. A ring reset alone returns them to
 zero with the rest of STATUS. A read whose byte 0 is sampled at the third or
 fourth ``clk_ring`` edge after ``rst_ring_n`` rises, the first that the node can
-take, shows the reset value 0x0100. KICK_ENABLED returns with the first status
-word after the release.
+take, shows the reset value 0x0100, with CORE_IN_RESET set if the core is in
+reset. KICK_ENABLED returns with the first status word after the release.
 
 An event is *pending* from its ``clk_core`` edge until its sticky bit is set.
 Either reset can meet a pending event, and each one leaves the event shown at
@@ -353,6 +365,16 @@ takes the most recently landed bank, and so do all later buckets until another
 commit lands. A commit that reaches the core while the free bank is still in
 use by buckets of the previous turn waits until they have left the pipeline.
 
+A landed bank that the next turn has not yet taken is *waiting*. A commit is
+written over a waiting bank only if it lands at or before the ``clk_core``
+edge that samples count 0 of that turn, that is, if its request reaches the
+core (the second synchronizer stage) at least six edges before it. A later
+commit waits with COMMIT_BUSY high: the next turn takes the waiting bank, and
+the commit is written into the other bank once the buckets of the turn before
+have left the pipeline, for the turn after. Before the first accepted turn
+marker no bucket is in flight, and a commit is written into the bank that is
+not waiting.
+
 The core captures the payload and commits it only if the ring domain has not
 been reset while it was captured: it holds the captured bank back for four
 ``clk_core`` edges and drops it if the synchronized ring in-reset flag rises in
@@ -376,6 +398,12 @@ The host writes TABLE_DATA0 to TABLE_DATA2, then TABLE_WRITE. The word is sent
 to the core and written into the selected macro at an edge at which that
 macro's pair has no read. A macro pair is the two projection macros or the two
 resynthesis macros.
+
+The projection pair reads from slice 0 of every slot whose slice 0 has
+``slice_valid`` and ``slice_bunch_start`` high. It reads to slice 15, or in a
+broken slot to the slice after the one at which the framing breaks. The
+resynthesis pair reads for kicked buckets only. Neither pair reads in a turn
+without a landed bank.
 
 The *set in use* by a pair is the set tagged on a bucket, filled or empty,
 while that bucket can still read it. Buckets are tagged from the first
@@ -446,8 +474,8 @@ can be loaded into either block:
   still lands, is discarded or is aborted on its own.
 
 A table write to a ``_b`` macro meets the reads as one to an ``_a`` macro
-does. The pair's read request is high on every cycle of a filled slot at both
-levels, so the windows and outcomes of this section hold in both blocks.
+does. The pair's read request covers the odd slices too, at both levels, so
+the windows and outcomes of this section hold in both blocks.
 
 No ring request reaches the history macros. A history word at address {turn
 slot, bucket} holds the amplitudes of two modes, 16 bits each in the same
@@ -469,11 +497,13 @@ Case                                                            Outcome
 Bank register write while COMMIT_BUSY                           refused, WRITE_REFUSED set, ring bank unchanged
 COMMIT while COMMIT_BUSY                                        refused, WRITE_REFUSED set
 TABLE_DATA or TABLE_WRITE write while TABLE_BUSY                refused, WRITE_REFUSED set
+Write that takes effect as COMMIT_BUSY or TABLE_BUSY falls      as while the bit is high (refused, WRITE_REFUSED set)
 Table write to the set in use                                   discarded, TABLE_DISCARDED set, TABLE_BUSY falls
 Table write to another set while the pair reads                 waits for an edge without a read, then lands
 Table write to the set that a turn marker switches to           lands by edge 1 (projection) or 2 (resynthesis), else discarded
 Commit while the core's free bank is in use                     waits; COMMIT_BUSY stays high
 Two commits land in one turn                                    the next turn takes the second
+Commit that would land after a waiting bank's turn begins       waits; the next turn takes the waiting bank, the turn after the commit
 Commit and table write together                                 independent; either may land first
 Table words for slices 2\ *j* and 2\ *j* + 1 of one ``_b`` set  neither changes the other, in either order
 ``_b`` table word with bits 47:24 set                           mode 3 stored in ``launeddas_wbd_m4``, ignored in ``launeddas_wbd``
@@ -516,10 +546,11 @@ Both minimums are counted in ``clk_ring`` cycles, so they are the same at both
 grades (24 ``clk_core`` cycles at 120 MHz, 26.7 at 133 MHz).
 
 Core reset alone
-  The kick outputs go low. The core's banks, history credit, alignment and
-  status word are cleared, which can lose a pending event (see STATUS). The
-  sticky bits of STATUS are kept. The ring node aborts any transfer, and when
-  the core's in-reset flag falls it sends its bank again if BANK_CLEAN is set.
+  The kick outputs go low, and kicks and turn starts still in the pipeline are
+  dropped. The core's banks, history credit, alignment and status word are
+  cleared, which can lose a pending event (see STATUS). The sticky bits of
+  STATUS are kept. The ring node aborts any transfer, and when the core's
+  in-reset flag falls it sends its bank again if BANK_CLEAN is set.
   Kicks resume on the first turn that begins after that bank has landed and
   after the first accepted turn marker.
 
@@ -532,7 +563,9 @@ Ring reset alone
   table word that the core lands before it sees the ring's in-reset flag stays
   in its macro, with no outcome bit in STATUS (see `Table writes`_).
   After the release the node forwards and parses nothing until it has seen
-  ``ring_in_frame`` low, so it never starts inside a frame.
+  ``ring_in_frame`` low, so it never starts inside a frame. It takes that low
+  level from the second edge after ``rst_ring_n`` rises, so a frame whose byte
+  0 is sampled at the third edge is parsed and forwarded.
 
 Both resets
   Both domains return to reset values. Kicks resume only after the host has

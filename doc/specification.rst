@@ -266,7 +266,9 @@ for all 16 kick slices of the bucket. A field cannot change while it is used,
 because a bank is in use from the ``tag_load`` that forms its bucket's tag
 until the bucket leaves ``tag2``, and no commit is written into a bank in use
 (see `Configuration banks`_). Each assertion holds its register to the bank
-field that it replaces whenever the register is in use.
+field that it replaces whenever an active bucket uses it, outside test mode.
+In shift mode the clock gates are open and both banks take the ring bank at
+every edge.
 
 The copies of ``rounding_shift`` share D, clock and reset, so synthesis would
 merge them. It keeps them and ``tag1_bank`` by name (``keep_registers`` in
@@ -321,6 +323,18 @@ in flight uses. The next turn's first bucket takes it. A bucket is in flight
 from the capture of its slice 0 in the port registers (edge 0) to its last
 kick slice (edge 49).
 
+A landed bank that the next turn has not yet taken is *waiting*. The bank
+handshake writes the other bank once no bucket in flight names it, and before
+the first accepted turn marker, when nothing is in flight, that is the active
+bank. It writes over the waiting bank only while ``turn_open`` is set, because
+the target is withdrawn (not landed) at the edge that starts the capture and
+lands five edges later, and a turn that chose its bank in that time would
+fall back to the bank that both commits replaced. ``turn_open`` is a register
+in ``u_slice_input``, set while the stream is aligned and the position is at
+most 1017. A capture that starts while it is set lands at or before the edge
+at which position 1023 chooses the next turn's bank (interface notes,
+Configuration banks).
+
 Each bank is held in three registers, one per destination unit:
 ``g_bank[b].projection_shift`` (bits 3:0, the projection lanes in the west),
 ``g_bank[b].modes`` (bits 358:8, the mode filter in the middle) and
@@ -334,10 +348,24 @@ All six memories are single-port IHP macros behind wrappers (``ram_256x48``,
 ``ram_512x64``). BIST inputs are tied inactive and A_DLY is tied to 1. A_BM is
 tied high on every macro but the two upper basis macros, which with three
 modes write half words (see `Paired slices`_). A wrapper never asserts A_WEN
-together with A_REN, so no access is a write-through. The registers that drive
-A_MEN, A_WEN, A_REN and A_ADDR are in the wrapper and take a synchronous reset.
-A_MEN is the OR of the read and write registers, so a cycle with neither is a
+together with A_REN, so no access is a write-through. The read and write
+registers that drive A_MEN, A_WEN and A_REN are in the wrapper and take a
+synchronous reset. A_MEN is the OR of the two, so a cycle with neither is a
 no operation.
+
+The address registers are in the wrapper too and take no reset. A core reset
+is asserted asynchronously, so it can reach the flops of one wrapper at
+different edges, and an address register with a reset could send a write to
+the reset address. A basis wrapper registers the read and the write address
+apart, and A_ADDR takes the write address while the write register is set. The
+write address comes from the table word register, which no reset clears, so a
+table write that meets a core reset lands at its own address or not at all.
+Synthesis merges address registers with equal inputs: the two projection
+macros share one read address register, as do the two resynthesis macros, and
+all four share the write address. The history address comes from the tag
+pipeline, which the reset clears, so a history write that meets a core reset
+can land in another turn slot. No turn reads that slot, because the first
+valid turn after the reset has no credit (see `History credit`_).
 
 =======================  ===============================  ========================  ==================================
 Instances                Macro                            Address                   Word
@@ -352,9 +380,14 @@ Im of the upper mode, 12 bits each. History words hold the same order at 16
 bits each. With three modes the upper basis macros hold mode 2 only, two
 slices to a word (see `Paired slices`_).
 
-* The basis pairs are read while their stream carries a filled slot. The
-  ``_a`` macros read once per cycle, the projection macro at bucket edges 2 to
-  17 and the resynthesis macro at 30 to 45. With three modes the ``_b``
+* The projection pair reads a slot from slice 0 when its slice 0 has
+  ``slice_valid`` and ``slice_bunch_start`` high in a turn with a landed bank
+  (``tag_next.active``). It reads to slice 15 unless the framing check clears
+  ``tag0.active``. That takes one edge, so a broken slot is read to the slice
+  after the one at which its framing breaks. The resynthesis pair reads for
+  kicked buckets only, and neither pair reads in a turn without a landed bank.
+  The ``_a`` macros read once per cycle, the projection macro at bucket edges
+  2 to 17 and the resynthesis macro at 30 to 45. With three modes the ``_b``
   macros read on every other cycle, at the even slices (edges 2, 4, ... 16 and
   30, 32, ... 44), and with four modes on every cycle like the ``_a`` macros.
 * The history pair takes 12 reads and one write per slot. Every bucket of a
@@ -393,10 +426,9 @@ at odd addresses are not used.
   the word, the mode 3 field, are ignored as before. The table addresses and
   the TABLE_DATA fields that the ring sees are those of the interface notes.
 * The table writer still decides against the pair's read request, which is
-  high on every cycle of a filled slot, at odd slices too (see `Table
-  writes`_). No write reaches a ``_b`` macro between an even read and its odd
-  use, and every table-write window and outcome of the interface notes stays
-  as it is.
+  high at odd slices too (see `Table writes`_). No write reaches a ``_b``
+  macro between an even read and its odd use, and every table-write window
+  and outcome of the interface notes stays as it is.
 
 With four modes the ``_b`` macros are read at every slice and written with
 full words.
@@ -520,7 +552,8 @@ Handshake    ``clk_core`` edges                      Last core edge,  Last core 
 bank         8: two synchronizer stages, arm,        58.3 to 74.7 ns  52.5 to 67.2 ns  COMMIT_BUSY falls at the fifth ``clk_ring``
              capture, four of hold, the last with                                      edge
              the acknowledge (more while the free
-             bank is in use)
+             bank is in use or a waiting bank is
+             kept)
 table word   8: two synchronizer stages, word        58.3 to 74.7 ns  52.5 to 67.2 ns  TABLE_BUSY falls with the outcome at the
              taken, four of hold, then decision                                        sixth ``clk_ring`` edge
              and acknowledge (more while the pair
@@ -548,10 +581,17 @@ Resets
 Each domain's reset is asserted asynchronously and released through
 ``reset_sync`` (two stages), so the domain runs from the third rising edge
 after its pin rises. With ``scan_mode`` high the released reset is forced
-inactive. The wrappers' macro control registers and the ring output registers
-take the synchronized reset at a clock edge, so that a reset never moves a
-macro input inside its setup or hold window and the next node never sees a
-change between its clock edges.
+inactive. The wrappers' read and write registers and the ring output
+registers take the synchronized reset at a clock edge, so that a reset never
+moves a macro input inside its setup or hold window and the next node never
+sees a change between its clock edges. The wrappers' address registers take
+no reset (see `Memories`_).
+
+The ring node parses nothing until ``ring_in_frame`` has been low (``armed``).
+The frame bit sampled at the second edge after ``rst_ring_n`` rises, the last
+one in reset, is kept in ``frame_low``, a flop without reset, and arms the
+node at the third edge. A frame whose byte 0 is sampled at the third edge is
+therefore parsed.
 
 The west port registers take the core reset like the rest of the core and are
 cleared asynchronously. A slice held in them when the reset ends therefore
@@ -597,30 +637,28 @@ after reset, since it drives ``scan_out`` in functional use as well.
 
 One shift load takes as many ``clk_scan`` cycles as the longest chain, so we
 pick the split of the eight chains that makes it shortest. The synthesized
-netlist of release 1.7 has 2,502 scan flops on ``clk_core`` and 535 on
-``clk_ring``, 3,037 in all (``domain_scan_flops`` in the flow settings). The
-core count was 2,479 in releases 1.5 and 1.6. The field registers of `Bucket
-tag`_ add 29 flops (12 of ``rounding_shift``, 12 of ``filter_gain``, 4 of
-``kick_shift`` and ``accumulate_clear``) and the six bank-bit copies are
-gone. The counts give the splits in the table. Six core chains (ports 0 to 5)
-and two ring chains (ports 6 and 7) still give the shortest load,
-417 x 40 ns = 16.68 us, and no chain may be longer than that split's longest,
-417 flops (``max_chain_length`` in the flow settings). The load time is set
-by ``clk_scan`` and does not depend on the grade.
+netlist has 2,495 scan flops on ``clk_core`` and 536 on ``clk_ring``, 3,031 in
+all (``domain_scan_flops`` in the flow settings). The basis wrappers' address
+registers take 24 flops where they took 32 (see `Memories`_), ``turn_open``
+adds one in the core and ``frame_low`` one in the ring. Six core chains (ports 0 to 5) and two ring chains
+(ports 6 and 7) give the shortest load, 416 x 40 ns = 16.64 us, and no chain
+may be longer than that split's longest, 416 flops (``max_chain_length`` in
+the flow settings). The load time is set by ``clk_scan`` and does not depend
+on the grade.
 
 =========== =========== ============= ============ ==================
 Core chains Ring chains Longest core  Longest ring One load at 25 MHz
 =========== =========== ============= ============ ==================
-7           1           358           535          21.4 us
-6           2           417           268          16.68 us
-5           3           501           179          20.04 us
+7           1           357           536          21.44 us
+6           2           416           268          16.64 us
+5           3           499           179          19.96 us
 =========== =========== ============= ============ ==================
 
 Chains must be balanced within 10% inside each domain. The domains differ by
 design, so a ring chain is shorter than a core chain. The flops behind one
 clock gate are not split between chains, so the chains of one domain can
-differ by a few flops. The stitch report of run route-11 gives six core
-chains of 417 flops and ring chains of 265 and 270.
+differ by a few flops. The stitch report of run route-12 gives core chains
+of 415 and 416 flops and ring chains of 266 and 270.
 
 Spare flops (see `Spare cells`_) have the scan flop's master but belong to no
 chain. TABLE_LANDED (``table_landed_flag`` in ``ring_node``) is an ordinary

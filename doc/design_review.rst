@@ -68,8 +68,8 @@ of the clock tree.
    * - R7
      - An asynchronous ``rst_core_n`` moves A_WEN or A_ADDR inside the macro's setup or hold window at a commit edge and writes a mixed address.
      - medium
-     - The registers that drive A_MEN, A_WEN, A_REN and A_ADDR are in the wrappers and take a synchronous reset.
-     - bench ``test=sweep_table``; a structural check of the wrappers' synchronous reset on the netlist is not written yet
+     - The read and write registers that drive A_MEN, A_WEN and A_REN are in the wrappers and take a synchronous reset. The address registers take no reset, and a basis wrapper selects a write address register of its own with the write register, so a reset that reaches the flops at different edges leaves a write whole or undone.
+     - ``make macro-reset-check`` on the synthesized netlist and the final database (each A_WEN from one flop, no reset on any address flop; fails on the release 1.7 netlist with 50 faults); bench ``test=sweep_table``
    * - R8
      - A fast-to-slow ratio of 0.48 put the fast-corner offsets at -0.40 and -0.60 ns, which a buffered tree (ratio 0.42 to 0.44) misses.
      - medium

@@ -5,6 +5,67 @@ launeddas_wbd is the head-tail mode feedback processor of a wideband
 transverse damper, hardened as one flat block in IHP SG13G2 at 120 MHz with
 six SRAM macros and full scan, and from release 1.7 also in a 133 MHz grade.
 
+Release 1.8
+-----------
+
+Release 1.8 repairs four defects of the RTL and lays out both levels again.
+The register map, IDENT (0x4C23 and 0x4C24), latency (34 cycles), ports,
+pins, die, macro origins, power grid and spare grid are those of release 1.7,
+and so are the test cases. The testbench takes one new phase in each of three
+runs.
+
+The layouts are run route-12 for the base and run route-m4-05 for the
+derivative. ``signoff run --record`` gave SIGNOFF PASS with 29 checks for
+each of the three configurations (frozen, rebuilt, levels, faults and record
+do not apply), and every project check passed at both levels.
+
+Inside, it changes these:
+
+* Ring release. ``frame_low``, a flop without reset in ``ring_node``, keeps
+  the frame bit sampled at the second ``clk_ring`` edge after ``rst_ring_n``
+  rises, so a frame whose byte 0 is sampled at the third edge is parsed and
+  forwarded. Before, the arming flag could take only the third edge's bit, and
+  such a frame was lost for every node.
+* Waiting banks. A landed bank that the next turn has not yet taken is
+  written over only while ``turn_open`` shows that the capture lands before
+  that turn chooses its bank, that is, when the request reaches the core at
+  least six ``clk_core`` edges before the edge that samples count 0. A later
+  commit waits, and before the first accepted marker a commit goes into the
+  bank that is not waiting. Before, such a commit sent the turn back to the
+  bank that both commits replaced, or left the first turn after alignment
+  without a bank.
+* Assertions. ``filter_gain_follows_bank``, ``rounding_shift_follows_bank``
+  and ``kick_shift_follows_bank`` hold for active buckets outside test mode.
+  In shift the open clock gates load both banks at every edge, and the first
+  two failed there.
+* Wrapper reset. Only the wrappers' read and write registers take the
+  synchronous reset. The address registers have none, and the basis wrapper
+  registers its write address apart and selects it with the write register.
+  ``make macro-reset-check`` checks that on the netlist.
+* Interface notes. Eight rules that a reader had to guess are stated: the
+  edge at which a write takes effect, COMMIT_BUSY in a core reset, kicks in
+  flight at a core reset, a write as a busy bit falls, which slots the basis
+  pairs read, the timing of CORE_IN_RESET, the reset read value with the core
+  in reset, and framing in a turn without a bank.
+* Derivative clock tree. The derivative's settings allow its register tree
+  0.16 ns short of the latest macro branch (``cts_short_allowed``), where the
+  base keeps 0.12 ns, since its extracted macro branches come out about
+  0.1 ns earlier than the clock-tree estimate. Route-m4-04, built with
+  0.12 ns, ended at 2.739 ns of insertion after its clock pass.
+
+Figures, route-12 (120 MHz / 133 MHz) and route-m4-05:
+
+=============================  =================================  =================================
+Figure                         ``launeddas_wbd``                  ``launeddas_wbd_m4``
+=============================  =================================  =================================
+Setup, func, slow              +1.245 ns / +0.412 ns              +0.506 ns
+Hold, func / shift, fast       +0.087 / +0.054 ns                 +0.090 / +0.050 ns
+Insertion, max                 2.498 ns                           2.685 ns
+Start utilization              52.39%                             52.20%
+Power, timer / counted         17.36 / 20.29 mW (120 MHz)         20.72 / 24.35 mW
+Scan flops, core / ring        2,495 / 536                        3,124 / 653
+=============================  =================================  =================================
+
 Release 1.7
 -----------
 

@@ -25,9 +25,12 @@ Run                         Content
                             and a core reset at every offset from an event (K1 to K5), framing breaks at
                             slices 1 and 15 and the join edge of the west-input events (W1, W2)
 ``test=resets_ring``        ring reset alone, in each byte of a passing frame, frames at the release (R6), a
-                            ring reset at every offset around a KICK_CLIPPED event (K6)
-``test=resets_both``        both resets at their minimum length from random start states
-``test=sweep_commit``       each reset at its minimum length in every clk_core cycle of a commit (R2, S1)
+                            ring reset at every offset around a KICK_CLIPPED event (K6), frames on edges 3
+                            to 6 after a release, checked edge by edge
+``test=resets_both``        both resets at their minimum length from random start states, then a scan shift
+                            with traffic and an uncommitted ring bank, and the return to functional mode
+``test=sweep_commit``       each reset at its minimum length in every clk_core cycle of a commit (R2, S1), and
+                            a second commit swept over the edges around a turn start while a bank waits
 ``test=sweep_table``        the same for a table write, and a core reset in the commit cycle (R7, S1)
 ``test=dropped_commits``    ring resets at every core-cycle offset around a commit's capture and hold, with
                             another commit landed earlier in the same turn
@@ -269,6 +272,78 @@ did route-07 (``spare_flops 45``, ``spare_clocks_on_tie 45``). The
 constraints check of each stage lets only the spare flops' tied clock pins go
 without a clock, and fails on any other flop whose clock pin is open.
 
+Release 1.8 (repairs)
+---------------------
+
+Release 1.8 repairs four defects of the RTL (specification, Resets,
+Configuration banks, Memories and Bucket tag). The test cases stay as they
+are, and the testbench takes one new phase at the end of each of three runs.
+No existing check changed. Each new phase fails on the release 1.7 RTL at
+both levels and both grades, and the other nine runs pass there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Repair
+     - Test or check
+     - On the release 1.7 RTL
+   * - Frame at the third edge after a ring release
+     - ``test=resets_ring``, ``ring_release_frames``
+     - ``frame 92 02 12 34 on edges 3 to 6 after the ring release: ring output frame 0 data 00 at edge 5,
+       expected frame 1 data 9a``
+   * - Commit at a turn start
+     - ``test=sweep_commit``, ``turn_start_commits``
+     - five trials of each sweep (decision edges -4 to 0) get neither bank, and in the first turn after
+       alignment they get no kicks
+   * - Assertions in shift mode
+     - ``test=resets_both``, ``shift_and_return``
+     - ``rounding_shift_follows_bank`` fails at the first shift edge (``filter_gain_follows_bank`` first at
+       7.5 ns)
+   * - Wrapper reset
+     - ``make macro-reset-check``
+     - 50 faults: every address flop of the six macros has the core reset in its D cone
+
+``ring_release_frames`` releases ``rst_ring_n`` between two edges while the
+core runs on, and checks ``ring_out_frame`` and ``ring_out_data`` at every
+edge for a STATUS read on edges 3 to 6 (ack bit set, 0x0100 with BANK_LOST in
+bytes 2 and 3), the same read on edges 4 to 7, a frame for another node on
+edges 3 to 6 (forwarded unchanged), a write to TABLE_DATA1 on edges 3 to 6
+(read back), and a frame running across the release (dropped whole).
+
+``turn_start_commits`` fills every slot and gives the two commits gains of
+opposite sign. It stretches one ring cycle by whole core periods so that the
+second commit is decided at a chosen core edge, which it aims from the ring
+pins through a two-stage synchronizer of its own. It sweeps that edge from 7
+before the edge that samples count 0 of the next turn to 1 after, after a
+first commit has landed in the turn, after a core reset with BANK_CLEAN set
+(before the first accepted marker) and with BANK_CLEAN clear. A commit decided
+five or more edges before that edge must be taken by the turn, and a later one
+by the turn after, with the waiting bank in between. The sweep must see both
+sides. Every configuration prints ``decision edges from the turn start (+
+taken by that turn): -7+ -6+ -5+ -4 -3 -2 -1 0 1``. Copies of the repaired
+RTL with ``turn_open`` tied low and with the bound at 1016 fail the phase.
+
+``shift_and_return`` writes a gain without a commit, raises ``scan_mode`` and
+``scan_en`` for 100 ``clk_scan`` cycles at 25 MHz with 16 ring writes, returns
+to functional mode through both resets, loads a fresh table set, commits and
+checks kicks. The bench now drives the scan inputs, so Verilator no longer
+takes them as constant, which costs every run 10 to 15% of its instructions.
+In the netlist a shift passes through the macro enable registers and can
+write the basis macros, which is why a fresh set is loaded.
+
+``make macro-reset-check`` traces each macro's A_WEN to its one flop and
+requires every other flop in the fan-in of A_ADDR to have no reset and no
+path from a reset net into its D pin. It passes on both levels' synthesized
+netlists and final databases. It was also seen failing on copies of the
+repaired netlist with a reset term in one address flop's D, with an
+asynchronous reset on a write address flop and with A_WEN through a gate.
+
+With the repairs all twelve runs pass at both levels and grades, and ``make
+assertions`` passes from all three design files. The twelve runs take 62.6 G
+instructions at the base against 53.1 G (callgrind), and 8.9 s of CPU against
+7.5 s.
+
 Release 1.7 (133 MHz grade)
 ---------------------------
 
@@ -365,13 +440,14 @@ the registers that replace them (specification, Bucket tag):
 ===============================  ===================  ==========================================================
 Assertion                        File                 Holds at every edge
 ===============================  ===================  ==========================================================
-``rounding_shift_follows_bank``  ``projection.sv``    with ``tag1`` active, every copy of ``rounding_shift`` is
-                                                      PROJ_SHIFT of ``tag1``'s bank
+``rounding_shift_follows_bank``  ``projection.sv``    with ``tag1`` active outside test mode, every copy of
+                                                      ``rounding_shift`` is PROJ_SHIFT of ``tag1``'s bank
 ``clear_at_position_3``          ``projection.sv``    ``accumulate_clear`` equals ``slot_position`` = 3
-``filter_gain_follows_bank``     ``mode_filter.sv``   with ``filter_valid``, ``filter_gain`` is the GAIN of
-                                                      ``filter_mode`` in ``tag1``'s bank
-``kick_shift_follows_bank``      ``resynthesis.sv``   with ``tag2`` active, ``kick_shift`` is RESYN_SHIFT of
-                                                      ``tag2``'s bank
+``filter_gain_follows_bank``     ``mode_filter.sv``   with ``filter_valid`` and ``tag1`` active outside test
+                                                      mode, ``filter_gain`` is the GAIN of ``filter_mode`` in
+                                                      ``tag1``'s bank
+``kick_shift_follows_bank``      ``resynthesis.sv``   with ``tag2`` active outside test mode, ``kick_shift`` is
+                                                      RESYN_SHIFT of ``tag2``'s bank
 ===============================  ===================  ==========================================================
 
 The RTL now has 15 labels, so ``make assertions`` requires 15 at the base and
@@ -1101,6 +1177,21 @@ unfilled GDS (53 rules) and passed on the trial fill of ``runs/fill_01.rst``.
 
 Known weaknesses
 ----------------
+
+* Only ``ring_release_frames`` requires a frame on edge 3 after a ring
+  release to be taken. The ring monitor, the release loop of
+  ``test=resets_ring`` and ``clip_ring_reset_sweep`` still accept such a
+  frame kept or dropped whole, as they did before the repair.
+* ``turn_start_commits`` checks that a late commit is taken by the turn after
+  the waiting bank, not that commits land in their order: a waiting commit
+  is tried again at every edge, and no stimulus was found that reorders them.
+* ``shift_and_return`` judges nothing during the shift itself, only the
+  assertions and the return to functional mode.
+* ``make macro-reset-check`` looks at the wrappers' own flops. That the write
+  address comes from the table word register, which no reset clears, is
+  argued in the specification (Memories) and not checked. A history write
+  that meets a core reset can land in another turn slot by design, and no
+  test makes that case.
 
 * Sign-off's mutant that drops the reset of ``kick_clipped_event`` in
   ``kick_output.sv`` survives, and no stimulus that the interface notes allow

@@ -545,7 +545,7 @@ endif
 # Both levels are built and signed off side by side, the base on CPUS and the derivative on
 # DERIVATIVE_CPUS, each at NUM_CORES threads so that it repeats its run of record, and the base at both
 # grades. Each level's netlist and final DEF must then equal those of its run of record
-# (runs/release_1_7.md5). A level's failure does not stop the other.
+# (runs/release_1_8.md5). A level's failure does not stop the other.
 DERIVATIVE_CPUS ?= $(shell n=$$(nproc); if [ $$n -ge 12 ]; then echo 8-$$((n - 1)); else echo 0-$$((n - 1)); fi)
 
 signoff:
@@ -594,7 +594,7 @@ level-signoff:
 
 # Checksums of each level's synthesized netlist and final DEF in its run of record
 identity:
-	md5sum -c runs/release_1_7.md5
+	md5sum -c runs/release_1_8.md5
 
 eco-checks:
 	$(MAKE) -k $(ECO_CHECKS)

@@ -50,13 +50,17 @@ place-11      45c8840  placement   +0.281    0.000     +0.268     n/a       n/a 
 route-11      9778e35  GDS         +0.403    0.000     +0.077     0         0    570,449          `route_11.rst`_
 route-m4-03   242be3f  GDS         +0.447    0.000     +0.078     0         0    682,331          `route_m4_03.rst`_
 release-1.7   5fc0cfb  GDS         +0.447    0.000     +0.078     0         0    682,331          `release_1_7.rst`_
+route-12a     none     GDS         +0.463    0.000     +0.063     0         0    571,028          `route_12.rst`_
+route-12      b07eeb9  GDS         +0.412    0.000     +0.054     0         0    571,543          `route_12.rst`_
+route-m4-04   b07eeb9  clock pass  n/a       n/a       n/a        0         n/a  n/a              `route_m4_05.rst`_
+route-m4-05   4ea4ccc  GDS         +0.506    0.000     +0.050     0         0    680,547          `route_m4_05.rst`_
 ============  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
 
 All runs had MODES = 3 and 8 threads. Up to release-1.1 the floorplan was
 die 2077.92 x 1038.96 um at 52.09% starting utilization; from place-04 the
 same floorplan is held as numbers in the settings and the release 1.2 netlist
 starts at 52.21% (place-04) or 52.12% (route-05 on). The layout picture of the current release is
-``layout_final.png``, made by ``make picture`` (route-11, with the spare
+``layout_final.png``, made by ``make picture`` (route-12, with the spare
 groups in blue; route-10's and route-04's are in their release commits), ``layout_route_08.png``
 is route-08, ``layout_route_07.png`` is route-07, ``layout_route_05.png``
 and ``layout_route_06.png`` are route-05 and route-06, and ``layout_place.png`` is place-02. ``fill_01.rst`` records the trial fill that decided where fill is
@@ -78,7 +82,7 @@ The runs whose names end in -m4 are of the four-mode derivative
 2130.72 x 1065.36 um at 51.94% starting utilization. Their cell areas are of
 the scan netlist for synth-m4-01 and fp-m4-01 and of the placed cells after
 that. route-m4-01 stopped in its capture ECO pass, so its row gives the
-figures after the functional pass. ``layout_m4.png`` is route-m4-02
+figures after the functional pass. ``layout_m4.png`` is route-m4-05
 (``make DESIGN=launeddas_wbd_m4 picture``). release-1.6 is ``make signoff``
 of both levels from a clean clone of the release commit, and its row gives the
 derivative's figures (the base's equal route-10's).
@@ -93,6 +97,14 @@ release 1.7 RTL on its held outline, at 52.12% and 8.333 ns, with its clock
 pass. release-1.7 is ``make signoff`` of both levels and both grades from a
 clean clone of the release commit, and its row gives the derivative's figures
 (the base's equal route-11's).
+
+route-12a was the first build of the release 1.8 repairs, with the ring
+node's arming flag released from the first reset-synchronizer stage; its RTL
+was not committed, since sign-off's crossings check failed it. route-12 is
+the base of release 1.8 at 52.39%, and 120 MHz gives +1.245 ns on it.
+route-m4-04 is the derivative with the release 1.8 RTL, stopped by its clock
+pass at 2.739 ns of insertion, and route-m4-05 the same rebuilt from the
+clock tree stage with the derivative's shortfall setting, at 52.20%.
 
 .. _place_01_west_to_east.rst: place_01_west_to_east.rst
 .. _place_02_met.rst: place_02_met.rst
@@ -129,14 +141,16 @@ clean clone of the release commit, and its row gives the derivative's figures
 .. _route_11.rst: route_11.rst
 .. _route_m4_03.rst: route_m4_03.rst
 .. _release_1_7.rst: release_1_7.rst
+.. _route_12.rst: route_12.rst
+.. _route_m4_05.rst: route_m4_05.rst
 
 ``signoff.csv`` holds the figures of each configuration's ``--record`` run,
 written by that command, and sign-off's ``record`` check holds later runs to
 within 2% of them. The rows under ``launeddas_wbd`` and ``launeddas_wbd_133``
-are route-11's (``signoff run signoff/launeddas_wbd.toml --record --out
-build/signoff/route11`` and the same with ``launeddas_wbd_133.toml`` to
-``build/signoff/route11-133``, both SIGNOFF PASS with 29 checks passed), and
-those under ``launeddas_wbd_m4`` route-m4-03's (``--out
-build/signoff/route-m4-03``). The rows under ``launeddas_wbd_eco2`` are those
+are route-12's (``signoff run signoff/launeddas_wbd.toml --record --out
+build/signoff/route12`` and the same with ``launeddas_wbd_133.toml`` to
+``build/signoff/route12-133``, both SIGNOFF PASS with 29 checks passed), and
+those under ``launeddas_wbd_m4`` route-m4-05's (``--out
+build/signoff/route-m4-05``). The rows under ``launeddas_wbd_eco2`` are those
 of eco-02, kept for release 1.3. Each earlier release's figures are in the
 file at its release commit.

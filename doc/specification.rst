@@ -781,26 +781,27 @@ In release 1.5, with both steps, the trial reached the ``clk_core`` registers
 between 2.308 and 2.589 ns at the slow corner (skew 0.281 ns, local skew at
 most 0.241 ns), with every offset within 21 ps of plan. These figures were
 from the clock-tree stage with placement parasitics (``runs/route_10.rst``).
-In run route-11, routed and extracted, the ``clk_core`` registers are reached
-between 2.344 and 2.621 ns at the slow corner, with 0.277 ns slow and
-0.111 ns fast of skew and 0.201 ns of local skew.
+In run route-12, routed and extracted, the ``clk_core`` registers are reached
+between 2.200 and 2.498 ns at the slow corner, with 0.299 ns slow and
+0.111 ns fast of skew and 0.259 ns of local skew. Its register tree needed a
+mean of 2.468 ns and took two delay buffers, one fewer than route-11.
 
-Measured with extracted parasitics (``make clock-report-final``) on route-10,
-the layout of releases 1.5 and 1.6, and on route-11, the layout of release
-1.7, as the mean arrival at each group's macro clock pins less the mean
-arrival at the ``clk_core`` registers:
+Measured with extracted parasitics (``make clock-report-final``) on route-11,
+the layout of release 1.7, and on route-12, the layout of release 1.8, as the
+mean arrival at each group's macro clock pins less the mean arrival at the
+``clk_core`` registers:
 
 =============== ========= ======== ======== ========= ======== ========
-Group           Plan slow route-10 route-11 Plan fast route-10 route-11
+Group           Plan slow route-11 route-12 Plan fast route-11 route-12
 =============== ========= ======== ======== ========= ======== ========
-``basis_ram``   -0.800    -0.815   -0.791   -0.350    -0.331   -0.320
-``history_ram`` -1.200    -1.180   -1.181   -0.520    -0.482   -0.483
+``basis_ram``   -0.800    -0.791   -0.769   -0.350    -0.320   -0.312
+``history_ram`` -1.200    -1.181   -1.161   -0.520    -0.483   -0.476
 =============== ========= ======== ======== ========= ======== ========
 
-In route-10 every offset was within 38 ps of plan, and in route-11 it is
-within 37 ps. The hold repair that the schedule and the two trees leave took
-619 cells and 4,514 um2 in route-10, 0.81% of the cell area, and in route-11
-768 cells and 5,596 um2, 0.98%, against the limit of 8%.
+In route-11 every offset was within 37 ps of plan, and in route-12 it is
+within 44 ps. The hold repair that the schedule and the two trees leave took
+768 cells and 5,596 um2 in route-11, 0.98% of the cell area, and in route-12
+315 cells and 2,308 um2, 0.40%, against the limit of 8%.
 
 Clock gating
 ------------
@@ -1462,21 +1463,21 @@ settings).
 Chains
 ~~~~~~
 
-The four-mode netlist of release 1.7 has 3,131 scan flops on ``clk_core``
-and 652 on ``clk_ring``, 3,783 in all (``domain_scan_flops`` in the
-derivative's settings), against 3,106 and 652 in release 1.6. The split of
-the eight chains is derived from the count as for the base:
+The four-mode netlist has 3,124 scan flops on ``clk_core`` and 653 on
+``clk_ring``, 3,777 in all (``domain_scan_flops`` in the derivative's
+settings). The split of the eight chains is derived from the count as for the
+base:
 
 =========== =========== ============= ============ ==================
 Core chains Ring chains Longest core  Longest ring One load at 25 MHz
 =========== =========== ============= ============ ==================
-7           1           448           652          26.08 us
-6           2           522           326          20.88 us
-5           3           627           218          25.08 us
+7           1           447           653          26.12 us
+6           2           521           327          20.84 us
+5           3           625           218          25.0 us
 =========== =========== ============= ============ ==================
 
 Six core chains and two ring chains still give the shortest load,
-522 x 40 ns = 20.88 us, and no chain may be longer than 522 flops
+521 x 40 ns = 20.84 us, and no chain may be longer than 521 flops
 (``max_chain_length``). The mode field of each bank, 468 flops behind one
 gate, nearly fills a chain. Stitching carries a gated group that does not fit
 the chain being filled over to open the next one, and a group that would
@@ -1559,22 +1560,29 @@ with every other cell locked and routes the touched nets again. It stops if
 the latest sink stays over 2.7 ns. On route-m4-03 it resized the three
 buffers, which left 2.689 ns before routing, and rerouted 5 nets. Sign-off's
 figures moved by no more than 3 ps. The base takes no clock pass, since its
-latest register is at 2.621 ns (route-11).
+latest register is at 2.498 ns (route-12).
 
-On the final database of route-m4-03 (``make clock-report-final``) the
-registers are reached as follows, in ns:
+On this outline the clock tree stage's estimate of the macro branches is
+about 0.1 ns later than their extracted arrival, so the register tree mean
+that it derives is longer than the schedule needs. With the base's 0.12 ns of
+allowed shortfall the release 1.8 netlist took three delay buffers, and the
+latest register ended at 2.804 ns, 2.739 ns after the clock pass (run
+route-m4-04). The derivative therefore allows 0.16 ns (``cts_short_allowed``
+in its settings), and its tree stops one buffer sooner. On the final database
+of route-m4-05 (``make clock-report-final``) the registers are reached as
+follows, in ns, and the clock pass resized nothing:
 
 ============  ======  =====  =====  =====  =====
 Clock         Corner  Min    Mean   Max    Skew
 ============  ======  =====  =====  =====  =====
-``clk_core``  slow    2.405  2.599  2.688  0.283
-``clk_core``  fast    1.002  1.081  1.118  0.116
-``clk_ring``  slow    2.126  2.200  2.260  0.134
-``clk_ring``  fast    0.863  0.887  0.906  0.043
+``clk_core``  slow    2.378  2.577  2.685  0.307
+``clk_core``  fast    0.980  1.067  1.114  0.135
+``clk_ring``  slow    2.171  2.275  2.356  0.185
+``clk_ring``  fast    0.876  0.909  0.937  0.061
 ============  ======  =====  =====  =====  =====
 
-The basis group arrives at -0.796 ns slow and -0.322 ns fast, and the history
-group at -1.221 ns and -0.497 ns, every offset within 28 ps of plan.
+The basis group arrives at -0.856 ns slow and -0.342 ns fast, and the history
+group at -1.299 ns and -0.525 ns, every offset within 99 ps of plan.
 
 Power grid and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -15,9 +15,14 @@ and so are the test cases. The testbench takes one new phase in each of three
 runs.
 
 The layouts are run route-12 for the base and run route-m4-05 for the
-derivative. ``signoff run --record`` gave SIGNOFF PASS with 29 checks for
+derivative, and the release commit is 8ac0e27, which adds the checksums of
+both runs. ``signoff run --record`` gave SIGNOFF PASS with 29 checks for
 each of the three configurations (frozen, rebuilt, levels, faults and record
-do not apply), and every project check passed at both levels.
+do not apply), and every project check passed at both levels. The release run
+(release-1.8, ``runs/release_1_8.rst``), ``make signoff`` in a clean clone of
+8ac0e27 with an empty ``HOME``, exited 0 in 86 minutes with SIGNOFF PASS and
+30 checks for each configuration, and both levels' netlists and final DEFs
+were byte-identical to route-12 and route-m4-05.
 
 Inside, it changes these:
 

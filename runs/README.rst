@@ -54,6 +54,7 @@ route-12a     none     GDS         +0.463    0.000     +0.063     0         0   
 route-12      b07eeb9  GDS         +0.412    0.000     +0.054     0         0    571,543          `route_12.rst`_
 route-m4-04   b07eeb9  clock pass  n/a       n/a       n/a        0         n/a  n/a              `route_m4_05.rst`_
 route-m4-05   4ea4ccc  GDS         +0.506    0.000     +0.050     0         0    680,547          `route_m4_05.rst`_
+release-1.8   8ac0e27  GDS         +0.506    0.000     +0.050     0         0    680,547          `release_1_8.rst`_
 ============  =======  ==========  ========  ========  =========  ========  ===  ===============  ============================
 
 All runs had MODES = 3 and 8 threads. Up to release-1.1 the floorplan was
@@ -105,6 +106,9 @@ the base of release 1.8 at 52.39%, and 120 MHz gives +1.245 ns on it.
 route-m4-04 is the derivative with the release 1.8 RTL, stopped by its clock
 pass at 2.739 ns of insertion, and route-m4-05 the same rebuilt from the
 clock tree stage with the derivative's shortfall setting, at 52.20%.
+release-1.8 is ``make signoff`` of both levels and both grades from a clean
+clone of the release commit, and its row gives the derivative's figures (the
+base's equal route-12's).
 
 .. _place_01_west_to_east.rst: place_01_west_to_east.rst
 .. _place_02_met.rst: place_02_met.rst
@@ -143,6 +147,7 @@ clock tree stage with the derivative's shortfall setting, at 52.20%.
 .. _release_1_7.rst: release_1_7.rst
 .. _route_12.rst: route_12.rst
 .. _route_m4_05.rst: route_m4_05.rst
+.. _release_1_8.rst: release_1_8.rst
 
 ``signoff.csv`` holds the figures of each configuration's ``--record`` run,
 written by that command, and sign-off's ``record`` check holds later runs to
